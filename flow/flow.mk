@@ -1,0 +1,125 @@
+# ============================================================================
+# flow.mk : layout stages of the partition and the top
+# ============================================================================
+
+BUILD    ?= build
+THREADS  ?= 4
+PYTHON   ?= python3
+OPENROAD ?= openroad
+
+PNR_DIR  := $(BUILD)/pnr
+FLOW_DIR := flow
+
+NETLIST_fvt_part ?= $(BUILD)/synth/fvt_part/synth.v
+NETLIST_fvt_top  ?= $(BUILD)/synth/fvt_top/synth.v
+SDC_fvt_part     ?= constraints/fvt_part.func.sdc
+SDC_fvt_top      ?= constraints/fvt_top.func.sdc
+
+# The top places each partition as a block from its placed views, at the
+# slow corner; the other corners' models are for sign-off
+PART_CORNERS      := slow typical fast
+PART_VIEWS        := $(PNR_DIR)/fvt_part/fvt_part.lef $(foreach corner,$(PART_CORNERS),$(PNR_DIR)/fvt_part/fvt_part_$(corner).lib)
+EXTRA_LEF_fvt_top := $(PNR_DIR)/fvt_part/fvt_part.lef
+EXTRA_LIB_fvt_top := $(PNR_DIR)/fvt_part/fvt_part_slow.lib
+
+PNR_LAST := 8_scan_stitch
+
+# ----------------------------------------------------------------------------
+# One stage: level, stage, inputs, script name
+# ----------------------------------------------------------------------------
+# A stage script lives in the level's folder, or in flow/ when both levels
+# share it. Each run logs to logs/STAGE.log and its time to times.txt, which
+# starts afresh with the floorplan.
+stage_script = $(firstword $(wildcard $(FLOW_DIR)/$(1)/$(2).tcl) $(FLOW_DIR)/$(2).tcl)
+
+define pnr_stage
+$(PNR_DIR)/$(1)/$(2).odb: $(3) $(call stage_script,$(1),$(4)) $(FLOW_DIR)/platform.tcl \
+                          $(FLOW_DIR)/$(1)/settings.tcl $(SDC_$(1))
+	@mkdir -p $(PNR_DIR)/$(1)/logs
+	$(if $(filter 1_floorplan,$(2)),@rm -f $(PNR_DIR)/$(1)/logs/times.txt)
+	@echo "layout $(1) $(2)"
+	@start=$$$$(date +%s); \
+	DESIGN=$(1) PNR_DIR=$(PNR_DIR)/$(1) FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) \
+	NETLIST=$(NETLIST_$(1)) SDC=$(SDC_$(1)) \
+	EXTRA_LEF="$(EXTRA_LEF_$(1))" EXTRA_LIB="$(EXTRA_LIB_$(1))" \
+	  $(PNR) $(call stage_script,$(1),$(4)) > $(PNR_DIR)/$(1)/logs/$(2).log 2>&1 \
+	  || { tail -20 $(PNR_DIR)/$(1)/logs/$(2).log; exit 1; }; \
+	echo "$(2) $$$$(( $$$$(date +%s) - start )) s" >> $(PNR_DIR)/$(1)/logs/times.txt
+endef
+
+# ----------------------------------------------------------------------------
+# Stages, each on the database of the one before
+# ----------------------------------------------------------------------------
+$(eval $(call pnr_stage,fvt_part,1_floorplan,$(NETLIST_fvt_part),floorplan))
+$(eval $(call pnr_stage,fvt_top,1_floorplan,$(NETLIST_fvt_top) $(PART_VIEWS),floorplan))
+
+$(foreach level,fvt_part fvt_top,$(eval $(call pnr_stage,$(level),2_macros,$(PNR_DIR)/$(level)/1_floorplan.odb,macros)))
+$(foreach level,fvt_part fvt_top,$(eval $(call pnr_stage,$(level),3_pins,$(PNR_DIR)/$(level)/2_macros.odb,pins)))
+$(foreach level,fvt_part fvt_top,$(eval $(call pnr_stage,$(level),4_taps,$(PNR_DIR)/$(level)/3_pins.odb,taps)))
+$(foreach level,fvt_part fvt_top,$(eval $(call pnr_stage,$(level),5_pdn,$(PNR_DIR)/$(level)/4_taps.odb,pdn)))
+$(foreach level,fvt_part fvt_top,$(eval $(call pnr_stage,$(level),6_scan_swap,$(PNR_DIR)/$(level)/5_pdn.odb,scan_swap)))
+$(foreach level,fvt_part fvt_top,$(eval $(call pnr_stage,$(level),7_place,$(PNR_DIR)/$(level)/6_scan_swap.odb,place)))
+$(foreach level,fvt_part fvt_top,$(eval $(call pnr_stage,$(level),8_scan_stitch,$(PNR_DIR)/$(level)/7_place.odb,scan_stitch)))
+
+# ----------------------------------------------------------------------------
+# Partition views for the top
+# ----------------------------------------------------------------------------
+# One session a corner, so that no model takes another corner's delays
+$(PART_VIEWS) &: $(PNR_DIR)/fvt_part/$(PNR_LAST).odb $(FLOW_DIR)/fvt_part/abstract.tcl
+	@for corner in $(PART_CORNERS); do \
+	  echo "layout fvt_part views, $$corner"; \
+	  DESIGN=fvt_part PNR_DIR=$(PNR_DIR)/fvt_part FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) \
+	  SDC=$(SDC_fvt_part) CORNER=$$corner \
+	    $(PNR) $(FLOW_DIR)/fvt_part/abstract.tcl > $(PNR_DIR)/fvt_part/logs/abstract_$$corner.log 2>&1 \
+	    || { tail -20 $(PNR_DIR)/fvt_part/logs/abstract_$$corner.log; exit 1; }; \
+	done
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+.PHONY: place place-fvt_part place-fvt_top
+place: place-fvt_part place-fvt_top
+place-fvt_part: $(PNR_DIR)/fvt_part/$(PNR_LAST).odb $(PART_VIEWS)
+place-fvt_top: $(PNR_DIR)/fvt_top/$(PNR_LAST).odb
+
+# Layout pictures for the documents, drawn from the DEF. Cells are drawn
+# only where a row is at least a pixel high, hence the top's width.
+IMAGE_WIDTH_fvt_part := 600
+IMAGE_WIDTH_fvt_top  := 1400
+
+.PHONY: images
+images: doc/images/fvt_part.png doc/images/fvt_top.png
+
+doc/images/fvt_part.png: $(PNR_DIR)/fvt_part/$(PNR_LAST).odb $(FLOW_DIR)/image.tcl
+doc/images/fvt_top.png: $(PNR_DIR)/fvt_top/$(PNR_LAST).odb $(PART_VIEWS) $(FLOW_DIR)/image.tcl
+
+doc/images/%.png:
+	@mkdir -p $(@D)
+	@QT_QPA_PLATFORM=offscreen DESIGN=$* PNR_DIR=$(PNR_DIR)/$* IMAGE=$@ IMAGE_WIDTH=$(IMAGE_WIDTH_$*) \
+	EXTRA_LEF="$(EXTRA_LEF_$*)" \
+	  $(OPENROAD) -no_init -exit $(FLOW_DIR)/image.tcl > $(PNR_DIR)/$*/logs/image.log 2>&1
+	@$(PYTHON) scripts/png_note.py $@ "Generated by make images (flow/image.tcl) from the placed $* layout"
+
+# ----------------------------------------------------------------------------
+# Floorplan and scan targets
+# ----------------------------------------------------------------------------
+CHECK_FLOORPLAN := $(PYTHON) scripts/check_floorplan.py --lef-dir $(FLOW_HOME)/platforms/asap7/lef
+
+.PHONY: check-floorplan check-floorplan-bad
+check-floorplan: place check-floorplan-bad
+	$(CHECK_FLOORPLAN) --level fvt_part --settings $(FLOW_DIR)/fvt_part/settings.tcl \
+	  --def $(PNR_DIR)/fvt_part/$(PNR_LAST).def --floorplan-def $(PNR_DIR)/fvt_part/6_scan_swap.def
+	$(CHECK_FLOORPLAN) --level fvt_top --settings $(FLOW_DIR)/fvt_top/settings.tcl \
+	  --lef $(PNR_DIR)/fvt_part/fvt_part.lef --def $(PNR_DIR)/fvt_top/$(PNR_LAST).def
+
+# The bad case must fail on its targets, not on an error of the script
+check-floorplan-bad:
+	@mkdir -p $(BUILD)
+	@if $(CHECK_FLOORPLAN) --level fvt_part --settings $(FLOW_DIR)/fvt_part/settings.tcl \
+	    --def tests/cases/floorplan_bad/fvt_part.def > $(BUILD)/check_floorplan_bad.log 2>&1; then \
+	  echo "check_floorplan passed a bad floorplan"; exit 1; \
+	elif ! grep -q "targets missed" $(BUILD)/check_floorplan_bad.log; then \
+	  echo "check_floorplan stopped on the bad floorplan:"; tail -5 $(BUILD)/check_floorplan_bad.log; exit 1; \
+	else \
+	  echo "check_floorplan failed the bad floorplan, as it must:"; grep FAIL $(BUILD)/check_floorplan_bad.log; \
+	fi

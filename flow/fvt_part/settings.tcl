@@ -1,0 +1,23 @@
+# ============================================================================
+# settings.tcl : partition floorplan and scan targets
+# ============================================================================
+
+set utilization     0.53
+set aspect_ratio    1.0
+set core_margin     1.08
+set sram_master     fakeram_256x128
+set sram_orients    {MY R0 MY R0}
+set sram_bank_key   {bank(\d+)_}
+set pin_channel     15.0
+set macro_halo      2.0
+set pin_edge        right
+set pin_half        lower
+set pin_layer       M4
+set signal_layers   M2-M6
+set top_layer       M6
+set place_density   0.60
+
+# Scan chains by clock port: port bits
+set scan_chains {
+  core_clk {0 1 2 3 4 5 6 7}
+}

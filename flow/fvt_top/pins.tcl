@@ -1,0 +1,46 @@
+# ============================================================================
+# pins.tcl : top ports by interface and edge
+# ============================================================================
+
+source $::env(FLOW_DIR)/platform.tcl
+source $::env(FLOW_DIR)/fvt_top/settings.tcl
+
+open_stage 2_macros
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Stretches of the edges
+# ----------------------------------------------------------------------------
+# The channel's ends on the west and east edges, the spine's ends on the
+# north and south edges, and the north end split either side of the queue
+# memories: updates to the west, expiry events to the east.
+set die_width  [microns [[$block getDieArea] xMax]]
+set part_box   [[$block findInst u_part_sw] getBBox]
+set north_box  [[$block findInst u_part_nw] getBBox]
+set spine_llx  [microns [$part_box xMax]]
+set spine_urx  [expr {$die_width - [microns [$part_box xMax]]}]
+set memory_llx $die_width
+set memory_urx 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $regfile_master} {
+    set memory_llx [expr {min($memory_llx, [microns [[$inst getBBox] xMin]])}]
+    set memory_urx [expr {max($memory_urx, [microns [[$inst getBBox] xMax]])}]
+  }
+}
+
+set stretch [dict create \
+  channel    [list [microns [$part_box yMax]] [microns [$north_box yMin]]] \
+  spine      [list $spine_llx $spine_urx] \
+  spine_west [list $spine_llx $memory_llx] \
+  spine_east [list $memory_urx $spine_urx]]
+
+# ----------------------------------------------------------------------------
+# Ports
+# ----------------------------------------------------------------------------
+foreach {pattern edge part} $pin_sides {
+  lassign [dict get $stretch $part] begin end
+  set_io_pin_constraint -pin_names [get_ports $pattern] -region $edge:$begin-$end
+}
+place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks
+
+save_stage 3_pins

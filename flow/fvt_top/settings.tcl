@@ -1,0 +1,47 @@
+# ============================================================================
+# settings.tcl : top floorplan and scan targets
+# ============================================================================
+
+set partition_master  fvt_part
+set regfile_master    fakeregfile_64x64
+set spine_width       70.0
+set channel_width     10.0
+set channel_limit     12.0
+set aspect_target     1.2
+set regfile_channel   15.0
+set macro_halo        1.08
+set keepout_size      40.0
+set keepout_south     33.0
+set keepout_layers    {M1 M2 M3 M4 M5 M6 M7}
+set signal_layers     M2-M7
+set top_layer         M7
+set place_density     0.60
+
+# Partition copies: orientation and corner
+set partitions {
+  u_part_nw {R0   west north}
+  u_part_ne {MY   east north}
+  u_part_sw {MX   west south}
+  u_part_se {R180 east south}
+}
+
+# Port sides: pattern, edge, stretch of that edge
+set pin_sides {
+  desc_*        left   channel
+  vrd_*         right  channel
+  upd_*         top    spine_west
+  exp_*         top    spine_east
+  ahb_*         bottom spine
+  scan_*        bottom spine
+  test_mode     bottom spine
+  core_clk      bottom spine
+  fabric_clk    bottom spine
+  core_rst_n    bottom spine
+  fabric_rst_n  bottom spine
+}
+
+# Scan chains by clock port: port bits
+set scan_chains {
+  core_clk   {0 1 2}
+  fabric_clk {3}
+}
