@@ -1,0 +1,38 @@
+// ============================================================================
+// fvt_tick.sv : expiry time base with pausing prescaler
+// ============================================================================
+
+module fvt_tick (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic [31:0] prescale,
+  input  logic        pause,
+  output logic [7:0]  tick_now
+);
+
+  logic [31:0] cycle_count;
+  logic        last_cycle;
+  logic [7:0]  tick_q;
+
+  // A smaller prescale written mid-period ends the period at once
+  assign last_cycle = ((cycle_count + 32'd1) >= prescale);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cycle_count <= '0;
+    end else if (!pause) begin
+      cycle_count <= last_cycle ? '0 : cycle_count + 32'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tick_q <= '0;
+    end else if (!pause && last_cycle) begin
+      tick_q <= tick_q + 8'd1;
+    end
+  end
+
+  assign tick_now = tick_q;
+
+endmodule
