@@ -1,0 +1,147 @@
+// ============================================================================
+// fvt_sweep.sv : idle-cycle expiry sweep over all sets
+// ============================================================================
+
+module fvt_sweep
+  import fvt_part_pkg::*;
+(
+  input  logic              clk,
+  input  logic              group_clk,
+  input  logic              rst_n,
+
+  input  logic [7:0]        cfg_interval,
+  input  logic              cfg_sweep_en,
+  input  logic              clear_done,
+
+  // Read issue and result
+  input  logic              issue,
+  input  logic              done,
+  input  logic              more,
+  input  logic [SET_W-1:0]  done_set,
+  input  logic              event_room,
+
+  output logic              pending,
+  output logic              aged,
+  output logic [SET_W-1:0]  set,
+  output logic              blocked,
+  output logic              group_active_next
+);
+
+  // Reads still in P1 to P3 when a set asks to be read again
+  localparam int REWIND_REACH = 8;
+
+  // ---------------------------------------------------------------------------
+  // Interval count
+  // ---------------------------------------------------------------------------
+  // Counts cycles since the last read. The next read is due after one
+  // interval and goes ahead of every other access after two.
+  logic [8:0] count;
+  logic [8:0] count_next;
+  logic       running;
+  logic       due;
+  logic       due_next;
+  logic       overdue;
+
+  assign running = cfg_sweep_en & clear_done;
+
+  // The cycle of a read counts as the first of the next interval, so that
+  // reads can follow one interval apart
+  always_comb begin
+    count_next = count;
+    if (issue) begin
+      count_next = 9'd1;
+    end else if (running && count != 9'h1FF) begin
+      count_next = count + 9'd1;
+    end
+  end
+
+  // The compares are registered so that the sweep request starts from flops
+  assign due_next = count_next >= {1'b0, cfg_interval};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count   <= '0;
+      due     <= 1'b0;
+      overdue <= 1'b0;
+    end else begin
+      count   <= count_next;
+      due     <= due_next;
+      overdue <= count_next >= {cfg_interval, 1'b0};
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Pointer
+  // ---------------------------------------------------------------------------
+  // The pointer's low bit is the bank, so the sweep alternates banks, and it
+  // moves on at each read. A read removes one way; when its set has more ways
+  // due, the pointer goes back to that set and the read goes first. Sets
+  // read again on the way are harmless, because a way being freed is claimed.
+  logic             again;
+  logic             again_next;
+  logic             done_q;
+  logic             more_q;
+  logic [SET_W-1:0] done_set_q;
+  logic [SET_W-1:0] pointer;
+  logic [SET_W-1:0] pointer_next;
+  logic [SET_W-1:0] behind;
+  logic [2:0]       in_flight;
+  logic [2:0]       in_flight_next;
+
+  assign behind = pointer - done_set_q;
+
+  always_comb begin
+    pointer_next   = pointer;
+    again_next     = again;
+    in_flight_next = in_flight + 3'(issue) - 3'(done_q);
+    if (issue) begin
+      pointer_next = pointer + 9'd1;
+      again_next   = 1'b0;
+    end
+    if (done_q && more_q && behind <= SET_W'(REWIND_REACH)) begin
+      pointer_next = done_set_q;
+      again_next   = 1'b1;
+    end
+  end
+
+  // The result of P3 is taken one cycle later, off the P3 paths
+  always_ff @(posedge group_clk) begin
+    if (!rst_n) begin
+      done_q    <= 1'b0;
+      more_q    <= 1'b0;
+      again     <= 1'b0;
+      pointer   <= '0;
+      in_flight <= '0;
+    end else begin
+      done_q    <= done;
+      more_q    <= more;
+      again     <= again_next;
+      pointer   <= pointer_next;
+      in_flight <= in_flight_next;
+    end
+  end
+
+  always_ff @(posedge group_clk) begin
+    if (done) begin
+      done_set_q <= done_set;
+    end
+  end
+
+  assign pending = running & (due | again);
+  assign aged    = again | overdue;
+  assign set     = pointer;
+
+  assign group_active_next = due_next | again_next | (in_flight_next != 3'd0) | done;
+
+  // ---------------------------------------------------------------------------
+  // Status
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      blocked <= 1'b0;
+    end else begin
+      blocked <= pending & ~event_room;
+    end
+  end
+
+endmodule
