@@ -2,8 +2,23 @@
   "top": "fvt_part",
   "files": [
     "rtl/fvt_pkg.sv",
-    "rtl/fvt_sram_256x128.sv",
+    "rtl/fvt_part_pkg.sv",
     "rtl/fvt_clock_gate.sv",
+    "rtl/fvt_sram_256x128.sv",
+    "rtl/fvt_req_queue.sv",
+    "rtl/fvt_root_gate.sv",
+    "rtl/fvt_window.sv",
+    "rtl/fvt_row_match.sv",
+    "rtl/fvt_victim_rank.sv",
+    "rtl/fvt_enforce.sv",
+    "rtl/fvt_update_apply.sv",
+    "rtl/fvt_lanes.sv",
+    "rtl/fvt_bank_arb.sv",
+    "rtl/fvt_writeback.sv",
+    "rtl/fvt_table_clear.sv",
+    "rtl/fvt_sweep.sv",
+    "rtl/fvt_event_buf.sv",
+    "rtl/fvt_admit.sv",
     "rtl/fvt_part.sv"
   ],
   "inc": [],
@@ -25,6 +40,17 @@
       "rtl/fvt_regfile_64x64.sv",
       "rtl/fvt_sync.sv",
       "rtl/fvt_reset_sync.sv",
+      "rtl/fvt_fifo.sv",
+      "rtl/fvt_skid.sv",
+      "rtl/fvt_rf_fifo.sv",
+      "rtl/fvt_desc_in.sv",
+      "rtl/fvt_vrd_return.sv",
+      "rtl/fvt_upd_queue.sv",
+      "rtl/fvt_exp_queue.sv",
+      "rtl/fvt_counters.sv",
+      "rtl/fvt_tick.sv",
+      "rtl/fvt_regs.sv",
+      "rtl/fvt_ahb_slave.sv",
       "rtl/fvt_top.sv",
       "tb/macros/fakeram_256x128.v",
       "tb/macros/fakeregfile_64x64.v",
@@ -37,8 +63,19 @@
     "instance": "dut.u_part_nw",
     "plusargs": [
       "+test=workload",
-      "+test=latency"
-    ]
+      "+test=latency",
+      "+test=quarter",
+      "+test=idle",
+      "+test=review",
+      "+test=cases",
+      "+test=resets",
+      "+test=ahb",
+      "+test=expiry",
+      "+test=backpressure",
+      "+test=updates",
+      "+test=random +seed=7"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "tb/fvt_ref.sv",
@@ -47,9 +84,10 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/fvt_part/config.mk",
+    "config": "flow/fvt_part/settings.tcl",
     "sdc": [
-      "constraints/fvt_part.func.sdc"
+      "constraints/fvt_part.func.sdc",
+      "constraints/fvt_part.shift.sdc"
     ]
   },
   "goal": {

@@ -4,3 +4,76 @@
 
 include = "signoff/fvt_part.limits.toml"
 design  = "designs/fvt_part.json"
+
+# ----------------------------------------------------------------------------
+# Build results
+# ----------------------------------------------------------------------------
+[files]
+synth = "build/synth/fvt_part/synth.v"
+def   = "build/pnr/fvt_part/final.def"
+gds   = "build/pnr/fvt_part/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/fvt_part.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/fvt_part.shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+# 400 ps outside each way leaves the spine 941 - 28 - 2 x (clock-to-q + setup)
+# between a top register and a partition pin
+[[timing.port]]
+name      = ["*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 5
+
+# Scan shift: 3 ns of the 10 ns period outside, as at the top
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 5
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.v"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and the chains stitched after placement, and the RTL leaves scan_in unread and ties scan_out low"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+# Enable duty of one table SRAM in the sustained workload, estimated from the
+# plan until the bench measures it. The top spreads one descriptor a cycle and
+# one update every second cycle over four partitions and two banks, so a bank
+# sees 0.125 descriptor reads and 0.0625 update reads a cycle, and both macros
+# of the bank are enabled for each. Every hit and every applied update then
+# writes back one word as a read and a write of one macro, which adds
+# 2 x 0.1875 / 2 = 0.1875 a macro. The sweep reads one set every 16 cycles in
+# alternate banks, 0.031 a macro. The duty is 0.1875 + 0.1875 + 0.031 = 0.41,
+# and 0.41 x 4 mW = 1.63 mW for each macro.
+[power]
+mode     = "func"
+macro_mw = { fakeram_256x128 = 1.63 }

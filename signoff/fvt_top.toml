@@ -4,3 +4,162 @@
 
 include = "signoff/fvt_top.limits.toml"
 design  = "designs/fvt_top.json"
+
+# ----------------------------------------------------------------------------
+# Build results
+# ----------------------------------------------------------------------------
+[files]
+synth = "build/synth/fvt_top/synth.v"
+def   = "build/pnr/fvt_top/final.def"
+gds   = "build/pnr/fvt_top/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/fvt_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/fvt_top.shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+# The partition's views from its layout. An early run before that layout can
+# take the synthesis model: -D part_slow=build/synth/fvt_part/fvt_part.lib,
+# and the same for part_typical and part_fast.
+[vars]
+part_slow    = "build/pnr/fvt_part/fvt_part_slow.lib"
+part_typical = "build/pnr/fvt_part/fvt_part_typical.lib"
+part_fast    = "build/pnr/fvt_part/fvt_part_fast.lib"
+
+[[macro]]
+name = "fvt_part"
+lef  = "build/pnr/fvt_part/fvt_part.lef"
+gds  = "build/pnr/fvt_part/final.gds"
+lib  = { slow = "$part_slow", typical = "$part_typical", fast = "$part_fast" }
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.v"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["tb/macros/fakeregfile_64x64.v"]
+
+# ----------------------------------------------------------------------------
+# Clock domain crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+modes  = ["func"]
+reason = "asynchronous assertion, release through the core reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["fabric_rst_n"]
+modes  = ["func"]
+reason = "asynchronous assertion, release through the fabric reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "fabric_rst_n"]
+modes  = ["shift"]
+reason = "test_mode routes the reset pins past their synchronizers, and the tester holds them still while the chains shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb_slave.request_q"]
+reason = "AHB request, the fabric side of the four-phase handshake, into the core side's two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.acknowledge_q"]
+reason = "acknowledge, the core side of the four-phase handshake, into the fabric side's two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb_slave.payload_address", "u_ahb_slave.payload_write", "u_ahb_slave.payload_size", "u_ahb_slave.payload_data"]
+reason = "the request payload loads only when a request starts and holds until the acknowledge is seen, and the core loads it once the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.read_data_q", "u_regs.error_q"]
+reason = "read data and error flag change only while the acknowledge is low, and the fabric side loads them once the synchronized acknowledge rises"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and the chains stitched after placement, and the RTL leaves scan_in unread and ties scan_out low"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+# The update queue writes one update every second cycle and reads it out at
+# the same rate, 1.0 access a cycle on the macro, so 1.5 mW. The expiry queue
+# carries fewer words, but both share the macro's name, so both are taken at
+# the update queue's figure. The partitions bring their own run's power.
+[power]
+mode     = "func"
+macro_mw = { fakeregfile_64x64 = 1.5 }
+
+# VDD and VSS bumps alternate in a checkerboard on a 50 um pitch, centred on
+# the 336.744 x 275.4 um die: columns at x = 18.372 + 50i, rows at
+# y = 12.700 + 50j, VDD where i + j is even. Under each bump column runs one
+# M9 strap of each net, VDD 4 um west and VSS 4 um east of the column, so a
+# bump of 16 um lands on both and joins its own net's. Each bump feeds its
+# strap at three points 6 um apart, the length of strap under the bump.
+[power.sources]
+VDD = [
+  ["M9",  14.372,   6.700], ["M9",  14.372,  12.700], ["M9",  14.372,  18.700],
+  ["M9", 114.372,   6.700], ["M9", 114.372,  12.700], ["M9", 114.372,  18.700],
+  ["M9", 214.372,   6.700], ["M9", 214.372,  12.700], ["M9", 214.372,  18.700],
+  ["M9", 314.372,   6.700], ["M9", 314.372,  12.700], ["M9", 314.372,  18.700],
+  ["M9",  64.372,  56.700], ["M9",  64.372,  62.700], ["M9",  64.372,  68.700],
+  ["M9", 164.372,  56.700], ["M9", 164.372,  62.700], ["M9", 164.372,  68.700],
+  ["M9", 264.372,  56.700], ["M9", 264.372,  62.700], ["M9", 264.372,  68.700],
+  ["M9",  14.372, 106.700], ["M9",  14.372, 112.700], ["M9",  14.372, 118.700],
+  ["M9", 114.372, 106.700], ["M9", 114.372, 112.700], ["M9", 114.372, 118.700],
+  ["M9", 214.372, 106.700], ["M9", 214.372, 112.700], ["M9", 214.372, 118.700],
+  ["M9", 314.372, 106.700], ["M9", 314.372, 112.700], ["M9", 314.372, 118.700],
+  ["M9",  64.372, 156.700], ["M9",  64.372, 162.700], ["M9",  64.372, 168.700],
+  ["M9", 164.372, 156.700], ["M9", 164.372, 162.700], ["M9", 164.372, 168.700],
+  ["M9", 264.372, 156.700], ["M9", 264.372, 162.700], ["M9", 264.372, 168.700],
+  ["M9",  14.372, 206.700], ["M9",  14.372, 212.700], ["M9",  14.372, 218.700],
+  ["M9", 114.372, 206.700], ["M9", 114.372, 212.700], ["M9", 114.372, 218.700],
+  ["M9", 214.372, 206.700], ["M9", 214.372, 212.700], ["M9", 214.372, 218.700],
+  ["M9", 314.372, 206.700], ["M9", 314.372, 212.700], ["M9", 314.372, 218.700],
+  ["M9",  64.372, 256.700], ["M9",  64.372, 262.700], ["M9",  64.372, 268.700],
+  ["M9", 164.372, 256.700], ["M9", 164.372, 262.700], ["M9", 164.372, 268.700],
+  ["M9", 264.372, 256.700], ["M9", 264.372, 262.700], ["M9", 264.372, 268.700],
+]
+VSS = [
+  ["M9",  72.372,   6.700], ["M9",  72.372,  12.700], ["M9",  72.372,  18.700],
+  ["M9", 172.372,   6.700], ["M9", 172.372,  12.700], ["M9", 172.372,  18.700],
+  ["M9", 272.372,   6.700], ["M9", 272.372,  12.700], ["M9", 272.372,  18.700],
+  ["M9",  22.372,  56.700], ["M9",  22.372,  62.700], ["M9",  22.372,  68.700],
+  ["M9", 122.372,  56.700], ["M9", 122.372,  62.700], ["M9", 122.372,  68.700],
+  ["M9", 222.372,  56.700], ["M9", 222.372,  62.700], ["M9", 222.372,  68.700],
+  ["M9", 322.372,  56.700], ["M9", 322.372,  62.700], ["M9", 322.372,  68.700],
+  ["M9",  72.372, 106.700], ["M9",  72.372, 112.700], ["M9",  72.372, 118.700],
+  ["M9", 172.372, 106.700], ["M9", 172.372, 112.700], ["M9", 172.372, 118.700],
+  ["M9", 272.372, 106.700], ["M9", 272.372, 112.700], ["M9", 272.372, 118.700],
+  ["M9",  22.372, 156.700], ["M9",  22.372, 162.700], ["M9",  22.372, 168.700],
+  ["M9", 122.372, 156.700], ["M9", 122.372, 162.700], ["M9", 122.372, 168.700],
+  ["M9", 222.372, 156.700], ["M9", 222.372, 162.700], ["M9", 222.372, 168.700],
+  ["M9", 322.372, 156.700], ["M9", 322.372, 162.700], ["M9", 322.372, 168.700],
+  ["M9",  72.372, 206.700], ["M9",  72.372, 212.700], ["M9",  72.372, 218.700],
+  ["M9", 172.372, 206.700], ["M9", 172.372, 212.700], ["M9", 172.372, 218.700],
+  ["M9", 272.372, 206.700], ["M9", 272.372, 212.700], ["M9", 272.372, 218.700],
+  ["M9",  22.372, 256.700], ["M9",  22.372, 262.700], ["M9",  22.372, 268.700],
+  ["M9", 122.372, 256.700], ["M9", 122.372, 262.700], ["M9", 122.372, 268.700],
+  ["M9", 222.372, 256.700], ["M9", 222.372, 262.700], ["M9", 222.372, 268.700],
+  ["M9", 322.372, 256.700], ["M9", 322.372, 262.700], ["M9", 322.372, 268.700],
+]
