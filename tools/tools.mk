@@ -18,6 +18,9 @@ EQUIV ?= eqcheck
 PNR_CPUS ?= 0-$(shell echo $$(( $(THREADS) - 1 )))
 PNR      ?= taskset -c $(PNR_CPUS) laypnr -exit
 
+# Scripts that use the place-and-route tool's own commands
+HOOK_DIR ?= tools/hooks
+
 # ----------------------------------------------------------------------------
 # Sources, as each level's design file lists them
 # ----------------------------------------------------------------------------
