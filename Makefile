@@ -30,7 +30,7 @@ help:
 # ----------------------------------------------------------------------------
 # Function checks by the sign-off command
 # ----------------------------------------------------------------------------
-SIGNOFF_FUNCTION ?= lock,design,bench
+SIGNOFF_FUNCTION ?= lock,design,bench,mutants
 
 .PHONY: check-function
 check-function:

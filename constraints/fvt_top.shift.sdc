@@ -104,6 +104,16 @@ set_output_delay {*}$fabric -max 3000 [get_ports {scan_out[3]}]
 set_output_delay {*}$fabric -min 0    [get_ports {scan_out[3]}]
 
 # ----------------------------------------------------------------------------
+# Reset synchronizers
+# ----------------------------------------------------------------------------
+# test_mode bypasses both reset synchronizers, so the release of their own
+# flops reaches no register while the chains shift; removal is not checked
+# on their asynchronous pins.
+set_false_path -hold -from [get_ports core_rst_n] -to [all_registers -async_pins]
+# The same holds for the fabric reset synchronizer
+set_false_path -hold -from [get_ports fabric_rst_n] -to [all_registers -async_pins]
+
+# ----------------------------------------------------------------------------
 # AHB handshake between the fabric and core clocks
 # ----------------------------------------------------------------------------
 # The request, address, write flag and write data cross to the core through

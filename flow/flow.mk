@@ -15,17 +15,24 @@ NETLIST_fvt_top  ?= $(BUILD)/synth/fvt_top/synth.v
 SDC_fvt_part     ?= constraints/fvt_part.func.sdc
 SDC_fvt_top      ?= constraints/fvt_top.func.sdc
 
-# The top places each partition as a block from its placed views, at the
-# slow corner; the other corners' models are for sign-off
+# The top places each partition as a block from the views of the routed
+# partition. Its steps time at the slow corner, and after the clock tree at
+# the slow and fast corners. PART_VIEW_STAGE=8_scan_stitch gives placed
+# views, for a quick start of the top without a routed partition.
 PART_CORNERS      := slow typical fast
+PART_VIEW_STAGE   ?= final
 PART_VIEWS        := $(PNR_DIR)/fvt_part/fvt_part.lef $(foreach corner,$(PART_CORNERS),$(PNR_DIR)/fvt_part/fvt_part_$(corner).lib)
 EXTRA_LEF_fvt_top := $(PNR_DIR)/fvt_part/fvt_part.lef
-EXTRA_LIB_fvt_top := $(PNR_DIR)/fvt_part/fvt_part_slow.lib
+EXTRA_LIB_fvt_top := $(PNR_DIR)/fvt_part/fvt_part_slow.lib $(PNR_DIR)/fvt_part/fvt_part_fast.lib
 
 PNR_LAST := 8_scan_stitch
 
+# Detailed routing runs on more cores than the other steps, pinned like them
+ROUTE_THREADS ?= 8
+ROUTE_PNR     := $(subst $(PNR_CPUS),0-$(shell echo $$(( $(ROUTE_THREADS) - 1 ))),$(PNR))
+
 # ----------------------------------------------------------------------------
-# One stage: level, stage, inputs, script name
+# One stage: level, stage, inputs, script name, and optionally threads
 # ----------------------------------------------------------------------------
 # A stage script lives in the level's folder, or in flow/ when both levels
 # share it. Each run logs to logs/STAGE.log and its time to times.txt, which
@@ -39,10 +46,10 @@ $(PNR_DIR)/$(1)/$(2).odb: $(3) $(call stage_script,$(1),$(4)) $(FLOW_DIR)/platfo
 	$(if $(filter 1_floorplan,$(2)),@rm -f $(PNR_DIR)/$(1)/logs/times.txt)
 	@echo "layout $(1) $(2)"
 	@start=$$$$(date +%s); \
-	DESIGN=$(1) PNR_DIR=$(PNR_DIR)/$(1) FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) \
+	DESIGN=$(1) PNR_DIR=$(PNR_DIR)/$(1) FLOW_DIR=$(FLOW_DIR) HOOK_DIR=$(HOOK_DIR) THREADS=$(or $(5),$(THREADS)) \
 	NETLIST=$(NETLIST_$(1)) SDC=$(SDC_$(1)) \
 	EXTRA_LEF="$(EXTRA_LEF_$(1))" EXTRA_LIB="$(EXTRA_LIB_$(1))" \
-	  $(PNR) $(call stage_script,$(1),$(4)) > $(PNR_DIR)/$(1)/logs/$(2).log 2>&1 \
+	  $(if $(5),$(ROUTE_PNR),$(PNR)) $(call stage_script,$(1),$(4)) > $(PNR_DIR)/$(1)/logs/$(2).log 2>&1 \
 	  || { tail -20 $(PNR_DIR)/$(1)/logs/$(2).log; exit 1; }; \
 	echo "$(2) $$$$(( $$$$(date +%s) - start )) s" >> $(PNR_DIR)/$(1)/logs/times.txt
 endef
@@ -60,27 +67,64 @@ $(foreach level,fvt_part fvt_top,$(eval $(call pnr_stage,$(level),5_pdn,$(PNR_DI
 $(foreach level,fvt_part fvt_top,$(eval $(call pnr_stage,$(level),6_scan_swap,$(PNR_DIR)/$(level)/5_pdn.odb,scan_swap)))
 $(foreach level,fvt_part fvt_top,$(eval $(call pnr_stage,$(level),7_place,$(PNR_DIR)/$(level)/6_scan_swap.odb,place)))
 $(foreach level,fvt_part fvt_top,$(eval $(call pnr_stage,$(level),8_scan_stitch,$(PNR_DIR)/$(level)/7_place.odb,scan_stitch)))
+$(foreach level,fvt_part fvt_top,$(eval $(call pnr_stage,$(level),9_cts,$(PNR_DIR)/$(level)/8_scan_stitch.odb,cts)))
+$(foreach level,fvt_part fvt_top,$(eval $(call pnr_stage,$(level),10_repair,$(PNR_DIR)/$(level)/9_cts.odb,repair)))
+$(foreach level,fvt_part fvt_top,$(eval $(call pnr_stage,$(level),11_groute,$(PNR_DIR)/$(level)/10_repair.odb,groute)))
+$(foreach level,fvt_part fvt_top,$(eval $(call pnr_stage,$(level),12_droute,$(PNR_DIR)/$(level)/11_groute.odb,droute,$(ROUTE_THREADS))))
+$(foreach level,fvt_part fvt_top,$(eval $(call pnr_stage,$(level),13_fill,$(PNR_DIR)/$(level)/12_droute.odb,final)))
+
+# The final database and DEF come with the fill stage
+$(PNR_DIR)/%/final.odb $(PNR_DIR)/%/final.def: $(PNR_DIR)/%/13_fill.odb
+	@test -f $@ || { echo "$@ missing after 13_fill"; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Partition views for the top
 # ----------------------------------------------------------------------------
 # One session a corner, so that no model takes another corner's delays
-$(PART_VIEWS) &: $(PNR_DIR)/fvt_part/$(PNR_LAST).odb $(FLOW_DIR)/fvt_part/abstract.tcl
+$(PART_VIEWS) &: $(PNR_DIR)/fvt_part/$(PART_VIEW_STAGE).odb $(FLOW_DIR)/fvt_part/abstract.tcl \
+                 $(FLOW_DIR)/platform.tcl $(SDC_fvt_part)
 	@for corner in $(PART_CORNERS); do \
 	  echo "layout fvt_part views, $$corner"; \
 	  DESIGN=fvt_part PNR_DIR=$(PNR_DIR)/fvt_part FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) \
-	  SDC=$(SDC_fvt_part) CORNER=$$corner \
+	  SDC=$(SDC_fvt_part) CORNER=$$corner VIEW_STAGE=$(PART_VIEW_STAGE) \
 	    $(PNR) $(FLOW_DIR)/fvt_part/abstract.tcl > $(PNR_DIR)/fvt_part/logs/abstract_$$corner.log 2>&1 \
 	    || { tail -20 $(PNR_DIR)/fvt_part/logs/abstract_$$corner.log; exit 1; }; \
 	done
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+# The routed DEF with the cells' GDS, cells kept as instances. The SRAMs and
+# queue memories have no GDS in the kit and stay empty cells, black boxes to
+# sign-off; the top takes each partition's own GDS.
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+GDS_fvt_part   :=
+GDS_fvt_top    := $(PNR_DIR)/fvt_part/final.gds
+
+$(PNR_DIR)/fvt_part/final.gds: $(PNR_DIR)/fvt_part/final.def $(FLOW_DIR)/gds.py
+$(PNR_DIR)/fvt_top/final.gds: $(PNR_DIR)/fvt_top/final.def $(FLOW_DIR)/gds.py $(PNR_DIR)/fvt_part/final.gds
+
+$(PNR_DIR)/%/final.gds:
+	@echo "layout $* gds"
+	@start=$$(date +%s); \
+	$(KLAYOUT_PYTHON) $(FLOW_DIR)/gds.py --design $* --def $(PNR_DIR)/$*/final.def \
+	  --lef "$(EXTRA_LEF_$*)" --gds "$(GDS_$*)" --empty 'fakeram_.*|fakeregfile_.*' --out $@ \
+	  > $(PNR_DIR)/$*/logs/14_gds.log 2>&1 \
+	  || { tail -20 $(PNR_DIR)/$*/logs/14_gds.log; exit 1; }; \
+	echo "14_gds $$(( $$(date +%s) - start )) s" >> $(PNR_DIR)/$*/logs/times.txt
 
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
 .PHONY: place place-fvt_part place-fvt_top
 place: place-fvt_part place-fvt_top
-place-fvt_part: $(PNR_DIR)/fvt_part/$(PNR_LAST).odb $(PART_VIEWS)
+place-fvt_part: $(PNR_DIR)/fvt_part/$(PNR_LAST).odb
 place-fvt_top: $(PNR_DIR)/fvt_top/$(PNR_LAST).odb
+
+.PHONY: layout layout-fvt_part layout-fvt_top
+layout: layout-fvt_part layout-fvt_top
+layout-fvt_part: $(PNR_DIR)/fvt_part/final.gds $(PART_VIEWS)
+layout-fvt_top: $(PNR_DIR)/fvt_top/final.gds
 
 # Layout pictures for the documents, drawn from the DEF. Cells are drawn
 # only where a row is at least a pixel high, hence the top's width.

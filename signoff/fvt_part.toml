@@ -63,6 +63,17 @@ stage  = "layout"
 reason = "scan flops are swapped in and the chains stitched after placement, and the RTL leaves scan_in unread and ties scan_out low"
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+# test_mode is a port of every level so that the partition and the top share
+# one scan interface; it only bypasses the top's reset synchronizers, and the
+# partition has none.
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the partition holds no reset synchronizer for test_mode to bypass"
+
+# ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
 # Enable duty of one table SRAM in the sustained workload, estimated from the

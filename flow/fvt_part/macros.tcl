@@ -47,6 +47,7 @@ set height   [microns [$master getHeight]]
 set row_height 0.270
 set y [expr {$core_ury - $height}]
 set y [expr {floor(($y - [microns [$core yMin]]) / $row_height) * $row_height + [microns [$core yMin]]}]
+set y [y_on_pin_tracks $master $y]
 set x $core_llx
 set index 0
 foreach {bank pair} $banks {

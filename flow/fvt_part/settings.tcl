@@ -1,5 +1,5 @@
 # ============================================================================
-# settings.tcl : partition floorplan and scan targets
+# settings.tcl : partition floorplan, clock, repair and scan settings
 # ============================================================================
 
 set utilization     0.53
@@ -16,6 +16,16 @@ set pin_layer       M4
 set signal_layers   M2-M6
 set top_layer       M6
 set place_density   0.60
+
+# Clock tree and repair
+set root_gates      {u_lane_gate u_window_gate u_writeback_gate u_sweep_gate}
+set clock_macros    fakeram_256x128
+set clock_buffers   {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_skew      30
+set setup_margin    10
+set slew_margin     15
+set mode_ports      {scan_en test_mode}
+set hold_margin     20
 
 # Scan chains by clock port: port bits
 set scan_chains {

@@ -61,6 +61,7 @@ set height [microns [$master getHeight]]
 set row_height 0.270
 set site_width 0.054
 set y [expr {floor(([microns [$core yMax]] - $height) / $row_height) * $row_height}]
+set y [y_on_pin_tracks $master $y]
 set x [expr {round(($die_width / 2.0 - $regfile_channel / 2.0 - $width) / $site_width) * $site_width}]
 place_macro -macro_name [[lindex $memories 0] getName] -location [list $x $y] -orientation MY -exact
 set x [expr {$x + $width + $regfile_channel}]

@@ -35,7 +35,8 @@ set m9_offset    [expr {fmod($first_column - 4.0 - 0.8 + 25.0, 25.0)}]
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.64 -pitch 10.8 -offset 2.0
+lassign $m7_straps m7_offset m7_width m7_spacing m7_pitch
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset
 add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6  -pitch 12.5 -offset 3.0
 add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 6.4  -pitch 25.0 -offset $m9_offset
 add_pdn_connect -grid core -layers {M1 M2}

@@ -41,6 +41,18 @@ foreach {pattern edge part} $pin_sides {
   lassign [dict get $stretch $part] begin end
   set_io_pin_constraint -pin_names [get_ports $pattern] -region $edge:$begin-$end
 }
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks
+# North and south pins keep off M7, and off the stretches under each pair of
+# M7 supply straps, whose via stacks to the rails at the die's edge pass
+# through M5; a pin there is shorted or shut in
+lassign $m7_straps m7_offset m7_width m7_spacing m7_pitch
+set excluded {}
+for {set x $m7_offset} {$x < $die_width} {set x [expr {$x + $m7_pitch}]} {
+  set begin [expr {max(0.0, $x - 0.2)}]
+  set end   [expr {min($die_width, $x + 2 * $m7_width + $m7_spacing + 0.2)}]
+  foreach edge {top bottom} {
+    lappend excluded -exclude $edge:$begin-$end
+  }
+}
+place_pins -hor_layers {M4 M6} -ver_layers M5 -min_distance 2 -min_distance_in_tracks {*}$excluded
 
 save_stage 3_pins

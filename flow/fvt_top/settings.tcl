@@ -1,5 +1,5 @@
 # ============================================================================
-# settings.tcl : top floorplan and scan targets
+# settings.tcl : top floorplan, clock, repair and scan settings
 # ============================================================================
 
 set partition_master  fvt_part
@@ -14,8 +14,19 @@ set keepout_size      40.0
 set keepout_south     33.0
 set keepout_layers    {M1 M2 M3 M4 M5 M6 M7}
 set signal_layers     M2-M7
+set m7_straps         {2.0 0.544 0.64 10.8}
 set top_layer         M7
 set place_density     0.60
+
+# Clock tree and repair
+set root_gates        {}
+set clock_macros      {fakeregfile_64x64 fvt_part}
+set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_skew        30
+set setup_margin      10
+set slew_margin       15
+set mode_ports        {scan_en test_mode}
+set hold_margin       15
 
 # Partition copies: orientation and corner
 set partitions {

@@ -1,0 +1,136 @@
+# ============================================================================
+# cts.tcl : clock tree with root gates and macro clocks
+# ============================================================================
+
+source $::env(FLOW_DIR)/platform.tcl
+source $::env(FLOW_DIR)/$design/settings.tcl
+
+open_stage 8_scan_stitch
+set_routing_layers -signal $signal_layers
+set block [ord::get_db_block]
+
+proc center {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# ----------------------------------------------------------------------------
+# Root gates
+# ----------------------------------------------------------------------------
+# Each root gate stands at the centre of the sinks it drives, so that its
+# group's tree starts there, and the register that holds its enable stands
+# beside it. Placement pulls the gates to the clock port and their enable
+# registers to the pipeline valids, which lengthens the gated trees and the
+# enable paths, whose check is against the gate's earlier clock.
+set moved {}
+foreach group $root_gates {
+  set gate [$block findInst $group.u_gate.u_icg]
+  if {$gate eq "NULL"} {
+    error "no root gate $group"
+  }
+
+  # The enable register and the inverter or buffer after its QN
+  set chain {}
+  set driver [driver_of [[$gate findITerm ENA] getNet]]
+  while {[regexp {^(INV|BUF)} [[$driver getMaster] getName]]} {
+    lappend chain $driver
+    set driver [driver_of [[$driver findITerm A] getNet]]
+  }
+  if {![regexp {^(DFF|SDF)} [[$driver getMaster] getName]]} {
+    error "the enable of $group comes from [$driver getName], not a register"
+  }
+  lappend chain $driver
+
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [center [$iterm getInst]] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr count
+    }
+  }
+  set x [expr {$sum_x / $count - [[$gate getMaster] getWidth] / 2}]
+  set y [expr {$sum_y / $count}]
+  $gate setLocation $x $y
+  foreach inst $chain {
+    set x [expr {$x - [[$inst getMaster] getWidth]}]
+    $inst setLocation $x $y
+  }
+  lappend moved $group $gate $chain [list [expr {$sum_x / $count}] $y]
+}
+detailed_placement
+
+foreach {group gate chain target} $moved {
+  lassign [center $gate] gate_x gate_y
+  lassign [center [lindex $chain end]] enable_x enable_y
+  puts [format "root gate %-18s %4d sinks, at %7.2f %7.2f (centre %7.2f %7.2f), enable %s %.2f um away" \
+    $group [expr {[llength [[[$gate findITerm GCLK] getNet] getITerms]] - 1}] \
+    [microns $gate_x] [microns $gate_y] [microns [lindex $target 0]] [microns [lindex $target 1]] \
+    [[lindex $chain end] getName] [microns [expr {abs($gate_x - $enable_x) + abs($gate_y - $enable_y)}]]]
+  foreach inst [concat $gate $chain] {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Tree
+# ----------------------------------------------------------------------------
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers end] \
+  -max_skew $clock_skew
+detailed_placement
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+use_clock_tree
+estimate_parasitics -placement
+report_cts -out_file $build_dir/reports/9_cts.cts.rpt
+set report $build_dir/reports/9_cts.clock.rpt
+with_output_to_variable skew {report_clock_skew -digits 1}
+with_output_to_variable hold_skew {report_clock_skew -hold -digits 1}
+with_output_to_variable latency {report_clock_latency -digits 1}
+with_output_to_variable internal {report_clock_latency -include_internal_latency -digits 1}
+set channel [open $report w]
+puts $channel "$skew\n$hold_skew\n$latency\nwith the macros' own tree delay\n$internal"
+close $channel
+puts "$skew\n$latency"
+
+# The tree builder takes the macros' clock pins as sinks of the register
+# tree, a block's pin early by the tree delay of its model. Their latency
+# is set against the registers' range.
+set channel [open $report a]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $clock_macros} {
+    continue
+  }
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+    if {[get_property $pin direction] ne "input" || ![sta::is_clock $pin]} {
+      continue
+    }
+    with_output_to_variable text {report_checks -from $pin -path_delay max -format full}
+    if {[regexp {([-0-9.]+)\s+[-0-9.]+\s+clock network delay} $text -> arrival]} {
+      set line [format "macro clock %-48s latency %6.1f ps" [get_full_name $pin] $arrival]
+      puts $channel $line
+      puts $line
+    }
+  }
+}
+close $channel
+
+report_placed_timing 9_cts
+
+save_stage 9_cts
