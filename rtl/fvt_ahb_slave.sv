@@ -126,10 +126,8 @@ module fvt_ahb_slave (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       request_q <= 1'b0;
-    end else if (launch) begin
-      request_q <= 1'b1;
-    end else if (answer) begin
-      request_q <= 1'b0;
+    end else if (launch || answer) begin
+      request_q <= launch;
     end
   end
 

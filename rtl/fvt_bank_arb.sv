@@ -18,6 +18,10 @@ module fvt_bank_arb
   input  logic               upd_aged_update,
   input  logic               upd_aged_sweep,
 
+  // Sweep read promoted at the next edge unless it issues now, and its bank
+  input  logic               sweep_aging,
+  input  logic               sweep_bank,
+
   // Write-back read of one macro
   input  logic               wb_req,
   input  logic               wb_bank,
@@ -89,7 +93,8 @@ module fvt_bank_arb
     assign upd_alone[b] = upd_req & (upd_bank == b[0]) & ~reserved[b]
                         & ~(wb_req & (wb_bank == b[0]) & ~upd_over_wb);
     assign wb_alone[b]  = wb_req & (wb_bank == b[0]) & ~reserved[b]
-                        & ~(upd_req & (upd_bank == b[0]) & upd_over_wb);
+                        & ~(upd_req & (upd_bank == b[0]) & upd_over_wb)
+                        & ~(sweep_aging & (sweep_bank == b[0]) & ~wb_aged & ~wb_first);
   end
 
   // Each grant starts from its request, so that an unset bank register of an

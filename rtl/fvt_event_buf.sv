@@ -36,6 +36,7 @@ module fvt_event_buf
   logic [PEXP_W-1:0]  push_data_q;
   logic               release_q;
   logic [PEXP_W-1:0]  store [STORE_DEPTH];
+  logic [PEXP_W-1:0]  store_head;
   logic [PTR_W-1:0]   write_ptr;
   logic [PTR_W-1:0]   read_ptr;
   logic [COUNT_W-1:0] stored;
@@ -90,17 +91,28 @@ module fvt_event_buf
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (out_free && from_store) begin
-      exp_data <= store[read_ptr];
-    end else if (direct) begin
-      exp_data <= push_data_q;
+  // The store has no power-of-two depth, so it is read and written by
+  // compare to keep the unused pointer value from reading an undefined word
+  always_comb begin
+    store_head = '0;
+    for (int i = 0; i < STORE_DEPTH; i++) begin
+      if (read_ptr == PTR_W'(i)) begin
+        store_head = store[i];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (store_write) begin
-      store[write_ptr] <= push_data_q;
+    if ((out_free && from_store) || direct) begin
+      exp_data <= direct ? push_data_q : store_head;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < STORE_DEPTH; i++) begin
+      if (store_write && write_ptr == PTR_W'(i)) begin
+        store[i] <= push_data_q;
+      end
     end
   end
 

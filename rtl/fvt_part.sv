@@ -65,6 +65,14 @@ module fvt_part
   // ===========================================================================
   // Port registers (P0)
   // ===========================================================================
+  // The reset pin is registered like every other input, so the partition
+  // enters and leaves reset one cycle after its pin
+  logic reset_n;
+
+  always_ff @(posedge core_clk) begin
+    reset_n <= rst_n;
+  end
+
   logic [TICK_W-1:0]  tick;
   logic [7:0]         sweep_interval;
   logic [TICK_W-1:0]  idle_timeout;
@@ -83,7 +91,7 @@ module fvt_part
                      | (sweep_en != cfg_sweep_en);
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       tick            <= '0;
       sweep_interval  <= 8'd16;
       idle_timeout    <= 8'd64;
@@ -121,7 +129,7 @@ module fvt_part
     .WIDTH (REQ_W)
   ) u_req_queue (
     .clk          (core_clk),
-    .rst_n        (rst_n),
+    .rst_n        (reset_n),
     .push         (req_push),
     .push_data    (req_data),
     .pop          (req_pop),
@@ -135,7 +143,7 @@ module fvt_part
     .WIDTH (PUPD_W)
   ) u_upd_queue (
     .clk          (core_clk),
-    .rst_n        (rst_n),
+    .rst_n        (reset_n),
     .push         (upd_push),
     .push_data    (upd_data),
     .pop          (upd_pop),
@@ -159,7 +167,7 @@ module fvt_part
 
   fvt_root_gate u_lane_gate (
     .clk         (core_clk),
-    .rst_n       (rst_n),
+    .rst_n       (reset_n),
     .scan_en     (scan_en),
     .enable_next (lane_enable_next),
     .gclk        (lane_clk)
@@ -167,7 +175,7 @@ module fvt_part
 
   fvt_root_gate u_window_gate (
     .clk         (core_clk),
-    .rst_n       (rst_n),
+    .rst_n       (reset_n),
     .scan_en     (scan_en),
     .enable_next (window_enable_next),
     .gclk        (window_clk)
@@ -175,7 +183,7 @@ module fvt_part
 
   fvt_root_gate u_writeback_gate (
     .clk         (core_clk),
-    .rst_n       (rst_n),
+    .rst_n       (reset_n),
     .scan_en     (scan_en),
     .enable_next (writeback_enable_next),
     .gclk        (writeback_clk)
@@ -183,7 +191,7 @@ module fvt_part
 
   fvt_root_gate u_sweep_gate (
     .clk         (core_clk),
-    .rst_n       (rst_n),
+    .rst_n       (reset_n),
     .scan_en     (scan_en),
     .enable_next (sweep_enable_next),
     .gclk        (sweep_clk)
@@ -241,7 +249,7 @@ module fvt_part
     .IDX_W        (IDX_W)
   ) u_window (
     .clk           (window_clk),
-    .rst_n         (rst_n),
+    .rst_n         (reset_n),
     .look_keyed    (look_keyed),
     .look_key      (look_key),
     .look_set      (look_set),
@@ -303,6 +311,7 @@ module fvt_part
   logic               sweep_issue;
   logic               sweep_pending;
   logic               sweep_aged;
+  logic               sweep_aging;
   logic [SET_W-1:0]   sweep_set;
   logic               sweep_room;
   logic               sweep_window_room;
@@ -329,7 +338,7 @@ module fvt_part
     .AGE_LIMIT    (AGE_LIMIT)
   ) u_lanes (
     .clk                 (lane_clk),
-    .rst_n               (rst_n),
+    .rst_n               (reset_n),
     .desc_valid          (req_head_valid),
     .desc_key            (req_head[REQ_HASH_LSB +: KEY_W]),
     .desc_payload        (req_head[REQ_HASH_LSB-1:0]),
@@ -425,7 +434,7 @@ module fvt_part
     .AGE_LIMIT (AGE_LIMIT)
   ) u_writeback (
     .clk             (writeback_clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_n),
     .cand_found      (cand_found),
     .cand_idx        (cand_idx),
     .cand_set        (cand_set),
@@ -457,7 +466,7 @@ module fvt_part
 
   fvt_table_clear u_table_clear (
     .clk           (writeback_clk),
-    .rst_n         (rst_n),
+    .rst_n         (reset_n),
     .clearing      (clearing),
     .row           (clear_row),
     .done          (clear_done),
@@ -482,6 +491,8 @@ module fvt_part
     .upd_is_sweep    (upd_is_sweep),
     .upd_aged_update (upd_aged_update),
     .upd_aged_sweep  (upd_aged_sweep),
+    .sweep_aging     (sweep_aging),
+    .sweep_bank      (sweep_set[KEY_BANK]),
     .wb_req          (wb_req),
     .wb_bank         (wb_bank),
     .wb_half         (wb_half),
@@ -554,7 +565,7 @@ module fvt_part
   fvt_sweep u_sweep (
     .clk               (core_clk),
     .group_clk         (sweep_clk),
-    .rst_n             (rst_n),
+    .rst_n             (reset_n),
     .cfg_interval      (sweep_interval),
     .cfg_sweep_en      (sweep_en),
     .clear_done        (clear_done),
@@ -562,9 +573,9 @@ module fvt_part
     .done              (sweep_done),
     .more              (sweep_more),
     .done_set          (sweep_done_set),
-    .event_room        (sweep_event_room),
     .pending           (sweep_pending),
     .aged              (sweep_aged),
+    .aging             (sweep_aging),
     .set               (sweep_set),
     .blocked           (stat_sweep_blocked),
     .group_active_next (sweep_group_active_next)
@@ -574,7 +585,7 @@ module fvt_part
     .EVENT_DEPTH (EVENT_DEPTH)
   ) u_event_buf (
     .clk              (core_clk),
-    .rst_n            (rst_n),
+    .rst_n            (reset_n),
     .push             (event_push),
     .push_data        (event_data),
     .reserve_update   (upd_push),
@@ -596,7 +607,7 @@ module fvt_part
     .IDX_W        (IDX_W)
   ) u_admit (
     .clk             (core_clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_n),
     .req_valid       (req_valid),
     .upd_valid       (upd_valid),
     .req_count_next  (req_count_next),
@@ -640,7 +651,7 @@ module fvt_part
   end
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       stat_window_occupancy <= '0;
     end else begin
       stat_window_occupancy <= occupancy;

@@ -18,10 +18,10 @@ module fvt_sweep
   input  logic              done,
   input  logic              more,
   input  logic [SET_W-1:0]  done_set,
-  input  logic              event_room,
 
   output logic              pending,
   output logic              aged,
+  output logic              aging,
   output logic [SET_W-1:0]  set,
   output logic              blocked,
   output logic              group_active_next
@@ -33,14 +33,17 @@ module fvt_sweep
   // ---------------------------------------------------------------------------
   // Interval count
   // ---------------------------------------------------------------------------
-  // Counts cycles since the last read. The next read is due after one
-  // interval and goes ahead of every other access after two.
+  // Counts cycles since the last read of a new set. The next read is due
+  // after one interval and goes ahead of every other access after two.
+  // Reads of a set already visited in this pass leave the count running, so
+  // that they never push the schedule back.
   logic [8:0] count;
   logic [8:0] count_next;
   logic       running;
   logic       due;
   logic       due_next;
   logic       overdue;
+  logic       advance;
 
   assign running = cfg_sweep_en & clear_done;
 
@@ -48,14 +51,18 @@ module fvt_sweep
   // reads can follow one interval apart
   always_comb begin
     count_next = count;
-    if (issue) begin
+    if (advance) begin
       count_next = 9'd1;
     end else if (running && count != 9'h1FF) begin
       count_next = count + 9'd1;
     end
   end
 
-  // The compares are registered so that the sweep request starts from flops
+  // The compares are registered so that the sweep request starts from flops.
+  // In the last cycle before the read is promoted, write-back reads that are
+  // not promoted themselves keep off its bank, because such a read would hold
+  // the bank with its write in the next cycle, which a promoted read cannot
+  // pass.
   assign due_next = count_next >= {1'b0, cfg_interval};
 
   always_ff @(posedge clk) begin
@@ -63,10 +70,12 @@ module fvt_sweep
       count   <= '0;
       due     <= 1'b0;
       overdue <= 1'b0;
+      aging   <= 1'b0;
     end else begin
       count   <= count_next;
       due     <= due_next;
       overdue <= count_next >= {cfg_interval, 1'b0};
+      aging   <= running & (count_next == {cfg_interval, 1'b0} - 9'd1);
     end
   end
 
@@ -84,11 +93,13 @@ module fvt_sweep
   logic [SET_W-1:0] done_set_q;
   logic [SET_W-1:0] pointer;
   logic [SET_W-1:0] pointer_next;
+  logic [SET_W-1:0] front;
   logic [SET_W-1:0] behind;
   logic [2:0]       in_flight;
   logic [2:0]       in_flight_next;
 
-  assign behind = pointer - done_set_q;
+  assign behind  = pointer - done_set_q;
+  assign advance = issue & (pointer == front);
 
   always_comb begin
     pointer_next   = pointer;
@@ -111,6 +122,7 @@ module fvt_sweep
       more_q    <= 1'b0;
       again     <= 1'b0;
       pointer   <= '0;
+      front     <= '0;
       in_flight <= '0;
     end else begin
       done_q    <= done;
@@ -118,6 +130,9 @@ module fvt_sweep
       again     <= again_next;
       pointer   <= pointer_next;
       in_flight <= in_flight_next;
+      if (advance) begin
+        front <= front + 9'd1;
+      end
     end
   end
 
@@ -136,11 +151,22 @@ module fvt_sweep
   // ---------------------------------------------------------------------------
   // Status
   // ---------------------------------------------------------------------------
+  // Blocked while a promoted read is not issued, whatever holds it, while a
+  // set waits to be read again, and while the pointer is back on sets that
+  // this pass has already read. The count restarts only at a read of a new
+  // set, so at most 2 x cfg_interval unblocked cycles separate two such
+  // reads, and a pass of 512 sets takes at most 1024 x cfg_interval. With
+  // the tick prescale at 8 x cfg_interval or more and held while blocked,
+  // that is 128 ticks.
+  logic revisit;
+
+  assign revisit = pointer != front;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       blocked <= 1'b0;
     end else begin
-      blocked <= pending & ~event_room;
+      blocked <= running & ((overdue & ~issue) | again | revisit);
     end
   end
 
