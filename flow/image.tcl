@@ -1,5 +1,5 @@
 # ============================================================================
-# image.tcl : layout picture from a placed DEF
+# image.tcl : layout picture from a stage's DEF
 # ============================================================================
 
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
@@ -16,7 +16,7 @@ if {[info exists ::env(EXTRA_LEF)]} {
     read_lef $file
   }
 }
-read_def $build_dir/8_scan_stitch.def
+read_def $build_dir/$::env(IMAGE_STAGE).def
 
 # Cells, macros, blockages and pins; wires and tracks would hide the
 # placement at this scale
