@@ -52,6 +52,11 @@ set read_options {}
 foreach box $env(BLACKBOXES) {
   lappend read_options -blackbox $box
 }
+# The reset synchronizers keep their borders, so that the test-mode bypass
+# stays one mux ahead of the logic and the raw reset reaches no other register
+if {$level eq "fvt_top"} {
+  set_keep_hierarchy -ports fvt_reset_sync
+}
 read_rtl -top $level {*}$read_options {*}$env(RTL)
 
 # Registers pair by name and polarity with the RTL, so that the equivalence
