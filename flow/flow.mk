@@ -124,7 +124,12 @@ place-fvt_top: $(PNR_DIR)/fvt_top/$(PNR_LAST).odb
 .PHONY: layout layout-fvt_part layout-fvt_top
 layout: layout-fvt_part layout-fvt_top
 layout-fvt_part: $(PNR_DIR)/fvt_part/final.gds $(PART_VIEWS)
-layout-fvt_top: $(PNR_DIR)/fvt_top/final.gds
+layout-fvt_top: $(PNR_DIR)/fvt_top/final.gds signoff/fvt_top.sources.toml
+
+# Bump feed points for the top's drop analysis follow its grid, which is
+# centred on the die; the file is committed so that sign-off reads it unbuilt
+signoff/fvt_top.sources.toml: $(PNR_DIR)/fvt_top/5_pdn.odb scripts/power_sources.py
+	$(PYTHON) scripts/power_sources.py --def $(PNR_DIR)/fvt_top/5_pdn.def --out $@
 
 # Layout pictures for the documents, drawn from the DEF. Cells are drawn
 # only where a row is at least a pixel high, hence the top's width.

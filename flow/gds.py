@@ -54,8 +54,16 @@ for cell in layout.each_cell():
     if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA"):
         cell.clear()
 
-# A block's GDS brings its own tree, kit cells and vias included
+# A block's GDS brings its own tree, kit cells and vias included. The top's
+# DEF can name a via as the block does but draw it otherwise, so the top's
+# own via of such a name is renamed first
 for path in block_gds:
+    block = db.Layout()
+    block.read(path)
+    block_names = {cell.name for cell in block.each_cell()}
+    for cell in layout.each_cell():
+        if cell.name.startswith("VIA") and cell.name in block_names:
+            cell.name = f"{args.design}_{cell.name}"
     layout.read(path)
 
 # Each kit cell takes the library's layout once, so a cell that a block's
@@ -68,18 +76,6 @@ for path in cell_gds:
         if target is not None:
             target.clear()
     layout.read(path)
-
-# A via of the same name from the DEF and a block's GDS has the same shapes,
-# which are merged once
-for cell in layout.each_cell():
-    if cell.name.startswith("VIA"):
-        for layer in layout.layer_indexes():
-            shapes = cell.shapes(layer)
-            if shapes.size() > 1:
-                region = db.Region(shapes)
-                region.merge()
-                shapes.clear()
-                shapes.insert(region)
 
 # ----------------------------------------------------------------------------
 # Checks

@@ -2,7 +2,7 @@
 # fvt_top.toml : sign-off configuration of the top level
 # ============================================================================
 
-include = "signoff/fvt_top.limits.toml"
+include = ["signoff/fvt_top.limits.toml", "signoff/fvt_top.sources.toml"]
 design  = "designs/fvt_top.json"
 
 # ----------------------------------------------------------------------------
@@ -76,9 +76,10 @@ from   = ["u_ahb_slave.request_q"]
 reason = "AHB request, the fabric side of the four-phase handshake, into the core side's two-flop synchronizer"
 
 [[crossing]]
-scheme = "synchroniser"
-from   = ["u_regs.acknowledge_q"]
-reason = "acknowledge, the core side of the four-phase handshake, into the fabric side's two-flop synchronizer"
+scheme   = "synchroniser"
+from     = ["u_regs.acknowledge_q"]
+gated_by = ["u_fabric_reset.held_n"]
+reason   = "acknowledge, the core side of the four-phase handshake, into the fabric side's two-flop synchronizer, which the synchronized fabric reset clears"
 
 [[crossing]]
 scheme = "qualified"
@@ -89,6 +90,16 @@ reason = "the request payload loads only when a request starts and holds until t
 scheme = "qualified"
 from   = ["u_regs.read_data_q", "u_regs.error_q"]
 reason = "read data and error flag change only while the acknowledge is low, and the fabric side loads them once the synchronized acknowledge rises"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+# The slave serves SEQ as NONSEQ and BUSY as IDLE, so htrans[1] alone decides
+# whether a transfer is taken.
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]"]
+reason = "SEQ is served as NONSEQ and BUSY as IDLE, so only htrans[1] is read"
 
 # ----------------------------------------------------------------------------
 # Scan
@@ -110,56 +121,3 @@ reason = "scan flops are swapped in and the chains stitched after placement, and
 mode     = "func"
 macro_mw = { fakeregfile_64x64 = 1.5 }
 
-# VDD and VSS bumps alternate in a checkerboard on a 50 um pitch, centred on
-# the 336.744 x 275.4 um die: columns at x = 18.372 + 50i, rows at
-# y = 12.700 + 50j, VDD where i + j is even. Under each bump column runs one
-# M9 strap of each net, VDD 4 um west and VSS 4 um east of the column, so a
-# bump of 16 um lands on both and joins its own net's. Each bump feeds its
-# strap at three points 6 um apart, the length of strap under the bump.
-[power.sources]
-VDD = [
-  ["M9",  14.372,   6.700], ["M9",  14.372,  12.700], ["M9",  14.372,  18.700],
-  ["M9", 114.372,   6.700], ["M9", 114.372,  12.700], ["M9", 114.372,  18.700],
-  ["M9", 214.372,   6.700], ["M9", 214.372,  12.700], ["M9", 214.372,  18.700],
-  ["M9", 314.372,   6.700], ["M9", 314.372,  12.700], ["M9", 314.372,  18.700],
-  ["M9",  64.372,  56.700], ["M9",  64.372,  62.700], ["M9",  64.372,  68.700],
-  ["M9", 164.372,  56.700], ["M9", 164.372,  62.700], ["M9", 164.372,  68.700],
-  ["M9", 264.372,  56.700], ["M9", 264.372,  62.700], ["M9", 264.372,  68.700],
-  ["M9",  14.372, 106.700], ["M9",  14.372, 112.700], ["M9",  14.372, 118.700],
-  ["M9", 114.372, 106.700], ["M9", 114.372, 112.700], ["M9", 114.372, 118.700],
-  ["M9", 214.372, 106.700], ["M9", 214.372, 112.700], ["M9", 214.372, 118.700],
-  ["M9", 314.372, 106.700], ["M9", 314.372, 112.700], ["M9", 314.372, 118.700],
-  ["M9",  64.372, 156.700], ["M9",  64.372, 162.700], ["M9",  64.372, 168.700],
-  ["M9", 164.372, 156.700], ["M9", 164.372, 162.700], ["M9", 164.372, 168.700],
-  ["M9", 264.372, 156.700], ["M9", 264.372, 162.700], ["M9", 264.372, 168.700],
-  ["M9",  14.372, 206.700], ["M9",  14.372, 212.700], ["M9",  14.372, 218.700],
-  ["M9", 114.372, 206.700], ["M9", 114.372, 212.700], ["M9", 114.372, 218.700],
-  ["M9", 214.372, 206.700], ["M9", 214.372, 212.700], ["M9", 214.372, 218.700],
-  ["M9", 314.372, 206.700], ["M9", 314.372, 212.700], ["M9", 314.372, 218.700],
-  ["M9",  64.372, 256.700], ["M9",  64.372, 262.700], ["M9",  64.372, 268.700],
-  ["M9", 164.372, 256.700], ["M9", 164.372, 262.700], ["M9", 164.372, 268.700],
-  ["M9", 264.372, 256.700], ["M9", 264.372, 262.700], ["M9", 264.372, 268.700],
-]
-VSS = [
-  ["M9",  72.372,   6.700], ["M9",  72.372,  12.700], ["M9",  72.372,  18.700],
-  ["M9", 172.372,   6.700], ["M9", 172.372,  12.700], ["M9", 172.372,  18.700],
-  ["M9", 272.372,   6.700], ["M9", 272.372,  12.700], ["M9", 272.372,  18.700],
-  ["M9",  22.372,  56.700], ["M9",  22.372,  62.700], ["M9",  22.372,  68.700],
-  ["M9", 122.372,  56.700], ["M9", 122.372,  62.700], ["M9", 122.372,  68.700],
-  ["M9", 222.372,  56.700], ["M9", 222.372,  62.700], ["M9", 222.372,  68.700],
-  ["M9", 322.372,  56.700], ["M9", 322.372,  62.700], ["M9", 322.372,  68.700],
-  ["M9",  72.372, 106.700], ["M9",  72.372, 112.700], ["M9",  72.372, 118.700],
-  ["M9", 172.372, 106.700], ["M9", 172.372, 112.700], ["M9", 172.372, 118.700],
-  ["M9", 272.372, 106.700], ["M9", 272.372, 112.700], ["M9", 272.372, 118.700],
-  ["M9",  22.372, 156.700], ["M9",  22.372, 162.700], ["M9",  22.372, 168.700],
-  ["M9", 122.372, 156.700], ["M9", 122.372, 162.700], ["M9", 122.372, 168.700],
-  ["M9", 222.372, 156.700], ["M9", 222.372, 162.700], ["M9", 222.372, 168.700],
-  ["M9", 322.372, 156.700], ["M9", 322.372, 162.700], ["M9", 322.372, 168.700],
-  ["M9",  72.372, 206.700], ["M9",  72.372, 212.700], ["M9",  72.372, 218.700],
-  ["M9", 172.372, 206.700], ["M9", 172.372, 212.700], ["M9", 172.372, 218.700],
-  ["M9", 272.372, 206.700], ["M9", 272.372, 212.700], ["M9", 272.372, 218.700],
-  ["M9",  22.372, 256.700], ["M9",  22.372, 262.700], ["M9",  22.372, 268.700],
-  ["M9", 122.372, 256.700], ["M9", 122.372, 262.700], ["M9", 122.372, 268.700],
-  ["M9", 222.372, 256.700], ["M9", 222.372, 262.700], ["M9", 222.372, 268.700],
-  ["M9", 322.372, 256.700], ["M9", 322.372, 262.700], ["M9", 322.372, 268.700],
-]
