@@ -117,7 +117,7 @@ eq-fvt_part eq-fvt_top: eq-%: $(SYNTH_DIR)/%/synth.v tools/eqcheck.job
 # One simulation for each run that the top's design file lists, with the
 # first clock's period added last, as the sign-off runs them
 SIM_DIR    := $(BUILD)/sim
-SIM_CELLS  := tb/cells/ICGx1_ASAP7_75t_L.v
+SIM_CELLS  := $(wildcard tb/cells/*.v)
 SIM_PERIOD  = $(call design_key,fvt_top,["clocks"][0]["period_ns"])
 SIM_SCALE   = $(shell $(PYTHON) -c 'import json; print(json.load(open("designs/fvt_top.json"))["bench"].get("timescale", ""))')
 
