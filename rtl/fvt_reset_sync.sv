@@ -42,7 +42,22 @@ module fvt_reset_sync #(
     end
   end
 
-  // Scan bypasses the synchronizer so that reset stays controllable
-  assign rst_out_n = test_mode ? rst_in_n : held_n;
+  // Scan bypasses the synchronizer so that reset stays controllable. The
+  // bypass is built from kit cells so that synthesis cannot fold the raw
+  // reset into a redundant term that stays live with test_mode at 0.
+  logic functional_mode;
+
+  INVx1_ASAP7_75t_L u_mode_inv (
+    .A(test_mode),
+    .Y(functional_mode)
+  );
+
+  AO22x1_ASAP7_75t_L u_bypass (
+    .A1(test_mode),
+    .A2(rst_in_n),
+    .B1(functional_mode),
+    .B2(held_n),
+    .Y (rst_out_n)
+  );
 
 endmodule
