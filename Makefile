@@ -62,3 +62,14 @@ ci: check-function ci-flow
 
 .PHONY: ci-flow
 ci-flow: eq-fvt_part early check-floorplan
+
+# ----------------------------------------------------------------------------
+# Whole sign-off, partition first, since the top needs its verdict
+# ----------------------------------------------------------------------------
+.PHONY: signoff
+signoff: layout
+	@status=0; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(THREADS) --out $(BUILD)/signoff/$$level || status=1; \
+	done; \
+	exit $$status

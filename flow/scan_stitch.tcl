@@ -97,6 +97,22 @@ proc port_net {name} {
   return $net
 }
 
+# A scan output gets a buffer of its own beside its pin, as every port has,
+# since the chain's last flop also drives functional logic
+proc buffer_output {name net} {
+  set block  [ord::get_db_block]
+  set label  [string map {[ _ ] {}} $name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] ${label}_buffer]
+  set driven [odb::dbNet_create $block ${label}_port]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $driven
+  set bterm [$block findBTerm $name]
+  $bterm connect $driven
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+}
+
 # A scan output that the netlist ties low is freed, with its tie cell
 proc free_output {name} {
   set bterm [[ord::get_db_block] findBTerm $name]
@@ -163,13 +179,14 @@ dict for {port bits} $scan_chains {
       }
     }
     free_output scan_out\[$bit\]
-    [[ord::get_db_block] findBTerm scan_out\[$bit\]] connect $previous
+    buffer_output scan_out\[$bit\] $previous
 
     puts $report [format "chain %2d  %-10s %5d flops %7.0f um  %s -> %s" $bit $port [llength $chain] \
       [microns $length] [[lindex $chain 0] getName] [[lindex $chain end] getName]]
   }
 }
 close $report
+global_connect
 
 # With the chains in, every endpoint must be constrained and every register
 # clocked; the scan inputs were the only open endpoints before
