@@ -13,71 +13,73 @@ area, pins, latency, credits and IR) held, with P1 named as the tightest
 path, which the plan's section 4.3 budgets.
 
 The faults, their fixes and the tests that cover them are below. The runs
-are those of the top-level testbench, selected with its +test argument.
+are those of the top-level testbench, selected with its +test argument, and
+each names the task within the run that covers the case.
 
 +--------+----------------------------------------------+-----------+----------------------------------------------+------------------------------------+
 | Id     | Failing case                                 | Severity  | Fix                                          | Covering test or run               |
 +========+==============================================+===========+==============================================+====================================+
-| DR-01  | An update evicts flow V from a full set      | high      | Window entries record set and way. A way     | Run +test=review, test dr01:       |
+| DR-01  | An update evicts flow V from a full set      | high      | Window entries record set and way. A way     | Run +test=review, task dr01:       |
 |        | while a descriptor of V is in P0. The        |           | claimed by a live entry of another flow does | installs into full sets while the  |
 |        | eviction's write waits behind reads, so the  |           | not match and is never a victim. An eviction | victim's descriptors are in        |
 |        | descriptor reads the old row, hits V and     |           | or sweep expiry claims its way until the     | flight.                            |
 |        | later writes V back over the installed flow. |           | write lands.                                 |                                    |
 |        | The sweep has the same race.                 |           |                                              |                                    |
 +--------+----------------------------------------------+-----------+----------------------------------------------+------------------------------------+
-| DR-02  | Root gate enables taken from the P0 valids   | high      | Each root gate is enabled by its own group's | Run +test=idle: a one-tick flow    |
-|        | stop the write-back and sweep groups at      |           | pending work, registered one cycle early.    | must leave by the sweep alone at   |
-|        | idle. An install is never written, nothing   |           | The sweep's interval counter sits below a    | reset settings. Run +test=review,  |
-|        | expires, and idle power is measured without  |           | leaf gate only.                              | test dr02_writeback: pending       |
-|        | the sweep.                                   |           |                                              | writes land at idle with the sweep |
-|        |                                              |           |                                              | off. The idle power figure is not  |
-|        |                                              |           |                                              | yet measured.                      |
+| DR-02  | Root gate enables taken from the P0 valids   | high      | Each root gate is enabled by its own group's | Run +test=idle, task run_idle: a   |
+|        | stop the write-back and sweep groups at      |           | pending work, registered one cycle early.    | one-tick flow must leave by the    |
+|        | idle. An install is never written, nothing   |           | The sweep's interval counter sits below a    | sweep alone at reset settings. Run |
+|        | expires, and idle power is measured without  |           | leaf gate only.                              | +test=review, task dr02_writeback: |
+|        | the sweep.                                   |           |                                              | pending writes land at idle with   |
+|        |                                              |           |                                              | the sweep off. The idle power      |
+|        |                                              |           |                                              | figure is not yet measured.        |
 +--------+----------------------------------------------+-----------+----------------------------------------------+------------------------------------+
-| DR-03  | A descriptor of X and an update of A meet in | high      | An operation that loses arbitration stays in | Run +test=review, test dr03: that  |
-|        | P1 on one bank, and the update waits with a  |           | P0 and takes no entry. Both lanes in P1      | collision on one bank.             |
-|        | live entry. A descriptor of A then matches   |           | compare with each other, the descriptor      |                                    |
-|        | that entry and reads nothing, but commits    |           | being the older.                             |                                    |
-|        | before the update at P3, so it has no state  |           |                                              |                                    |
+| DR-03  | A descriptor of X and an update of A meet in | high      | An operation that loses arbitration stays in | Run +test=review, task dr03: that  |
+|        | P1 on one bank, and the update waits with a  |           | P0, and its reserved window entry is not     | collision on one bank.             |
+|        | live entry. A descriptor of A then matches   |           | live until it wins. Both lanes in P1 compare |                                    |
+|        | that entry and reads nothing, but commits    |           | with each other, the descriptor being the    |                                    |
+|        | before the update at P3, so it has no state  |           | older.                                       |                                    |
 |        | to use.                                      |           |                                              |                                    |
 +--------+----------------------------------------------+-----------+----------------------------------------------+------------------------------------+
-| DR-04  | A descriptor of a new flow misses and holds  | high      | An update always reads its set. An entry     | Run +test=review, test dr04:       |
+| DR-04  | A descriptor of a new flow misses and holds  | high      | An update always reads its set. An entry     | Run +test=review, task dr04:       |
 |        | an entry. The install of that flow then hits |           | with nothing to write retires at P3.         | install behind the flow's own      |
 |        | the entry, reads no row and cannot choose a  |           |                                              | missed descriptors.                |
 |        | free or victim way.                          |           |                                              |                                    |
 +--------+----------------------------------------------+-----------+----------------------------------------------+------------------------------------+
-| DR-05  | Flows E and A share one 128-bit word. A      | high      | Write-back is a read-modify-write at write   | Run +test=review, test dr05        |
+| DR-05  | Flows E and A share one 128-bit word. A      | high      | Write-back is a read-modify-write at write   | Run +test=review, task dr05        |
 |        | delete of E is written, then A's write-back  |           | time. Every write is forwarded by bank and   | (delete and budgets on a shared    |
-|        | rebuilds the word from its own older copy of |           | row into operations in P1 to P3. An entry    | word), and +test=expiry, test      |
+|        | rebuilds the word from its own older copy of |           | row into operations in P1 to P3. An entry    | word), and +test=expiry, task      |
 |        | the row and restores E. Evictions, expiries  |           | retires only when no younger operation       | expiry_shared_word.                |
 |        | and budget changes are lost the same way.    |           | refers to it.                                |                                    |
 +--------+----------------------------------------------+-----------+----------------------------------------------+------------------------------------+
-| DR-06  | A delete (seq 6) overtakes an update to drop | medium    | A delete leaves a tombstone (code 7) that    | Run +test=review, test dr06: a     |
+| DR-06  | A delete (seq 6) overtakes an update to drop | medium    | A delete leaves a tombstone (code 7) that    | Run +test=review, task dr06: a     |
 |        | (seq 5) of one flow. With no entry left, the |           | keeps its seq for 127 ticks.                 | late older update after a delete.  |
 |        | older update installs the stale verdict      |           |                                              |                                    |
 |        | behind a committed delete.                   |           |                                              |                                    |
 +--------+----------------------------------------------+-----------+----------------------------------------------+------------------------------------+
-| DR-07  | A core reset pulse shorter than a cycle      | medium    | The synchronized core reset is held for at   | Run +test=resets: one-cycle core   |
-|        | resets the partitions two registers after    |           | least 8 cycles.                              | reset pulse in mid-traffic.        |
-|        | the top. The top leaves reset first and      |           |                                              |                                    |
-|        | takes a verdict from before the reset into   |           |                                              |                                    |
+| DR-07  | A core reset pulse shorter than a cycle      | medium    | The synchronized core reset is held for at   | Run +test=resets, task             |
+|        | resets the partitions two registers after    |           | least 8 cycles, which keeps the partitions,  | reset_mid_traffic: one-cycle core  |
+|        | the top. The top leaves reset first and      |           | now three cycles behind the top, in reset    | reset pulse in mid-traffic.        |
+|        | takes a verdict from before the reset into   |           | until the top has left it.                   |                                    |
 |        | an empty return buffer, so every later       |           |                                              |                                    |
 |        | verdict is one behind.                       |           |                                              |                                    |
 +--------+----------------------------------------------+-----------+----------------------------------------------+------------------------------------+
-| DR-08  | An AHB read sees the acknowledge just before | medium    | The core side of the handshake is not reset  | Run +test=resets, test dr08: core  |
+| DR-08  | An AHB read sees the acknowledge just before | medium    | The core side of the handshake is not reset  | Run +test=resets, task dr08: core  |
 |        | a core reset clears the read data, and ends  |           | by the core reset, and it answers with an    | resets at eight phases of a        |
 |        | OKAY with 0 or with a mixed word.            |           | error during the reset and the table clear.  | register read.                     |
 +--------+----------------------------------------------+-----------+----------------------------------------------+------------------------------------+
-| DR-09  | A hot bank (constructed flow_ids) or a long  | medium    | A sweep read that has waited SWEEP_INTERVAL  | Run +test=expiry, tests            |
-|        | exp_ready low starves the sweep, a pass      |           | cycles goes first once. The tick prescaler   | expiry_hot_bank and expiry_held    |
-|        | exceeds 128 ticks, and expired flows read as |           | holds while the sweep is blocked for any     | (exp_ready low, tick paused).      |
-|        | live again.                                  |           | reason other than its bank. TICK_PRESCALE is |                                    |
-|        |                                              |           | at least 8 x SWEEP_INTERVAL.                 |                                    |
+| DR-09  | A hot bank (constructed flow_ids) or a long  | medium    | The read of a new set goes first once 2 x    | Run +test=expiry, tasks            |
+|        | exp_ready low starves the sweep, a pass      |           | SWEEP_INTERVAL cycles have passed since the  | expiry_hot_bank and expiry_held    |
+|        | exceeds 128 ticks, and expired flows read as |           | last one. The tick prescaler holds while     | (exp_ready low, tick paused).      |
+|        | live again.                                  |           | that read waits for any reason and while     |                                    |
+|        |                                              |           | sets are read again. TICK_PRESCALE is at     |                                    |
+|        |                                              |           | least 8 x SWEEP_INTERVAL.                    |                                    |
 +--------+----------------------------------------------+-----------+----------------------------------------------+------------------------------------+
-| DR-10  | Ready falls at four free window entries, but | medium    | Both readies fall at a threshold derived     | Run +test=review, test dr10: both  |
-|        | up to eight operations are already past the  |           | from the operations past the ready decision  | lanes streaming into one           |
-|        | ready decision in the two lanes, so the      |           | in both lanes and the sweep (the plan,       | partition.                         |
-|        | window overflows. The update lane kept       |           | section 5.1).                                |                                    |
-|        | allocating.                                  |           |                                              |                                    |
+| DR-10  | Ready falls at four free window entries, but | medium    | Each operation reserves its window entry     | Run +test=review, task dr10: both  |
+|        | up to eight operations are already past the  |           | when the port takes it, and the top acts on  | lanes streaming into one           |
+|        | ready decision in the two lanes, so the      |           | the partition's ready flop directly. Both    | partition.                         |
+|        | window overflows. The update lane kept       |           | readies fall below 3 free entries (the plan, |                                    |
+|        | allocating.                                  |           | section 5.1).                                |                                    |
 +--------+----------------------------------------------+-----------+----------------------------------------------+------------------------------------+
 
 2. Second review
@@ -90,43 +92,45 @@ fixes.
 +--------+----------------------------------------------+-----------+----------------------------------------------+------------------------------------+
 | Id     | Failing case                                 | Severity  | Fix                                          | Covering test or run               |
 +========+==============================================+===========+==============================================+====================================+
-| DR-11  | An install into a full set takes a live      | high      | An install takes an invalid way first, then  | Run +test=expiry, test             |
-|        | tombstone as its victim, since tombstones    |           | only an expired tombstone. An unexpired      | expiry_tombstone_reuse: reuse of   |
-|        | were the first victim. A late older update   |           | tombstone is never a victim.                 | an expired tombstone, then the     |
-|        | of the deleted flow then finds no entry and  |           |                                              | late older update. A full set with |
-|        | installs the stale verdict, as in DR-06.     |           |                                              | a live tombstone is not yet        |
-|        |                                              |           |                                              | covered.                           |
+| DR-11  | An install into a full set takes a live      | high      | An install takes an invalid way first, then  | Run +test=expiry, task             |
+|        | tombstone as its victim, since tombstones    |           | only an expired tombstone. An unexpired      | expiry_tombstone_reuse: an expired |
+|        | were the first victim. A late older update   |           | tombstone is never a victim.                 | tombstone reused, then a late      |
+|        | of the deleted flow then finds no entry and  |           |                                              | older update. Run +test=cases,     |
+|        | installs the stale verdict, as in DR-06.     |           |                                              | task case_live_tombstone: an       |
+|        |                                              |           |                                              | unexpired tombstone in a full set  |
+|        |                                              |           |                                              | is no victim, and the late older   |
+|        |                                              |           |                                              | update is dropped.                 |
 +--------+----------------------------------------------+-----------+----------------------------------------------+------------------------------------+
-| DR-12  | The root gate enables are held at 0 during   | high      | Each root gate's enable is forced on by the  | Run +test=cases, test              |
+| DR-12  | The root gate enables are held at 0 during   | high      | Each root gate's enable is forced on by the  | Run +test=cases, task              |
 |        | reset, so the flops behind the gates see no  |           | partition reset.                             | case_root_gates: core reset with   |
-|        | clock edge and keep their power-up values.   |           |                                              | events held inside. The four-state |
-|        | Synchronous resets never reach them.         |           |                                              | reset simulation is not yet        |
-|        |                                              |           |                                              | covered.                           |
+|        | clock edge and keep their power-up values.   |           |                                              | events held inside. The            |
+|        | Synchronous resets never reach them.         |           |                                              | simulator's four-state run of      |
+|        |                                              |           |                                              | every test.                        |
 +--------+----------------------------------------------+-----------+----------------------------------------------+------------------------------------+
-| DR-13  | A stream of descriptor misses of different   | medium    | An update read or write-back that has waited | Run +test=cases, test              |
+| DR-13  | A stream of descriptor misses of different   | medium    | An update read or write-back that has waited | Run +test=cases, task              |
 |        | flows in one bank keeps that bank busy with  |           | AGE_LIMIT = 8 cycles goes ahead of           | case_starvation: descriptor misses |
 |        | descriptor reads, which rank above update    |           | descriptor reads once.                       | on one bank with updates to it.    |
 |        | reads, so an update of that bank waits       |           |                                              |                                    |
 |        | without limit and upd_ready stays low.       |           |                                              |                                    |
 +--------+----------------------------------------------+-----------+----------------------------------------------+------------------------------------+
-| DR-14  | An install finds all four ways of its set    | high      | The install is rejected. The new flow leaves | Run +test=cases, test              |
+| DR-14  | An install finds all four ways of its set    | high      | The install is rejected. The new flow leaves | Run +test=cases, task              |
 |        | claimed or live tombstones. No victim is     |           | at once as an event with the update's        | case_all_claimed: install while    |
 |        | allowed, so the install either overwrites a  |           | verdict and seq and evicted = 1.             | descriptors claim all four ways.   |
 |        | claimed way, as in DR-01, or stalls the      |           |                                              |                                    |
 |        | update lane.                                 |           |                                              |                                    |
 +--------+----------------------------------------------+-----------+----------------------------------------------+------------------------------------+
-| DR-15  | With exp_ready held low the event queue and  | high      | Every update reserves an event slot when the | Run +test=cases, test              |
-|        | the partition's event buffer fill. An        |           | partition takes it, and every sweep read     | case_evict_held, and               |
-|        | install that evicts, or a sweep expiry, then |           | reserves one before it is issued. upd_ready  | +test=backpressure.                |
-|        | has nowhere to put its event, and the event  |           | is low while too few unreserved slots are    |                                    |
+| DR-15  | With exp_ready held low the event queue and  | high      | Every update reserves an event slot when the | Run +test=cases, task              |
+|        | the partition's event buffer fill. An        |           | partition takes it, and every sweep read     | case_evict_held: evictions with    |
+|        | install that evicts, or a sweep expiry, then |           | reserves one before it is issued. upd_ready  | exp_ready held low. Run            |
+|        | has nowhere to put its event, and the event  |           | is low while too few unreserved slots are    | +test=backpressure.                |
 |        | is lost or P3 stops both lanes.              |           | free. The tick holds while a sweep is        |                                    |
 |        |                                              |           | blocked.                                     |                                    |
 +--------+----------------------------------------------+-----------+----------------------------------------------+------------------------------------+
-| DR-16  | A fabric reset during an access clears the   | medium    | The address, write flag and write data       | Run +test=cases, test              |
+| DR-16  | A fabric reset during an access clears the   | medium    | The address, write flag and write data       | Run +test=cases, task              |
 |        | request payload while the core still samples |           | registers are not reset by the fabric reset  | case_fabric_write: fabric resets   |
 |        | it after the synchronized request, so the    |           | and load only when a request starts. The     | at ten phases of a write during    |
-|        | core writes a wrong value or address. A new  |           | fabric reset is held at least 8 fabric       | core traffic.                      |
-|        | request can also start while the old         |           | cycles.                                      |                                    |
+|        | core writes a wrong value or address. A new  |           | fabric reset is held at least 8 fabric       | core traffic. Run +test=resets,    |
+|        | request can also start while the old         |           | cycles.                                      | task fabric_release_edge.          |
 |        | acknowledge is still high, so an access acts |           |                                              |                                    |
 |        | twice.                                       |           |                                              |                                    |
 +--------+----------------------------------------------+-----------+----------------------------------------------+------------------------------------+
@@ -134,5 +138,7 @@ fixes.
 3. Model checking
 =================
 
-The ordering rules of the window are model-checked in Murphi. No findings are
-recorded yet.
+The ordering rules of the window are model-checked in Murphi, with one model
+of the messages and one of the pipeline. The model-checking results are
+recorded in the README of the model directory once the models run, and
+their findings are added here as rows of the table above.

@@ -413,40 +413,57 @@ update port and the sweep wait instead (section 14.3).
 The 8-bit tick count increments once every TICK_PRESCALE core cycles and
 wraps at 256. It reads as TICK_NOW and is broadcast through registers to the
 partitions, which see it at most 4 core cycles late. The prescale count
-holds while any partition reports a blocked sweep (STATUS.SWEEP_BLOCKED). A
-sweep is blocked in every cycle in which it falls behind its schedule for a
-reason other than losing its bank: a due read that waits for an event slot,
-a window entry or an earlier sweep read, and a set that is being read again
-(section 9.2). Tick time therefore stops while events are held back. A new TICK_PRESCALE applies to the current tick period, which
-ends when its count reaches the new value, at once if the count has already
-passed it.
+holds in every cycle in which any partition reports a blocked sweep
+(STATUS.SWEEP_BLOCKED), so tick time stops while events are held back. A new
+TICK_PRESCALE applies to the current tick period, which ends when its count
+reaches the new value, at once if the count has already passed it.
+
+A partition's blocked flag is registered. It is 1 in the cycle after any
+cycle in which the sweep runs (CTRL.SWEEP_EN is 1 and the table clear is
+done) and one of the cases below holds.
+
+* The read of a new set is promoted (section 9.2) and is not issued in that
+  cycle, whatever holds it: an event slot, a window entry or the bank.
+* A set waits to be read again because its last read found more due ways.
+* The sweep is reading again sets that it has already read in this pass.
 
 9.2 Sweep
 ---------
 
-While CTRL.SWEEP_EN is 1, each partition reads one set every SWEEP_INTERVAL
-core cycles, alternating between banks (bank 0 row 0, bank 1 row 0, bank 0
-row 1, and so on). A pass visits all 512 sets, and the first pass after reset
-starts at bank 0 row 0. A way is due when it is unclaimed and either a valid
+While CTRL.SWEEP_EN is 1 and the table clear is done, each partition reads
+a new set SWEEP_INTERVAL core cycles after its last read of a new set,
+alternating between banks (bank 0 row 0, bank 1 row 0, bank 0 row 1, and so
+on). A pass visits all 512 sets, and the first pass after reset starts at
+bank 0 row 0. A way is due when it is unclaimed and either a valid
 non-tombstone entry that has expired or a tombstone that has expired. Each
 sweep read removes the lowest-numbered due way of its set. An expired entry
 sends an event with evicted = 0, and a tombstone leaves without an event.
-When the set has more due ways, it is read again at once, ahead of every
-other access, until none is left. Ways that are not due are left as they
-are, and a claimed way is checked again on the next pass.
+Ways that are not due are left as they are, and a claimed way is checked
+again on the next pass.
 
-A sweep read that has waited SWEEP_INTERVAL cycles for its bank goes ahead of
-every other access once, and re-reads of a set hold the tick. A set
-therefore takes at most 2 x SWEEP_INTERVAL cycles of tick time, and a pass
-at most 1024 x SWEEP_INTERVAL. With
-TICK_PRESCALE >= 8 x SWEEP_INTERVAL (enforced by the registers, section 11)
-a pass takes at most 128 ticks. An expired, unclaimed flow is therefore
-removed and reported within 128 ticks of its expiry and before its expiry
-value can read as live again. At reset values (SWEEP_INTERVAL 16,
-TICK_PRESCALE 1024) an unhindered pass takes 8,192 cycles, which is 8 ticks.
+Several sweep reads can be in flight, each holding its own event slot and
+window entry. When a read finds more due ways in its set, the sweep goes
+back to that set, up to 8 sets behind its position, and reads it again ahead
+of every other access. The sets between that set and the position are read
+again on the way, and each read again removes at most one more due way.
 
-With CTRL.SWEEP_EN = 0 no new sweep read is issued, and a read already in
-flight completes. The sweep keeps its position and resumes there when
+The read of a new set is promoted once 2 x SWEEP_INTERVAL or more cycles have
+passed since the last read of a new set, and then goes ahead of every other
+access. In the cycle before the promotion, write-back reads that are neither
+aged nor at the window threshold keep off the sweep's bank. The interval
+count restarts only at the read of a new set. Every cycle in which a
+promoted read waits, a set waits to be read again or sets are read again
+holds the tick (section 9.1). Two reads of new sets are therefore at most
+2 x SWEEP_INTERVAL cycles of tick time apart, and a pass takes at most
+1024 x SWEEP_INTERVAL. With TICK_PRESCALE >= 8 x SWEEP_INTERVAL (enforced by
+the registers, section 11) a pass takes at most 128 ticks. An expired,
+unclaimed flow is therefore removed and reported within 128 ticks of its
+expiry and before its expiry value can read as live again. At reset values
+(SWEEP_INTERVAL 16, TICK_PRESCALE 1024) an unhindered pass takes 8,192
+cycles, which is 8 ticks.
+
+With CTRL.SWEEP_EN = 0 no new sweep read is issued, and reads already in
+flight complete. The sweep keeps its position and resumes there when
 SWEEP_EN is set again. Expired entries stay in the table and miss, but an
 entry left for more than 128 ticks after its expiry reads as live again.
 Software should clear SWEEP_EN only for short periods.
@@ -629,7 +646,8 @@ Either reset pin can be asserted at any time for any length, even less than a
 cycle. The domain's synchronized reset is asserted at the first rising edge
 of its clock after the pin falls, and released at the 11th rising edge after
 the pin rises (the 12th when the pin rises too close to an edge). The
-partitions leave reset two core cycles after the top. Each partition then
+partitions enter and leave reset three core cycles after the top's core
+logic (section 15). Each partition then
 clears its table in 256 cycles, writing both banks at once. The core is ready
 when every partition has finished its clear. ``desc_ready`` and
 ``upd_ready`` first rise together in that cycle, about 270 core cycles after
@@ -704,17 +722,18 @@ flops have an inverting output, so a chain can invert the shifted data. The
 36 chains are numbered by the bit of ``scan_in`` and ``scan_out`` that they
 use, as below.
 
-===============  =========================================================
-Bits             Chains
-===============  =========================================================
-0 to 2           top core domain
-3                top fabric domain
-4 + 8p + c       chain c (0 to 7) of partition p (0 nw, 1 ne, 2 sw, 3 se)
-===============  =========================================================
+===============  =========================================================  ==============
+Bits             Chains                                                     Flops each
+===============  =========================================================  ==============
+0 to 2           top core domain                                            1,861 to 1,862
+3                top fabric domain                                          109
+4 + 8p + c       chain c (0 to 7) of partition p (0 nw, 1 ne, 2 sw, 3 se)   555 to 556
+===============  =========================================================  ==============
 
-The chains are stitched after placement. Until then the RTL ties
-``scan_out`` to 0 and leaves ``scan_in`` unread. In func mode ``scan_out`` is
-free.
+The chains are stitched after placement. The RTL ties ``scan_out`` to 0 and
+leaves ``scan_in`` unread, and the lengths above are those of the stitched
+netlist, so a full load takes 1,862 shift cycles. In func mode ``scan_out``
+is free.
 
 14. Throughput and latency
 ==========================
@@ -734,9 +753,10 @@ updates       alongside the descriptors above           1 per 2 cycles
 ============  ========================================  ===============
 
 Traffic aimed at one bank with many flows runs slower, because each hit of a
-new flow needs a lookup read and a read-modify-write of that bank. It is never held back without limit.
-A bank serves one access per cycle. An update read or write-back that has
-waited AGE_LIMIT = 8 cycles for its bank goes ahead of descriptor reads once.
+new flow needs a lookup read and a read-modify-write of that bank. It is never
+held back without limit. A bank serves one access per cycle. An update read or
+write-back that has waited AGE_LIMIT = 8 cycles for its bank goes ahead of
+descriptor reads once.
 
 The bench's workload run offers one descriptor every cycle and one update
 every second cycle, and prints ``FIGURE desc_per_kcycle N`` and
@@ -761,9 +781,9 @@ arbitration. ``upd_ready`` falls when the update queue is full. Inside, an
 update waits for its partition when the window reaches its threshold or when
 no event slot is free. Every update reserves an event slot when the partition
 takes it, and every sweep read reserves one slot before it is issued, so
-events are never dropped. A held ``exp_ready`` therefore stops, in turn, the event
-queue, the partitions' event slots, the sweep, the tick, the update queue and
-``upd_ready``. Descriptors are not stopped by a held ``exp_ready``.
+events are never dropped. A held ``exp_ready`` therefore stops, in turn, the
+event queue, the partitions' event slots, the sweep, the tick, the update
+queue and ``upd_ready``. Descriptors are not stopped by a held ``exp_ready``.
 
 15. Partition ports
 ===================
@@ -797,7 +817,7 @@ Port                        Dir  Width  Function
 ``cfg_sweep_en``            in   1      CTRL.SWEEP_EN
 ``stat_clear_done``         out  1      table clear finished
 ``stat_window_occupancy``   out  6      live window entries
-``stat_sweep_blocked``      out  1      the sweep holds an event it cannot pass on
+``stat_sweep_blocked``      out  1      the sweep is behind its schedule (section 9.1)
 ``scan_en``                 in   1      scan shift enable
 ``test_mode``               in   1      test mode
 ``scan_in``                 in   8      scan chain inputs
@@ -807,3 +827,17 @@ Port                        Dir  Width  Function
 h[31:2] occupies the top 30 bits of ``req_data``, ``upd_data`` and
 ``exp_data`` (bits 69:40, 61:32 and 37:8). The top sends a descriptor only
 when it holds a free slot for its verdict, so ``rsp_valid`` has no ready.
+Without contention a descriptor taken at a rising edge is answered on
+``rsp_valid`` and taken by the top at the fourth rising edge after it.
+
+The top acts on ``req_ready`` and ``upd_ready`` in the cycle in which they
+arrive, without registering them first. An operation counts against the
+partition's window and event slots from the edge at which its port takes it.
+
+``rst_n`` is registered by one flop at the port, so the partition enters and
+leaves reset one cycle after its pin, three core cycles after the top's core
+logic. Registers inside take their reset at every edge from the second at
+which ``rst_n`` is sampled 0 up to the first at which it is sampled 1 again.
+Registers behind the root clock gates take it from the third such edge, so
+``rst_n`` must be low for at least 2 cycles. The top holds it low for at
+least 8.

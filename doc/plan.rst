@@ -75,29 +75,31 @@ P3     budget subtract, underflow, downgrade and forward select. The descriptor 
        first, then the update of the same cycle. rsp and window state are written.
 =====  ===================================================================================
 
-The window (WINDOW_DEPTH entries, 32 at reset, 16 to 48 allowed) holds one
-entry for each operation from P1 until its state is written to the SRAM or
-superseded. An entry records the flow, set and way. The window rules are
-these:
+The window (WINDOW_DEPTH = 32 entries, 16 to 48 allowed) holds one entry for
+each operation until its state is written to the SRAM or superseded. The
+entry is reserved at the edge at which the partition's port takes the
+operation and becomes live at P1. A live entry records the flow, set and
+way. The window rules are these:
 
-* An operation that loses bank arbitration stays in P0, takes no entry and is
-  matched again in the next cycle. A descriptor and an update in P1 in the
-  same cycle also compare with each other, and the descriptor is the older.
-  Window order is then P3 order.
+* An operation that loses bank arbitration stays in P0 with its entry
+  reserved but not live, and is matched again in the next cycle. A
+  descriptor and an update in P1 in the same cycle also compare with each
+  other, and the descriptor is the older. Window order is then P3 order.
 * An operation takes its flow's state from the youngest older live entry of
-  the same flow, else from the SRAM row. A descriptor that hits in the window
-  issues no SRAM read. P3 forwards its own previous result for back-to-back
-  operations of one flow.
+  the same flow, else from the SRAM row. A descriptor that hits in the
+  window issues no SRAM read. P3 forwards its own previous result for
+  back-to-back operations of one flow.
 * An update always reads its set, even on a window hit, because it needs the
   free and victim ways. In the row, a way claimed by a live entry of another
   flow does not match and is never a victim. An eviction or a sweep expiry
   claims the freed way from its decision until its write lands.
-* Write-back is a read-modify-write of one 128-bit word. The write unit reads
-  the word when it writes, overlays the newest state of each way that has a
-  live entry, and writes, with no other write to that bank in between. Every
-  SRAM write is also forwarded by bank and row into the operations in P1 to
-  P3 that hold that row. An entry retires only when no younger operation in
-  flight still refers to it. An entry with nothing to write retires at P3.
+* Write-back is a read-modify-write of one 128-bit word. The write unit
+  reads the word when it writes, overlays the newest state of each way that
+  has a live entry, and writes, with no other write to that bank in between.
+  Every SRAM write is also forwarded by bank and row into the operations in
+  P1 to P3 that hold that row. An entry retires only when no younger
+  operation in flight still refers to it. An entry with nothing to write
+  retires at P3.
 
 1.4 Bank arbitration
 --------------------
@@ -109,7 +111,7 @@ served.
 ====  ============================================================================
 Rank  Access
 ====  ============================================================================
-1     sweep read that has waited SWEEP_INTERVAL cycles
+1     promoted sweep read (section 5.5), or a set read again for more due ways
 2     update read that has waited AGE_LIMIT = 8 cycles
 3     write-back that has waited AGE_LIMIT = 8 cycles
 4     descriptor read
@@ -120,26 +122,34 @@ Rank  Access
 ====  ============================================================================
 
 While the window is at its ready threshold (section 5.1), write-back moves
-above ranks 4 and 5 so that entries retire. Rank 2 keeps a stream of
-descriptor misses in one bank from starving the updates of that bank, and
-rank 1 bounds the sweep pass (section 5.5).
+above ranks 4 and 5 so that entries retire. In the cycle before a sweep read
+is promoted, write-back reads that are neither aged nor at the window
+threshold keep off the sweep's bank, because such a read holds the bank with
+its write in the next cycle, which a promoted read cannot pass. Rank 2 keeps
+a stream of descriptor misses in one bank from starving the updates of that
+bank, and rank 1 bounds the sweep pass (section 5.5).
 
 1.5 Event reservation
 ---------------------
 
-Each partition has EVENT_DEPTH event slots in front of its event port.
-Every update reserves one slot when P0 accepts it, and releases it at P3 if
-it makes no event. A sweep read reserves one slot before it is issued and
-removes at most one way, the lowest-numbered one that is due. When its set
-has more due ways, the set is read again at once as a promoted access.
+Each partition has EVENT_DEPTH = 9 event slots in front of its event port
+(section 5.2). Every update reserves one slot when the port takes it, and
+releases it after P3 if it makes no event. A sweep read reserves one slot
+and one window entry before it is issued, and several sweep reads can be in
+flight. Each removes at most one way, the lowest-numbered one that is due.
+When its set has more due ways, the sweep goes back to that set, up to 8 sets
+behind its position, and reads it again as a promoted access.
 ``upd_ready`` is 0 while fewer unreserved slots are free than the
 reservations that can still arrive, and a sweep read is not issued in that
 state either (section 5.2). An event therefore always has a slot, and none is
-lost while ``exp_ready`` is held at 0. ``stat_sweep_blocked`` is 1 in every
-cycle in which the sweep falls behind its schedule for a reason other than
-losing its bank: a due read that waits for an event slot, a window entry or
-an earlier sweep read, and a set that is being read again. The top holds
-the tick prescaler while any partition raises it.
+lost while ``exp_ready`` is held at 0.
+
+``stat_sweep_blocked`` is a register. It is 1 in the cycle after any cycle
+in which the sweep runs (CTRL.SWEEP_EN = 1 and the clear done) and a
+promoted read of a new set is not issued, whatever holds it (event slot,
+window entry or bank), or a set waits to be read again, or the sweep is
+reading again sets that it already read in this pass. The top holds the tick
+prescaler while any partition raises it.
 
 1.6 Clock gating
 ----------------
@@ -163,7 +173,9 @@ every flop. The sweep's interval counter sits below a leaf gate only, so it
 keeps counting while the sweep group is stopped. Every gate's test enable is
 ``scan_en``. At idle every root gate is closed except for the sweep group's
 visit once every SWEEP_INTERVAL cycles, which is what the idle and
-quarter-load power ratios rest on.
+quarter-load power ratios rest on. After synthesis 99.0% of the partition's
+flops and 96.3% of the top's are behind clock gates, against the 90%
+required.
 
 1.7 Reset
 ---------
@@ -171,11 +183,20 @@ quarter-load power ratios rest on.
 Each clock domain has one ``fvt_reset_sync``, with asynchronous assertion,
 synchronized release and a hold of at least 8 cycles. Every other flop that
 is reset uses a synchronous reset, because no ASAP7 scan flop has an
-asynchronous one. The
-partitions receive ``rst_n`` two core registers after the top, and the hold
-keeps them in reset until the top has left it, so no verdict or event from
-before a reset reaches an emptied buffer. After release each partition clears
-its 512 sets in 256 cycles, both banks at once.
+asynchronous one.
+
+The top drives each partition's ``rst_n`` from a register, and the partition
+registers it again in one plain flop at its port, so a partition enters and
+leaves reset three core cycles after the top's core logic. Inside, registers
+take their reset at every edge from the second at which ``rst_n`` is sampled
+0 up to the first at which it is sampled 1 again. Registers behind the root
+gates take it from the third such edge, one edge later, because the forced
+gate enables are themselves registered. ``rst_n`` must therefore be low for
+at least 2 cycles, and the hold of 8 cycles keeps every partition in reset
+until the top has left it, so no verdict or event from before a reset reaches
+an emptied buffer. After release each partition clears its 512 sets in 256
+cycles, both banks at once, and ``desc_ready`` and ``upd_ready`` first rise
+about 270 cycles after the reset pin.
 
 The core side of the AHB handshake is not reset by the core reset. Its
 acknowledge follows the synchronized request, its read data changes only
@@ -194,10 +215,17 @@ A partition has 8 chains and the top 4, three in the core domain and one in
 the fabric domain. Chains never mix clock domains and never end on the first
 stage of a synchronizer. The reset synchronizers pass the reset pins through
 when ``test_mode`` is 1. Chains are stitched by location after the first
-global placement. With about 5,000 flops per partition and 4,000 in the top
-(to be confirmed from the first synthesis), a partition chain holds about
-625 flops and a top core chain about 1,300, which takes 13 us to load at
-100 MHz.
+global placement. Synthesis gives 4,444 registers per partition and 5,697
+in the top, and the stitched chains are below. The longest chain takes
+18.6 us to load at 100 MHz.
+
+===================  ======  ==============  ================
+Chains               Count   Flops each      Length
+===================  ======  ==============  ================
+partition            8       555 to 556      0.92 to 0.99 mm
+top, core domain     3       1,861 to 1,862  4.4 to 4.9 mm
+top, fabric domain   1       109             ..
+===================  ======  ==============  ================
 
 2. Floorplan
 ============
@@ -206,28 +234,42 @@ global placement. With about 5,000 flops per partition and 4,000 in the top
 ---------------------
 
 Utilization is the synthesized cells, with scan flops, plus the macros, over
-the core area, and starts at 53%. The cell area is estimated with 25% of the
-cells as SDFHx1 flops (1.35 x 0.27 um, 0.365 um2) and the rest at 0.073 um2
-on average, which gives 0.146 um2 per cell. The cell count and the average
-area are to be confirmed from the first synthesis. The derivation is below.
+the core area, and starts at 53%. The plan estimated 21,000 cells at 0.146 um2
+each (25% of them SDFHx1 flops at 0.365 um2, the rest at 0.073 um2). Synthesis
+at WINDOW_DEPTH = 32 gives 20,842 cells (20,893 at the first synthesis), of
+which 4,444 are registers, at 0.169 um2 on average. The outline built from
+them is below.
 
-=======================================================  ==============
+=======================================================  ==================
 Item                                                     Value
-=======================================================  ==============
-SRAMs, 4 x fakeram_256x128 at 16.72 x 84.0 um            5,618 um2
-Standard cells, 21,000 x 0.146 um2                       3,066 um2
-Total placed area                                        8,684 um2
-Core area at 53%                                         16,385 um2
-Outline                                                  128 x 128 um
-=======================================================  ==============
+=======================================================  ==================
+SRAMs, 4 x fakeram_256x128 at 16.72 x 84.0 um            5,617.9 um2
+Standard cells with scan flops, 20,842                   3,518.2 um2
+Total placed area                                        9,136.1 um2
+Core, 131.38 x 131.22 um                                 17,239.7 um2
+Utilization at the floorplan                             53.0%
+Die, with the core margin                                133.542 x 133.416 um
+=======================================================  ==================
+
+The window depth was chosen from the synthesized size, as below. Every
+depth lies within the 16 to 48 allowed, and 32 is the one nearest the
+estimate of 21,000 cells.
+
+=============  ========
+WINDOW_DEPTH   Cells
+=============  ========
+31             20,432
+32             20,842
+33             21,435
+=============  ========
 
 The four SRAMs stand in one row along the north edge, which is the edge away
-from the die center for ``u_part_nw``. Each bank is a pair facing a shared
-pin channel, the west macro at MY and the east one at R0, so that both pin
-edges face the channel. Two pairs with 15 um channels (section 2.2) and 2 um
-halos are about 105 um wide and 86 um tall, which leaves a 42 um strip along
-the south edge and a 23 um strip along the east edge. Those strips hold
-about 7,350 um2 for 3,066 um2 of cells, about 42% local density. The ports sit on
+from the die center for ``u_part_nw``. Each bank is a pair facing a shared pin
+channel, the west macro at MY and the east one at R0, so that both pin edges
+face the channel. Two pairs with 15 um channels (section 2.2) and 2 um halos
+are about 105 um wide and 86 um tall, which leaves a 45 um strip along the
+south edge and a 26 um strip along the east edge. Those strips hold about
+8,200 um2 for 3,518 um2 of cells, about 43% local density. The ports sit on
 the east edge in its south half, nearest the die center, and the window lies
 between the ports and the channel mouths.
 
@@ -267,33 +309,37 @@ The partitions fill the four corners at the orientations of section 1.1, so
 every copy's ports face the die center. The outline follows from the
 partition size, the spine and the channel, as below.
 
-=============================================  ===========================
-Item                                           Value
-=============================================  ===========================
-Width, 128 + 70 + 128 um                       326 um
-Height, 128 + 10 + 128 um                      266 um
-Aspect ratio                                   1.23 (6:5 is 1.20)
-Spine, between the partition columns           70 um
-Channel, between the partition rows            10 um (12 um allowed)
-Monitor keep-out                               40 x 40 um, x 143 to 183, y 80 to 120
-=============================================  ===========================
+=================================================  ===========================================
+Item                                               Value
+=================================================  ===========================================
+Width, 133.542 + 69.984 + 133.542 um               337.068 um
+Height, 133.416 + 10.728 + 133.416 um              277.560 um
+Aspect ratio                                       1.214 (6:5 is 1.20)
+Spine, between the partition columns               69.984 um
+Channel, between the partition rows                10.728 um (12 um allowed)
+Monitor keep-out                                   40 x 40 um, x 148.5 to 188.5, y 85.8 to 125.8
+=================================================  ===========================================
 
-Coordinates are from the die's south-west corner. The keep-out is centered
-on the spine and 33 um south of the die center (163, 133), with placement
-and routing blockages on M1 to M7. The spine is set by the keep-out and the
-wiring beside it, not by cell area. It is the keep-out's 40 um plus a 15 um
-corridor on each side. The SW and SE
-partitions' ports face these corridors, and each partition has 296 signal
-ports. The corridor's vertical tracks on M3, M5 and M7 give 64 per um, about
-60 after the top grid's M7 straps, so 296 nets take 5 um of a corridor at
-full use and 10 um at 50%. The rest of the corridor holds the top's cells
-near those ports.
+Coordinates are from the die's south-west corner. The spine is 70 um rounded
+to whole placement sites. The die height is a whole number of rows for which
+the north partitions' origins fall on the M4 pitch, so that the pins of all
+four copies lie on the top's tracks, and of those heights the one with the
+channel nearest 10 um is taken. The keep-out is centered on the spine and 33
+um south of the die center (168.5, 138.8), with placement and routing
+blockages on M1 to M7. The spine is set by the keep-out and the wiring beside
+it, not by cell area. It is the keep-out's 40 um plus a 15 um corridor on each
+side. The SW and SE partitions' ports face these corridors, and each partition
+has 296 signal ports. The corridor's vertical tracks on M3, M5 and M7 give 64
+per um, about 60 after the top grid's M7 straps, so 296 nets take 5 um of a
+corridor at full use and 10 um at 50%. The rest of the corridor holds the
+top's cells near those ports.
 
-The top's own logic is 12,000 cells (to be confirmed), estimated at 0.175
-um2 each because a third of them are queue and buffer flops, which is
-2,100 um2, plus the two fakeregfile_64x64 macros at 8.36 x 28.0 um (468
-um2). The spine has 17,020 um2 outside the keep-out, so its cell utilization
-is about 15%.
+The top's own logic is 13,985 cells at synthesis (13,936 at the first), of
+which 5,697 are registers, 17% over the estimate of 12,000. At an estimated
+0.175 um2 per cell, because a third of them are queue and buffer flops, that
+is about 2,450 um2, plus the two fakeregfile_64x64 macros at 8.36 x 28.0 um
+(468 um2). The spine has 17,825 um2 outside the keep-out, so its cell
+utilization is about 16%.
 
 The channel carries the descriptor bus (74 nets) from the west edge through
 its west half, and the verdict bus (50 nets) to the east edge through its
@@ -329,7 +375,8 @@ partition grid is M1 and M2 rails with M5 and M6 straps, and its M6 straps
 are its supply pins. M5 straps cross the SRAMs' M4 supply stripes. The top
 grid is M7, M8 and M9 straps, with M8 and M9 carrying power only, fed from
 VDD and VSS bumps in a checkerboard on a 50 um pitch, each given to sign-off
-as a source.
+as a source. The die follows the partition's size rather than the bump
+pitch, so the bump feed points are generated from the top's grid.
 
 3. Clocking
 ===========
@@ -365,15 +412,29 @@ non-common part of the two clock branches, about 20 ps.
 --------------------------------------
 
 The partition's tree gives an insertion delay from its clock pin to its
-flops and SRAM clock pins, estimated at 150 ps (four buffer levels and a root
-gate, to be confirmed from the partition's clock tree). The partition's
-timing model carries that latency. The top's tree treats each partition
-clock pin as a sink with that latency, so it reaches the pin about 150 ps
-earlier than the top's own flops, and the port registers on both sides of
-the spine see one arrival. The port budgets are measured from the mean
-arrival at the registers, so any skew left between a top port register and
-a partition port register comes out of the spine's margin (section 4.2). The
-plan allows 50 ps of such skew.
+flops and SRAM clock pins, which the plan estimated at 150 ps (four buffer
+levels and a root gate). The partition's timing model carries that latency.
+The top's tree treats each partition clock pin as a sink with that latency,
+so it reaches the pin earlier than the top's own flops, and the port
+registers on both sides of the spine see one arrival. The port budgets are
+measured from the mean arrival at the registers, so any skew left between a
+top port register and a partition port register comes out of the spine's
+margin (section 4.2). The plan allows 50 ps of such skew. The clock trees of
+Run r03: first route of both levels give the figures below.
+
+==========================================  ===================
+Figure                                      Value
+==========================================  ===================
+partition insertion delay, SS, 5% derates   244.8 to 317.9 ps
+partition insertion delay, FF               139.2 to 183.7 ps
+partition skew at sign-off                  30.4 ps
+top core tree insertion delay               158.8 to 463.3 ps
+skew at port registers, partition           18.4 ps
+skew at port registers, top                 14.3 ps
+==========================================  ===================
+
+The partition's insertion delay is longer than the estimate, and the skew at
+the port registers of both levels stays within the 50 ps allowed.
 
 Each root gate sits next to the partition clock pin with its enable flop
 beside it. The enable path is a flop and a short wire, so the gate's enable
@@ -429,6 +490,12 @@ descriptor dispatch registers at the channel are at most 105 um from any
 port. The 184 ps of outside margin covers the 50 ps of skew allowed in
 section 3.3, the 20 ps of OCV and a detour around the keep-out.
 
+The readies are the one exception to registering every partition output
+at the top's first flop. The top's dispatch logic uses ``req_ready`` and
+``upd_ready`` straight from the partition's flops (section 5.1), so their
+outside path is the spine, about 100 ps of dispatch select and queue update,
+and the setup, 156 + 100 + 35 = 291 ps, which still fits the 400 ps.
+
 The outside share is the smaller one because the partition's inside needs
 only a buffer and a flop on each side, with every input registered at P0 and
 every output driven from a flop. Both shares leave the top at least 180 ps
@@ -483,7 +550,27 @@ first placement shows less than 50 ps:
    about 200 ps more slack (SRAM clock to data 218 ps, way match, forward
    select and setup).
 
-4.4 Latency
+The slack of the routed layouts is given in section 4.4.
+
+4.4 Routed timing
+-----------------
+
+The routed slack of both levels is below, at SS with parasitics extracted by
+the router's flow. The second row is from the run record Run r04: first
+whole sign-off of fvt_part.
+
+=====================================  =========  ========
+Layout                                 Setup      Hold
+=====================================  =========  ========
+partition, latest layout               +34.3 ps   +13.5 ps
+partition, sign-off of run r04         +45.6 ps   +14.1 ps
+top, latest layout                     +60.0 ps   +11.1 ps
+=====================================  =========  ========
+
+The SRAM and regfile models are typical only, so every slack that ends at a
+macro pin is an estimate.
+
+4.5 Latency
 -----------
 
 The descriptor-to-verdict latency counts one cycle for each register
@@ -503,9 +590,11 @@ Edge  Register loaded              Work before the edge
 8     ..                           verdict taken at the port
 ====  ===========================  ==========================================
 
-The count is 8 cycles without contention. The specification's limit is 9, and
-the spare cycle is kept for a repeater stage on the spine if the placed
-design needs one.
+The count is 8 cycles without contention, and the bench's latency run
+measures 8. The partition takes a descriptor at edge 2 and its verdict
+reaches the top's return stage at edge 6, four cycles later. The
+specification's limit is 9, and the spare cycle is kept for a repeater stage
+on the spine if the placed design needs one.
 
 5. Queues and thresholds
 ========================
@@ -517,86 +606,71 @@ The readies must fall early enough that every operation already past the
 ready decision still finds a window entry. The count depends on where an
 operation takes its entry and on how the top sees the partition's ready.
 
-With the ready path of the partition boundary rules, the top registers the
-partition's ready at its first flop before the dispatch decision, and an
-operation takes its entry at P1. A free count F sampled in cycle c is then
-in the partition's ready flop at edge c+1, in the top's flop at edge c+2,
-and stops a dispatch at edge c+3 at the earliest. The operations that take
-an entry after cycle c without regard to F are, in each lane, the one in P0,
-the one in the dispatch register, and those dispatched at edges c+1 and
-c+2. The dispatch at edge c+3, which F allows, adds one more, so 5 in each
-lane and 10 in the two. The sweep takes at most one entry per cycle and is
-checked against the same count, so it needs one more, and the readies are 1
-only while at least 11 entries are free. With both lanes dispatching every
-cycle and no entry freed, a threshold of 10 for the lanes alone ends with
-exactly 0 free entries, and a threshold of 9 overflows by one.
+The partition reserves an entry at the edge at which its port takes an
+operation, and the top's dispatch register moves on the partition's ready
+flop directly, so a transfer happens only when both sides see it. Only the
+operation that the registered ready lets in during the next cycle is then
+past the decision, one in each lane. A sweep read takes its entry when it is
+issued and is counted in the same decision. The readies are 1 only while at
+least WINDOW_READY_MIN = 3 entries are free: 2 for the lanes, and one more
+so that the two lanes are never offered the same entry.
 
-The RTL (``fvt_admit`` and ``fvt_desc_in``) uses a shorter path. The
-partition counts an entry when its port takes an operation, and the top's
-dispatch register moves on the partition's ready flop directly, so a
-transfer happens only when both sides see it. Only the operation that the
-registered ready lets in during the next cycle is then past the decision,
-one in each lane, and the threshold is 2 free entries for the lanes, with a
-sweep read that may issue counted as well. This path puts the partition's
-ready flop, the spine wire and the top's dispatch select in one cycle, which
-the boundary rule of registering every partition output at the top's first
-flop does not allow. It fits the 400 ps outside budget (156 ps of spine,
-about 100 ps of select and queue update, and 35 ps of setup, so 291 ps).
-The two forms are compared below.
+Had the top registered the ready at its first flop and the partition taken
+the entry at P1, 5 operations in each lane and one sweep read would be past
+the decision, and the threshold would be 11. The two forms are compared
+below.
 
-===================================  ========  =====  =========  =============
-Ready path                           Per lane  Sweep  Threshold  Entries left
-===================================  ========  =====  =========  =============
-registered at the top, entry at P1   5         1      11         21 of 32
-handshake, entry at the port         1         1      3          29 of 32
-===================================  ========  =====  =========  =============
+===================================  ========  =========  =============
+Ready path                           Per lane  Threshold  Entries left
+===================================  ========  =========  =============
+registered at the top, entry at P1   5         11         21 of 32
+direct, entry at the port (built)    1         3          29 of 32
+===================================  ========  =========  =============
 
-Either threshold is correct for its own path and wrong for the other, so the
-threshold must follow the path that is built. An entry lives for P1 to P3,
-the wait for the bank and the two cycles of read-modify-write, about 8
-cycles. Hash-spread traffic brings about 0.4 operations per cycle to a
-partition, which holds about 3 entries, so either form leaves room for
-bursts and bank conflicts at WINDOW_DEPTH = 32. A depth of 16, the lowest
-allowed, would leave 5 entries with the registered path and needs the
-workload run to show no loss.
+Either threshold is correct for its own path and wrong for the other. The
+built path puts the partition's ready flop, the spine wire and the top's
+dispatch select in one cycle (section 4.2). An entry lives from the port
+through P1 to P3, the wait for the bank and the two cycles of
+read-modify-write, about 9 cycles. Hash-spread traffic brings about 0.4
+operations per cycle to a partition, which holds about 4 entries, so the
+threshold leaves room for bursts and bank conflicts at WINDOW_DEPTH = 32.
 
 5.2 Event slots
 ---------------
 
-An update reserves its slot when the partition takes it, and a sweep read
-reserves one before it is issued. With the registered ready path the
-updates that can still reserve after a sample of the unreserved count are
-the one in the dispatch register, those dispatched at edges c+1 and c+2,
-and the one that the sample allows at edge c+3, so 4. With the handshake
-path there is 1. A sweep read adds one in both cases. For the update lane to
-take one update per cycle into one partition, the 4 slots held by updates
-between P0 and P3 come on top of the threshold. The depths are below.
+An update reserves its slot when the partition's port takes it and holds it
+for at least 5 cycles, from P0 until the release after P3, so 5 slots carry
+one update per cycle into one partition. A sweep read reserves one more
+before it is issued. Events wait in the slots while the top's round-robin
+serves the other three partitions, and 3 slots hold them. EVENT_DEPTH is
+therefore 9, as below.
 
-===================================  =======  =====  =========  ===========
-Ready path                           Updates  Sweep  Threshold  EVENT_DEPTH
-===================================  =======  =====  =========  ===========
-registered at the top                4        1      5          9
-handshake, as in the RTL             1        1      2          6
-===================================  =======  =====  =========  ===========
+===========================================  =====
+Use                                          Slots
+===========================================  =====
+updates between P0 and the release after P3  5
+sweep read                                   1
+events waiting for the round-robin           3
+EVENT_DEPTH                                  9
+===========================================  =====
 
-The RTL has EVENT_DEPTH = 8, which covers the handshake path with 2 spare
-slots for events waiting on the round-robin. The registered path would need
-9. At the required one update every two cycles spread by the hash, fewer
-slots suffice in both cases.
+At the required one update every two cycles spread by the hash, fewer slots
+would do.
 
 5.3 Return buffers and the credit loop
 --------------------------------------
 
 A credit is taken when the top decides to dispatch a descriptor and is
 returned when its verdict leaves the return buffer for the output register.
-From the count of section 4.4, a descriptor decided in cycle k is in the
+From the count of section 4.5, a descriptor decided in cycle k is in the
 return stage at edge k+6 and leaves it at edge k+7, so its slot can be
 reused by a decision in cycle k+7. The loop is 7 cycles, 8 with the spare
 repeater stage. One partition takes one descriptor per cycle with 7 slots,
-or 8 with the repeater stage, so each return buffer has 8 entries. Under
-hash-spread traffic a partition needs about 2 slots on average, and the rest
-absorb the cycles in which one partition's verdict is late and holds the
-verdict order.
+or 8 with the repeater stage, so each return buffer has 8 entries and each
+partition 8 credits. The order FIFO of partition indexes has 32 entries, one
+for every credit of the four partitions. Under hash-spread traffic a
+partition needs about 2 slots on average, and the rest absorb the cycles in
+which one partition's verdict is late and holds the verdict order.
 
 5.4 Request queues
 ------------------
@@ -607,52 +681,60 @@ stopping the descriptor port. A descriptor read that loses its bank, or a
 window at its threshold, pauses one partition for one or two cycles. Four
 entries cover a pause of 4 cycles at the full port rate aimed at one
 partition, as with back-to-back descriptors of one flow, and of about 16
-cycles under hash-spread traffic. The queue depth is a minimum, and the RTL
-may make it deeper.
+cycles under hash-spread traffic. The dispatch register behind the queue
+holds one more descriptor.
 
 A descriptor read loses its bank only to a promoted access. An update read
 or write-back is promoted only after losing to descriptor reads on its bank
-for 8 cycles, which hash-spread traffic makes rare, and a sweep read after
-SWEEP_INTERVAL cycles. Each lost cycle delays every later verdict by one
-cycle, and the spare return slots and request queues absorb it. The
-workload's rate of 1,000 descriptors per 1,000 cycles allows only as many
-such cycles over a run as there are spare slots, so the promotion limit of 8
-must not be lowered.
+for AGE_LIMIT = 8 cycles, which hash-spread traffic makes rare, and a sweep
+read 2 x SWEEP_INTERVAL cycles after the last read of a new set. Each lost
+cycle delays every later verdict by one cycle, and the spare return slots
+and request queues absorb it. The workload's rate of 1,000 descriptors per
+1,000 cycles allows only as many such cycles over a run as there are spare
+slots, so the promotion limit of 8 must not be lowered. The bench's workload
+run takes 1,000 descriptors and 500 updates per 1,000 cycles, the full
+required rate.
 
 5.5 Sweep bound
 ---------------
 
 An expired entry must be found within 128 ticks of its expiry, because
-after that ``(tick_now - expiry) mod 256`` reads as live again. A sweep read
-is due every SWEEP_INTERVAL cycles and, once it has waited that long, goes
-ahead of every other access (rank 1), so each set takes at most
-2 x SWEEP_INTERVAL cycles and a pass of 512 sets at most
-1024 x SWEEP_INTERVAL cycles. Cycles in which the sweep is blocked do not
-count, because the tick prescaler holds while any partition reports a
-blocked sweep. The tick advances once every TICK_PRESCALE cycles, so a pass
-takes at most 1024 x SWEEP_INTERVAL / TICK_PRESCALE ticks, which is at most
-128 when TICK_PRESCALE >= 8 x SWEEP_INTERVAL. The registers refuse any write
-that breaks this. At the reset values (16 and 1024) an unhindered pass is 8
-ticks and a fully delayed one 16 ticks. The partitions see the tick up to 4
-cycles late, which is less than one tick at any legal prescale.
+after that ``(tick_now - expiry) mod 256`` reads as live again. The read of a
+new set is due SWEEP_INTERVAL cycles after the last read of a new set, and
+once 2 x SWEEP_INTERVAL cycles have passed it is promoted and goes ahead of
+every other access (rank 1). The interval count restarts only at the read of
+a new set, and every cycle in which a promoted read is not issued, whatever
+holds it, is a blocked cycle. So are the cycles in which a set waits to be
+read again for more due ways and those in which the sweep reads again sets
+that it already read in this pass. At most 2 x SWEEP_INTERVAL unblocked
+cycles therefore separate two reads of new sets, and a pass of 512 sets
+takes at most 1024 x SWEEP_INTERVAL unblocked cycles.
 
-Two effects add sweep time that the count above leaves out, and both are
-covered by holding the tick. First, a sweep read has one event slot and
-removes one way, so a set with k due ways is read k times. The re-reads
-follow at once, each taking about 6 cycles from issue to result (to be
-confirmed from the RTL). In the worst pass every way of a partition expires
-together, which adds 1,536 re-reads and about 9,200 cycles, or 1,150 ticks
-at SWEEP_INTERVAL = 1 and TICK_PRESCALE = 8. Second, the RTL keeps one sweep
-read in flight at a time, so below SWEEP_INTERVAL = 6 a read falls due
-before the previous one returns, and a pass at SWEEP_INTERVAL = 1 takes
-about 3,100 cycles, or 384 ticks at TICK_PRESCALE = 8. Both are cycles in
-which the sweep is behind its schedule for a reason other than its bank, so
-the definition of a blocked sweep in section 1.5 includes them and the bound
-holds at every legal setting. The RTL's ``stat_sweep_blocked`` (in
-``fvt_sweep``) covers only a due read without an event slot, and must be
-widened to that definition. Reserving four slots per read and removing every
-due way in one visit would remove the first effect, at the cost of a deeper
-event buffer.
+Blocked cycles do not count, because the tick prescaler holds while any
+partition reports a blocked sweep. The tick advances once every
+TICK_PRESCALE unblocked cycles, so a pass takes at most
+1024 x SWEEP_INTERVAL / TICK_PRESCALE ticks, which is at most 128 when
+TICK_PRESCALE >= 8 x SWEEP_INTERVAL. The registers refuse any write that
+breaks this. At the reset values (16 and 1024) an unhindered pass is 8 ticks
+and a fully delayed one 16 ticks. The partitions see the tick up to 4 cycles
+late, which is less than one tick at any legal prescale.
+
+Several sweep reads can be in flight, each with its own event slot and
+window entry, so the sweep keeps its schedule at SWEEP_INTERVAL = 1. A read
+removes one way, and a set with more due ways is read again. Because the
+reads after it are already in flight, the sweep goes back up to 8 sets and
+reads those again too, and these cycles are blocked. In the cycle before a
+read is promoted, write-back reads that are neither aged nor at the window
+threshold keep off the sweep's bank (section 1.4), so a promoted read is not
+held by the write of a read-modify-write that started just before it. The
+worst passes measured in unblocked cycles are below.
+
+==============  ====================  ==================
+SWEEP_INTERVAL  Worst pass, measured  Bound
+==============  ====================  ==================
+1               1,015 cycles          1,024 cycles
+16              12,508 cycles         16,384 cycles
+==============  ====================  ==================
 
 6. Power
 ========
@@ -682,41 +764,58 @@ per fakeregfile_64x64 at one access per cycle, scaled by each macro's enable
 duty in the workload. At full load a partition's macros see about 1.6
 accesses per cycle among the four (lookups enable both macros of a bank,
 write-backs one, updates read and write), which is a duty of 0.4 and 1.6 mW
-each. The block's full-load current is to be confirmed from the first power
-run on the synthesized netlist.
+each. On the workload the SRAMs come to 1.63 mW each by this rule.
+
+The first whole sign-off of the partition (Run r04: first whole sign-off of
+fvt_part) measured 23.3 mW on the workload with the SRAMs at 1.63 mW each,
+and its IR drop passed. The top's drop analysis reads 3.7% on VSS at the
+update queue macro, against the top's share of 1.8%, so the top does not yet
+meet the limit. The top's full-load power is to be confirmed.
 
 6.2 Idle and quarter load
 -------------------------
 
-At idle no descriptor or update arrives, the bus is quiet, and the sweep
-reads one set every 16 cycles. Every root gate is then closed except the
-sweep's for a few cycles in every 16, the regfiles and SRAMs are disabled
-except for the sweep's reads, and only the sweep's interval counter, the
-tick prescaler and the synchronizers are clocked in every cycle. The idle ratio (at most 15%)
-therefore rests on the clock tree below the root gates, which is most of
-the tree. At a quarter of the descriptor rate the lane and window gates
-open about a quarter of the cycles, so the ratio follows the traffic plus
-the ungated tree above the root gates.
+At idle no descriptor or update arrives, the bus is quiet, and the sweep reads
+one set every 16 cycles. Every root gate is then closed except the sweep's for
+a few cycles in every 16, the regfiles and SRAMs are disabled except for the
+sweep's reads, and only the sweep's interval counter, the tick prescaler and
+the synchronizers are clocked in every cycle. The idle ratio (at most 15%)
+therefore rests on the clock tree below the root gates, which is most of the
+tree. At a quarter of the descriptor rate the lane and window gates open about
+a quarter of the cycles, so the ratio follows the traffic plus the ungated
+tree above the root gates.
 
-7. Figures to be confirmed
-==========================
+7. Estimates and results
+========================
 
-The figures below are estimates or derived values that wait for the first
-synthesis, placement or RTL.
+The plan's estimates and the figures that the RTL, synthesis, layout and
+bench runs gave for them are below. Figures that rest on the typical-only
+SRAM and regfile models are estimates.
 
-======================================  ===================  =========================
-Figure                                  Value used           Confirmed by
-======================================  ===================  =========================
-partition cells                         21,000               first synthesis
-top cells                               12,000               first synthesis
-average cell area, partition and top    0.146 and 0.175 um2  first synthesis
-flops, partition and top                5,000 and 4,000      first synthesis
-partition clock insertion delay         150 ps               partition clock tree
-spine wire, longest route               156 ps               first top placement
-P1 slack                                68 ps                first partition placement
-window ready threshold                  11 or 3 entries      RTL ready path
-EVENT_DEPTH                             9 or 6               RTL ready path
-sweep re-read time                      6 cycles             RTL
-request queue and return buffer depths  4 and 8              RTL and workload run
-full-load current for IR                ..                   first power run
-======================================  ===================  =========================
+======================================  ===================  ==============================  ===================
+Figure                                  Plan                 Built or measured               Source
+======================================  ===================  ==============================  ===================
+partition cells                         21,000               20,842                          synthesis
+top cells, own logic                    12,000               13,985, 17% over                synthesis
+average cell area, partition            0.146 um2            0.169 um2                       floorplan
+average cell area, top                  0.175 um2            to be confirmed                 top floorplan
+registers, partition and top            5,000 and 4,000      4,444 and 5,697                 synthesis
+flops behind clock gates                at least 90%         99.0% and 96.3%                 synthesis
+SLVT share of cells, partition and top  at most 28%          4.8% and 1.9%                   synthesis
+partition utilization                   53%                  53.0%                           floorplan
+top aspect ratio                        about 1.20           1.214                           floorplan
+partition clock insertion delay, SS     150 ps               244.8 to 317.9 ps               Run r03
+port register skew, partition and top   at most 50 ps        18.4 and 14.3 ps                Run r03
+spine wire, longest route               156 ps               to be confirmed                 top timing report
+partition setup slack                   68 ps (P1)           +34.3 ps, estimate              routed layout
+window ready threshold                  11 or 3 entries      3 entries                       RTL
+EVENT_DEPTH                             9 or 6               9                               RTL
+sweep pass at SWEEP_INTERVAL = 1        1,024 cycles         1,015 cycles                    simulation
+request queue and return buffer         4 and 8              4 and 8                         RTL
+latency without contention              8 cycles             8 cycles                        bench latency run
+descriptors and updates per 1,000       1,000 and 500        1,000 and 500                   bench workload run
+cycles
+partition full-load power               ..                   23.3 mW                         Run r04
+top full-load power                     ..                   to be confirmed                 top power run
+top static IR drop, share of the limit  1.8%                 3.7% on VSS, fails              top drop analysis
+======================================  ===================  ==============================  ===================
