@@ -138,7 +138,39 @@ fixes.
 3. Model checking
 =================
 
-The ordering rules of the window are model-checked in Murphi, with one model
-of the messages and one of the pipeline. The model-checking results are
-recorded in the README of the model directory once the models run, and
-their findings are added here as rows of the table above.
+The ordering rules of the window are model-checked in Murphi, with a message
+model and a cycle model of P1 to P3 (``make model``; sizes, run times and what
+each model leaves out are in the model directory's README). Every fault
+seeded into the models was caught, among them a reused unexpired tombstone,
+a write-back that does not re-read its word, and a one-entry ready
+threshold. The models found the four faults below, each kept in the model as
+a switch that brings it back.
+
++--------+----------------------------------------------+-----------+----------------------------------------------+------------------------------------+
+| Id     | Failing case                                 | Severity  | Fix                                          | Covering test or run               |
++========+==============================================+===========+==============================================+====================================+
+| DR-17  | One event slot is free and upd_ready is      | high      | A sweep read and a held sweep event take     | Pipeline model. The RTL's event    |
+|        | high. In the same cycle the sweep reserves   |           | only slots beyond those that a high          | buffer is not yet checked against  |
+|        | that slot and the port accepts an update     |           | upd_ready has promised to updates.           | this case, and the bench has no    |
+|        | that relies on it, so one event has no room. |           |                                              | directed test: open.               |
++--------+----------------------------------------------+-----------+----------------------------------------------+------------------------------------+
+| DR-18  | Updates A6 and A7 are sent. A7 installs A,   | medium    | A rule on the update source: no older update | Message model. Stated in the       |
+|        | A expires and leaves as an event, and the    |           | of a flow is still in flight when the flow   | interface specification, section   |
+|        | late A6 installs A again with the older      |           | leaves the table by expiry, eviction, a      | 8.7; the bench keeps to it.        |
+|        | verdict. Evictions, rejected installs and a  |           | rejected install or a delete of an absent    |                                    |
+|        | delete of an absent flow leave the same gap. |           | flow.                                        |                                    |
++--------+----------------------------------------------+-----------+----------------------------------------------+------------------------------------+
+| DR-19  | A5, A6 and a delete A7 are sent. The         | medium    | A rule on the update source: an update       | Message model. Stated in section   |
+|        | tombstone expires after 127 ticks and is     |           | reaches the partition less than 127 ticks    | 8.7; no bench test yet.            |
+|        | swept, and the late A6 restores the flow.    |           | after any newer delete of its flow commits.  |                                    |
++--------+----------------------------------------------+-----------+----------------------------------------------+------------------------------------+
+| DR-20  | Malformed updates use up seqs without        | medium    | A rule on the update source: the updates of  | Message model. Stated in section   |
+|        | reaching the table, so a new update lies 8   |           | a flow in flight, with the newest that has   | 8.7; the bench keeps to it.        |
+|        | or more ahead of the entry and is dropped as |           | reached the partition, span at most 8        |                                    |
+|        | older.                                       |           | consecutive seqs, malformed ones counted.    |                                    |
++--------+----------------------------------------------+-----------+----------------------------------------------+------------------------------------+
+
+The architecture changes made while building (the top taking the partition's
+readies straight from its flops, several sweep reads in flight, and the
+partition's registered reset) have not yet had the independent review that
+the plan had.

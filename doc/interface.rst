@@ -404,6 +404,24 @@ in which the partition made them. The order between events of different
 partitions is free. No event is lost while ``exp_ready`` is held at 0. The
 update port and the sweep wait instead (section 14.3).
 
+8.7 Rules for the update source
+-------------------------------
+
+The sequence rule orders the updates of a flow only while the table holds an
+entry or a tombstone for it. The sender of updates must therefore keep the
+three rules below; the block cannot detect a breach.
+
+* No older update of a flow is still in flight when the flow leaves the
+  table by expiry, eviction or a rejected install, or when a delete finds it
+  absent. Otherwise the late update installs the flow again with an older
+  verdict.
+* An update reaches the partition less than 127 ticks after any newer delete
+  of its flow has committed, before the tombstone can be swept.
+* The updates of a flow in flight, together with the newest one that has
+  reached the partition, span at most 8 consecutive seq values, malformed
+  updates included. Otherwise a newest update can read as older and be
+  dropped.
+
 9. Expiry and sweep
 ===================
 

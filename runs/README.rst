@@ -1,0 +1,31 @@
+====
+Runs
+====
+
+Each run that decided something has a record beside this file. The table
+gives the stage that each reached and its main figures; slacks are in ps,
+setup at SS and hold at FF, and area is the layout's design area with macros.
+
+=====  =========  ============================  =======  ======  ======  ==========  =====  ==========
+Run    Level      Stage reached                 WNS      TNS     Hold    Overflow    DRC    Area um2
+=====  =========  ============================  =======  ======  ======  ==========  =====  ==========
+r01    fvt_part   placed, stitched              +44.4    0       -6.4    none est.   n/a    9,472
+r01    fvt_top    placed, stitched              +64.8    0       -8.3    none est.   n/a    75,253
+r02    fvt_top    synthesis                     n/a      n/a     n/a     n/a         n/a    n/a
+r03    fvt_part   routed, GDS                   +36.8    0       +18.7   0           0      10,003
+r03    fvt_top    routed, GDS                   +43.1    0       +10.0   0           0      75,989
+r04    fvt_part   whole sign-off (FAIL)         +45.6    0       +14.1   0           0      10,003
+r05    fvt_part   routed, GDS                   +31.4    0       +10.5   0           0      9,987
+r05    fvt_top    routed, GDS                   +74.3    0       +11.5   0           0      75,823
+r06    fvt_part   whole sign-off (FAIL)         +33.5    0       +12.7   0           0      9,987
+r06    fvt_top    whole sign-off (partial)      passed   0       passed  0           n/a    75,823
+=====  =========  ============================  =======  ======  ======  ==========  =====  ==========
+
+The records:
+
+* r01_first_placement.rst: first placement of both levels
+* r02_synthesis_gating.rst: clock gates lost to reset exceptions
+* r03_first_route.rst: first route of both levels
+* r04_partition_signoff.rst: first whole sign-off of the partition
+* r05_second_layout.rst: second layout, after the RTL fixes and top checks
+* r06_whole_signoff.rst: whole sign-off of both levels

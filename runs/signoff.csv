@@ -1,0 +1,22 @@
+name,figure,value
+fvt_part,bench_desc_per_kcycle,1000
+fvt_part,bench_idle_from_ns,307
+fvt_part,bench_idle_to_ns,6427
+fvt_part,bench_latency_cycles,8
+fvt_part,bench_quarter_from_ns,3130
+fvt_part,bench_quarter_to_ns,8782
+fvt_part,bench_upd_per_kcycle,500
+fvt_part,bench_workload_from_ns,3130
+fvt_part,bench_workload_to_ns,8782
+fvt_part,cell_area_um2,4286.9
+fvt_part,core_area_um2,17239.9
+fvt_part,die_area_um2,17816.6
+fvt_part,excepted_endpoints,0
+fvt_part,exceptions,4
+fvt_part,hold_slack_ns,0.012722
+fvt_part,period_ns,0.941
+fvt_part,power_mw,23.3307
+fvt_part,setup_slack_ns,0.033511
+fvt_part,synth_cells,20838
+fvt_part,timed_endpoints,20396
+fvt_part,wire_length_um,240764
