@@ -47,6 +47,18 @@ extracted parasitics (setup) and at FF (hold).
 | Mutants caught | 85% of 30, 70% of 20 | partition 25 of 30 (open), 17 of 20; top 27 of 30, 14 of 20 | r06 |
 | RTL coverage | 90% lines and branches | met at both levels | r06 |
 
+Closed: the RTL and bench at both levels (throughput, latency, every review
+finding with a named test), equivalence, crossings, setup and hold in both
+modes at SS and FF, clocks, electrical rules, placement, routing, the grid,
+coverage and gate-level simulation at both levels, and DRC, LVS and the drop
+limit of the partition.
+
+Open: the partition's mutant bar (25 of 30 against 26), the top's drop at a
+queue macro (3.70% against 1.8%), the top's DRC, LVS and mutants in a whole
+run, the event-slot race that the pipeline model found (see the review
+table, DR-17), and the project's own checks for power ratios, flat timing,
+scan shift and final Vt and gating shares.
+
 ## Layout of the repository
 
 | Folder | Contents |
