@@ -17,8 +17,9 @@ the review findings and the tests that cover them.
 
 ## Status
 
-**Not signed off.** Both levels reach GDS, and a whole sign-off has run at
-both levels; the checks that still fail are listed in
+**Not signed off.** Both levels reach GDS. A whole sign-off ran to its end
+at the partition; at the top it was stopped before DRC, LVS, mutants and the
+levels check finished (run r06). The checks that still fail are listed in
 [signoff/pending](signoff/pending) with their figures. The RTL is not frozen.
 
 The figures below come from run r06, the whole sign-off of both levels on
