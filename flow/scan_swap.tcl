@@ -55,12 +55,51 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
+# ----------------------------------------------------------------------------
+# Clock gates
+# ----------------------------------------------------------------------------
+# Synthesis ties the test enable of the gates it infers low. Every gate takes
+# scan_en instead, so that each flop behind a gate is clocked while the chains
+# shift, whatever its functional enable holds. Tie cells left without a load
+# are removed.
+set opened 0
+foreach inst [$block getInsts] {
+  if {![regexp {^ICGx\d+_ASAP7_75t_} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set test_enable [$inst findITerm SE]
+  set tie [$test_enable getNet]
+  if {$tie eq $scan_enable} {
+    continue
+  }
+  $test_enable disconnect
+  $test_enable connect $scan_enable
+  incr opened
+  if {$tie ne "NULL" && [llength [$tie getITerms]] == 1} {
+    set driver [[lindex [$tie getITerms] 0] getInst]
+    if {[regexp {^TIE} [[$driver getMaster] getName]]} {
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $tie
+    }
+  }
+}
+puts "scan swap: $opened clock gates given scan_en as test enable"
+
 set left 0
 foreach inst [$block getInsts] {
   if {[regexp {^DFF} [[$inst getMaster] getName]] && ![regexp {^DFFASRHQN} [[$inst getMaster] getName]]} {
     puts "not swapped: [$inst getName] ([[$inst getMaster] getName])"
     incr left
   }
+}
+set tied 0
+foreach inst [$block getInsts] {
+  if {[regexp {^ICGx\d+_ASAP7_75t_} [[$inst getMaster] getName]] && [[$inst findITerm SE] getNet] ne $scan_enable} {
+    incr tied
+  }
+}
+if {$tied > 0} {
+  error "scan swap: $tied clock gates without scan_en at their test enable"
 }
 puts "scan swap: $swapped flops swapped, $left plain flops left"
 
