@@ -32,5 +32,6 @@ drt::check_drc -output_file $build_dir/reports/13_fill.drc.rpt
 # Extracted timing
 # ----------------------------------------------------------------------------
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/final.spef
 use_clock_tree
 report_corner_timing 13_fill

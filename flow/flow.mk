@@ -73,8 +73,8 @@ $(foreach level,fvt_part fvt_top,$(eval $(call pnr_stage,$(level),11_groute,$(PN
 $(foreach level,fvt_part fvt_top,$(eval $(call pnr_stage,$(level),12_droute,$(PNR_DIR)/$(level)/11_groute.odb,droute,$(ROUTE_THREADS))))
 $(foreach level,fvt_part fvt_top,$(eval $(call pnr_stage,$(level),13_fill,$(PNR_DIR)/$(level)/12_droute.odb,final)))
 
-# The final database and DEF come with the fill stage
-$(PNR_DIR)/%/final.odb $(PNR_DIR)/%/final.def: $(PNR_DIR)/%/13_fill.odb
+# The final database, DEF, netlist and parasitics come with the fill stage
+$(PNR_DIR)/%/final.odb $(PNR_DIR)/%/final.def $(PNR_DIR)/%/final.v $(PNR_DIR)/%/final.spef: $(PNR_DIR)/%/13_fill.odb
 	@test -f $@ || { echo "$@ missing after 13_fill"; exit 1; }
 
 # ----------------------------------------------------------------------------
