@@ -16,6 +16,13 @@ include tools/tools.mk
 # Layout stages
 include flow/flow.mk
 
+# Equivalence of the placed netlists with the RTL
+include tools/eq_placed.mk
+
+# The project's own checks on the final layout
+include tools/checks_sim.mk
+include tools/checks_timing.mk
+
 # Protocol models
 -include model/model.mk
 
@@ -25,7 +32,22 @@ help:
 	@echo "make synth      netlists of both levels"
 	@echo "make place      both levels through global placement"
 	@echo "make model      protocol models (outside CI)"
-	@echo "make signoff    every level to GDS, then the whole sign-off"
+	@echo "make checks     the project's own checks on the final layout"
+	@echo "make signoff    every level to GDS, then the whole sign-off and the checks"
+
+# ----------------------------------------------------------------------------
+# Memory views for the sign-off command
+# ----------------------------------------------------------------------------
+# The kit's memory views carry placeholder power (1.345 pJ on every clock
+# edge, and leakage), which would come on top of the memory power that the
+# specification gives. Sign-off reads copies without it and takes the
+# specification's figure from each configuration's macro_mw.
+MACRO_VIEW_DIR := $(BUILD)/views
+MACRO_VIEWS    := $(MACRO_VIEW_DIR)/fakeram_256x128.lib $(MACRO_VIEW_DIR)/fakeregfile_64x64.lib
+
+$(MACRO_VIEW_DIR)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib scripts/macro_power_view.py
+	@mkdir -p $(@D)
+	@$(PYTHON) scripts/macro_power_view.py --lib $< --out $@
 
 # ----------------------------------------------------------------------------
 # Function checks by the sign-off command
@@ -33,7 +55,7 @@ help:
 SIGNOFF_FUNCTION ?= lock,design,bench,mutants
 
 .PHONY: check-function
-check-function:
+check-function: $(MACRO_VIEWS)
 	@for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml -j $(THREADS) --only $(SIGNOFF_FUNCTION) \
 	    --out $(BUILD)/signoff/$$level.function || exit 1; \
@@ -45,12 +67,12 @@ check-function:
 .PHONY: early early-fvt_part early-fvt_top
 early: early-fvt_part early-fvt_top
 
-early-fvt_part: place-fvt_part
+early-fvt_part: place-fvt_part $(MACRO_VIEWS)
 	signoff run signoff/fvt_part.toml -j $(THREADS) --early $(PNR_DIR)/fvt_part/$(PNR_LAST).def \
 	  --out $(BUILD)/signoff/fvt_part.early
 
 # The top is judged with the placed partition's views
-early-fvt_top: place-fvt_top
+early-fvt_top: place-fvt_top $(MACRO_VIEWS)
 	signoff run signoff/fvt_top.toml -j $(THREADS) --early $(PNR_DIR)/fvt_top/$(PNR_LAST).def \
 	  --out $(BUILD)/signoff/fvt_top.early
 
@@ -61,15 +83,29 @@ early-fvt_top: place-fvt_top
 ci: check-function ci-flow
 
 .PHONY: ci-flow
-ci-flow: eq-fvt_part early check-floorplan
+ci-flow: eq-placed early check-floorplan
+
+# ----------------------------------------------------------------------------
+# The project's own checks, each also run on its bad case
+# ----------------------------------------------------------------------------
+CHECKS := check-scan check-reset check-flat-timing check-port-clock check-shares
+
+.PHONY: checks
+checks: layout
+	@status=0; \
+	for check in $(CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "$$check: FAIL"; status=1; }; \
+	done; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Whole sign-off, partition first, since the top needs its verdict
 # ----------------------------------------------------------------------------
 .PHONY: signoff
-signoff: layout
+signoff: layout $(MACRO_VIEWS)
 	@status=0; \
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml -j $(THREADS) --out $(BUILD)/signoff/$$level || status=1; \
 	done; \
+	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status

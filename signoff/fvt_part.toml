@@ -49,9 +49,12 @@ load_ff   = 5
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
+# The kit's view with its placeholder power removed (see the Makefile), so
+# that the memory counts with the [power] figure below alone
 [[macro]]
 name  = "fakeram_256x128"
 model = ["tb/macros/fakeram_256x128.v"]
+lib   = { slow = "build/views/fakeram_256x128.lib", typical = "build/views/fakeram_256x128.lib", fast = "build/views/fakeram_256x128.lib" }
 
 # ----------------------------------------------------------------------------
 # Scan
