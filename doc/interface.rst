@@ -681,8 +681,10 @@ A core reset leaves the fabric domain running. Its effects are below.
 Item                           During and after a core reset
 =============================  ====================================================================
 Ports                          ``desc_ready``, ``upd_ready``, ``vrd_valid`` and ``exp_valid`` are 0
-                               from the first rising edge after the pin falls until the core is
-                               ready. No transfer is taken. ``vrd_data`` and ``exp_data`` are free.
+                               from the second rising edge after the pin falls until the core is
+                               ready, and no transfer is taken in that time. A word taken at the
+                               first or second edge is lost with the rest. ``vrd_data`` and
+                               ``exp_data`` are free.
 Lost                           every table entry, and every descriptor, verdict, update and event
                                inside the block. The tick and prescale counts restart from 0.
 Registers                      return to their reset values. Counters and snapshots return to 0.

@@ -140,9 +140,10 @@ flight. Each removes at most one way, the lowest-numbered one that is due.
 When its set has more due ways, the sweep goes back to that set, up to 8 sets
 behind its position, and reads it again as a promoted access.
 ``upd_ready`` is 0 while fewer unreserved slots are free than the
-reservations that can still arrive, and a sweep read is not issued in that
-state either (section 5.2). An event therefore always has a slot, and none is
-lost while ``exp_ready`` is held at 0.
+reservations that can still arrive plus one, and a sweep read is issued only
+while a slot is left beyond those reservations (section 5.2). An event
+therefore always has a slot, none is lost while ``exp_ready`` is held at 0,
+and the last slot always goes to the sweep.
 
 ``stat_sweep_blocked`` is a register. It is 1 in the cycle after any cycle
 in which the sweep runs (CTRL.SWEEP_EN = 1 and the clear done) and a
@@ -611,9 +612,13 @@ operation, and the top's dispatch register moves on the partition's ready
 flop directly, so a transfer happens only when both sides see it. Only the
 operation that the registered ready lets in during the next cycle is then
 past the decision, one in each lane. A sweep read takes its entry when it is
-issued and is counted in the same decision. The readies are 1 only while at
+issued and is counted in the same decision. A sweep read may issue while at
 least WINDOW_READY_MIN = 3 entries are free: 2 for the lanes, and one more
-so that the two lanes are never offered the same entry.
+so that the two lanes are never offered the same entry. The readies need one
+entry more than the sweep, 4 free, because the sweep waits at its bank and a
+stream of hits would otherwise take every entry that frees and stop the
+sweep, and with it the tick, for as long as the stream lasts (review finding
+DR-21).
 
 Had the top registered the ready at its first flop and the partition taken
 the entry at P1, 5 operations in each lane and one sweep read would be past
@@ -624,7 +629,7 @@ below.
 Ready path                           Per lane  Threshold  Entries left
 ===================================  ========  =========  =============
 registered at the top, entry at P1   5         11         21 of 32
-direct, entry at the port (built)    1         3          29 of 32
+direct, entry at the port (built)    1         4          28 of 32
 ===================================  ========  =========  =============
 
 Either threshold is correct for its own path and wrong for the other. The
@@ -641,7 +646,10 @@ threshold leaves room for bursts and bank conflicts at WINDOW_DEPTH = 32.
 An update reserves its slot when the partition's port takes it and holds it
 for at least 5 cycles, from P0 until the release after P3, so 5 slots carry
 one update per cycle into one partition. A sweep read reserves one more
-before it is issued. Events wait in the slots while the top's round-robin
+before it is issued. upd_ready falls while fewer than 2 slots are free and a
+sweep read may still reserve the last one, so that a stream of evicting
+updates cannot keep the sweep out (DR-21); two requests can never take one
+slot (DR-17). Events wait in the slots while the top's round-robin
 serves the other three partitions, and 3 slots hold them. EVENT_DEPTH is
 therefore 9, as below.
 
@@ -808,7 +816,7 @@ partition clock insertion delay, SS     150 ps               244.8 to 317.9 ps  
 port register skew, partition and top   at most 50 ps        18.4 and 14.3 ps                Run r03
 spine wire, longest route               156 ps               to be confirmed                 top timing report
 partition setup slack                   68 ps (P1)           +34.3 ps, estimate              routed layout
-window ready threshold                  11 or 3 entries      3 entries                       RTL
+window ready threshold                  11 or 3 entries      4 entries (sweep 3)             RTL
 EVENT_DEPTH                             9 or 6               9                               RTL
 sweep pass at SWEEP_INTERVAL = 1        1,024 cycles         1,015 cycles                    simulation
 request queue and return buffer         4 and 8              4 and 8                         RTL

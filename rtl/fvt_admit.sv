@@ -63,16 +63,18 @@ module fvt_admit #(
     end
   end
 
+  // The ports stop one entry before the sweep, so that a stream of hits can
+  // never keep the sweep, which waits at its bank, out of the window
   always_comb begin
     case ({taken_req, taken_upd})
-      2'b00:   window_open = fits[0];
-      2'b11:   window_open = fits[2];
-      default: window_open = fits[1];
+      2'b00:   window_open = fits[1];
+      2'b11:   window_open = fits[3];
+      default: window_open = fits[2];
     endcase
     case ({taken_req, taken_upd})
-      2'b00:   sweep_fits = fits[1];
-      2'b11:   sweep_fits = fits[3];
-      default: sweep_fits = fits[2];
+      2'b00:   sweep_fits = fits[0];
+      2'b11:   sweep_fits = fits[2];
+      default: sweep_fits = fits[1];
     endcase
   end
 

@@ -159,18 +159,19 @@ module fvt_event_buf
   assign below_depth       = early_used < (COUNT_W + 1)'(EVENT_DEPTH);
   assign below_depth_more1 = early_used < (COUNT_W + 1)'(EVENT_DEPTH + 1);
 
-  // The port may take one more update in the cycle after a ready, and a sweep
-  // read leaves that slot free
+  // The port may take one more update in the cycle after a ready. It stops
+  // one slot before the sweep does, so that a stream of updates can never
+  // keep the sweep, which waits at its bank, out of the last slot.
   always_comb begin
     case ({reserve_update, pop})
-      2'b10:   room_now = below_depth_less1;
-      2'b01:   room_now = below_depth_more1;
-      default: room_now = below_depth;
+      2'b10:   room_now = below_depth_less2;
+      2'b01:   room_now = below_depth;
+      default: room_now = below_depth_less1;
     endcase
     case ({reserve_update, pop})
-      2'b10:   sweep_room_now = below_depth_less2;
-      2'b01:   sweep_room_now = below_depth;
-      default: sweep_room_now = below_depth_less1;
+      2'b10:   sweep_room_now = below_depth_less1;
+      2'b01:   sweep_room_now = below_depth_more1;
+      default: sweep_room_now = below_depth;
     endcase
   end
 
