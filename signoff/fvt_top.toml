@@ -45,9 +45,12 @@ lib  = { slow = "$part_slow", typical = "$part_typical", fast = "$part_fast" }
 name  = "fakeram_256x128"
 model = ["tb/macros/fakeram_256x128.v"]
 
+# The kit's view with its placeholder power removed (see the Makefile), so
+# that the memory counts with the [power] figure below alone
 [[macro]]
 name  = "fakeregfile_64x64"
 model = ["tb/macros/fakeregfile_64x64.v"]
+lib   = { slow = "build/views/fakeregfile_64x64.lib", typical = "build/views/fakeregfile_64x64.lib", fast = "build/views/fakeregfile_64x64.lib" }
 
 # ----------------------------------------------------------------------------
 # Clock domain crossings

@@ -19,26 +19,30 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # ----------------------------------------------------------------------------
 # Bumps of each supply stand 50 um apart in a checkerboard, the array centred
-# on the die. Under every bump column runs an M9 strap of each net, VDD 4 um
-# west and VSS 4 um east of the column, so each bump lands on its own net's
-# strap; M9 pairs come every 25 um, two to a column pitch, the closest that
-# the 6.4 um gap within a pair allows. M8 straps, 1.6 um every 12.5 um, tie
-# M9 to M7. M7 straps, 0.544 um every 10.8 um, cross every partition's M6
-# supply pins and take 11% of the M7 tracks, the top's only north-south
-# layer over the partitions. The spine's rails join M7 through via stacks.
-# The top's share of the static drop is 1.8%.
+# on the die. Under every bump column runs an M9 strap of each net, VDD
+# 2.4 um west and VSS 2.4 um east of the column, so each bump lands on its
+# own net's strap. M9 and M8 carry power alone and are filled densely: M9
+# pairs, 1.6 um wide, every 10 um, five to a column pitch, and M8 pairs every
+# 6.4 um, the least pitch that the grid builder takes for a pair. The first
+# grid, with M9 pairs every 25 um and M8 pairs every 12.5 um, dropped 2.3% at
+# the north end of the spine with the partitions' power on it. M7 straps,
+# 0.544 um every 10.8 um, cross every partition's M6 supply pins and take
+# 11% of the M7 tracks, the top's only north-south layer over the
+# partitions. The spine's rails join M7 through via stacks. The top's share
+# of the static drop is 1.8%.
 set die_width    [microns [[[ord::get_db_block] getDieArea] xMax]]
 set bump_pitch   50.0
+set m9_pitch     10.0
 set first_column [expr {($die_width - $bump_pitch * floor($die_width / $bump_pitch)) / 2.0}]
-set m9_offset    [expr {fmod($first_column - 4.0 - 0.8 + 25.0, 25.0)}]
+set m9_offset    [expr {fmod($first_column - 2.4 - 0.8 + 2.0 * $bump_pitch, $m9_pitch)}]
 
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 lassign $m7_straps m7_offset m7_width m7_spacing m7_pitch
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6  -pitch 12.5 -offset 3.0
-add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 6.4  -pitch 25.0 -offset $m9_offset
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6  -pitch 6.4  -offset 3.0
+add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 3.2  -pitch $m9_pitch -offset $m9_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M7}
 add_pdn_connect -grid core -layers {M7 M8}
