@@ -22,6 +22,7 @@ include tools/eq_placed.mk
 # The project's own checks on the final layout
 include tools/checks_sim.mk
 include tools/checks_timing.mk
+include tools/checks_power.mk
 
 # Protocol models
 -include model/model.mk
@@ -88,7 +89,7 @@ ci-flow: eq-placed early check-floorplan
 # ----------------------------------------------------------------------------
 # The project's own checks, each also run on its bad case
 # ----------------------------------------------------------------------------
-CHECKS := check-scan check-reset check-flat-timing check-port-clock check-shares
+CHECKS := check-scan check-reset check-flat-timing check-port-clock check-shares check-power
 
 .PHONY: checks
 checks: layout
