@@ -149,10 +149,14 @@ a switch that brings it back.
 +--------+----------------------------------------------+-----------+----------------------------------------------+------------------------------------+
 | Id     | Failing case                                 | Severity  | Fix                                          | Covering test or run               |
 +========+==============================================+===========+==============================================+====================================+
-| DR-17  | One event slot is free and upd_ready is      | high      | A sweep read and a held sweep event take     | Pipeline model. The RTL's event    |
-|        | high. In the same cycle the sweep reserves   |           | only slots beyond those that a high          | buffer is not yet checked against  |
-|        | that slot and the port accepts an update     |           | upd_ready has promised to updates.           | this case, and the bench has no    |
-|        | that relies on it, so one event has no room. |           |                                              | directed test: open.               |
+| DR-17  | One event slot is free and upd_ready is      | high      | A sweep read and a held sweep event take     | Pipeline model. Run                |
+|        | high. In the same cycle the sweep reserves   |           | only slots beyond those that a high          | +test=backpressure, task           |
+|        | that slot and the port accepts an update     |           | upd_ready has promised to updates.           | dr17_slot_race: one partition's    |
+|        | that relies on it, so one event has no room. |           |                                              | event slots held full and its      |
+|        |                                              |           |                                              | sweep waiting, events let out one  |
+|        |                                              |           |                                              | to eight at a time while evicting  |
+|        |                                              |           |                                              | installs arrive, then a full       |
+|        |                                              |           |                                              | update queue. Passes.              |
 +--------+----------------------------------------------+-----------+----------------------------------------------+------------------------------------+
 | DR-18  | Updates A6 and A7 are sent. A7 installs A,   | medium    | A rule on the update source: no older update | Message model. Stated in the       |
 |        | A expires and leaves as an event, and the    |           | of a flow is still in flight when the flow   | interface specification, section   |
@@ -161,8 +165,10 @@ a switch that brings it back.
 |        | delete of an absent flow leave the same gap. |           | flow.                                        |                                    |
 +--------+----------------------------------------------+-----------+----------------------------------------------+------------------------------------+
 | DR-19  | A5, A6 and a delete A7 are sent. The         | medium    | A rule on the update source: an update       | Message model. Stated in section   |
-|        | tombstone expires after 127 ticks and is     |           | reaches the partition less than 127 ticks    | 8.7; no bench test yet.            |
-|        | swept, and the late A6 restores the flow.    |           | after any newer delete of its flow commits.  |                                    |
+|        | tombstone expires after 127 ticks and is     |           | reaches the partition less than 127 ticks    | 8.7. Run +test=review, task dr19:  |
+|        | swept, and the late A6 restores the flow.    |           | after any newer delete of its flow commits.  | a late older update and an install |
+|        |                                              |           |                                              | into the flow's full set 126 ticks |
+|        |                                              |           |                                              | after the delete. Passes.          |
 +--------+----------------------------------------------+-----------+----------------------------------------------+------------------------------------+
 | DR-20  | Malformed updates use up seqs without        | medium    | A rule on the update source: the updates of  | Message model. Stated in section   |
 |        | reaching the table, so a new update lies 8   |           | a flow in flight, with the newest that has   | 8.7; the bench keeps to it.        |
@@ -170,7 +176,49 @@ a switch that brings it back.
 |        | older.                                       |           | consecutive seqs, malformed ones counted.    |                                    |
 +--------+----------------------------------------------+-----------+----------------------------------------------+------------------------------------+
 
-The architecture changes made while building (the top taking the partition's
-readies straight from its flops, several sweep reads in flight, and the
-partition's registered reset) have not yet had the independent review that
-the plan had.
+3. Review of the changes made while building
+============================================
+
+The changes made to the plan while the design was built were reviewed
+independently against the specification and the RTL: the top taking the
+partition's readies straight from its flops, several sweep reads in flight,
+and the partition's registered reset. The review also checked DR-17 against
+the RTL. Each finding was confirmed in a short simulation before it was
+fixed.
+
++--------+----------------------------------------------+-----------+----------------------------------------------+------------------------------------+
+| Id     | Failing case                                 | Severity  | Fix                                          | Covering test or run               |
++========+==============================================+===========+==============================================+====================================+
+| DR-21  | A stream of descriptor hits on one bank of   | medium    | The ports stop one window entry and one      | Confirmed in a simulation of the   |
+|        | one partition holds the window between 29    |           | event slot before the sweep: the readies     | review, and fixed. No bench test   |
+|        | and 30 entries, and a stream of evicting     |           | need 4 free entries and upd_ready 2 free     | yet: open.                         |
+|        | updates holds the event slots full. Every    |           | slots, while a sweep read may take the last  |                                    |
+|        | entry or slot that frees goes back to a      |           | ones. The window still never exceeds 31      |                                    |
+|        | port, the sweep waits at its bank, and the   |           | entries, and two requests never take one     |                                    |
+|        | tick stops for the whole block for as long   |           | slot.                                        |                                    |
+|        | as the stream lasts (20,000 cycles           |           |                                              |                                    |
+|        | measured).                                   |           |                                              |                                    |
++--------+----------------------------------------------+-----------+----------------------------------------------+------------------------------------+
+| DR-22  | The interface specification said the ports   | low       | The specification now states the second      | Own four-state reset check, ports  |
+|        | close at the first rising edge after the     |           | edge. Gating the ports with the synchronized | sampled from the second edge, on   |
+|        | core reset pin falls. The port registers     |           | reset was tried, and put that net on the     | the RTL and the routed netlist.    |
+|        | take the synchronized reset one edge later,  |           | transfer enables: the top missed its clock   | Passes.                            |
+|        | so a descriptor and an update can still be   |           | by 150 ps in synthesis and lost a third of   |                                    |
+|        | taken at the second edge, and are lost in    |           | its clock gates.                             |                                    |
+|        | the reset.                                   |           |                                              |                                    |
++--------+----------------------------------------------+-----------+----------------------------------------------+------------------------------------+
+
+DR-17 was found not to occur in the RTL as it was: upd_ready and the sweep's
+slot decision are both taken from one bound on the slots in use, and the
+sweep needed one slot more than the port, so with one slot free only the
+update could take it. The fix of DR-21 reverses the two margins and keeps
+the argument: with one slot free only a sweep read can take it.
+
+The rest was found sound: a transfer is decided by the same two flops on
+both sides of the partition boundary, the window never uses more than 31
+entries, a re-read by the sweep sees the claims of its earlier reads, a
+freed way stays claimed until its write lands, and the partition gets at
+least 10 reset edges against the 2 it needs. The review noted that
+``req_valid`` and ``upd_valid`` pass through logic ahead of their first flop
+in the partition, unlike the plan's timing estimate; timing sign-off covers
+these paths.
