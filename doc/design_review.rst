@@ -189,14 +189,14 @@ fixed.
 +--------+----------------------------------------------+-----------+----------------------------------------------+------------------------------------+
 | Id     | Failing case                                 | Severity  | Fix                                          | Covering test or run               |
 +========+==============================================+===========+==============================================+====================================+
-| DR-21  | A stream of descriptor hits on one bank of   | medium    | The ports stop one window entry and one      | Confirmed in a simulation of the   |
-|        | one partition holds the window between 29    |           | event slot before the sweep: the readies     | review, and fixed. No bench test   |
-|        | and 30 entries, and a stream of evicting     |           | need 4 free entries and upd_ready 2 free     | yet: open.                         |
-|        | updates holds the event slots full. Every    |           | slots, while a sweep read may take the last  |                                    |
-|        | entry or slot that frees goes back to a      |           | ones. The window still never exceeds 31      |                                    |
-|        | port, the sweep waits at its bank, and the   |           | entries, and two requests never take one     |                                    |
-|        | tick stops for the whole block for as long   |           | slot.                                        |                                    |
-|        | as the stream lasts (20,000 cycles           |           |                                              |                                    |
+| DR-21  | A stream of descriptor hits on one bank of   | medium    | The ports stop one window entry and one      | Run +test=expiry, task             |
+|        | one partition holds the window between 29    |           | event slot before the sweep: the readies     | expiry_hot_window: a stream of     |
+|        | and 30 entries, and a stream of evicting     |           | need 4 free entries and upd_ready 2 free     | hits on one bank, then evicting    |
+|        | updates holds the event slots full. Every    |           | slots, while a sweep read may take the last  | installs with exp_ready high one   |
+|        | entry or slot that frees goes back to a      |           | ones. The window still never exceeds 31      | cycle in five. TICK_NOW,           |
+|        | port, the sweep waits at its bank, and the   |           | entries, and two requests never take one     | SWEEP_BLOCKED and probe expiries   |
+|        | tick stops for the whole block for as long   |           | slot.                                        | are checked. Fails on the RTL      |
+|        | as the stream lasts (20,000 cycles           |           |                                              | before the fix, passes after.      |
 |        | measured).                                   |           |                                              |                                    |
 +--------+----------------------------------------------+-----------+----------------------------------------------+------------------------------------+
 | DR-22  | The interface specification said the ports   | low       | The specification now states the second      | Own four-state reset check, ports  |
