@@ -53,7 +53,7 @@ $(MACRO_VIEW_DIR)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib scripts/mac
 # ----------------------------------------------------------------------------
 # Function checks by the sign-off command
 # ----------------------------------------------------------------------------
-SIGNOFF_FUNCTION ?= lock,design,bench,mutants
+SIGNOFF_FUNCTION ?= lock,design,bench,mutants,coverage
 
 .PHONY: check-function
 check-function: $(MACRO_VIEWS)
