@@ -28,8 +28,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # the north end of the spine with the partitions' power on it. M7 straps,
 # 0.544 um every 10.8 um, cross every partition's M6 supply pins and take
 # 11% of the M7 tracks, the top's only north-south layer over the
-# partitions. The spine's rails join M7 through via stacks. The top's share
-# of the static drop is 1.8%.
+# partitions. The spine's rails join M7 through via stacks, whose cuts are
+# spread to a 78 nm pitch: at the grid builder's own pitch, V6 cuts stand
+# 34 nm apart against the 45 nm that the rules ask. The top's share of the
+# static drop is 1.8%.
 set die_width    [microns [[[ord::get_db_block] getDieArea] xMax]]
 set bump_pitch   50.0
 set m9_pitch     10.0
@@ -44,7 +46,7 @@ add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch
 add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6  -pitch 6.4  -offset 3.0
 add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 3.2  -pitch $m9_pitch -offset $m9_offset
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7}
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
