@@ -26,7 +26,10 @@ set clock_skew        30
 set setup_margin      10
 set slew_margin       15
 set mode_ports        {scan_en test_mode}
-set hold_margin       15
+# Routing took 10 ps of hold from the repair's figure, and flat timing, with
+# the partitions' registers in the mean clock arrival, 8 ps more at the
+# descriptor inputs
+set hold_margin       25
 
 # Partition copies: orientation and corner
 set partitions {
