@@ -237,7 +237,7 @@ top, fabric domain   1       109             ..
 Utilization is the synthesized cells, with scan flops, plus the macros, over
 the core area, and starts at 53%. The plan estimated 21,000 cells at 0.146 um2
 each (25% of them SDFHx1 flops at 0.365 um2, the rest at 0.073 um2). Synthesis
-at WINDOW_DEPTH = 32 gives 20,842 cells (20,893 at the first synthesis), of
+at WINDOW_DEPTH = 32 gives 20,932 cells (20,893 at the first synthesis), of
 which 4,444 are registers, at 0.169 um2 on average. The outline built from
 them is below.
 
@@ -245,11 +245,11 @@ them is below.
 Item                                                     Value
 =======================================================  ==================
 SRAMs, 4 x fakeram_256x128 at 16.72 x 84.0 um            5,617.9 um2
-Standard cells with scan flops, 20,842                   3,518.2 um2
-Total placed area                                        9,136.1 um2
-Core, 131.38 x 131.22 um                                 17,239.7 um2
+Standard cells with scan flops, 20,932                   3,531.8 um2
+Total placed area                                        9,149.7 um2
+Core, 131.33 x 131.49 um                                 17,268.5 um2
 Utilization at the floorplan                             53.0%
-Die, with the core margin                                133.542 x 133.416 um
+Die, with the core margin                                133.488 x 133.656 um
 =======================================================  ==================
 
 The window depth was chosen from the synthesized size, as below. Every
@@ -313,11 +313,11 @@ partition size, the spine and the channel, as below.
 =================================================  ===========================================
 Item                                               Value
 =================================================  ===========================================
-Width, 133.542 + 69.984 + 133.542 um               337.068 um
-Height, 133.416 + 10.728 + 133.416 um              277.560 um
+Width, 133.488 + 69.984 + 133.488 um               336.960 um
+Height, 133.656 + 10.248 + 133.656 um              277.560 um
 Aspect ratio                                       1.214 (6:5 is 1.20)
 Spine, between the partition columns               69.984 um
-Channel, between the partition rows                10.728 um (12 um allowed)
+Channel, between the partition rows                10.248 um (12 um allowed)
 Monitor keep-out                                   40 x 40 um, x 148.5 to 188.5, y 85.8 to 125.8
 =================================================  ===========================================
 

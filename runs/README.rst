@@ -19,6 +19,12 @@ r05    fvt_part   routed, GDS                   +31.4    0       +10.5   0      
 r05    fvt_top    routed, GDS                   +74.3    0       +11.5   0           0      75,823
 r06    fvt_part   whole sign-off (FAIL)         +33.5    0       +12.7   0           0      9,987
 r06    fvt_top    whole sign-off (partial)      passed   0       passed  0           n/a    75,823
+r07    fvt_part   routed, GDS                   +41.2    0       +12.3   0           0      9,961
+r07    fvt_top    routed, GDS                   +38.4    0       +12.2   0           0      75,892
+r08    fvt_part   whole sign-off (OPEN)         +44.1    0       +12.1   0           0      9,961
+r08    fvt_top    whole sign-off (FAIL)         +39.3    0       +12.6   0           21833  75,892
+r09    fvt_part   whole sign-off (PASS)         +44.1    0       +12.1   0           0      9,961
+r09    fvt_top    whole sign-off (PASS)         +26.6    0       +15.3   0           0      76,173
 =====  =========  ============================  =======  ======  ======  ==========  =====  ==========
 
 The records:
@@ -29,3 +35,10 @@ The records:
 * r04_partition_signoff.rst: first whole sign-off of the partition
 * r05_second_layout.rst: second layout, after the RTL fixes and top checks
 * r06_whole_signoff.rst: whole sign-off of both levels
+* r07_grid_scan_power.rst: memory power, top grid, clock gates in shift, power ratios
+* r08_whole_signoff.rst: whole sign-off of the r07 layouts
+* r09_whole_signoff.rst: whole sign-off after the top's via and hold fixes
+
+``signoff.csv`` holds the figures that the sign-off command writes with
+``--record``; it is not edited by hand. Its rows are those of run r09, both
+levels.

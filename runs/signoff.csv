@@ -20,3 +20,25 @@ fvt_part,setup_slack_ns,0.033511
 fvt_part,synth_cells,20838
 fvt_part,timed_endpoints,20396
 fvt_part,wire_length_um,240764
+fvt_top,bench_desc_per_kcycle,1000
+fvt_top,bench_idle_from_ns,307
+fvt_top,bench_idle_to_ns,6427
+fvt_top,bench_latency_cycles,8
+fvt_top,bench_quarter_from_ns,3130
+fvt_top,bench_quarter_to_ns,8782
+fvt_top,bench_upd_per_kcycle,500
+fvt_top,bench_workload_from_ns,3130
+fvt_top,bench_workload_to_ns,8782
+fvt_top,cell_area_um2,4229.77
+fvt_top,core_area_um2,93526.6
+fvt_top,die_area_um2,93526.6
+fvt_top,excepted_endpoints,360
+fvt_top,exceptions,18
+fvt_top,hold_slack_ns,0.015339
+fvt_top,max_delays_ns,2.941
+fvt_top,period_ns,0.941
+fvt_top,power_mw,54.6485
+fvt_top,setup_slack_ns,0.026622
+fvt_top,synth_cells,14006
+fvt_top,timed_endpoints,26600
+fvt_top,wire_length_um,216983

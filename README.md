@@ -17,63 +17,79 @@ the review findings and the tests that cover them.
 
 ## Status
 
-**Not signed off.** Both levels reach GDS. A whole sign-off ran to its end
-at the partition; at the top it was stopped before DRC, LVS, mutants and the
-levels check finished (run r06). The checks that still fail are listed in
-[signoff/pending](signoff/pending) with their figures. The RTL is not frozen.
+**Not signed off.** Both levels reach GDS, and the whole sign-off has run to
+its end at both levels, in both modes and at both corners (run r09): the
+partition and the top each end `SIGNOFF PASS`. The design is still not
+signed off, because the project's power check fails: idle power is 34% and
+quarter-load power 56% of full load, against 15% and 40%, since the clock
+trees above the leaf gates never stop (see
+[runs/r07_grid_scan_power.rst](runs/r07_grid_scan_power.rst)). Open items
+stand in [signoff/pending](signoff/pending) with their figures. The RTL is
+not frozen, since the power ratios call for root gates at the top and
+changes to the partitions' gating.
 
-The figures below come from run r06, the whole sign-off of both levels on
-the layouts built from commit `1bd6aeb` (the bench then stood between
-`5cdd043` and `620a2be`), except where the run column names another. Slacks are at SS with 5% OCV and
-extracted parasitics (setup) and at FF (hold).
+The figures below come from run r09 on the layouts built from commit
+`a07f1ce` (bench of that commit), except where the run column names
+another. Slacks are at SS with 5% OCV and extracted parasitics (setup) and
+at FF (hold).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup | 941 ps, slack >= 0 | partition +33.5 ps; top +74.3 ps by the router's extraction, and the sign-off's slack check passed | r06, r05 |
-| Hold | slack >= 0 at FF | partition +12.7 ps; top +11.5 ps by the router's extraction | r06, r05 |
-| Descriptor rate | >= 1000 per 1000 cycles | 1000 | r06, bench workload |
-| Update rate | >= 500 per 1000 cycles | 500 | r06, bench workload |
-| Descriptor-to-verdict latency | <= 9 cycles | 8 | r06, bench latency |
-| Partition cells | about 21,000 | 20,838 synthesized, WINDOW_DEPTH 32 (first synthesis 20,893) | r06 |
-| Top cells of its own | about 12,000 | 13,985 synthesized (first synthesis 13,936) | r05 |
-| SLVT share of cells | <= 28% | 4.8% partition, 1.9% top, at synthesis only | r05 |
-| Flops behind clock gates | >= 90% | 99.0% partition, 96.3% top, at synthesis only | r02, r05 |
-| Partition utilization | 53% at the start | 53.0% at the floorplan, 57.9% routed | r05, r06 |
-| Top outline, channel | about 6:5, channel <= 12 um | 337.1 x 277.6 um (1.21), channel 10.7 um | r05 |
-| Static IR drop | partition <= 0.6%, top <= 1.8% | partition 0.45%; top 3.70% VSS, 2.30% VDD at a queue macro (open) | r06 |
-| Partition clock | skew at port registers | insertion 260 ps, skew 22.5 ps, port skew 10.3 ps | r06 |
-| Full-load power | figure | partition 23.3 mW with its SRAMs at their stated power (estimate) | r06 |
-| Idle and quarter-load power | <= 15% and <= 40% of full load | not measured | none |
-| DRC, LVS, antennas | clean | partition clean; top not yet read | r06 |
-| Mutants caught | 85% of 30, 70% of 20 | partition 25 of 30 (open), 17 of 20; top 27 of 30, 14 of 20 | r06 |
-| RTL coverage | 90% lines and branches | met at both levels | r06 |
+| Core clock, setup | 941 ps, slack >= 0 | partition +44.1 ps, top +26.6 ps; flat across both levels +22.2 ps | r09 |
+| Hold | slack >= 0 at FF | partition +12.1 ps, top +15.3 ps; flat +7.6 ps | r09 |
+| Descriptor rate | >= 1000 per 1000 cycles | 1000 | r09, bench workload |
+| Update rate | >= 500 per 1000 cycles | 500 | r09, bench workload |
+| Descriptor-to-verdict latency | <= 9 cycles | 8 | r09, bench latency |
+| Cells | about 96,000, partition about 21,000 | 97,690 in all; partition 20,932, top 14,006 of its own (first synthesis 20,893 and 13,936) | r09 |
+| SLVT share of cells | <= 28% | 2.2% (partition 2.3%, top 1.8%), routed netlists | r09, own check |
+| Flops behind clock gates | >= 90% | 98.3% (partition 98.8%, top 96.7%), routed netlists | r09, own check |
+| Partition utilization | 53% at the start | 53.0% at the floorplan, 57.7% routed | r09 |
+| Top outline, channel | about 6:5, channel <= 12 um | 337.0 x 277.6 um (1.21), channel 10.2 um | r09 |
+| Static IR drop | 3% per rail: partition <= 0.6%, top <= 1.8% | partition 0.28%, top 1.35% | r09 |
+| Partition clock | skew at port registers | insertion 263 ps, skew 23.1 ps, port skew 11.4 ps at SS | r09 |
+| Full-load power | figure | partition 11.27 mW, top 54.6 mW with the partitions, SRAMs at their stated power (estimate) | r09 |
+| Idle and quarter-load power | <= 15% and <= 40% of full load | idle 34.0%, quarter 55.8% (9.13, 15.01 and 26.89 mW, standard cells, TT) (open) | r09, own check |
+| DRC, LVS | clean | clean at both levels (the top's DRC on 191 of its 952 windows, as the command drew them) | r09 |
+| Mutants caught | 85% of 30, 70% of 20 | partition 26 of 30, 15 of 20; top 27 of 30, 15 of 20 | r09 |
+| RTL coverage | 90% lines and branches | partition 100% and 100%, top 99.6% and 99.6% | r09 |
+
+The project's own checks, run by `make checks` on the same layouts, give
+these results.
+
+| Check | Result |
+|---|---|
+| Scan shift through every chain | pass: 36 chains of the top and its partitions, lengths 109 to 1,862 |
+| Four-state reset | pass on the RTL and the routed netlist |
+| Flat timing, both modes, SS and FF | pass: +22.2 ps setup, +7.6 ps hold |
+| Port clock of the partition | pass: port skew 21.9 ps (SS), insertion within 23 ps of the timing views |
+| SLVT and gating shares, utilization | pass |
+| Power ratios | fail: idle 34.0%, quarter 55.8% |
+| Placed netlists against the RTL | pass at both levels |
 
 Closed: the RTL and bench at both levels (throughput, latency, every review
-finding with a named test), equivalence, crossings, setup and hold in both
-modes at SS and FF, clocks, electrical rules, placement, routing, the grid,
-coverage and gate-level simulation at both levels, and DRC, LVS and the drop
-limit of the partition.
+finding with a named test, among them the sweep's starvation found by the
+review of the changes made while building), equivalence, crossings, setup
+and hold in both modes at SS and FF, flat timing, clocks, electrical rules,
+placement, routing, the grid and the drop limit at both levels, coverage,
+mutants, gate-level simulation, scan shift, and DRC and LVS at both levels.
 
-Open: the partition's mutant bar (25 of 30 against 26), the top's drop at a
-queue macro (3.70% against 1.8%), the top's DRC, LVS and mutants in a whole
-run, the event-slot race that the pipeline model found (see the review
-table, DR-17), and the project's own checks for power ratios, flat timing,
-scan shift and final Vt and gating shares.
+Open: the idle and quarter-load power ratios, and the RTL freeze that waits
+for their fix.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; SRAMs, clock gates and synchronizers behind wrappers |
-| `tb/` | self-checking testbench (`fvt_tb`, twelve runs) and reference model; macro simulation models |
+| `tb/` | self-checking testbench (`fvt_tb`, twelve runs), reference model, scan shift and reset benches; macro simulation models |
 | `designs/` | design descriptions of both levels for the sign-off command |
 | `constraints/` | SDC of each level in the functional and scan shift modes |
 | `flow/` | floorplan, grid, scan, placement, clock tree, routing and GDS scripts, one per stage, and `flow.mk` |
 | `signoff/` | sign-off configurations, the locked limits, and the pending list |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools; see [tools/README.rst](tools/README.rst) |
-| `scripts/` | the project's own checks (floorplan and scan targets, bump feed points) |
+| `scripts/` | the project's own checks (floorplan and scan targets, scan chains, flat timing, port clock, shares, power) and generators (bump feed points, memory views) |
 | `model/` | protocol models of the window's ordering rules |
-| `runs/` | the table of runs and a record of each run that decided something |
+| `runs/` | the table of runs, a record of each run that decided something, and the sign-off's recorded figures |
 | `tests/cases/` | inputs that the project's own checks must reject |
 
 ## Building
@@ -86,12 +102,15 @@ platform is read from `$FLOW_HOME/platforms/asap7`.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: function checks and mutants by the sign-off command at both levels, synthesis, equivalence of the partition, placement of both levels, the early constraint check of both levels, and the floorplan check |
+| `make ci` | the test command: lock, design, bench, mutants and coverage by the sign-off command at both levels, placement of both levels, equivalence of both placed netlists, the early constraint check of both levels, and the floorplan check |
 | `make synth` | netlists of both levels in `build/synth/` |
 | `make place` | both levels through scan stitching in `build/pnr/` |
-| `make layout` | both levels to GDS, with the partition's LEF and Liberty views |
-| `make signoff` | every level rebuilt to GDS, then the whole sign-off of the partition and the top |
+| `make layout` | both levels to GDS, with the netlists, parasitics and the partition's LEF and Liberty views |
+| `make checks` | the project's own checks on the final layouts, each first seen to fail its bad case |
+| `make signoff` | every level rebuilt to GDS, the whole sign-off of the partition and then the top, and the project's own checks |
 | `make model` | the protocol models (outside CI) |
 
+A whole sign-off of the top must start after the partition's has ended,
+since the top takes each partition's power from that run's report.
 `build/` holds every result and is never committed; it may be a link to a
 cache folder.
