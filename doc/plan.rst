@@ -774,11 +774,13 @@ accesses per cycle among the four (lookups enable both macros of a bank,
 write-backs one, updates read and write), which is a duty of 0.4 and 1.6 mW
 each. On the workload the SRAMs come to 1.63 mW each by this rule.
 
-The first whole sign-off of the partition (Run r04: first whole sign-off of
-fvt_part) measured 23.3 mW on the workload with the SRAMs at 1.63 mW each,
-and its IR drop passed. The top's drop analysis reads 3.7% on VSS at the
-update queue macro, against the top's share of 1.8%, so the top does not yet
-meet the limit. The top's full-load power is to be confirmed.
+The kit's memory views carry placeholder power of their own (1.345 pJ on
+every clock edge, and a fixed leakage), so sign-off reads copies without it
+and counts each memory at the figure above alone. The whole sign-off of run
+r09 measured 11.27 mW a partition on the workload, 6.56 mW of it in the
+SRAMs, and 54.6 mW for the top with its four partitions. The static drop is
+0.28% in the partition and 1.35% at the top, whose M8 and M9 straps are
+packed for it (section 3 of the top's grid script gives the pitches).
 
 6.2 Idle and quarter load
 -------------------------
@@ -788,10 +790,20 @@ one set every 16 cycles. Every root gate is then closed except the sweep's for
 a few cycles in every 16, the regfiles and SRAMs are disabled except for the
 sweep's reads, and only the sweep's interval counter, the tick prescaler and
 the synchronizers are clocked in every cycle. The idle ratio (at most 15%)
-therefore rests on the clock tree below the root gates, which is most of the
-tree. At a quarter of the descriptor rate the lane and window gates open about
-a quarter of the cycles, so the ratio follows the traffic plus the ungated
-tree above the root gates.
+was planned to rest on the clock tree below the root gates. At a quarter of
+the descriptor rate the lane and window gates open about a quarter of the
+cycles, so the ratio follows the traffic plus the ungated tree above the
+root gates.
+
+The power check on the routed netlists of run r09 does not bear this out.
+Idle is 34.0% and quarter load 55.8% of full load (9.13, 15.01 and 26.89 mW,
+standard cells, TT), and the clock network is about 80% of idle power. The
+top has no root gates, so its tree and the clock pins of its 860 leaf gates
+run on every cycle; each partition keeps about 110 leaf gates on the free
+clock, most of them the event buffer's; and the sweep's reads open the
+partitions' root gates for 12 to 38% of idle cycles, not a few cycles in 16.
+Root gates at the top, an event group under its own root gate, and shorter
+openings per sweep read are the changes these figures call for.
 
 7. Estimates and results
 ========================
