@@ -780,7 +780,7 @@ and counts each memory at the figure above alone. The whole sign-off of run
 r09 measured 11.27 mW a partition on the workload, 6.56 mW of it in the
 SRAMs, and 54.6 mW for the top with its four partitions. The static drop is
 0.28% in the partition and 1.35% at the top, whose M8 and M9 straps are
-packed for it (section 3 of the top's grid script gives the pitches).
+packed for it: M9 pairs every 10 um and M8 pairs every 6.4 um.
 
 6.2 Idle and quarter load
 -------------------------
