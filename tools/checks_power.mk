@@ -12,10 +12,11 @@ POWER_SHARE   ?= 0.98
 POWER_RUNS := idle quarter workload
 POWER_FULL := workload
 
-# Routed netlists and their extracted parasitics
-POWER_NETLISTS  ?= $(PNR_DIR)/fvt_part/final.v $(PNR_DIR)/fvt_top/final.v
-POWER_SPEF_TOP  ?= $(PNR_DIR)/fvt_top/final.spef
-POWER_SPEF_PART ?= $(PNR_DIR)/fvt_part/final.spef
+# Routed netlists and their extracted parasitics, as checks_timing.mk names
+# them, and the cell models that checks_sim.mk makes
+POWER_NETLISTS  ?= $(FINAL_PART_NETLIST) $(FINAL_TOP_NETLIST)
+POWER_SPEF_TOP  ?= $(FINAL_TOP_SPEF)
+POWER_SPEF_PART ?= $(FINAL_PART_SPEF)
 POWER_SDC       ?= constraints/fvt_top.func.sdc
 
 # The layout's results are read, never made: rules that name them would run
@@ -46,29 +47,15 @@ CHECK_POWER := $(PYTHON) scripts/check_power.py --top $(POWER_TOP) --min-share $
                --expected-warnings "$(POWER_WARNINGS)"
 
 # ----------------------------------------------------------------------------
-# Cell models and file lists
+# File lists
 # ----------------------------------------------------------------------------
-# The kit models the RVT cells only. LVT and SLVT cells have the same logic,
-# so renamed copies of the RVT models stand in for them.
-KIT_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
-
-$(POWER_DIR)/models/models.f:
-	@mkdir -p $(@D)
-	@for file in $(KIT_MODELS)/asap7sc7p5t_*.v $(KIT_MODELS)/empty.v; do \
-	  echo $$file; \
-	  for vt in L SL; do \
-	    sed -E "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$file > $(@D)/$${vt}_$$(basename $$file); \
-	    echo $(@D)/$${vt}_$$(basename $$file); \
-	  done; \
-	done > $@
-
 $(POWER_DIR)/rtl.f: designs/fvt_top.json
 	@mkdir -p $(@D)
 	@for file in $(RTL_fvt_top) $(SIM_CELLS) $(BENCH_FILES); do echo $$file; done > $@
 
 # The bench imports the design's packages, also on the netlist
-$(POWER_DIR)/gate.f: designs/fvt_top.json $(POWER_DIR)/models/models.f $(POWER_DIR)/inputs.txt
-	@for file in $(filter %_pkg.sv,$(RTL_fvt_top)) $$(cat $(POWER_DIR)/models/models.f) \
+$(POWER_DIR)/gate.f: designs/fvt_top.json $(SIM_CELL_MODELS) $(POWER_DIR)/inputs.txt
+	@for file in $(filter %_pkg.sv,$(RTL_fvt_top)) $(SIM_CELL_MODELS) \
 	             $(POWER_NETLISTS) $(BENCH_FILES); do echo $$file; done > $@
 
 # ----------------------------------------------------------------------------
