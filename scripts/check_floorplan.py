@@ -10,6 +10,8 @@ import os
 import re
 import sys
 
+from verdicts import Report
+
 ORIENT = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX",
           "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L"}
@@ -167,19 +169,6 @@ def pin_edge(pin, die):
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
-class Report:
-    def __init__(self):
-        self.failed = 0
-
-    def judge(self, name, good, detail):
-        print("%s %s: %s" % ("PASS" if good else "FAIL", name, detail))
-        if not good:
-            self.failed += 1
-
-    def note(self, name, detail):
-        print("NOTE %s: %s" % (name, detail))
-
-
 def utilization(layout, sizes):
     core = core_box(layout)
     area = 0.0

@@ -10,25 +10,11 @@ import os
 import re
 import sys
 
+from verdicts import Report
+
 CLASSES = ("clock", "register", "combinational")
 RUNS = ("idle", "quarter", "full")
 LIMITS = {"idle": 0.15, "quarter": 0.40}
-
-
-# ----------------------------------------------------------------------------
-# Report
-# ----------------------------------------------------------------------------
-class Report:
-    def __init__(self):
-        self.failed = 0
-
-    def judge(self, name, good, detail):
-        print("%s %s: %s" % ("PASS" if good else "FAIL", name, detail))
-        if not good:
-            self.failed += 1
-
-    def note(self, name, detail):
-        print("NOTE %s: %s" % (name, detail))
 
 
 def plain(name):
