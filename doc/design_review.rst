@@ -31,8 +31,10 @@ each names the task within the run that covers the case.
 |        | idle. An install is never written, nothing   |           | The sweep's interval counter sits below a    | sweep alone at reset settings. Run |
 |        | expires, and idle power is measured without  |           | leaf gate only.                              | +test=review, task dr02_writeback: |
 |        | the sweep.                                   |           |                                              | pending writes land at idle with   |
-|        |                                              |           |                                              | the sweep off. The idle power      |
-|        |                                              |           |                                              | figure is not yet measured.        |
+|        |                                              |           |                                              | the sweep off. The power check     |
+|        |                                              |           |                                              | measures idle with the sweep at    |
+|        |                                              |           |                                              | its reset rate: 34.0% of full load |
+|        |                                              |           |                                              | against 15% (run r09), open.       |
 +--------+----------------------------------------------+-----------+----------------------------------------------+------------------------------------+
 | DR-03  | A descriptor of X and an update of A meet in | high      | An operation that loses arbitration stays in | Run +test=review, task dr03: that  |
 |        | P1 on one bank, and the update waits with a  |           | P0, and its reserved window entry is not     | collision on one bank.             |
@@ -176,7 +178,7 @@ a switch that brings it back.
 |        | older.                                       |           | consecutive seqs, malformed ones counted.    |                                    |
 +--------+----------------------------------------------+-----------+----------------------------------------------+------------------------------------+
 
-3. Review of the changes made while building
+4. Review of the changes made while building
 ============================================
 
 The changes made to the plan while the design was built were reviewed
@@ -222,3 +224,11 @@ least 10 reset edges against the 2 it needs. The review noted that
 ``req_valid`` and ``upd_valid`` pass through logic ahead of their first flop
 in the partition, unlike the plan's timing estimate; timing sign-off covers
 these paths.
+
+5. Coverage of the findings
+===========================
+
+Every finding of sections 1 to 4 names the test or run that covers it, and
+each named test passes on the RTL of run r09. One finding is not closed by
+its run: DR-02 bears on idle power, which the power check measures at 34.0%
+of full load against the 15% allowed (run r09).

@@ -25,6 +25,7 @@ r08    fvt_part   whole sign-off (OPEN)         +44.1    0       +12.1   0      
 r08    fvt_top    whole sign-off (FAIL)         +39.3    0       +12.6   0           21833  75,892
 r09    fvt_part   whole sign-off (PASS)         +44.1    0       +12.1   0           0      9,961
 r09    fvt_top    whole sign-off (PASS)         +26.6    0       +15.3   0           0      76,173
+r10    both       routed, power (trial)         +35.5    0       +12.8   0           n/a    n/a
 =====  =========  ============================  =======  ======  ======  ==========  =====  ==========
 
 The records:
@@ -38,6 +39,7 @@ The records:
 * r07_grid_scan_power.rst: memory power, top grid, clock gates in shift, power ratios
 * r08_whole_signoff.rst: whole sign-off of the r07 layouts
 * r09_whole_signoff.rst: whole sign-off after the top's via and hold fixes
+* r10_power_gating_trial.rst: root gates for idle power, on an unmerged branch
 
 ``signoff.csv`` holds the figures that the sign-off command writes with
 ``--record``; it is not edited by hand. Its rows are those of run r09, both

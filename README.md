@@ -74,7 +74,8 @@ placement, routing, the grid and the drop limit at both levels, coverage,
 mutants, gate-level simulation, scan shift, and DRC and LVS at both levels.
 
 Open: the idle and quarter-load power ratios, and the RTL freeze that waits
-for their fix.
+for their fix. A trial with root gates at the top and for each partition's
+event buffer, kept on an unmerged branch, reached 24.6% and 53.2% (run r10).
 
 ## Layout of the repository
 
