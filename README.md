@@ -29,8 +29,9 @@ not frozen, since the power ratios call for root gates at the top and
 changes to the partitions' gating.
 
 The figures below come from run r09 on the layouts built from commit
-`a07f1ce` (bench of that commit), except where the run column names
-another. Slacks are at SS with 5% OCV and extracted parasitics (setup) and
+`a07f1ce` (bench of that commit; later commits change only the bench's
+helpers, shared code of the own checks and the records), except where the run
+column names another. Slacks are at SS with 5% OCV and extracted parasitics (setup) and
 at FF (hold).
 
 | Target | Specification | Measured | Run |
