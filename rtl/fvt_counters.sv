@@ -8,6 +8,7 @@ module fvt_counters
   parameter int COUNTERS = 7
 ) (
   input  logic                       clk,
+  input  logic                       group_clk,
   input  logic                       rst_n,
 
   // Events
@@ -20,7 +21,11 @@ module fvt_counters
   input  logic                       clear,
   input  logic [COUNTERS-1:0]        snapshot,
   output logic [COUNTERS-1:0][31:0]  count_low,
-  output logic [COUNTERS-1:0][15:0]  count_high
+  output logic [COUNTERS-1:0][15:0]  count_high,
+
+  // Root gate enable, one cycle ahead
+  input  logic                       command_next,
+  output logic                       group_active_next
 );
 
   localparam int MISS      = 5;
@@ -52,7 +57,7 @@ module fvt_counters
 
   for (genvar k = 0; k < COUNTERS; k++) begin : g_counter
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge group_clk) begin
       if (!rst_n) begin
         count[k] <= '0;
       end else if (clear) begin
@@ -63,7 +68,7 @@ module fvt_counters
     end
 
     // High word held for the read that follows a low-word read
-    always_ff @(posedge clk) begin
+    always_ff @(posedge group_clk) begin
       if (!rst_n) begin
         high_q[k] <= '0;
       end else if (clear) begin
@@ -77,5 +82,9 @@ module fvt_counters
     assign count_high[k] = high_q[k];
 
   end
+
+  // Group work
+  // Clear and snapshot come with a register access one cycle after it starts
+  assign group_active_next = (|event_now) || command_next;
 
 endmodule

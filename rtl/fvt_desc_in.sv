@@ -9,6 +9,7 @@ module fvt_desc_in
   parameter int QUEUE_DEPTH = 4
 ) (
   input  logic                   clk,
+  input  logic                   group_clk,
   input  logic                   rst_n,
   input  logic                   port_rst_n,
   input  logic                   accept_en,
@@ -26,7 +27,10 @@ module fvt_desc_in
   // Order of dispatch and returned credits
   output logic                   order_push,
   output logic [1:0]             order_partition,
-  input  logic [3:0]             credit_return
+  input  logic [3:0]             credit_return,
+
+  // Root gate enable, one cycle ahead
+  output logic                   group_active_next
 );
 
   localparam int CREDIT_W = $clog2(CREDITS + 1);
@@ -52,6 +56,7 @@ module fvt_desc_in
   logic [3:0]           dispatch_load;
   logic [3:0]           valid_q;
   logic [REQ_W-1:0]     data_q [4];
+  logic [3:0]           outstanding;
 
   // Input skid
   fvt_skid #(
@@ -83,7 +88,7 @@ module fvt_desc_in
     // Credit check, one credit per return buffer slot
     assign arrive[p] = main_valid && (target == 2'(p)) && (credit[p] != '0) && !queue_full[p];
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge group_clk) begin
       if (!rst_n) begin
         credit[p] <= CREDIT_W'(CREDITS);
       end else if (arrive[p] != credit_return[p]) begin
@@ -104,7 +109,7 @@ module fvt_desc_in
       .WIDTH(REQ_W),
       .DEPTH(QUEUE_DEPTH)
     ) u_queue (
-      .clk      (clk),
+      .clk      (group_clk),
       .rst_n    (rst_n),
       .load     (arrive[p]),
       .push     (queue_push[p]),
@@ -118,7 +123,7 @@ module fvt_desc_in
     /* verilator lint_on PINCONNECTEMPTY */
 
     // Dispatch register, held until the partition takes it
-    always_ff @(posedge clk) begin
+    always_ff @(posedge group_clk) begin
       if (!rst_n) begin
         valid_q[p] <= 1'b0;
       end else if (dispatch_free[p]) begin
@@ -126,7 +131,7 @@ module fvt_desc_in
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge group_clk) begin
       if (!rst_n) begin
         data_q[p] <= '0;
       end else if (dispatch_load[p]) begin

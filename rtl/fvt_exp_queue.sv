@@ -8,6 +8,7 @@ module fvt_exp_queue
   parameter int LANE_DEPTH = 2
 ) (
   input  logic                   clk,
+  input  logic                   group_clk,
   input  logic                   rst_n,
   input  logic                   port_rst_n,
   input  logic                   scan_en,
@@ -20,7 +21,8 @@ module fvt_exp_queue
   // Event port
   output logic                   exp_valid,
   input  logic                   exp_ready,
-  output logic [EXP_W-1:0]       exp_data
+  output logic [EXP_W-1:0]       exp_data,
+  output logic                   group_active_next
 );
 
   localparam int COUNT_W = $clog2(LANE_DEPTH + 1);
@@ -49,6 +51,7 @@ module fvt_exp_queue
   logic               head_valid;
   logic               head_ready;
   logic [EXP_W-1:0]   head_data;
+  logic               queue_active;
 
   for (genvar p = 0; p < 4; p++) begin : g_lane
 
@@ -111,7 +114,7 @@ module fvt_exp_queue
     assign lane_pop[p] = selected_free && grant_valid && (grant == 2'(p));
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge group_clk) begin
     if (!rst_n) begin
       last_grant <= 2'd3;
     end else if (selected_free && grant_valid) begin
@@ -120,7 +123,7 @@ module fvt_exp_queue
   end
 
   // Selected event
-  always_ff @(posedge clk) begin
+  always_ff @(posedge group_clk) begin
     if (!rst_n) begin
       selected_valid <= 1'b0;
     end else if (selected_free) begin
@@ -128,7 +131,7 @@ module fvt_exp_queue
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge group_clk) begin
     if (selected_free && grant_valid) begin
       selected_partition <= grant;
       selected_data      <= lane_head[grant];
@@ -143,7 +146,7 @@ module fvt_exp_queue
   fvt_rf_fifo #(
     .WIDTH(EXP_W)
   ) u_queue (
-    .clk      (clk),
+    .clk      (group_clk),
     .rst_n    (rst_n),
     .scan_en  (scan_en),
     .in_valid (selected_valid),
@@ -151,7 +154,8 @@ module fvt_exp_queue
     .in_data  (event_word),
     .out_valid(head_valid),
     .out_ready(head_ready),
-    .out_data (head_data)
+    .out_data (head_data),
+    .active   (queue_active)
   );
 
   // Output register and skid
@@ -169,5 +173,8 @@ module fvt_exp_queue
     .out_ready (exp_ready),
     .out_data  (exp_data)
   );
+
+  // Group work
+  assign group_active_next = (|lane_push) || !(&lane_empty) || selected_valid || queue_active;
 
 endmodule

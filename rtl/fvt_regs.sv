@@ -37,7 +37,8 @@ module fvt_regs
   output logic [2:0]                 miss_verdict,
   output logic                       counter_clear,
   output logic [COUNTERS-1:0]        counter_snapshot,
-  output logic                       core_ready
+  output logic                       core_ready,
+  output logic                       access_start
 );
 
   // Word addresses
@@ -95,6 +96,8 @@ module fvt_regs
   );
 
   assign start = request_seen && !acknowledge_q && !pending;
+
+  assign access_start = start;
 
   always_ff @(posedge clk) begin
     pending <= start;

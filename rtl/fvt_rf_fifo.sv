@@ -15,7 +15,8 @@ module fvt_rf_fifo #(
 
   output logic             out_valid,
   input  logic             out_ready,
-  output logic [WIDTH-1:0] out_data
+  output logic [WIDTH-1:0] out_data,
+  output logic             active
 );
 
   localparam int ENTRIES = 64;
@@ -118,5 +119,6 @@ module fvt_rf_fifo #(
   /* verilator lint_on PINCONNECTEMPTY */
 
   assign out_valid = !stage_empty;
+  assign active    = (stored != '0) || read_pending || !stage_empty;
 
 endmodule

@@ -143,9 +143,20 @@ module fvt_top
   logic                  order_push;
   logic [1:0]            order_partition;
   logic [3:0]            credit_return;
+  logic                  descriptor_clk;
+  logic                  descriptor_active_next;
+
+  fvt_root_gate u_descriptor_gate (
+    .clk         (core_clk),
+    .rst_n       (core_reset_n),
+    .scan_en     (scan_en),
+    .enable_next (descriptor_active_next),
+    .gclk        (descriptor_clk)
+  );
 
   fvt_desc_in u_desc_in (
     .clk            (core_clk),
+    .group_clk      (descriptor_clk),
     .rst_n          (core_reset_n),
     .port_rst_n     (core_rst_n_sync),
     .accept_en      (core_ready),
@@ -157,11 +168,13 @@ module fvt_top
     .part_data      (req_data),
     .order_push     (order_push),
     .order_partition(order_partition),
-    .credit_return  (credit_return)
+    .credit_return  (credit_return),
+    .group_active_next(descriptor_active_next)
   );
 
   fvt_vrd_return u_vrd_return (
     .clk            (core_clk),
+    .group_clk      (descriptor_clk),
     .rst_n          (core_reset_n),
     .port_rst_n     (core_rst_n_sync),
     .order_push     (order_push),
@@ -185,9 +198,30 @@ module fvt_top
   logic [3:0]             pexp_ready;
   logic [3:0][PEXP_W-1:0] pexp_data;
   logic                   malformed_drop;
+  logic                   update_clk;
+  logic                   update_active_next;
+  logic                   event_clk;
+  logic                   event_active_next;
+
+  fvt_root_gate u_update_gate (
+    .clk         (core_clk),
+    .rst_n       (core_reset_n),
+    .scan_en     (scan_en),
+    .enable_next (update_active_next),
+    .gclk        (update_clk)
+  );
+
+  fvt_root_gate u_event_gate (
+    .clk         (core_clk),
+    .rst_n       (core_reset_n),
+    .scan_en     (scan_en),
+    .enable_next (event_active_next),
+    .gclk        (event_clk)
+  );
 
   fvt_upd_queue u_upd_queue (
     .clk           (core_clk),
+    .group_clk     (update_clk),
     .rst_n         (core_reset_n),
     .port_rst_n    (core_rst_n_sync),
     .scan_en       (scan_en),
@@ -198,11 +232,13 @@ module fvt_top
     .part_ready    (pupd_ready),
     .part_valid    (pupd_valid),
     .part_data     (pupd_data),
-    .malformed_drop(malformed_drop)
+    .malformed_drop(malformed_drop),
+    .group_active_next(update_active_next)
   );
 
   fvt_exp_queue u_exp_queue (
     .clk       (core_clk),
+    .group_clk (event_clk),
     .rst_n     (core_reset_n),
     .port_rst_n(core_rst_n_sync),
     .scan_en   (scan_en),
@@ -211,7 +247,8 @@ module fvt_top
     .part_data (pexp_data),
     .exp_valid (exp_valid),
     .exp_ready (exp_ready),
-    .exp_data  (exp_data)
+    .exp_data  (exp_data),
+    .group_active_next(event_active_next)
   );
 
   // ==========================================================================
@@ -229,9 +266,21 @@ module fvt_top
   logic [7:0]        cfg_idle_timeout;
   logic [15:0]       cfg_reinspect_bytes;
   logic [2:0]        cfg_miss_verdict;
+  logic              access_start;
+  logic              counter_clk;
+  logic              counter_active_next;
+
+  fvt_root_gate u_counter_gate (
+    .clk         (core_clk),
+    .rst_n       (core_reset_n),
+    .scan_en     (scan_en),
+    .enable_next (counter_active_next),
+    .gclk        (counter_clk)
+  );
 
   fvt_counters u_counters (
     .clk           (core_clk),
+    .group_clk     (counter_clk),
     .rst_n         (core_reset_n),
     .vrd_fire      (vrd_valid && vrd_ready),
     .vrd_verdict   (vrd_data[VRD_VERDICT_LSB +: VERDICT_W]),
@@ -240,7 +289,9 @@ module fvt_top
     .clear         (counter_clear),
     .snapshot      (counter_snapshot),
     .count_low     (count_low),
-    .count_high    (count_high)
+    .count_high    (count_high),
+    .command_next  (access_start),
+    .group_active_next(counter_active_next)
   );
 
   // The tick waits while any sweep holds an event it cannot pass on
@@ -286,7 +337,8 @@ module fvt_top
     .miss_verdict      (cfg_miss_verdict),
     .counter_clear     (counter_clear),
     .counter_snapshot  (counter_snapshot),
-    .core_ready        (core_ready)
+    .core_ready        (core_ready),
+    .access_start      (access_start)
   );
 
   fvt_ahb_slave u_ahb_slave (

@@ -6,6 +6,7 @@ module fvt_upd_queue
   import fvt_pkg::*;
 (
   input  logic                   clk,
+  input  logic                   group_clk,
   input  logic                   rst_n,
   input  logic                   port_rst_n,
   input  logic                   scan_en,
@@ -22,7 +23,8 @@ module fvt_upd_queue
   output logic [3:0][PUPD_W-1:0] part_data,
 
   // Dropped malformed update
-  output logic                   malformed_drop
+  output logic                   malformed_drop,
+  output logic                   group_active_next
 );
 
   logic                 main_valid;
@@ -43,6 +45,7 @@ module fvt_upd_queue
 
   logic [3:0]           lane_valid;
   logic [3:0]           lane_ready;
+  logic                 queue_active;
 
   // Input skid
   fvt_skid #(
@@ -64,7 +67,7 @@ module fvt_upd_queue
   fvt_rf_fifo #(
     .WIDTH(UPD_W)
   ) u_queue (
-    .clk      (clk),
+    .clk      (group_clk),
     .rst_n    (rst_n),
     .scan_en  (scan_en),
     .in_valid (main_valid),
@@ -72,7 +75,8 @@ module fvt_upd_queue
     .in_data  (main_data),
     .out_valid(head_valid),
     .out_ready(head_ready),
-    .out_data (head_data)
+    .out_data (head_data),
+    .active   (queue_active)
   );
 
   // Hash and checks at the head of the queue
@@ -98,7 +102,7 @@ module fvt_upd_queue
     fvt_skid #(
       .WIDTH(PUPD_W)
     ) u_dispatch (
-      .clk       (clk),
+      .clk       (group_clk),
       .rst_n     (rst_n),
       .port_rst_n(rst_n),
       .accept_en (1'b1),
@@ -111,5 +115,8 @@ module fvt_upd_queue
     );
 
   end
+
+  // Group work
+  assign group_active_next = (upd_valid && upd_ready) || main_valid || queue_active || (|part_valid);
 
 endmodule

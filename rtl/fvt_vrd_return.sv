@@ -9,6 +9,7 @@ module fvt_vrd_return
   parameter int ORDER_DEPTH  = 32
 ) (
   input  logic                   clk,
+  input  logic                   group_clk,
   input  logic                   rst_n,
   input  logic                   port_rst_n,
 
@@ -44,7 +45,7 @@ module fvt_vrd_return
   logic              release_verdict;
 
   // Return stage, registered at the first flop
-  always_ff @(posedge clk) begin
+  always_ff @(posedge group_clk) begin
     if (!rst_n) begin
       response_valid <= '0;
     end else begin
@@ -53,7 +54,7 @@ module fvt_vrd_return
   end
 
   for (genvar p = 0; p < 4; p++) begin : g_response
-    always_ff @(posedge clk) begin
+    always_ff @(posedge group_clk) begin
       if (part_valid[p]) begin
         response_data[p] <= part_data[p];
       end
@@ -67,7 +68,7 @@ module fvt_vrd_return
     .DEPTH        (ORDER_DEPTH),
     .HEAD_REGISTER(1'b1)
   ) u_order (
-    .clk      (clk),
+    .clk      (group_clk),
     .rst_n    (rst_n),
     .load     (order_push),
     .push     (order_push),
@@ -100,7 +101,7 @@ module fvt_vrd_return
       .WIDTH(VRD_W),
       .DEPTH(BUFFER_DEPTH)
     ) u_buffer (
-      .clk      (clk),
+      .clk      (group_clk),
       .rst_n    (rst_n),
       .load     (response_valid[p]),
       .push     (buffer_push[p]),
