@@ -142,6 +142,15 @@ module fvt_desc_in
     assign part_valid[p] = valid_q[p];
     assign part_data[p]  = data_q[p];
 
+    assign outstanding[p] = credit[p] != CREDIT_W'(CREDITS);
+
   end
+
+  // Group work
+  // A descriptor holds a credit from its dispatch until its verdict leaves
+  // the return buffers, so the outstanding credits also cover the return
+  // path and the credit counters.
+  assign group_active_next = (desc_valid && desc_ready) || main_valid || (|valid_q)
+                          || !(&queue_empty) || (|outstanding);
 
 endmodule
