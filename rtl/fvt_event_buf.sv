@@ -8,6 +8,7 @@ module fvt_event_buf
   parameter int EVENT_DEPTH = 8
 ) (
   input  logic               clk,
+  input  logic               group_clk,
   input  logic               rst_n,
 
   input  logic               push,
@@ -25,7 +26,8 @@ module fvt_event_buf
   output logic [PEXP_W-1:0]  exp_data,
 
   output logic               update_room_next,
-  output logic               sweep_room
+  output logic               sweep_room,
+  output logic               group_active_next
 );
 
   localparam int COUNT_W     = $clog2(EVENT_DEPTH + 1);
@@ -64,7 +66,7 @@ module fvt_event_buf
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge group_clk) begin
     if (push) begin
       push_data_q <= push_data;
     end
@@ -102,13 +104,13 @@ module fvt_event_buf
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge group_clk) begin
     if ((out_free && from_store) || direct) begin
       exp_data <= direct ? push_data_q : store_head;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge group_clk) begin
     for (int i = 0; i < STORE_DEPTH; i++) begin
       if (store_write && write_ptr == PTR_W'(i)) begin
         store[i] <= push_data_q;
@@ -116,12 +118,10 @@ module fvt_event_buf
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge group_clk) begin
     if (!rst_n) begin
       write_ptr <= '0;
       read_ptr  <= '0;
-      stored    <= '0;
-      count     <= '0;
     end else begin
       if (store_write) begin
         write_ptr <= (write_ptr == PTR_W'(STORE_DEPTH - 1)) ? '0 : write_ptr + 1'b1;
@@ -129,6 +129,14 @@ module fvt_event_buf
       if (out_free && from_store) begin
         read_ptr <= (read_ptr == PTR_W'(STORE_DEPTH - 1)) ? '0 : read_ptr + 1'b1;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stored <= '0;
+      count  <= '0;
+    end else begin
       stored <= stored + COUNT_W'(store_write) - COUNT_W'(out_free & from_store);
       count  <= count + COUNT_W'(push_q) - COUNT_W'(pop);
     end
@@ -186,5 +194,13 @@ module fvt_event_buf
       sweep_room <= sweep_room_now;
     end
   end
+
+  // ---------------------------------------------------------------------------
+  // Group work
+  // ---------------------------------------------------------------------------
+  // Every event is pushed under a reservation, which is counted until the
+  // cycle after its push, so the data registers need the clock only while a
+  // reservation is open or the store holds events.
+  assign group_active_next = (reserved_next != '0) || push_q || (stored != '0);
 
 endmodule

@@ -164,6 +164,8 @@ module fvt_part
   logic window_enable_next;
   logic writeback_enable_next;
   logic sweep_enable_next;
+  logic event_clk;
+  logic event_enable_next;
 
   fvt_root_gate u_lane_gate (
     .clk         (core_clk),
@@ -195,6 +197,14 @@ module fvt_part
     .scan_en     (scan_en),
     .enable_next (sweep_enable_next),
     .gclk        (sweep_clk)
+  );
+
+  fvt_root_gate u_event_gate (
+    .clk         (core_clk),
+    .rst_n       (reset_n),
+    .scan_en     (scan_en),
+    .enable_next (event_enable_next),
+    .gclk        (event_clk)
   );
 
   // ===========================================================================
@@ -585,6 +595,7 @@ module fvt_part
     .EVENT_DEPTH (EVENT_DEPTH)
   ) u_event_buf (
     .clk              (core_clk),
+    .group_clk        (event_clk),
     .rst_n            (reset_n),
     .push             (event_push),
     .push_data        (event_data),
@@ -596,7 +607,8 @@ module fvt_part
     .exp_ready        (exp_ready),
     .exp_data         (exp_data),
     .update_room_next (event_room_next),
-    .sweep_room       (sweep_event_room)
+    .sweep_room       (sweep_event_room),
+    .group_active_next(event_enable_next)
   );
 
   // ===========================================================================

@@ -300,7 +300,9 @@ module fvt_window
   // Entries of descriptors and updates, which the status reports; sweep
   // reads are left out, so that an idle partition reads zero
   assign lane_busy = busy & ~entry_sweep;
-  assign any_busy    = |busy;
+  // An entry that retires at this edge is left out, so that the group's
+  // gate closes at the edge that frees the last entry
+  assign any_busy    = |(busy & ~retire_now);
   assign any_dirty   = |dirty;
 
   // ---------------------------------------------------------------------------
