@@ -156,27 +156,52 @@ prescaler while any partition raises it.
 ----------------
 
 Leaf gates are inferred by synthesis from each register group's load enable.
-Above them, each partition has four root gates (``fvt_clock_gate``, one
-ICGx1 each), one for each group, with the enables below.
+Above them, root gates (``fvt_root_gate``, one ICGx1 each) stop whole register
+groups. Each root gate's enable is registered one cycle early in a flop placed
+beside the gate, and is forced on by the reset of its level so that
+synchronous resets reach every flop. Every gate's test enable is ``scan_en``.
 
-==========  ====================================================================
+Each partition has five root gates, with the enables below.
+
+=============  ==================================================================
+Group          Enable
+=============  ==================================================================
+lanes          a valid in P0 to P2, and one more edge to clear the output valids
+window         a P0 valid, or any live entry that does not retire at this edge
+write-back     any entry not yet written, or the table clear
+sweep          the interval counter's terminal count or a sweep read in flight
+events         an open event reservation, or an event in the input register or store
+=============  ==================================================================
+
+The top has four root gates, with the enables below. A descriptor holds a
+credit from its dispatch until its verdict leaves the return buffers, so the
+credits out also cover the return stage.
+
+==========  =====================================================================
 Group       Enable
-==========  ====================================================================
-lanes       a valid in P0 to P2, and one more edge to clear the output valids
-window      any live entry or a P0 valid
-write-back  any entry not yet written, or the table clear
-sweep       the interval counter's terminal count or a sweep read in flight
-==========  ====================================================================
+==========  =====================================================================
+descriptor  a descriptor taken at the port or in the input skid, a request queued
+            or in a dispatch register, or a credit out
+update      an update taken at the port or in the input skid, the update queue not
+            empty, or an update in a dispatch register
+event       an event in a lane, the selection register or the event queue
+counter     a verdict or malformed update in this cycle, or a register access
+            starting
+==========  =====================================================================
 
-Each enable is registered one cycle early in a flop placed beside its gate,
-and is forced on by the partition reset so that synchronous resets reach
-every flop. The sweep's interval counter sits below a leaf gate only, so it
-keeps counting while the sweep group is stopped. Every gate's test enable is
-``scan_en``. At idle every root gate is closed except for the sweep group's
-visit once every SWEEP_INTERVAL cycles, which is what the idle and
-quarter-load power ratios rest on. After synthesis 99.0% of the partition's
-flops and 96.3% of the top's are behind clock gates, against the 90%
-required.
+Registers that can take a port input or a partition output in any cycle stay
+on the free-running clock behind leaf gates only. These are the input skids of
+the descriptor and update ports, the output skids of the verdict and expiry
+ports, the expiry queue's lanes, the counters' event registers, the tick
+prescaler, the core registers (an access starts from the request synchronizer
+without notice), and each partition's request queues and configuration
+registers. The sweep's interval counter also sits below a leaf gate only, so
+it keeps counting while the sweep group is stopped.
+
+At idle every root gate is closed except for the sweep's visit once every
+SWEEP_INTERVAL cycles. A sweep read keeps the sweep and lane groups open for
+4 cycles, the window for 5, the events for 3 and the write-back for 2, which
+is what the idle and quarter-load power ratios rest on.
 
 1.7 Reset
 ---------
