@@ -66,8 +66,11 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # Leaf clock gates on every load enable, single bits too, in the cell that
-# the RTL's own gates use
-set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 1
+# the RTL's own gates use. One gate serves each enable, up to 256 bits, with
+# a tree of its own behind it: gates split to their cell's drive put six
+# times as many sinks on the trees that never stop, which cost most of the
+# idle power. Without a limit the queue slots' enables came too late for a gate.
+set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 1 -max_bits 256 -free_trees
 
 read_sdc -read_dir /opt/signoff $env(SDC)
 
