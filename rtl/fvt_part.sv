@@ -166,6 +166,8 @@ module fvt_part
   logic sweep_enable_next;
   logic event_clk;
   logic event_enable_next;
+  logic bank_clk;
+  logic bank_enable_next;
 
   fvt_root_gate u_lane_gate (
     .clk         (core_clk),
@@ -199,6 +201,16 @@ module fvt_part
     .gclk        (sweep_clk)
   );
 
+  // The banks take the clock only while the lanes or the write-back may
+  // reach them, which covers every access one cycle ahead
+  fvt_root_gate u_bank_gate (
+    .clk         (core_clk),
+    .rst_n       (reset_n),
+    .scan_en     (scan_en),
+    .enable_next (bank_enable_next),
+    .gclk        (bank_clk)
+  );
+
   fvt_root_gate u_event_gate (
     .clk         (core_clk),
     .rst_n       (reset_n),
@@ -218,6 +230,7 @@ module fvt_part
   logic [WINDOW_DEPTH-1:0] look_set_eq   [2];
   logic [IDX_W-1:0]        alloc_idx     [2];
   logic                    alloc_en      [2];
+  logic                    alloc_offer   [2];
   logic [KEY_W-1:0]        alloc_key     [2];
   logic [IDX_W-1:0]        read_idx      [2];
   flow_state_t             read_state    [2];
@@ -267,6 +280,7 @@ module fvt_part
     .look_set_eq   (look_set_eq),
     .alloc_idx     (alloc_idx),
     .alloc_en      (alloc_en),
+    .alloc_offer   (alloc_offer),
     .alloc_key     (alloc_key),
     .alloc_sweep   (upd_is_sweep),
     .read_idx      (read_idx),
@@ -337,6 +351,10 @@ module fvt_part
   logic [4*ENTRY_W-1:0] bank_row [2];
 
   assign sweep_room = sweep_window_room & sweep_event_room;
+
+  // A lane may allocate only with an operation at P0
+  assign alloc_offer[0] = req_head_valid;
+  assign alloc_offer[1] = upd_head_valid | sweep_pending;
 
   // Ways 3 to 0 of a bank, macro B above macro A
   assign bank_row[0] = {mem_rdata[1], mem_rdata[0]};
@@ -528,7 +546,7 @@ module fvt_part
   );
 
   fvt_sram_256x128 u_bank0_a (
-    .clk   (core_clk),
+    .clk   (bank_clk),
     .ce    (mem_ce[0]),
     .we    (mem_we[0]),
     .addr  (mem_addr[0]),
@@ -537,7 +555,7 @@ module fvt_part
   );
 
   fvt_sram_256x128 u_bank0_b (
-    .clk   (core_clk),
+    .clk   (bank_clk),
     .ce    (mem_ce[1]),
     .we    (mem_we[1]),
     .addr  (mem_addr[1]),
@@ -546,7 +564,7 @@ module fvt_part
   );
 
   fvt_sram_256x128 u_bank1_a (
-    .clk   (core_clk),
+    .clk   (bank_clk),
     .ce    (mem_ce[2]),
     .we    (mem_we[2]),
     .addr  (mem_addr[2]),
@@ -555,7 +573,7 @@ module fvt_part
   );
 
   fvt_sram_256x128 u_bank1_b (
-    .clk   (core_clk),
+    .clk   (bank_clk),
     .ce    (mem_ce[3]),
     .we    (mem_we[3]),
     .addr  (mem_addr[3]),
@@ -649,6 +667,7 @@ module fvt_part
   assign window_enable_next    = queued_bound | sweep_group_active_next | any_busy;
   assign writeback_enable_next = any_dirty | stage_busy | writeback_busy | clearing_next;
   assign sweep_enable_next     = sweep_group_active_next;
+  assign bank_enable_next      = lane_enable_next | writeback_enable_next;
 
   // ===========================================================================
   // Status
@@ -665,7 +684,7 @@ module fvt_part
   always_ff @(posedge core_clk) begin
     if (!reset_n) begin
       stat_window_occupancy <= '0;
-    end else begin
+    end else if (stat_window_occupancy != occupancy) begin
       stat_window_occupancy <= occupancy;
     end
   end

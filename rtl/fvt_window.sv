@@ -22,6 +22,7 @@ module fvt_window
   // Allocation in P1
   output logic [IDX_W-1:0]        alloc_idx    [2],
   input  logic                    alloc_en     [2],
+  input  logic                    alloc_offer  [2],
   input  logic [KEY_W-1:0]        alloc_key    [2],
   input  logic                    alloc_sweep,
 
@@ -308,41 +309,59 @@ module fvt_window
   // ---------------------------------------------------------------------------
   // Registers
   // ---------------------------------------------------------------------------
+  // A free entry holds no flags and only an allocation sets them, so the
+  // flags of an entry load only while it is busy or offered, which lets each
+  // entry's flags sit behind a clock gate of their own
+  logic [WINDOW_DEPTH-1:0] entry_live;
+
+  always_comb begin
+    for (int i = 0; i < WINDOW_DEPTH; i++) begin
+      entry_live[i] = busy[i] | (alloc_idx[0] == IDX_W'(i)) | (alloc_idx[1] == IDX_W'(i));
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      busy         <= '0;
-      resolved     <= '0;
-      owner        <= '0;
-      keyed        <= '0;
-      dirty        <= '0;
-      wb_busy      <= '0;
-      retire_now   <= '0;
-      take_pointer <= '0;
-    end else begin
-      busy       <= busy_next;
-      resolved   <= resolved_next;
-      owner      <= owner_next;
-      keyed      <= keyed_next;
-      dirty      <= dirty_next;
-      wb_busy    <= wb_busy_next;
-      retire_now <= retire_next;
-      if (take_en) begin
-        take_pointer <= cand_idx;
+    for (int i = 0; i < WINDOW_DEPTH; i++) begin
+      if (!rst_n) begin
+        busy[i]       <= 1'b0;
+        resolved[i]   <= 1'b0;
+        owner[i]      <= 1'b0;
+        keyed[i]      <= 1'b0;
+        dirty[i]      <= 1'b0;
+        wb_busy[i]    <= 1'b0;
+        retire_now[i] <= 1'b0;
+      end else if (entry_live[i]) begin
+        busy[i]       <= busy_next[i];
+        resolved[i]   <= resolved_next[i];
+        owner[i]      <= owner_next[i];
+        keyed[i]      <= keyed_next[i];
+        dirty[i]      <= dirty_next[i];
+        wb_busy[i]    <= wb_busy_next[i];
+        retire_now[i] <= retire_next[i];
       end
     end
   end
 
-  // The key is written into the entry offered for allocation whether or not
-  // the operation leaves P0, which keeps the bank grant off the key registers.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      take_pointer <= '0;
+    end else if (take_en) begin
+      take_pointer <= cand_idx;
+    end
+  end
+
+  // The key is written into the entry offered for allocation whenever the
+  // lane holds an operation, whether or not it leaves P0, which keeps the bank
+  // grant off the key registers.
   // The two offers differ whenever an operation can allocate, because the
   // admission keeps one entry spare.
   always_ff @(posedge clk) begin
     for (int i = 0; i < WINDOW_DEPTH; i++) begin
-      if (!busy[i] && alloc_idx[0] == IDX_W'(i)) begin
+      if (alloc_offer[0] && !busy[i] && alloc_idx[0] == IDX_W'(i)) begin
         entry_key[i]   <= alloc_key[0];
         entry_sweep[i] <= 1'b0;
       end
-      if (!busy[i] && alloc_idx[1] == IDX_W'(i)) begin
+      if (alloc_offer[1] && !busy[i] && alloc_idx[1] == IDX_W'(i)) begin
         entry_key[i]   <= alloc_key[1];
         entry_sweep[i] <= alloc_sweep;
       end
