@@ -155,13 +155,15 @@ prescaler while any partition raises it.
 1.6 Clock gating
 ----------------
 
-Leaf gates are inferred by synthesis from each register group's load enable.
-Above them, root gates (``fvt_root_gate``, one ICGx1 each) stop whole register
+Leaf gates are inferred by synthesis from each register group's load enable,
+one gate for each enable of up to 256 bits, with a tree of its own behind it.
+Gates split to the cell's drive would put six times as many clock pins on the
+trees above them, which run whenever the group runs. Above them, root gates (``fvt_root_gate``, one ICGx1 each) stop whole register
 groups. Each root gate's enable is registered one cycle early in a flop placed
 beside the gate, and is forced on by the reset of its level so that
 synchronous resets reach every flop. Every gate's test enable is ``scan_en``.
 
-Each partition has five root gates, with the enables below.
+Each partition has six root gates, with the enables below.
 
 =============  ==================================================================
 Group          Enable
@@ -171,6 +173,7 @@ window         a P0 valid, or any live entry that does not retire at this edge
 write-back     any entry not yet written, or the table clear
 sweep          the interval counter's terminal count or a sweep read in flight
 events         an open event reservation, or an event in the input register or store
+banks          the lanes' or the write-back's enable, which bound every SRAM access
 =============  ==================================================================
 
 The top has four root gates, with the enables below. A descriptor holds a
@@ -197,6 +200,11 @@ prescaler, the core registers (an access starts from the request synchronizer
 without notice), and each partition's request queues and configuration
 registers. The sweep's interval counter also sits below a leaf gate only, so
 it keeps counting while the sweep group is stopped.
+
+Inside the window, an entry's flags load only while the entry is busy or
+offered for allocation, since a free entry holds no flags, and an offered
+entry's key is written only while its lane holds an operation. Each entry's
+flags therefore sit behind a leaf gate of their own.
 
 At idle every root gate is closed except for the sweep's visit once every
 SWEEP_INTERVAL cycles. A sweep read keeps the sweep and lane groups open for
