@@ -28,11 +28,15 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Each stretch keeps 1 um from the partitions' edges: a port at a stretch's
+# end had its wire run along the partition's edge, beside its M4 pins, and
+# broke their spacing
+set margin 1.0
 set stretch [dict create \
-  channel    [list [microns [$part_box yMax]] [microns [$north_box yMin]]] \
-  spine      [list $spine_llx $spine_urx] \
-  spine_west [list $spine_llx $memory_llx] \
-  spine_east [list $memory_urx $spine_urx]]
+  channel    [list [expr {[microns [$part_box yMax]] + $margin}] [expr {[microns [$north_box yMin]] - $margin}]] \
+  spine      [list [expr {$spine_llx + $margin}] [expr {$spine_urx - $margin}]] \
+  spine_west [list [expr {$spine_llx + $margin}] $memory_llx] \
+  spine_east [list $memory_urx [expr {$spine_urx - $margin}]]]
 
 # ----------------------------------------------------------------------------
 # Ports
