@@ -17,11 +17,25 @@ module fvt_tick (
   // A smaller prescale written mid-period ends the period at once
   assign last_cycle = ((cycle_count + 32'd1) >= prescale);
 
+  // The upper bits load only at a carry out of the low four or at the end
+  // of a period, so that they sit behind a leaf gate
+  logic carry;
+
+  assign carry = cycle_count[3:0] == 4'hF;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      cycle_count <= '0;
+      cycle_count[3:0] <= '0;
     end else if (!pause) begin
-      cycle_count <= last_cycle ? '0 : cycle_count + 32'd1;
+      cycle_count[3:0] <= last_cycle ? '0 : cycle_count[3:0] + 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cycle_count[31:4] <= '0;
+    end else if (!pause && (last_cycle || carry)) begin
+      cycle_count[31:4] <= last_cycle ? '0 : cycle_count[31:4] + 28'd1;
     end
   end
 

@@ -118,7 +118,25 @@ module fvt_top
   logic [3:0][5:0] window_occupancy_q;
   logic [3:0]      sweep_blocked_q;
 
-  always_ff @(posedge core_clk) begin
+  // The status changes seldom, so its registers take the clock only when a
+  // partition's status differs from them, or in reset. Synthesis folds such a
+  // load enable away, since loading an equal value changes nothing, so the
+  // gate is placed here.
+  logic status_change;
+  logic status_clk;
+
+  assign status_change = (clear_done_q != stat_clear_done)
+                       | (window_occupancy_q != stat_window_occupancy)
+                       | (sweep_blocked_q != stat_sweep_blocked);
+
+  fvt_clock_gate u_status_gate (
+    .clk     (core_clk),
+    .en      (status_change | ~core_reset_n),
+    .test_en (scan_en),
+    .gclk    (status_clk)
+  );
+
+  always_ff @(posedge status_clk) begin
     if (!core_reset_n) begin
       clear_done_q       <= '0;
       window_occupancy_q <= '0;
