@@ -22,7 +22,8 @@ set place_density     0.60
 set root_gates        {u_descriptor_gate u_update_gate u_event_gate u_counter_gate}
 set clock_macros      {fakeregfile_64x64 fvt_part}
 set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set clock_skew        30
+set clock_skew        60
+set cluster_size      32
 set setup_margin      10
 set slew_margin       15
 set mode_ports        {scan_en test_mode}
