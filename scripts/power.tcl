@@ -108,6 +108,8 @@ puts "cells: [llength $standard] standard, $physical physical only"
 # ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
-report_power -format json > $out_dir/groups.json
+# The macros' power is taken off the total, so the groups need more digits
+# than the default three, which miss a 3 mW sum by more than 2%
+report_power -format json -digits 6 > $out_dir/groups.json
 report_power -instances $standard -format json -digits 4 > $out_dir/instances.json
 report_power
