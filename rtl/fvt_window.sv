@@ -11,7 +11,6 @@ module fvt_window
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
-  input  logic                    scan_en,
 
   // Lookup in P1, lane 0 descriptors, lane 1 updates and sweep
   input  logic                    look_keyed   [2],
@@ -310,13 +309,10 @@ module fvt_window
   // ---------------------------------------------------------------------------
   // Registers
   // ---------------------------------------------------------------------------
-  // A free entry holds no flags and only an allocation sets them, so an
-  // entry's registers load only while it is busy or offered. Each entry has
-  // a clock gate of its own on that condition, so that the window's tree
-  // drives 32 gates in place of every field's gate and flag. The gate is
-  // held open in reset, so that the flags take their reset.
+  // A free entry holds no flags and only an allocation sets them, so the
+  // flags of an entry load only while it is busy or offered, which lets each
+  // entry's flags sit behind a clock gate of their own
   logic [WINDOW_DEPTH-1:0] entry_live;
-  logic [WINDOW_DEPTH-1:0] entry_clk;
 
   always_comb begin
     for (int i = 0; i < WINDOW_DEPTH; i++) begin
@@ -324,15 +320,8 @@ module fvt_window
     end
   end
 
-  for (genvar i = 0; i < WINDOW_DEPTH; i++) begin : g_entry
-    fvt_clock_gate u_gate (
-      .clk     (clk),
-      .en      (entry_live[i] | ~rst_n),
-      .test_en (scan_en),
-      .gclk    (entry_clk[i])
-    );
-
-    always_ff @(posedge entry_clk[i]) begin
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < WINDOW_DEPTH; i++) begin
       if (!rst_n) begin
         busy[i]       <= 1'b0;
         resolved[i]   <= 1'b0;
@@ -341,7 +330,7 @@ module fvt_window
         dirty[i]      <= 1'b0;
         wb_busy[i]    <= 1'b0;
         retire_now[i] <= 1'b0;
-      end else begin
+      end else if (entry_live[i]) begin
         busy[i]       <= busy_next[i];
         resolved[i]   <= resolved_next[i];
         owner[i]      <= owner_next[i];
@@ -351,12 +340,23 @@ module fvt_window
         retire_now[i] <= retire_next[i];
       end
     end
+  end
 
-    // The key is written into the entry offered for allocation whenever the
-    // lane holds an operation, whether or not it leaves P0, which keeps the
-    // bank grant off the key registers. The two offers differ whenever an
-    // operation can allocate, because the admission keeps one entry spare.
-    always_ff @(posedge entry_clk[i]) begin
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      take_pointer <= '0;
+    end else if (take_en) begin
+      take_pointer <= cand_idx;
+    end
+  end
+
+  // The key is written into the entry offered for allocation whenever the
+  // lane holds an operation, whether or not it leaves P0, which keeps the bank
+  // grant off the key registers.
+  // The two offers differ whenever an operation can allocate, because the
+  // admission keeps one entry spare.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < WINDOW_DEPTH; i++) begin
       if (alloc_offer[0] && !busy[i] && alloc_idx[0] == IDX_W'(i)) begin
         entry_key[i]   <= alloc_key[0];
         entry_sweep[i] <= 1'b0;
@@ -373,14 +373,6 @@ module fvt_window
         entry_way[i]   <= resolve_way[1];
         entry_state[i] <= resolve_state[1];
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      take_pointer <= '0;
-    end else if (take_en) begin
-      take_pointer <= cand_idx;
     end
   end
 
