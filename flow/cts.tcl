@@ -87,9 +87,9 @@ foreach {group gate chain target} $moved {
 # ----------------------------------------------------------------------------
 # Tree
 # ----------------------------------------------------------------------------
-# Skew is bounded at 60 ps and clusters take up to 32 sinks. At 30 ps the
-# builder held back 62 ps for routing and balanced the free-running tree
-# with chains of buffers that run in every cycle, most of the idle power.
+# Clusters take up to 32 sinks, and each level sets its skew limit. At
+# 30 ps the partition's builder held back 62 ps for routing and balanced the
+# free-running tree with chains of buffers that run in every cycle.
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers end] \
   -max_skew $clock_skew -sink_clustering_size $cluster_size
