@@ -22,9 +22,6 @@ set place_density     0.60
 set root_gates        {u_descriptor_gate u_update_gate u_event_gate u_counter_gate}
 set clock_macros      {fakeregfile_64x64 fvt_part}
 set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-# The partition's tree may skew by 60 ps, but at the top that put the
-# registers on the partitions' interfaces up to 60 ps from the partitions'
-# port registers, over the 50 ps that the port budgets allow
 set clock_skew        30
 set cluster_size      32
 set setup_margin      10
