@@ -33,8 +33,8 @@ each names the task within the run that covers the case.
 |        | the sweep.                                   |           |                                              | pending writes land at idle with   |
 |        |                                              |           |                                              | the sweep off. The power check     |
 |        |                                              |           |                                              | measures idle with the sweep at    |
-|        |                                              |           |                                              | its reset rate: 34.0% of full load |
-|        |                                              |           |                                              | against 15% (run r09), open.       |
+|        |                                              |           |                                              | its reset rate: 19.6% of full load |
+|        |                                              |           |                                              | against 15% (run r12), open.       |
 +--------+----------------------------------------------+-----------+----------------------------------------------+------------------------------------+
 | DR-03  | A descriptor of X and an update of A meet in | high      | An operation that loses arbitration stays in | Run +test=review, task dr03: that  |
 |        | P1 on one bank, and the update waits with a  |           | P0, and its reserved window entry is not     | collision on one bank.             |
@@ -229,6 +229,6 @@ these paths.
 ===========================
 
 Every finding of sections 1 to 4 names the test or run that covers it, and
-each named test passes on the RTL of run r09. One finding is not closed by
-its run: DR-02 bears on idle power, which the power check measures at 34.0%
-of full load against the 15% allowed (run r09).
+each named test passes on the RTL of run r12. One finding is not closed by
+its run: DR-02 bears on idle power, which the power check measures at 19.6%
+of full load against the 15% allowed (run r12).

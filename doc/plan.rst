@@ -828,15 +828,17 @@ the descriptor rate the lane and window gates open about a quarter of the
 cycles, so the ratio follows the traffic plus the ungated tree above the
 root gates.
 
-The power check on the routed netlists of run r09 does not bear this out.
-Idle is 34.0% and quarter load 55.8% of full load (9.13, 15.01 and 26.89 mW,
-standard cells, TT), and the clock network is about 80% of idle power. The
-top has no root gates, so its tree and the clock pins of its 860 leaf gates
-run on every cycle; each partition keeps about 110 leaf gates on the free
-clock, most of them the event buffer's; and the sweep's reads open the
-partitions' root gates for 12 to 38% of idle cycles, not a few cycles in 16.
-Root gates at the top, an event group under its own root gate, and shorter
-openings per sweep read are the changes these figures call for.
+The power check on the routed netlists of run r12 gives idle 19.6% and
+quarter load 44.3% of full load (3.39, 7.64 and 17.24 mW, standard cells,
+TT), so neither limit is met. The clock network is 64% of idle power. The
+top's free tree takes 0.52 mW, since it reaches the partitions' clock pins
+at its first level and the top's own sinks through buffer chains that match
+the partitions' insertion delay. Each partition's free tree and the window's
+tree, which the sweep opens every 16 cycles, take about 0.3 mW a partition.
+At quarter load the top's descriptor gate is open about 80% of cycles,
+because a credit stays out until the verdict leaves the return buffers, and
+its tree takes 0.51 mW. Run r11 gives the changes tried and those these
+figures call for.
 
 7. Estimates and results
 ========================
