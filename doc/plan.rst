@@ -270,19 +270,19 @@ top, fabric domain   1       109             ..
 Utilization is the synthesized cells, with scan flops, plus the macros, over
 the core area, and starts at 53%. The plan estimated 21,000 cells at 0.146 um2
 each (25% of them SDFHx1 flops at 0.365 um2, the rest at 0.073 um2). Synthesis
-at WINDOW_DEPTH = 32 gives 20,932 cells (20,893 at the first synthesis), of
-which 4,444 are registers, at 0.169 um2 on average. The outline built from
+at WINDOW_DEPTH = 32 gives 20,843 cells (20,893 at the first synthesis), of
+which 4,446 are registers, at 0.166 um2 on average. The outline built from
 them is below.
 
 =======================================================  ==================
 Item                                                     Value
 =======================================================  ==================
 SRAMs, 4 x fakeram_256x128 at 16.72 x 84.0 um            5,617.9 um2
-Standard cells with scan flops, 20,932                   3,531.8 um2
-Total placed area                                        9,149.7 um2
-Core, 131.33 x 131.49 um                                 17,268.5 um2
+Standard cells with scan flops, 20,843                   3,450.9 um2
+Total placed area                                        9,068.8 um2
+Core, 130.95 x 130.68 um                                 17,112.5 um2
 Utilization at the floorplan                             53.0%
-Die, with the core margin                                133.488 x 133.656 um
+Die, with the core margin                                133.110 x 132.840 um
 =======================================================  ==================
 
 The window depth was chosen from the synthesized size, as below. Every
@@ -346,12 +346,12 @@ partition size, the spine and the channel, as below.
 =================================================  ===========================================
 Item                                               Value
 =================================================  ===========================================
-Width, 133.488 + 69.984 + 133.488 um               336.960 um
-Height, 133.656 + 10.248 + 133.656 um              277.560 um
-Aspect ratio                                       1.214 (6:5 is 1.20)
+Width, 133.110 + 69.984 + 133.110 um               336.204 um
+Height, 132.840 + 9.720 + 132.840 um               275.400 um
+Aspect ratio                                       1.221 (6:5 is 1.20)
 Spine, between the partition columns               69.984 um
-Channel, between the partition rows                10.248 um (12 um allowed)
-Monitor keep-out                                   40 x 40 um, x 148.5 to 188.5, y 85.8 to 125.8
+Channel, between the partition rows                9.720 um (12 um allowed)
+Monitor keep-out                                   40 x 40 um, x 148.1 to 188.1, y 84.7 to 124.7
 =================================================  ===========================================
 
 Coordinates are from the die's south-west corner. The spine is 70 um rounded
@@ -810,9 +810,9 @@ each. On the workload the SRAMs come to 1.63 mW each by this rule.
 The kit's memory views carry placeholder power of their own (1.345 pJ on
 every clock edge, and a fixed leakage), so sign-off reads copies without it
 and counts each memory at the figure above alone. The whole sign-off of run
-r09 measured 11.27 mW a partition on the workload, 6.56 mW of it in the
-SRAMs, and 54.6 mW for the top with its four partitions. The static drop is
-0.28% in the partition and 1.35% at the top, whose M8 and M9 straps are
+r12 measured 9.42 mW a partition on the workload, 6.56 mW of it in the
+SRAMs, and 45.4 mW for the top with its four partitions. The static drop is
+0.48% in the partition and 0.95% at the top, whose M8 and M9 straps are
 packed for it: M9 pairs every 10 um and M8 pairs every 6.4 um.
 
 6.2 Idle and quarter load
@@ -850,19 +850,19 @@ SRAM and regfile models are estimates.
 ======================================  ===================  ==============================  ===================
 Figure                                  Plan                 Built or measured               Source
 ======================================  ===================  ==============================  ===================
-partition cells                         21,000               20,842                          synthesis
-top cells, own logic                    12,000               13,985, 17% over                synthesis
+partition cells                         21,000               20,843                          synthesis
+top cells, own logic                    12,000               13,664, 14% over                synthesis
 average cell area, partition            0.146 um2            0.169 um2                       floorplan
 average cell area, top                  0.175 um2            to be confirmed                 top floorplan
-registers, partition and top            5,000 and 4,000      4,444 and 5,697                 synthesis
-flops behind clock gates                at least 90%         99.0% and 96.3%                 synthesis
-SLVT share of cells, partition and top  at most 28%          4.8% and 1.9%                   synthesis
+registers, partition and top            5,000 and 4,000      4,446 and 5,701                 synthesis
+flops behind clock gates                at least 90%         98.9% and 98.0%                 routed, Run r12
+SLVT share of cells, partition and top  at most 28%          6.9% and 2.7%                   routed, Run r12
 partition utilization                   53%                  53.0%                           floorplan
-top aspect ratio                        about 1.20           1.214                           floorplan
+top aspect ratio                        about 1.20           1.221                           floorplan
 partition clock insertion delay, SS     150 ps               244.8 to 317.9 ps               Run r03
 port register skew, partition and top   at most 50 ps        18.4 and 14.3 ps                Run r03
 spine wire, longest route               156 ps               to be confirmed                 top timing report
-partition setup slack                   68 ps (P1)           +34.3 ps, estimate              routed layout
+partition setup slack                   68 ps (P1)           +50.2 ps                        Run r12
 window ready threshold                  11 or 3 entries      4 entries (sweep 3)             RTL
 EVENT_DEPTH                             9 or 6               9                               RTL
 sweep pass at SWEEP_INTERVAL = 1        1,024 cycles         1,015 cycles                    simulation
@@ -870,7 +870,7 @@ request queue and return buffer         4 and 8              4 and 8            
 latency without contention              8 cycles             8 cycles                        bench latency run
 descriptors and updates per 1,000       1,000 and 500        1,000 and 500                   bench workload run
 cycles
-partition full-load power               ..                   23.3 mW                         Run r04
-top full-load power                     ..                   to be confirmed                 top power run
-top static IR drop, share of the limit  1.8%                 3.7% on VSS, fails              top drop analysis
+partition full-load power               ..                   9.42 mW                         Run r12
+top full-load power                     ..                   45.4 mW                         Run r12
+top static IR drop, share of the limit  1.8%                 0.95% on VSS                    Run r12
 ======================================  ===================  ==============================  ===================

@@ -26,6 +26,9 @@ r08    fvt_top    whole sign-off (FAIL)         +39.3    0       +12.6   0      
 r09    fvt_part   whole sign-off (PASS)         +44.1    0       +12.1   0           0      9,961
 r09    fvt_top    whole sign-off (PASS)         +26.6    0       +15.3   0           0      76,173
 r10    both       routed, power (trial)         +35.5    0       +12.8   0           n/a    n/a
+r11    both       routed, power (ten trials)    n/a      n/a     n/a     n/a         n/a    n/a
+r12    fvt_part   whole sign-off (PASS)         +50.2    0       +16.5   0           0      9,828
+r12    fvt_top    whole sign-off (PASS)         +37.6    0       +7.9    1 edge      0      75,260
 =====  =========  ============================  =======  ======  ======  ==========  =====  ==========
 
 The records:
@@ -40,7 +43,9 @@ The records:
 * r08_whole_signoff.rst: whole sign-off of the r07 layouts
 * r09_whole_signoff.rst: whole sign-off after the top's via and hold fixes
 * r10_power_gating_trial.rst: root gates for idle power, on an unmerged branch
+* r11_gating_per_enable.rst: clock gates per enable and ten trial layouts for idle power
+* r12_whole_signoff.rst: whole sign-off of the clock gating changes
 
 ``signoff.csv`` holds the figures that the sign-off command writes with
-``--record``; it is not edited by hand. Its rows are those of run r09, both
+``--record``; it is not edited by hand. Its rows are those of run r12, both
 levels.

@@ -18,53 +18,57 @@ the review findings and the tests that cover them.
 ## Status
 
 **Not signed off.** Both levels reach GDS, and the whole sign-off has run to
-its end at both levels, in both modes and at both corners (run r09): the
+its end at both levels, in both modes and at both corners (run r12): the
 partition and the top each end `SIGNOFF PASS`. The design is still not
-signed off, because the project's power check fails: idle power is 34% and
-quarter-load power 56% of full load, against 15% and 40%, since the clock
-trees above the leaf gates never stop (see
-[runs/r07_grid_scan_power.rst](runs/r07_grid_scan_power.rst)). Open items
-stand in [signoff/pending](signoff/pending) with their figures. The RTL is
-not frozen, since the power ratios call for root gates at the top and
-changes to the partitions' gating.
+signed off, because the project's power check fails: idle power is 19.6% and
+quarter-load power 44.3% of full load, against 15% and 40%. Clock gates per
+enable, root gates at the top and a root gate for the SRAMs took the ratios
+from 34.0% and 55.8% (run r09) to these figures, and the clock trees that run
+in every cycle are most of what is left (see
+[runs/r11_gating_per_enable.rst](runs/r11_gating_per_enable.rst)). Open items
+stand in [signoff/pending](signoff/pending) with their figures.
 
-The figures below come from run r09 on the layouts built from commit
-`a07f1ce` (bench of that commit; later commits change only the bench's
-helpers, shared code of the own checks and the records), except where the run
-column names another. Slacks are at SS with 5% OCV and extracted parasitics (setup) and
-at FF (hold).
+**RTL freeze: commit `4aedd4a`.** The RTL of both levels has not changed
+since that commit. A later RTL change needs a reason from a report, a review
+or a failing test, written in its commit; the power ratios above are such a
+reason, and a change made for them will cite the power check's report.
+
+The figures below come from run r12 on the layouts built from commit
+`d0625d1`, whose RTL is that of the freeze, except where the run column
+names another. Slacks are at SS with 5% OCV and extracted parasitics (setup)
+and at FF (hold).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup | 941 ps, slack >= 0 | partition +44.1 ps, top +26.6 ps; flat across both levels +22.2 ps | r09 |
-| Hold | slack >= 0 at FF | partition +12.1 ps, top +15.3 ps; flat +7.6 ps | r09 |
-| Descriptor rate | >= 1000 per 1000 cycles | 1000 | r09, bench workload |
-| Update rate | >= 500 per 1000 cycles | 500 | r09, bench workload |
-| Descriptor-to-verdict latency | <= 9 cycles | 8 | r09, bench latency |
-| Cells | about 96,000, partition about 21,000 | 97,690 in all; partition 20,932, top 14,006 of its own (first synthesis 20,893 and 13,936) | r09 |
-| SLVT share of cells | <= 28% | 2.2% (partition 2.3%, top 1.8%), routed netlists | r09, own check |
-| Flops behind clock gates | >= 90% | 98.3% (partition 98.8%, top 96.7%), routed netlists | r09, own check |
-| Partition utilization | 53% at the start | 53.0% at the floorplan, 57.7% routed | r09 |
-| Top outline, channel | about 6:5, channel <= 12 um | 337.0 x 277.6 um (1.21), channel 10.2 um | r09 |
-| Static IR drop | 3% per rail: partition <= 0.6%, top <= 1.8% | partition 0.28%, top 1.35% | r09 |
-| Partition clock | skew at port registers | insertion 263 ps, skew 23.1 ps, port skew 11.4 ps at SS | r09 |
-| Full-load power | figure | partition 11.27 mW, top 54.6 mW with the partitions, SRAMs at their stated power (estimate) | r09 |
-| Idle and quarter-load power | <= 15% and <= 40% of full load | idle 34.0%, quarter 55.8% (9.13, 15.01 and 26.89 mW, standard cells, TT) (open) | r09, own check |
-| DRC, LVS | clean | clean at both levels (the top's DRC on 191 of its 952 windows, as the command drew them) | r09 |
-| Mutants caught | 85% of 30, 70% of 20 | partition 26 of 30, 15 of 20; top 27 of 30, 15 of 20 | r09 |
-| RTL coverage | 90% lines and branches | partition 100% and 100%, top 99.6% and 99.6% | r09 |
+| Core clock, setup | 941 ps, slack >= 0 | partition +50.2 ps, top +37.6 ps; flat across both levels +39.4 ps | r12 |
+| Hold | slack >= 0 at FF | partition +16.5 ps, top +7.9 ps; flat +2.5 ps | r12 |
+| Descriptor rate | >= 1000 per 1000 cycles | 1000 | r12, bench workload |
+| Update rate | >= 500 per 1000 cycles | 500 | r12, bench workload |
+| Descriptor-to-verdict latency | <= 9 cycles | 8 | r12, bench latency |
+| Cells | about 96,000, partition about 21,000 | 96,252 in all; partition 20,649, top 13,656 of its own (synthesis 20,843 and 13,664) | r12 |
+| SLVT share of cells | <= 28% | 6.1% (partition 6.9%, top 2.7%), routed netlists | r12, own check |
+| Flops behind clock gates | >= 90% | 98.6% (partition 98.9%, top 98.0%), routed netlists | r12, own check |
+| Partition utilization | 53% at the start | 53.0% at the floorplan, 57.0% routed | r12, own check |
+| Top outline, channel | about 6:5, channel <= 12 um | 336.2 x 275.4 um (1.22), channel 9.7 um | r12 |
+| Static IR drop | 3% per rail: partition <= 0.6%, top <= 1.8% | partition 0.48%, top 0.95% (VSS; VDD 0.82%) | r12 |
+| Partition clock | skew at port registers | insertion 286 to 303 ps, port register skew 17.1 ps at SS; top to partition 33.6 ps flat | r12, own check |
+| Full-load power | figure | partition 9.42 mW (6.56 mW in its SRAMs), top 45.4 mW with the partitions, SRAMs at their stated power (estimate) | r12 |
+| Idle and quarter-load power | <= 15% and <= 40% of full load | idle 19.6%, quarter 44.3% (3.39, 7.64 and 17.24 mW, standard cells, TT) (open) | r12, own check |
+| DRC, LVS | clean | clean at both levels, on the windows that the command drew: partition 40 of 196, top 191 of 952 | r12 |
+| Mutants caught | 85% of 30, 70% of 20 | partition 26 of 30, 15 of 20; top 26 of 30, 15 of 20 | r12 |
+| RTL coverage | 90% lines and branches | partition 100% and 100%, top 99.6% and 99.6% | r12 |
 
 The project's own checks, run by `make checks` on the same layouts, give
 these results.
 
 | Check | Result |
 |---|---|
-| Scan shift through every chain | pass: 36 chains of the top and its partitions, lengths 109 to 1,862 |
+| Scan shift through every chain | pass: 36 chains of the top and its partitions, lengths 109 to 1,863 |
 | Four-state reset | pass on the RTL and the routed netlist |
-| Flat timing, both modes, SS and FF | pass: +22.2 ps setup, +7.6 ps hold |
-| Port clock of the partition | pass: port skew 21.9 ps (SS), insertion within 23 ps of the timing views |
+| Flat timing, both modes, SS and FF | pass: +39.4 ps setup, +2.5 ps hold |
+| Port clock of the partition | pass: port register skew 17.1 ps (SS), insertion 24.5 ps from the timing views, top to partition 33.6 ps |
 | SLVT and gating shares, utilization | pass |
-| Power ratios | fail: idle 34.0%, quarter 55.8% |
+| Power ratios | fail: idle 19.6%, quarter 44.3% |
 | Placed netlists against the RTL | pass at both levels |
 
 Closed: the RTL and bench at both levels (throughput, latency, every review
@@ -72,11 +76,14 @@ finding with a named test, among them the sweep's starvation found by the
 review of the changes made while building), equivalence, crossings, setup
 and hold in both modes at SS and FF, flat timing, clocks, electrical rules,
 placement, routing, the grid and the drop limit at both levels, coverage,
-mutants, gate-level simulation, scan shift, and DRC and LVS at both levels.
+mutants, gate-level simulation, scan shift, and DRC and LVS at both levels
+on the windows that the sign-off command drew.
 
-Open: the idle and quarter-load power ratios, and the RTL freeze that waits
-for their fix. A trial with root gates at the top and for each partition's
-event buffer, kept on an unmerged branch, reached 24.6% and 53.2% (run r10).
+Open: the idle and quarter-load power ratios (signoff/pending). Run r11
+gives what was tried and what the figures point to next: the top's
+free-running tree, which balances the top's own registers against the
+partitions' insertion delay through long buffer chains, and the return
+buffers at the top, whose gate is open in most cycles at quarter load.
 
 ## Layout of the repository
 
