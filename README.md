@@ -85,6 +85,27 @@ free-running tree, which balances the top's own registers against the
 partitions' insertion delay through long buffer chains, and the return
 buffers at the top, whose gate is open in most cycles at quarter load.
 
+Known weaknesses:
+
+- The DRC deck ran on the windows that the command drew (40 of 196 in the
+  partition, 191 of 952 at the top); the others were not checked.
+- Flat hold slack is 2.5 ps, at the top's own registers.
+- The scan check shifts only: there is no capture test and no fault coverage.
+- The project's equivalence rule covers the placed netlists in functional
+  mode (scan_en held 0); the routed netlists rely on the sign-off's check.
+- The power check's quarter run cuts updates to a quarter as well as
+  descriptors, gate-level activity has no glitches, and the simulator's LVT
+  and SLVT cell models are renamed RVT models.
+- An undriven enable is only a synthesis note, and the build does not fail
+  on it; one passed the RTL bench in a trial.
+- The DR-21 test samples STATUS about every 17 cycles, and the pipeline
+  model does not cover DR-21.
+- Mutants that survive within the bars (run r12) have no test yet: in the
+  partition the write-back's first flag, the held write's wait count, the
+  sweep's revisit flag, a window reference term, one admission case, two
+  lost resets, the dirty bit select and one sweep room case.
+- CI takes about 24 minutes, against an aim of 20.
+
 ## Layout of the repository
 
 | Folder | Contents |
