@@ -104,7 +104,7 @@ Known weaknesses:
   partition the write-back's first flag, the held write's wait count, the
   sweep's revisit flag, a window reference term, one admission case, two
   lost resets, the dirty bit select and one sweep room case.
-- CI takes about 24 minutes, against an aim of 20.
+- CI takes about 21 minutes (1,279 s on a clean clone), against an aim of 20.
 
 ## Layout of the repository
 
