@@ -232,3 +232,10 @@ Every finding of sections 1 to 4 names the test or run that covers it, and
 each named test passes on the RTL of run r12. One finding is not closed by
 its run: DR-02 bears on idle power, which the power check measures at 19.6%
 of full load against the 15% allowed (run r12).
+
+The clock gating changes of run r11 (the root gate of the SRAM clocks, the
+window flags that load only while an entry is busy or offered, and key
+writes only with an operation) have had no review of their own. The bench,
+the sign-off's gate-level runs and its equivalence check pass on them, but
+no test checks directly that a free entry's flags stay clear or that no
+SRAM access falls outside the bank gate's enable.

@@ -27,6 +27,7 @@ r09    fvt_part   whole sign-off (PASS)         +44.1    0       +12.1   0      
 r09    fvt_top    whole sign-off (PASS)         +26.6    0       +15.3   0           0      76,173
 r10    both       routed, power (trial)         +35.5    0       +12.8   0           n/a    n/a
 r11    both       routed, power (ten trials)    n/a      n/a     n/a     n/a         n/a    n/a
+r12    fvt_part   first whole sign-off (FAIL)   +37.7    0       +16.0   0           0      9,855
 r12    fvt_part   whole sign-off (PASS)         +50.2    0       +16.5   0           0      9,828
 r12    fvt_top    whole sign-off (PASS)         +37.6    0       +7.9    1 edge      0      75,260
 =====  =========  ============================  =======  ======  ======  ==========  =====  ==========

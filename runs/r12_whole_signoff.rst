@@ -53,17 +53,30 @@ The full-load power counts the SRAMs at their stated power (6.56 mW of the
 partition's). The standard cells fell from 26.89 to 17.24 mW over the whole
 chip on the workload (power check, TT).
 
-3. Mutants
-==========
+3. First attempt and mutants
+============================
 
-Each RTL change redraws part of the mutant set. On the first RTL of this run
-two arbitration mutants survived in partition 0, the instance under
-mutation: a descriptor that wins its bank against an aged update, and one
-that wins against an aged write-back. Each grants two readers one bank. The
-bench's new case of aged installs on a bank kept busy by hits in full sets
-catches both, once it runs on both banks of every partition. The gate per
-window entry of run r11 was taken out, since the mutant prover could not
-read the entry arrays it made into memories.
+A first whole sign-off of the partition ran on the layout of ``0be871c``,
+built from design D of run r11 with the earlier bench, and failed::
+
+  FAIL  mutants      1 of 2 items passed, 1853 s
+          fail control: 65 % (at least 70), 13 of 20 caught (0 others proved equivalent)
+  FAIL  record       20 of 23 items passed, 0 s
+          fail power_mw: 9.4517, recorded as 23.331 (within 0.467)
+  SIGNOFF FAIL fvt_part (not signed off): 26 passed; failed: mutants, record
+
+Its timing passed (setup +37.7 ps, hold +16.0 ps). The record check failed
+because that run compared its figures with the rows of run r09 instead of
+writing them; run r12 wrote them with ``--record``.
+
+Each RTL change redraws part of the mutant set. Two of the survivors were
+arbitration mutants in partition 0, the instance under mutation: a
+descriptor that wins its bank against an aged update, and one that wins
+against an aged write-back. Each grants two readers one bank. The bench's
+new case of aged installs on a bank kept busy by hits in full sets catches
+both, once it runs on both banks of every partition. The gate per window
+entry of run r11 was taken out, since the mutant prover could not read the
+entry arrays it made into memories.
 
 4. Not checked
 ==============

@@ -104,6 +104,9 @@ Known weaknesses:
   partition the write-back's first flag, the held write's wait count, the
   sweep's revisit flag, a window reference term, one admission case, two
   lost resets, the dirty bit select and one sweep room case.
+- No test checks directly that a free window entry's flags stay clear, or
+  that no SRAM access falls outside the bank gate's enable; the bench and
+  the gate-level runs cover them only through their results.
 - CI takes about 21 minutes (1,279 s on a clean clone), against an aim of 20.
 
 ## Layout of the repository
