@@ -35,7 +35,8 @@ reason, and a change made for them will cite the power check's report.
 
 The figures below come from run r12 on the layouts built from commit
 `d0625d1`, whose RTL is that of the freeze, except where the run column
-names another. Slacks are at SS with 5% OCV and extracted parasitics (setup)
+names another. The bench changed after it only to reuse a helper, with
+byte-identical run logs. Slacks are at SS with 5% OCV and extracted parasitics (setup)
 and at FF (hold).
 
 | Target | Specification | Measured | Run |
