@@ -273,6 +273,7 @@ module fvt_part
   ) u_window (
     .clk           (window_clk),
     .rst_n         (reset_n),
+    .scan_en       (scan_en),
     .look_keyed    (look_keyed),
     .look_key      (look_key),
     .look_set      (look_set),

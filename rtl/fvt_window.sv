@@ -11,6 +11,7 @@ module fvt_window
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
 
   // Lookup in P1, lane 0 descriptors, lane 1 updates and sweep
   input  logic                    look_keyed   [2],
@@ -309,9 +310,10 @@ module fvt_window
   // ---------------------------------------------------------------------------
   // Registers
   // ---------------------------------------------------------------------------
-  // A free entry holds no flags and only an allocation sets them, so the
-  // flags of an entry load only while it is busy or offered, which lets each
-  // entry's flags sit behind a clock gate of their own
+  // A free entry holds no flags and only an allocation sets them, so an entry
+  // takes the clock only while it is busy or offered. Each entry sits behind
+  // a gate of its own, and its registers are local to it so that they stay
+  // registers rather than the rows of an array with a clock per row.
   logic [WINDOW_DEPTH-1:0] entry_live;
 
   always_comb begin
@@ -320,26 +322,84 @@ module fvt_window
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < WINDOW_DEPTH; i++) begin
+  for (genvar i = 0; i < WINDOW_DEPTH; i++) begin : g_entry
+
+    logic        entry_clk;
+    logic        busy_q;
+    logic        resolved_q;
+    logic        owner_q;
+    logic        keyed_q;
+    logic        dirty_q;
+    logic        wb_busy_q;
+    logic        retire_q;
+    logic [KEY_W-1:0] key_q;
+    logic        sweep_q;
+    logic [1:0]  way_q;
+    flow_state_t state_q;
+
+    // Open in reset, so that the flags take their reset
+    fvt_clock_gate u_gate (
+      .clk     (clk),
+      .en      (entry_live[i] | ~rst_n),
+      .test_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
       if (!rst_n) begin
-        busy[i]       <= 1'b0;
-        resolved[i]   <= 1'b0;
-        owner[i]      <= 1'b0;
-        keyed[i]      <= 1'b0;
-        dirty[i]      <= 1'b0;
-        wb_busy[i]    <= 1'b0;
-        retire_now[i] <= 1'b0;
-      end else if (entry_live[i]) begin
-        busy[i]       <= busy_next[i];
-        resolved[i]   <= resolved_next[i];
-        owner[i]      <= owner_next[i];
-        keyed[i]      <= keyed_next[i];
-        dirty[i]      <= dirty_next[i];
-        wb_busy[i]    <= wb_busy_next[i];
-        retire_now[i] <= retire_next[i];
+        busy_q     <= 1'b0;
+        resolved_q <= 1'b0;
+        owner_q    <= 1'b0;
+        keyed_q    <= 1'b0;
+        dirty_q    <= 1'b0;
+        wb_busy_q  <= 1'b0;
+        retire_q   <= 1'b0;
+      end else begin
+        busy_q     <= busy_next[i];
+        resolved_q <= resolved_next[i];
+        owner_q    <= owner_next[i];
+        keyed_q    <= keyed_next[i];
+        dirty_q    <= dirty_next[i];
+        wb_busy_q  <= wb_busy_next[i];
+        retire_q   <= retire_next[i];
       end
     end
+
+    // The key is written into the entry offered for allocation whenever the
+    // lane holds an operation, whether or not it leaves P0, which keeps the
+    // bank grant off the key registers. The two offers differ whenever an
+    // operation can allocate, because the admission keeps one entry spare.
+    always_ff @(posedge entry_clk) begin
+      if (alloc_offer[0] && !busy_q && alloc_idx[0] == IDX_W'(i)) begin
+        key_q   <= alloc_key[0];
+        sweep_q <= 1'b0;
+      end
+      if (alloc_offer[1] && !busy_q && alloc_idx[1] == IDX_W'(i)) begin
+        key_q   <= alloc_key[1];
+        sweep_q <= alloc_sweep;
+      end
+      if (resolve_hit[0][i]) begin
+        way_q   <= resolve_way[0];
+        state_q <= resolve_state[0];
+      end
+      if (resolve_hit[1][i]) begin
+        way_q   <= resolve_way[1];
+        state_q <= resolve_state[1];
+      end
+    end
+
+    assign busy[i]        = busy_q;
+    assign resolved[i]    = resolved_q;
+    assign owner[i]       = owner_q;
+    assign keyed[i]       = keyed_q;
+    assign dirty[i]       = dirty_q;
+    assign wb_busy[i]     = wb_busy_q;
+    assign retire_now[i]  = retire_q;
+    assign entry_key[i]   = key_q;
+    assign entry_sweep[i] = sweep_q;
+    assign entry_way[i]   = way_q;
+    assign entry_state[i] = state_q;
+
   end
 
   always_ff @(posedge clk) begin
@@ -347,32 +407,6 @@ module fvt_window
       take_pointer <= '0;
     end else if (take_en) begin
       take_pointer <= cand_idx;
-    end
-  end
-
-  // The key is written into the entry offered for allocation whenever the
-  // lane holds an operation, whether or not it leaves P0, which keeps the bank
-  // grant off the key registers.
-  // The two offers differ whenever an operation can allocate, because the
-  // admission keeps one entry spare.
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < WINDOW_DEPTH; i++) begin
-      if (alloc_offer[0] && !busy[i] && alloc_idx[0] == IDX_W'(i)) begin
-        entry_key[i]   <= alloc_key[0];
-        entry_sweep[i] <= 1'b0;
-      end
-      if (alloc_offer[1] && !busy[i] && alloc_idx[1] == IDX_W'(i)) begin
-        entry_key[i]   <= alloc_key[1];
-        entry_sweep[i] <= alloc_sweep;
-      end
-      if (resolve_hit[0][i]) begin
-        entry_way[i]   <= resolve_way[0];
-        entry_state[i] <= resolve_state[0];
-      end
-      if (resolve_hit[1][i]) begin
-        entry_way[i]   <= resolve_way[1];
-        entry_state[i] <= resolve_state[1];
-      end
     end
   end
 
