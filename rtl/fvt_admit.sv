@@ -83,17 +83,24 @@ module fvt_admit #(
   // ---------------------------------------------------------------------------
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      used       <= '0;
       req_ready  <= 1'b0;
       upd_ready  <= 1'b0;
       sweep_room <= 1'b0;
       wb_first   <= 1'b0;
     end else begin
-      used       <= used_next;
       req_ready  <= clear_done & (req_count_next <= 2'd1) & window_open;
       upd_ready  <= clear_done & (upd_count_next <= 2'd1) & window_open & event_room_next;
       sweep_room <= sweep_fits;
       wb_first   <= ~window_open;
+    end
+  end
+
+  // The count loads only when it moves, so that it is off the free-running clock
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      used <= '0;
+    end else if (taken_req || taken_upd || sweep_issue || retire_count != '0) begin
+      used <= used_next;
     end
   end
 

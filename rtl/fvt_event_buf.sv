@@ -135,10 +135,16 @@ module fvt_event_buf
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stored <= '0;
-      count  <= '0;
-    end else begin
+    end else if (store_write != (out_free & from_store)) begin
       stored <= stored + COUNT_W'(store_write) - COUNT_W'(out_free & from_store);
-      count  <= count + COUNT_W'(push_q) - COUNT_W'(pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count <= '0;
+    end else if (push_q != pop) begin
+      count <= count + COUNT_W'(push_q) - COUNT_W'(pop);
     end
   end
 
@@ -187,11 +193,17 @@ module fvt_event_buf
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      reserved   <= '0;
       sweep_room <= 1'b0;
     end else begin
-      reserved   <= reserved_next;
       sweep_room <= sweep_room_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reserved <= '0;
+    end else if (reserved_next != reserved) begin
+      reserved <= reserved_next;
     end
   end
 

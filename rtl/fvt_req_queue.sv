@@ -53,7 +53,7 @@ module fvt_req_queue #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count <= 2'd0;
-    end else begin
+    end else if (push != pop) begin
       count <= count_next;
     end
   end
