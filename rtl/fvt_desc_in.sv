@@ -56,7 +56,6 @@ module fvt_desc_in
   logic [3:0]           dispatch_load;
   logic [3:0]           valid_q;
   logic [REQ_W-1:0]     data_q [4];
-  logic [3:0]           outstanding;
 
   // Input skid
   fvt_skid #(
@@ -88,7 +87,8 @@ module fvt_desc_in
     // Credit check, one credit per return buffer slot
     assign arrive[p] = main_valid && (target == 2'(p)) && (credit[p] != '0) && !queue_full[p];
 
-    always_ff @(posedge group_clk) begin
+    // Credits come back from the return path, whose clock is gated apart
+    always_ff @(posedge clk) begin
       if (!rst_n) begin
         credit[p] <= CREDIT_W'(CREDITS);
       end else if (arrive[p] != credit_return[p]) begin
@@ -142,15 +142,9 @@ module fvt_desc_in
     assign part_valid[p] = valid_q[p];
     assign part_data[p]  = data_q[p];
 
-    assign outstanding[p] = credit[p] != CREDIT_W'(CREDITS);
-
   end
 
   // Group work
-  // A descriptor holds a credit from its dispatch until its verdict leaves
-  // the return buffers, so the outstanding credits also cover the return
-  // path and the credit counters.
-  assign group_active_next = (desc_valid && desc_ready) || main_valid || (|valid_q)
-                          || !(&queue_empty) || (|outstanding);
+  assign group_active_next = (desc_valid && desc_ready) || main_valid || (|valid_q) || !(&queue_empty);
 
 endmodule

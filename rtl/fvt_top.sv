@@ -163,6 +163,8 @@ module fvt_top
   logic [3:0]            credit_return;
   logic                  descriptor_clk;
   logic                  descriptor_active_next;
+  logic                  return_clk;
+  logic                  return_active_next;
 
   fvt_root_gate u_descriptor_gate (
     .clk         (core_clk),
@@ -190,11 +192,22 @@ module fvt_top
     .group_active_next(descriptor_active_next)
   );
 
+  // The return path has a gate of its own, since a descriptor in flight
+  // would otherwise hold the intake's gate open until its verdict leaves
+  fvt_root_gate u_return_gate (
+    .clk         (core_clk),
+    .rst_n       (core_reset_n),
+    .scan_en     (scan_en),
+    .enable_next (return_active_next),
+    .gclk        (return_clk)
+  );
+
   fvt_vrd_return u_vrd_return (
     .clk            (core_clk),
-    .group_clk      (descriptor_clk),
+    .group_clk      (return_clk),
     .rst_n          (core_reset_n),
     .port_rst_n     (core_rst_n_sync),
+    .dispatch_next  (descriptor_active_next),
     .order_push     (order_push),
     .order_partition(order_partition),
     .credit_return  (credit_return),
@@ -202,7 +215,8 @@ module fvt_top
     .part_data      (rsp_data),
     .vrd_valid      (vrd_valid),
     .vrd_ready      (vrd_ready),
-    .vrd_data       (vrd_data)
+    .vrd_data       (vrd_data),
+    .group_active_next(return_active_next)
   );
 
   // ==========================================================================

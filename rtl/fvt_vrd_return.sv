@@ -13,7 +13,8 @@ module fvt_vrd_return
   input  logic                   rst_n,
   input  logic                   port_rst_n,
 
-  // Dispatch order from the descriptor intake
+  // Dispatch order from the descriptor intake, and its work a cycle ahead
+  input  logic                   dispatch_next,
   input  logic                   order_push,
   input  logic [1:0]             order_partition,
   output logic [3:0]             credit_return,
@@ -25,7 +26,10 @@ module fvt_vrd_return
   // Verdict port
   output logic                   vrd_valid,
   input  logic                   vrd_ready,
-  output logic [VRD_W-1:0]       vrd_data
+  output logic [VRD_W-1:0]       vrd_data,
+
+  // Work in the next cycle, for the group's clock gate
+  output logic                   group_active_next
 );
 
   logic [3:0]        response_valid;
@@ -44,8 +48,10 @@ module fvt_vrd_return
   logic              release_ready;
   logic              release_verdict;
 
-  // Return stage, registered at the first flop
-  always_ff @(posedge group_clk) begin
+  // Return stage, registered at the first flop. Responses are never held
+  // back and nothing tells of one a cycle ahead, so this stage runs on the
+  // free clock.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       response_valid <= '0;
     end else begin
@@ -54,7 +60,7 @@ module fvt_vrd_return
   end
 
   for (genvar p = 0; p < 4; p++) begin : g_response
-    always_ff @(posedge group_clk) begin
+    always_ff @(posedge clk) begin
       if (part_valid[p]) begin
         response_data[p] <= part_data[p];
       end
@@ -115,6 +121,11 @@ module fvt_vrd_return
     /* verilator lint_on PINCONNECTEMPTY */
 
   end
+
+  // The order queue moves with a dispatch or a release, and the buffers with
+  // a response or a release. A release needs a response in the return stage
+  // or a buffered verdict.
+  assign group_active_next = dispatch_next || (|part_valid) || (|response_valid) || !(&buffer_empty);
 
   // Output register and skid
   fvt_skid #(
