@@ -163,6 +163,8 @@ module fvt_top
   logic [3:0]            credit_return;
   logic                  descriptor_clk;
   logic                  descriptor_active_next;
+  logic                  order_clk;
+  logic                  order_active_next;
   logic                  return_clk;
   logic                  return_active_next;
 
@@ -192,8 +194,17 @@ module fvt_top
     .group_active_next(descriptor_active_next)
   );
 
-  // The return path has a gate of its own, since a descriptor in flight
-  // would otherwise hold the intake's gate open until its verdict leaves
+  // The return path has gates of its own, since a descriptor in flight
+  // would otherwise hold the intake's gate open until its verdict leaves.
+  // The return buffers hold a verdict only when it comes back out of order.
+  fvt_root_gate u_order_gate (
+    .clk         (core_clk),
+    .rst_n       (core_reset_n),
+    .scan_en     (scan_en),
+    .enable_next (order_active_next),
+    .gclk        (order_clk)
+  );
+
   fvt_root_gate u_return_gate (
     .clk         (core_clk),
     .rst_n       (core_reset_n),
@@ -204,7 +215,8 @@ module fvt_top
 
   fvt_vrd_return u_vrd_return (
     .clk            (core_clk),
-    .group_clk      (return_clk),
+    .order_clk      (order_clk),
+    .buffer_clk     (return_clk),
     .rst_n          (core_reset_n),
     .port_rst_n     (core_rst_n_sync),
     .dispatch_next  (descriptor_active_next),
@@ -216,7 +228,8 @@ module fvt_top
     .vrd_valid      (vrd_valid),
     .vrd_ready      (vrd_ready),
     .vrd_data       (vrd_data),
-    .group_active_next(return_active_next)
+    .order_active_next (order_active_next),
+    .buffer_active_next(return_active_next)
   );
 
   // ==========================================================================

@@ -9,7 +9,8 @@ module fvt_vrd_return
   parameter int ORDER_DEPTH  = 32
 ) (
   input  logic                   clk,
-  input  logic                   group_clk,
+  input  logic                   order_clk,
+  input  logic                   buffer_clk,
   input  logic                   rst_n,
   input  logic                   port_rst_n,
 
@@ -28,8 +29,10 @@ module fvt_vrd_return
   input  logic                   vrd_ready,
   output logic [VRD_W-1:0]       vrd_data,
 
-  // Work in the next cycle, for the group's clock gate
-  output logic                   group_active_next
+  // Work in the next cycle, for the clock gates of the order queue and the
+  // return buffers
+  output logic                   order_active_next,
+  output logic                   buffer_active_next
 );
 
   logic [3:0]        response_valid;
@@ -74,7 +77,7 @@ module fvt_vrd_return
     .DEPTH        (ORDER_DEPTH),
     .HEAD_REGISTER(1'b1)
   ) u_order (
-    .clk      (group_clk),
+    .clk      (order_clk),
     .rst_n    (rst_n),
     .load     (order_push),
     .push     (order_push),
@@ -107,7 +110,7 @@ module fvt_vrd_return
       .WIDTH(VRD_W),
       .DEPTH(BUFFER_DEPTH)
     ) u_buffer (
-      .clk      (group_clk),
+      .clk      (buffer_clk),
       .rst_n    (rst_n),
       .load     (response_valid[p]),
       .push     (buffer_push[p]),
@@ -122,10 +125,11 @@ module fvt_vrd_return
 
   end
 
-  // The order queue moves with a dispatch or a release, and the buffers with
-  // a response or a release. A release needs a response in the return stage
-  // or a buffered verdict.
-  assign group_active_next = dispatch_next || (|part_valid) || (|response_valid) || !(&buffer_empty);
+  // The buffers move with a response or a release, and a release needs a
+  // response in the return stage or a buffered verdict. The order queue
+  // moves with a release or a dispatch.
+  assign buffer_active_next = (|part_valid) || (|response_valid) || !(&buffer_empty);
+  assign order_active_next  = dispatch_next || buffer_active_next;
 
   // Output register and skid
   fvt_skid #(
