@@ -134,8 +134,14 @@ POWER_RESULTS := $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run)/power/instances
 check-power: $(POWER_RESULTS) check-power-bad
 	@ls -l --time-style=full-iso $(POWER_INPUTS) | cmp -s - $(POWER_DIR)/inputs.txt \
 	  || { echo "FAIL inputs: the layout changed during the run"; exit 1; }
-	@$(CHECK_POWER) --run idle $(POWER_DIR)/idle --run quarter $(POWER_DIR)/quarter \
-	  --run full $(POWER_DIR)/$(POWER_FULL) | tee $(POWER_DIR)/check_power.rpt
+	@status=0; \
+	$(CHECK_POWER) --run idle $(POWER_DIR)/idle --run quarter $(POWER_DIR)/quarter \
+	  --run full $(POWER_DIR)/$(POWER_FULL) | tee $(POWER_DIR)/check_power.rpt || status=1; \
+	$(PYTHON) scripts/power_consumers.py --netlist fvt_part=$(FINAL_PART_NETLIST) --netlist fvt_top=$(FINAL_TOP_NETLIST) \
+	  --run idle=$(POWER_DIR)/idle --run quarter=$(POWER_DIR)/quarter --run full=$(POWER_DIR)/$(POWER_FULL) \
+	  --json $(POWER_DIR)/consumers.json > $(POWER_DIR)/consumers.rpt || { cat $(POWER_DIR)/consumers.rpt; exit 1; }; \
+	echo "power consumers by clock tree: $(POWER_DIR)/consumers.rpt"; \
+	exit $$status
 
 # The full load's activity and power given as the idle run's must fail on
 # the idle ratio, at 100%, and not on an error of the script
