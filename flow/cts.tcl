@@ -87,10 +87,10 @@ foreach {group gate chain target} $moved {
 # ----------------------------------------------------------------------------
 # Tree
 # ----------------------------------------------------------------------------
-# Clusters take up to 32 sinks, so that fewer leaf buffers run on the
-# free-running tree. A skew limit of 60 ps saved more idle power, but put
-# the top's registers on each partition interface up to 60 ps from the
-# partition's port registers, over the 50 ps that the port budgets allow.
+# Clusters take up to 64 sinks, so that fewer buffers run above the leaf
+# gates. A skew limit of 60 ps saved more idle power, but put the top's
+# registers on each partition interface up to 60 ps from the partition's
+# port registers, over the 50 ps that the port budgets allow.
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers end] \
   -max_skew $clock_skew -sink_clustering_size $cluster_size

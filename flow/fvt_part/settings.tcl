@@ -22,7 +22,7 @@ set root_gates      {u_lane_gate u_window_gate u_writeback_gate u_sweep_gate}
 set clock_macros    fakeram_256x128
 set clock_buffers   {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_skew      30
-set cluster_size    32
+set cluster_size    64
 set setup_margin    10
 set slew_margin     15
 set mode_ports      {scan_en test_mode}

@@ -19,11 +19,13 @@ set top_layer         M7
 set place_density     0.60
 
 # Clock tree and repair
-set root_gates        {u_descriptor_gate u_update_gate u_event_gate u_counter_gate}
+set root_gates        {u_descriptor_gate u_order_gate u_return_gate u_update_gate u_event_gate u_counter_gate}
 set clock_macros      {fakeregfile_64x64 fvt_part}
 set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set clock_skew        30
-set cluster_size      32
+# At 40 ps the tree drops a fifth of its free-running buffers against 30,
+# and the partition interfaces stay within the 50 ps port budgets
+set clock_skew        40
+set cluster_size      64
 set setup_margin      10
 set slew_margin       15
 set mode_ports        {scan_en test_mode}
