@@ -24,6 +24,9 @@ include tools/checks_sim.mk
 include tools/checks_timing.mk
 include tools/checks_power.mk
 
+# Hand-off views of both levels, which trace the chains with the checks' cell models
+include flow/views.mk
+
 # Protocol models
 -include model/model.mk
 
@@ -34,6 +37,8 @@ help:
 	@echo "make place      both levels through global placement"
 	@echo "make model      protocol models (outside CI)"
 	@echo "make checks     the project's own checks on the final layout"
+	@echo "make views      hand-off views of both levels in build/views/"
+	@echo "make check-views  the views held to one another"
 	@echo "make signoff    every level to GDS, then the whole sign-off and the checks"
 
 # ----------------------------------------------------------------------------

@@ -1,0 +1,153 @@
+# ============================================================================
+# views.mk : hand-off views of both levels from the final layouts
+# ============================================================================
+
+BUILD   ?= build
+PYTHON  ?= python3
+PNR_DIR ?= $(BUILD)/pnr
+
+VIEW_DIR     := $(BUILD)/views
+VIEW_LEVELS  := fvt_part fvt_top
+VIEW_CORNERS := slow typical fast
+VIEW_MODES   := func shift
+
+# Pin directions of the cells and macros, for tracing the chains
+VIEW_MODELS ?= $(SIM_CELL_MODELS) tb/macros/fakeram_256x128.v tb/macros/fakeregfile_64x64.v
+
+view_files = $(addprefix $(VIEW_DIR)/$(1)/$(1),.gds .lef .v .scan \
+               $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef) \
+               $(foreach mode,$(VIEW_MODES),.$(mode).sdc))
+
+.PHONY: views views-fvt_part views-fvt_top
+views: views-fvt_part views-fvt_top
+views-fvt_part: $(call view_files,fvt_part) $(VIEW_DIR)/fvt_part/manifest.txt
+views-fvt_top: $(call view_files,fvt_top) $(VIEW_DIR)/fvt_top/manifest.txt
+
+# ----------------------------------------------------------------------------
+# Layout, netlist and chain order
+# ----------------------------------------------------------------------------
+# The GDS is the layout's own, with the memories as empty cells. The top's
+# netlist carries the partition's module, so that it stands alone.
+define view_layout
+$(VIEW_DIR)/$(1)/$(1).gds: $(PNR_DIR)/$(1)/final.gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(VIEW_DIR)/$(1)/$(1).v: $(if $(filter fvt_top,$(1)),$(PNR_DIR)/fvt_part/final.v) $(PNR_DIR)/$(1)/final.v
+	@mkdir -p $$(@D)
+	cat $$^ > $$@
+
+$(VIEW_DIR)/$(1)/$(1).scan: $(VIEW_DIR)/$(1)/$(1).v scripts/scan_order.py scripts/scan_chains.py | $(SIM_CELL_MODELS)
+	$(PYTHON) scripts/scan_order.py --top $(1) --netlist $$< $(addprefix --models ,$(VIEW_MODELS)) --out $$@
+endef
+$(foreach level,$(VIEW_LEVELS),$(eval $(call view_layout,$(level))))
+
+# ----------------------------------------------------------------------------
+# Abstracts and timing models
+# ----------------------------------------------------------------------------
+# The partition's are those that the top was built with
+$(VIEW_DIR)/fvt_part/fvt_part.lef: $(PNR_DIR)/fvt_part/fvt_part.lef
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEW_DIR)/fvt_part/fvt_part_%.lib: $(PNR_DIR)/fvt_part/fvt_part_%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The top's, like the partition's, one session a corner from the final
+# database; the slow session also writes the abstract
+TOP_VIEWS := $(VIEW_DIR)/fvt_top/fvt_top.lef $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/fvt_top/fvt_top_$(corner).lib)
+
+$(TOP_VIEWS) &: $(PNR_DIR)/fvt_top/final.odb $(FLOW_DIR)/fvt_top/abstract.tcl $(FLOW_DIR)/platform.tcl \
+                $(SDC_fvt_top) $(PART_VIEWS)
+	@mkdir -p $(VIEW_DIR)/fvt_top
+	@for corner in $(VIEW_CORNERS); do \
+	  echo "views fvt_top model, $$corner"; \
+	  DESIGN=fvt_top PNR_DIR=$(PNR_DIR)/fvt_top FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) \
+	  SDC=$(SDC_fvt_top) CORNER=$$corner VIEW_DIR=$(VIEW_DIR)/fvt_top EXTRA_LIB="$(filter %.lib,$(PART_VIEWS))" \
+	    $(PNR) $(FLOW_DIR)/fvt_top/abstract.tcl > $(PNR_DIR)/fvt_top/logs/abstract_$$corner.log 2>&1 \
+	    || { tail -20 $(PNR_DIR)/fvt_top/logs/abstract_$$corner.log; exit 1; }; \
+	done
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+# Extracted as the sign-off extracts them, in OpenROAD from the DEF. ASAP7
+# has one set of rules, so the three corners carry the same parasitics.
+define view_spef
+$(addprefix $(VIEW_DIR)/$(1)/$(1)_,$(addsuffix .spef,$(VIEW_CORNERS))) &: $(PNR_DIR)/$(1)/final.def \
+    $(FLOW_DIR)/view_spef.tcl $(FLOW_DIR)/platform.tcl $(EXTRA_LEF_$(1))
+	@mkdir -p $(VIEW_DIR)/$(1)
+	@echo "views $(1) parasitics"
+	@DESIGN=$(1) PNR_DIR=$(PNR_DIR)/$(1) FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) EXTRA_LEF="$(EXTRA_LEF_$(1))" \
+	OUT=$(VIEW_DIR)/$(1)/$(1)_slow.spef \
+	  taskset -c $(PNR_CPUS) $(OPENROAD) -no_splash -no_init -threads $(THREADS) -exit $(FLOW_DIR)/view_spef.tcl \
+	  > $(PNR_DIR)/$(1)/logs/view_spef.log 2>&1 || { tail -20 $(PNR_DIR)/$(1)/logs/view_spef.log; exit 1; }
+	@for corner in $(filter-out slow,$(VIEW_CORNERS)); do \
+	  cp $(VIEW_DIR)/$(1)/$(1)_slow.spef $(VIEW_DIR)/$(1)/$(1)_$$$$corner.spef; \
+	done
+endef
+$(foreach level,$(VIEW_LEVELS),$(eval $(call view_spef,$(level))))
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+# Each mode is read on the final database and written out whole, with the
+# port budgets tied to their reference registers
+define view_sdc
+$(VIEW_DIR)/$(1)/$(1).$(2).sdc: $(PNR_DIR)/$(1)/final.odb constraints/$(1).$(2).sdc $(FLOW_DIR)/view_sdc.tcl \
+    $(FLOW_DIR)/platform.tcl $(if $(filter fvt_top,$(1)),$(PART_VIEWS))
+	@mkdir -p $$(@D)
+	@echo "views $(1) constraints, $(2)"
+	@DESIGN=$(1) PNR_DIR=$(PNR_DIR)/$(1) FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) \
+	SDC=constraints/$(1).$(2).sdc OUT=$$@ EXTRA_LIB="$(filter %.lib,$(if $(filter fvt_top,$(1)),$(PART_VIEWS)))" \
+	  $(PNR) $(FLOW_DIR)/view_sdc.tcl > $(PNR_DIR)/$(1)/logs/view_sdc_$(2).log 2>&1 \
+	  || { tail -20 $(PNR_DIR)/$(1)/logs/view_sdc_$(2).log; exit 1; }
+endef
+$(foreach level,$(VIEW_LEVELS),$(foreach mode,$(VIEW_MODES),$(eval $(call view_sdc,$(level),$(mode)))))
+
+# ----------------------------------------------------------------------------
+# Manifest
+# ----------------------------------------------------------------------------
+# The commit that the views were built at, and a checksum of each file
+define view_manifest
+$(VIEW_DIR)/$(1)/manifest.txt: $(call view_files,$(1))
+	@{ echo "# $(1) views, built at commit $$$$(git rev-parse --short HEAD)$$$$(git diff --quiet HEAD -- flow constraints scripts rtl || echo ', with local changes')"; \
+	   cd $$(@D) && sha256sum $$(notdir $$^); } > $$@
+	@echo "views $(1): $$$$(ls $$(@D) | wc -l) files in $$(@D)"
+endef
+$(foreach level,$(VIEW_LEVELS),$(eval $(call view_manifest,$(level))))
+
+# ----------------------------------------------------------------------------
+# Consistency of the views
+# ----------------------------------------------------------------------------
+CHECK_VIEWS = $(PYTHON) scripts/check_views.py $(addprefix --models ,$(VIEW_MODELS))
+
+view_check_args = --level $(1) --netlist $(VIEW_DIR)/$(1)/$(1).v --lef $(VIEW_DIR)/$(1)/$(1).lef \
+  $(foreach corner,$(VIEW_CORNERS),--lib $(VIEW_DIR)/$(1)/$(1)_$(corner).lib) --scan $(VIEW_DIR)/$(1)/$(1).scan
+
+.PHONY: check-views check-views-bad
+check-views: views check-views-bad | $(SIM_CELL_MODELS)
+	@status=0; \
+	$(CHECK_VIEWS) $(call view_check_args,fvt_part) || status=1; \
+	$(CHECK_VIEWS) $(call view_check_args,fvt_top) || status=1; \
+	exit $$status
+
+# A small block whose order file and abstract disagree with its netlist.
+# The check must fail, and on both faults.
+VIEWS_BAD_CASE := tests/cases/views_bad
+
+check-views-bad: | $(SIM_CELL_MODELS)
+	@mkdir -p $(BUILD)
+	@if $(CHECK_VIEWS) --level scan_block --netlist $(VIEWS_BAD_CASE)/scan_block.v --lef $(VIEWS_BAD_CASE)/scan_block.lef \
+	    --lib $(VIEWS_BAD_CASE)/scan_block.lib --scan $(VIEWS_BAD_CASE)/scan_block.scan > $(BUILD)/check_views_bad.log 2>&1; then \
+	  echo "check-views-bad: FAIL, the check passed views that disagree"; exit 1; \
+	fi; \
+	missing=0; \
+	while read -r line; do \
+	  grep -qF -- "$$line" $(BUILD)/check_views_bad.log || { echo "  not reported: $$line"; missing=1; }; \
+	done < $(VIEWS_BAD_CASE)/expected.txt; \
+	if [ $$missing = 1 ]; then \
+	  echo "check-views-bad: FAIL, the check stopped for another reason:"; cat $(BUILD)/check_views_bad.log; exit 1; \
+	fi; \
+	echo "check-views-bad: PASS, the check failed the bad views, as it must:"; grep FAIL $(BUILD)/check_views_bad.log
