@@ -39,6 +39,7 @@ help:
 	@echo "make checks     the project's own checks on the final layout"
 	@echo "make views      hand-off views of both levels in build/views/"
 	@echo "make check-views  the views held to one another"
+	@echo "make integration-tables  the datasheet tables from the views"
 	@echo "make signoff    every level to GDS, then the whole sign-off and the checks"
 
 # ----------------------------------------------------------------------------

@@ -151,3 +151,12 @@ check-views-bad: | $(SIM_CELL_MODELS)
 	  echo "check-views-bad: FAIL, the check stopped for another reason:"; cat $(BUILD)/check_views_bad.log; exit 1; \
 	fi; \
 	echo "check-views-bad: PASS, the check failed the bad views, as it must:"; grep FAIL $(BUILD)/check_views_bad.log
+
+# ----------------------------------------------------------------------------
+# Datasheet tables
+# ----------------------------------------------------------------------------
+# The long tables of the integration notes are written from the views, and
+# committed with them
+.PHONY: integration-tables
+integration-tables: views
+	$(PYTHON) scripts/integration_tables.py --views $(VIEW_DIR) --out doc/generated
