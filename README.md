@@ -141,6 +141,7 @@ platform is read from `$FLOW_HOME/platforms/asap7`.
 | `make place` | both levels through scan stitching in `build/pnr/` |
 | `make layout` | both levels to GDS, with the netlists, parasitics and the partition's LEF and Liberty views |
 | `make checks` | the project's own checks on the final layouts, each first seen to fail its bad case |
+| `make views` | hand-off views of both levels in `build/views/`, from the final layouts; `make check-views` holds them to one another, and [doc/integration.rst](doc/integration.rst) describes them |
 | `make signoff` | every level rebuilt to GDS, the whole sign-off of the partition and then the top, and the project's own checks |
 | `make model` | the protocol models (outside CI) |
 
