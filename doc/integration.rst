@@ -29,8 +29,8 @@ whole sign-off of run r12.
 2.1 Size
 --------
 
-Both levels are hard blocks whose die is their core, with the origin at the
-south-west corner. Their sizes, from the LEF abstracts, are below.
+Both levels are hard blocks with their origin at the south-west corner of
+the die. Their sizes, from the LEF abstracts, are below.
 
 =============  ==============  ==============  ============  ===================
 Level          Width           Height          Area          Signal layers
@@ -100,7 +100,7 @@ at both levels.
 -----------------------
 
 The block has two clock pins, whose periods and margins are below. The
-clocks are asynchronous to each other, and every crossing is a request or
+clocks are asynchronous to each other, and each crossing is a request or
 acknowledge through a two-flop synchronizer with its payload held stable.
 
 ==============  ==========  ==========  ==================  ============
@@ -141,7 +141,7 @@ about 270 core cycles after the pin rises, and the chip should wait for them
 rather than count cycles.
 
 A core reset leaves the fabric domain running. The AHB front end then
-answers every access with an error until the core is ready.
+answers each access with an error until the core is ready.
 
 5.2 Fabric reset
 ----------------
@@ -168,11 +168,11 @@ synchronizers, and the tester holds them still while the chains shift.
 6. Port budgets
 ===============
 
-Every port of an interface keeps the outside delay below, for inputs and
+The ports of each interface keep the outside delay below, for inputs and
 outputs alike, measured from the mean clock arrival at the block's
-registers. Every input is driven by ``BUFx4_ASAP7_75t_L`` and every output
+registers. Each input is driven by ``BUFx4_ASAP7_75t_L`` and each output
 drives 5 fF. The constraints in the views tie each budget to one reference
-register, the one nearest the mean arrival at every corner.
+register, the one nearest the mean arrival at all three corners.
 
 ============================================  ==========  ==========  ==========
 Ports of ``fvt_top``                          Clock       func        shift
@@ -200,7 +200,7 @@ they concern the chip only for a partition used on its own.
 The top is fed from VDD and VSS bumps in a checkerboard on a 50 um pitch,
 centered on the die, with VDD where the column and row indexes add to an
 even number. That gives 21 bumps of each net. Each 16 um bump lands on its
-own net's M9 strap, because the M9 straps run in pairs under every bump
+own net's M9 strap, because the M9 straps run in pairs under each bump
 column. The grid layers of both levels are below.
 
 ==========  ============  ============================================  ================================
@@ -256,7 +256,7 @@ are below (generated).
 .. include:: generated/integration_chains.rst
 
 In shift mode ``scan_en`` and ``test_mode`` are both 1, both clocks run at
-100 MHz, ``scan_en`` opens every clock gate, and ``test_mode`` makes both
+100 MHz, ``scan_en`` opens the clock gates, and ``test_mode`` makes both
 reset synchronizers pass their pins through. Chains never mix the two clock
 domains. The scan flops are SDFHx1, whose only output is inverted, so a chain's
 polarity follows its number of flops and any inverter on its path. The
@@ -272,7 +272,7 @@ Keyword         Value
 ==============  ==================================================================
 ``scan_in``     input port bit at which the chain starts
 ``scan_out``    output port bit at which it ends
-``clock``       clock port of every flop in the chain
+``clock``       clock port of the chain's flops
 ``length``      number of flops
 ``inverting``   ``yes`` when ``scan_out`` gives the complement of what ``scan_in`` took
 ``scope``       instance whose flops the chain holds, absent for the level's own
@@ -312,7 +312,7 @@ The files are made as follows.
   parasitics. The top's file covers the top's own nets, and each partition
   copy takes the partition's file.
 * The constraints of each mode are read on the final database and written
-  out whole, with every object named and nothing sourced.
+  out whole, with each object named and nothing sourced.
 * The manifest names the commit and gives a checksum of each file.
 
 9.2 Make targets
@@ -333,10 +333,11 @@ Target                        Result
 ``make integration-tables``   the generated tables of this datasheet, from the views
 ============================  ================================================================
 
-The check compares, for each level, the ports' names, directions and widths
-in the netlist, the abstract and each timing model, and walks every chain of
-the order file from its ``scan_in`` bit through each listed flop to its
-``scan_out`` bit in the netlist, with every flop on the listed clock.
+The check compares, for each level, the ports' names, directions and
+widths in the netlist, the abstract and each timing model. It then walks
+each chain of the order file from its ``scan_in`` bit through each listed
+flop to its ``scan_out`` bit in the netlist, with each flop on the listed
+clock.
 
 10. Not checked
 ===============
@@ -350,7 +351,8 @@ conditions given.
   there too.
 * The parasitics were not compared net by net with those of the sign-off
   run. Read with the top's netlist in OpenSTA, they leave 42 drivers
-  unannotated, every one of them a pin without a load.
+  unannotated, among them the unread input ``ahb_htrans[0]`` and unused
+  read data bits of the expiry queue memory.
 * The timing models leave out exceptions that name ``-to``, which at the
   top are the clock crossing bounds inside the block. No flat timing run
   compared the models with the netlists and parasitics.
