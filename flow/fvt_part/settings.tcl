@@ -27,6 +27,7 @@ set setup_margin    10
 set slew_margin     15
 set mode_ports      {scan_en test_mode}
 set hold_margin     20
+set eco_hold_margin 15
 
 # Scan chains by clock port: port bits
 set scan_chains {

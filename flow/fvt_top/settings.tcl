@@ -31,6 +31,10 @@ set mode_ports        {scan_en test_mode}
 # the partitions' registers in the mean clock arrival, 8 ps more at the
 # descriptor inputs
 set hold_margin       25
+# Once routed, the tree's plain buffer chains are faster against its gated
+# branches than the estimates gave, and scan hops into gated registers lose
+# up to 30 ps of hold. The repair on the extracted routes pads them.
+set eco_hold_margin   15
 
 # Partition copies: orientation and corner
 set partitions {
