@@ -5,7 +5,7 @@
 source $::env(FLOW_DIR)/platform.tcl
 source $::env(FLOW_DIR)/$design/settings.tcl
 
-open_stage 12_droute {slow fast}
+open_stage 12_eco {slow fast}
 set_routing_layers -signal $signal_layers
 
 # ----------------------------------------------------------------------------

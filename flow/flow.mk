@@ -71,7 +71,8 @@ $(foreach level,fvt_part fvt_top,$(eval $(call pnr_stage,$(level),9_cts,$(PNR_DI
 $(foreach level,fvt_part fvt_top,$(eval $(call pnr_stage,$(level),10_repair,$(PNR_DIR)/$(level)/9_cts.odb,repair)))
 $(foreach level,fvt_part fvt_top,$(eval $(call pnr_stage,$(level),11_groute,$(PNR_DIR)/$(level)/10_repair.odb,groute)))
 $(foreach level,fvt_part fvt_top,$(eval $(call pnr_stage,$(level),12_droute,$(PNR_DIR)/$(level)/11_groute.odb,droute,$(ROUTE_THREADS))))
-$(foreach level,fvt_part fvt_top,$(eval $(call pnr_stage,$(level),13_fill,$(PNR_DIR)/$(level)/12_droute.odb,final)))
+$(foreach level,fvt_part fvt_top,$(eval $(call pnr_stage,$(level),12_eco,$(PNR_DIR)/$(level)/12_droute.odb $(HOOK_DIR)/eco_hold.tcl,eco,$(ROUTE_THREADS))))
+$(foreach level,fvt_part fvt_top,$(eval $(call pnr_stage,$(level),13_fill,$(PNR_DIR)/$(level)/12_eco.odb,final)))
 
 # The final database, DEF, netlist and parasitics come with the fill stage
 $(PNR_DIR)/%/final.odb $(PNR_DIR)/%/final.def $(PNR_DIR)/%/final.v $(PNR_DIR)/%/final.spef: $(PNR_DIR)/%/13_fill.odb
