@@ -30,6 +30,8 @@ r11    both       routed, power (ten trials)    n/a      n/a     n/a     n/a    
 r12    fvt_part   first whole sign-off (FAIL)   +37.7    0       +16.0   0           0      9,855
 r12    fvt_part   whole sign-off (PASS)         +50.2    0       +16.5   0           0      9,828
 r12    fvt_top    whole sign-off (PASS)         +37.6    0       +7.9    1 edge      0      75,260
+r13    fvt_part   ECO, slack and electrical     +50.2    0       +16.5   0           0      9,828
+r13    fvt_top    ECO, slack and electrical     +37.6    0       +14.5   1 edge      0      75,262
 =====  =========  ============================  =======  ======  ======  ==========  =====  ==========
 
 The records:
@@ -46,6 +48,7 @@ The records:
 * r10_power_gating_trial.rst: root gates for idle power, on an unmerged branch
 * r11_gating_per_enable.rst: clock gates per enable and ten trial layouts for idle power
 * r12_whole_signoff.rst: whole sign-off of the clock gating changes
+* r13_eco_stage.rst: timing repair on the routed layouts, cause of the top's weak hold
 
 ``signoff.csv`` holds the figures that the sign-off command writes with
 ``--record``; it is not edited by hand. Its rows are those of run r12, both

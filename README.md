@@ -118,7 +118,7 @@ Known weaknesses:
 | `tb/` | self-checking testbench (`fvt_tb`, twelve runs), reference model, scan shift and reset benches; macro simulation models |
 | `designs/` | design descriptions of both levels for the sign-off command |
 | `constraints/` | SDC of each level in the functional and scan shift modes |
-| `flow/` | floorplan, grid, scan, placement, clock tree, routing and GDS scripts, one per stage, and `flow.mk` |
+| `flow/` | floorplan, grid, scan, placement, clock tree, routing, routed timing repair and GDS scripts, one per stage, and `flow.mk` |
 | `signoff/` | sign-off configurations, the locked limits, and the pending list |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools; see [tools/README.rst](tools/README.rst) |
 | `scripts/` | the project's own checks (floorplan and scan targets, scan chains, flat timing, port clock, shares, power) and generators (bump feed points, memory views) |
