@@ -99,13 +99,16 @@ had +31.9 ps, so no repair padded it. Extracted, the launch clock came
 63 ps earlier and the capture clock 37 ps earlier, a skew of 29 ps, and the
 hop kept +2.5 ps on the flop's clock-to-QN alone.
 
-The global route's estimate puts more capacitance on the clock wires than
-extraction finds: 35.8 against 27.4 fF on the net of the first buffer below
-the root, 14.8 against 10.4 fF on a net five levels down, and 23.0 against
-19.1 fF on the root net behind the update gate. A plain buffer stage is
-therefore about a quarter faster once routed, and a clock gate stage little
-faster. The table gives the early clock arrival at the top's registers at
-FF, grouped by the clock gates on their path.
+The tree's upper nets carry a non-default rule of double spacing, 375 nets
+at the top among them all 42 trunk nets of the free-running tree. The global
+route's estimate prices them with the layers' default values, and
+extraction finds 0.82 of that capacitance and 0.79 of that resistance on
+them, against 0.91 and 0.89 on the other clock nets and 0.99 and 0.93 on
+signal nets. The net of the first buffer below the root, for one, was
+estimated at 35.8 fF and extracted at 27.4 fF. A plain buffer stage of the
+trunk is therefore about a quarter faster once routed, and a clock gate
+stage little faster. The table gives the early clock arrival at the top's
+registers at FF, grouped by the clock gates on their path.
 
 =====================  =========  ==============  ==============  ==============  ===================
 Clock path             Registers  Buffers, mean   Global route    Extracted       Change, range
@@ -118,33 +121,39 @@ two gates              4,504      9.3             280.9 ps        247.2 ps      
 A tree balanced on the estimate thus reaches its free-running and singly
 gated registers up to about 30 ps early against the doubly gated ones, and
 scan hops between them lose that much hold. Only extracted wires show it,
-which is why the repair belongs after detailed routing. Its cause lies in
-the clock tree stage, which balances on estimated clock wires: a clock wire
-estimate that follows the extraction there would keep the skew from
-appearing at all. That was not tried.
+so the ECO stage is the first that can repair it. The cause itself lies in
+the clock tree stage. A clock wire setting for the tree builder (0.8 of
+M5's values) changed nothing, since the estimates price clock nets by their
+layers. A tree built without the non-default rule did remove most of the
+skew, as the trial below shows.
 
-The pre-route hold margin of the top (25 ps) cannot cover this either. It
-puts nearly every scan hop under the margin (5,962 ends in the repair stage,
-4,300 at global route), so both hold repairs stopped at their buffer limit,
-a fifth of the cell count, after 3,941 and 5,044 buffers, and global route
-ended at +14.2 ps against its 25. A trial top with a pre-route margin of
-10 ps and the ECO stage gave the figures below; it was built in a scratch
-copy and not kept.
+The pre-route hold margin of the top (25 ps) cannot cover the skew either.
+It puts nearly every scan hop under the margin (5,962 ends in the repair
+stage, 4,300 at global route), so both hold repairs stopped at their buffer
+limit, a fifth of the cell count, after 3,941 and 5,044 buffers, and global
+route ended at +14.2 ps against its 25. Two trial tops were built with the
+ECO stage, each in a scratch copy, and neither was kept: one with a
+pre-route hold margin of 10 ps, and one with the tree built without the
+non-default rule.
 
-=====================================  =================  =================
-Figure                                 margin 25, built   margin 10, trial
-=====================================  =================  =================
-hold buffers, repair stage             3,941 (limit)      3,530
-hold buffers, global route stage       5,044 (limit)      2,086
-hold at FF before the ECO stage        +2.5 ps            +6.7 ps
-hold buffers, ECO stage                34                 618
-hold at FF after the ECO stage         +15.2 ps           +15.0 ps
-setup at SS after the ECO stage        +33.3 ps           +30.8 ps
-design area                            75,262 um2         75,035 um2
-=====================================  =================  =================
+=====================================  =================  =================  =================
+Figure                                 built              margin 10          no tree rule
+=====================================  =================  =================  =================
+hold buffers, repair stage             3,941 (limit)      3,530              3,941 (limit)
+hold buffers, global route stage       5,044 (limit)      2,086              5,046 (limit)
+hold at FF, global route               +14.2 ps           +9.9 ps            +18.4 ps
+hold at FF before the ECO stage        +2.5 ps            +6.7 ps            +4.2 ps
+hold buffers, ECO stage                34                 618                4
+hold at FF after the ECO stage         +15.2 ps           +15.0 ps           +15.6 ps
+setup at SS after the ECO stage        +33.3 ps           +30.8 ps           +45.0 ps
+design area                            75,262 um2         75,035 um2         75,258 um2
+=====================================  =================  =================  =================
 
 The lower margin saves about 2,800 hold buffers and 227 um2 for 2.5 ps of
-setup, with hold unchanged after the ECO stage.
+setup, with hold unchanged after the ECO stage. Without the rule only the
+worst hop of section 2 stayed under 13 ps before the ECO stage (+4.2 ps),
+and setup gained 11.7 ps, but the trunks then run at single spacing, and
+their coupling to neighbours was not judged here.
 
 4. Not checked
 ==============
@@ -152,5 +161,5 @@ setup, with hold unchanged after the ECO stage.
 Only the slack and electrical checks of the sign-off ran, and the project's
 flat timing check. The whole sign-off (DRC, LVS, power, drop and the rest)
 and ``make checks`` did not run on these layouts, so the power of the 34
-new buffers is not measured. The margin trial of section 3 had no sign-off
+new buffers is not measured. Neither trial of section 3 had a sign-off
 run.
