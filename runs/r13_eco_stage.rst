@@ -158,8 +158,10 @@ their coupling to neighbours was not judged here.
 4. Not checked
 ==============
 
-Only the slack and electrical checks of the sign-off ran, and the project's
-flat timing check. The whole sign-off (DRC, LVS, power, drop and the rest)
-and ``make checks`` did not run on these layouts, so the power of the 34
-new buffers is not measured. Neither trial of section 3 had a sign-off
-run.
+Only the slack and electrical checks of the sign-off ran, with the
+project's flat timing and power checks. The power check failed on its
+ratios as in run r12, with the same figures (idle 3.387, quarter 7.645 and
+full load 17.244 mW, standard cells at TT), so the 34 buffers did not move
+it. The whole sign-off (DRC, LVS, power, drop and the rest) and the other
+checks of ``make checks`` did not run on these layouts. Neither trial of
+section 3 had a sign-off run.
