@@ -10,7 +10,8 @@ module fvt_lanes
   parameter int IDX_W        = $clog2(WINDOW_DEPTH),
   parameter int AGE_LIMIT    = 8
 ) (
-  input  logic                    clk,
+  input  logic                    desc_clk,
+  input  logic                    upd_clk,
   input  logic                    rst_n,
 
   // Heads of the port queues (P0)
@@ -92,6 +93,8 @@ module fvt_lanes
   output logic                    sweep_done,
   output logic                    sweep_more,
   output logic [SET_W-1:0]        sweep_done_set,
+  output logic                    desc_busy,
+  output logic                    upd_busy,
   output logic                    stage_busy
 );
 
@@ -260,7 +263,7 @@ module fvt_lanes
   assign alloc_key[1] = upd_op_key;
 
   // Update wait count for the age rule, cleared when the update leaves
-  always_ff @(posedge clk) begin
+  always_ff @(posedge upd_clk) begin
     if (!rst_n) begin
       upd_wait <= '0;
     end else if (upd_pop || !upd_valid) begin
@@ -271,17 +274,25 @@ module fvt_lanes
   end
 
   // P1 registers
-  always_ff @(posedge clk) begin
+  // Each lane runs on a clock of its own, so that a sweep read clocks only
+  // the update lane
+  always_ff @(posedge desc_clk) begin
     if (!rst_n) begin
       p1_desc_valid <= 1'b0;
-      p1_upd_valid  <= 1'b0;
     end else begin
       p1_desc_valid <= desc_advance;
-      p1_upd_valid  <= upd_advance;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge upd_clk) begin
+    if (!rst_n) begin
+      p1_upd_valid <= 1'b0;
+    end else begin
+      p1_upd_valid <= upd_advance;
+    end
+  end
+
+  always_ff @(posedge desc_clk) begin
     if (desc_advance) begin
       p1_desc_idx            <= alloc_idx[0];
       p1_desc_key            <= desc_key;
@@ -292,6 +303,9 @@ module fvt_lanes
       p1_desc_from_last_desc <= desc_hit_p1_desc & ~desc_hit_p1_upd;
       p1_desc_set_eq         <= look_set_eq[0];
     end
+  end
+
+  always_ff @(posedge upd_clk) begin
     if (upd_advance) begin
       p1_upd_keyed          <= ~upd_take_sweep;
       p1_upd_idx            <= alloc_idx[1];
@@ -432,17 +446,23 @@ module fvt_lanes
   logic [TICK_W-1:0]       p2_upd_install_expiry;
   logic [TICK_W-1:0]       p2_upd_tomb_expiry;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge desc_clk) begin
     if (!rst_n) begin
       p2_desc_valid <= 1'b0;
-      p2_upd_valid  <= 1'b0;
     end else begin
       p2_desc_valid <= p1_desc_valid;
-      p2_upd_valid  <= p1_upd_valid;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge upd_clk) begin
+    if (!rst_n) begin
+      p2_upd_valid <= 1'b0;
+    end else begin
+      p2_upd_valid <= p1_upd_valid;
+    end
+  end
+
+  always_ff @(posedge desc_clk) begin
     if (p1_desc_valid) begin
       p2_desc_idx                <= p1_desc_idx;
       p2_desc_key                <= p1_desc_key;
@@ -463,6 +483,9 @@ module fvt_lanes
       p2_desc_tick               <= tick;
       p2_desc_refresh            <= tick + cfg_idle_timeout;
     end
+  end
+
+  always_ff @(posedge upd_clk) begin
     if (p1_upd_valid) begin
       p2_upd_keyed              <= p1_upd_keyed;
       p2_upd_idx                <= p1_upd_idx;
@@ -729,25 +752,34 @@ module fvt_lanes
   // ---------------------------------------------------------------------------
   // P3 registers: verdict port and forwarded results
   // ---------------------------------------------------------------------------
-  always_ff @(posedge clk) begin
+  always_ff @(posedge desc_clk) begin
     if (!rst_n) begin
       rsp_valid       <= 1'b0;
       last_desc_owner <= 1'b0;
-      last_upd_owner  <= 1'b0;
     end else begin
       rsp_valid       <= p2_desc_valid;
       last_desc_owner <= p2_desc_valid & desc_owner_out;
-      last_upd_owner  <= p2_upd_valid & upd_owner_out;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge upd_clk) begin
+    if (!rst_n) begin
+      last_upd_owner <= 1'b0;
+    end else begin
+      last_upd_owner <= p2_upd_valid & upd_owner_out;
+    end
+  end
+
+  always_ff @(posedge desc_clk) begin
     if (p2_desc_valid) begin
       rsp_data        <= desc_rsp_word;
       last_desc_state <= desc_result;
       last_desc_way   <= desc_in_way;
       last_desc_dirty <= desc_dirty_out;
     end
+  end
+
+  always_ff @(posedge upd_clk) begin
     if (p2_upd_valid) begin
       last_upd_state <= upd_result;
       last_upd_way   <= upd_result_way;
@@ -755,6 +787,8 @@ module fvt_lanes
     end
   end
 
-  assign stage_busy = p1_desc_valid | p1_upd_valid | p2_desc_valid | p2_upd_valid;
+  assign desc_busy  = p1_desc_valid | p2_desc_valid;
+  assign upd_busy   = p1_upd_valid | p2_upd_valid;
+  assign stage_busy = desc_busy | upd_busy;
 
 endmodule

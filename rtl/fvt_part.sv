@@ -156,11 +156,13 @@ module fvt_part
   // ===========================================================================
   // Root clock gates
   // ===========================================================================
-  logic lane_clk;
+  logic desc_lane_clk;
+  logic upd_lane_clk;
   logic window_clk;
   logic writeback_clk;
   logic sweep_clk;
-  logic lane_enable_next;
+  logic desc_lane_enable_next;
+  logic upd_lane_enable_next;
   logic window_enable_next;
   logic writeback_enable_next;
   logic sweep_enable_next;
@@ -169,12 +171,22 @@ module fvt_part
   logic bank_clk;
   logic bank_enable_next;
 
-  fvt_root_gate u_lane_gate (
+  // The lanes have a gate each, since the sweep reads through the update
+  // lane alone
+  fvt_root_gate u_desc_lane_gate (
     .clk         (core_clk),
     .rst_n       (reset_n),
     .scan_en     (scan_en),
-    .enable_next (lane_enable_next),
-    .gclk        (lane_clk)
+    .enable_next (desc_lane_enable_next),
+    .gclk        (desc_lane_clk)
+  );
+
+  fvt_root_gate u_upd_lane_gate (
+    .clk         (core_clk),
+    .rst_n       (reset_n),
+    .scan_en     (scan_en),
+    .enable_next (upd_lane_enable_next),
+    .gclk        (upd_lane_clk)
   );
 
   fvt_root_gate u_window_gate (
@@ -347,6 +359,8 @@ module fvt_part
   logic               event_push;
   logic [PEXP_W-1:0]  event_data;
   logic               event_release;
+  logic               desc_busy;
+  logic               upd_busy;
   logic               stage_busy;
   logic [WORD_W-1:0]  mem_rdata [4];
   logic [4*ENTRY_W-1:0] bank_row [2];
@@ -366,7 +380,8 @@ module fvt_part
     .IDX_W        (IDX_W),
     .AGE_LIMIT    (AGE_LIMIT)
   ) u_lanes (
-    .clk                 (lane_clk),
+    .desc_clk            (desc_lane_clk),
+    .upd_clk             (upd_lane_clk),
     .rst_n               (reset_n),
     .desc_valid          (req_head_valid),
     .desc_key            (req_head[REQ_HASH_LSB +: KEY_W]),
@@ -432,6 +447,8 @@ module fvt_part
     .sweep_done          (sweep_done),
     .sweep_more          (sweep_more),
     .sweep_done_set      (sweep_done_set),
+    .desc_busy           (desc_busy),
+    .upd_busy            (upd_busy),
     .stage_busy          (stage_busy)
   );
 
@@ -664,11 +681,12 @@ module fvt_part
 
   assign queued_bound = req_active_bound | upd_active_bound;
 
-  assign lane_enable_next      = queued_bound | sweep_group_active_next | stage_busy;
+  assign desc_lane_enable_next = req_active_bound | desc_busy;
+  assign upd_lane_enable_next  = upd_active_bound | sweep_group_active_next | upd_busy;
   assign window_enable_next    = queued_bound | sweep_group_active_next | any_busy;
   assign writeback_enable_next = any_dirty | stage_busy | writeback_busy | clearing_next;
   assign sweep_enable_next     = sweep_group_active_next;
-  assign bank_enable_next      = lane_enable_next | writeback_enable_next;
+  assign bank_enable_next      = desc_lane_enable_next | upd_lane_enable_next | writeback_enable_next;
 
   // ===========================================================================
   // Status
