@@ -10,6 +10,32 @@ BUILD   ?= build
 THREADS ?= 4
 LEVELS  := fvt_part fvt_top
 
+# ----------------------------------------------------------------------------
+# Content stamps of committed files
+# ----------------------------------------------------------------------------
+# Rules name each committed file that they read through a stamp of its hash,
+# which is rewritten only when the hash changes, so a fresh checkout redoes
+# nothing. Built files (under the build folder) and installed ones (absolute
+# paths) keep their dates.
+STAMP_DIR := $(BUILD)/stamps
+
+content = $(filter /% $(BUILD)/%,$(1)) $(patsubst %,$(STAMP_DIR)/%.sha256,$(filter-out /% $(BUILD)/%,$(1)))
+
+# A new stamp takes the file's own date, so that results made before the
+# stamps are judged by dates once more, as they were made
+stamp = test -f $(1) && mkdir -p $(dir $(2)) && sha256sum < $(1) > $(2).new \
+        && if [ ! -f $(2) ]; then touch -r $(1) $(2).new; mv $(2).new $(2); \
+           elif cmp -s $(2).new $(2); then rm $(2).new; else mv $(2).new $(2); fi \
+        && echo stamped
+
+# The stamp is written while make expands the recipe, which it also does
+# under -n, so make -n prints nothing for stamps and judges their dependents
+# by the stamps' real dates. The + has make read the date again afterwards.
+.PHONY: FORCE
+.NOTINTERMEDIATE: $(STAMP_DIR)/%.sha256
+$(STAMP_DIR)/%.sha256: FORCE
+	+$(if $(shell $(call stamp,$*,$@)),,$(error $*: missing, so it has no stamp))
+
 # Tool commands and synthesis rules
 include tools/tools.mk
 
@@ -46,7 +72,7 @@ help:
 MACRO_VIEW_DIR := $(BUILD)/views
 MACRO_VIEWS    := $(MACRO_VIEW_DIR)/fakeram_256x128.lib $(MACRO_VIEW_DIR)/fakeregfile_64x64.lib
 
-$(MACRO_VIEW_DIR)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib scripts/macro_power_view.py
+$(MACRO_VIEW_DIR)/%.lib: $(call content,$(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib scripts/macro_power_view.py)
 	@mkdir -p $(@D)
 	@$(PYTHON) scripts/macro_power_view.py --lib $< --out $@
 
