@@ -40,8 +40,8 @@ ROUTE_PNR     := $(subst $(PNR_CPUS),0-$(shell echo $$(( $(ROUTE_THREADS) - 1 ))
 stage_script = $(firstword $(wildcard $(FLOW_DIR)/$(1)/$(2).tcl) $(FLOW_DIR)/$(2).tcl)
 
 define pnr_stage
-$(PNR_DIR)/$(1)/$(2).odb: $(3) $(call stage_script,$(1),$(4)) $(FLOW_DIR)/platform.tcl \
-                          $(FLOW_DIR)/$(1)/settings.tcl $(SDC_$(1))
+$(PNR_DIR)/$(1)/$(2).odb: $(call content,$(3) $(call stage_script,$(1),$(4)) $(FLOW_DIR)/platform.tcl \
+                          $(FLOW_DIR)/$(1)/settings.tcl $(SDC_$(1)))
 	@mkdir -p $(PNR_DIR)/$(1)/logs
 	$(if $(filter 1_floorplan,$(2)),@rm -f $(PNR_DIR)/$(1)/logs/times.txt)
 	@echo "layout $(1) $(2)"
@@ -81,8 +81,8 @@ $(PNR_DIR)/%/final.odb $(PNR_DIR)/%/final.def $(PNR_DIR)/%/final.v $(PNR_DIR)/%/
 # Partition views for the top
 # ----------------------------------------------------------------------------
 # One session a corner, so that no model takes another corner's delays
-$(PART_VIEWS) &: $(PNR_DIR)/fvt_part/$(PART_VIEW_STAGE).odb $(FLOW_DIR)/fvt_part/abstract.tcl \
-                 $(FLOW_DIR)/platform.tcl $(SDC_fvt_part)
+$(PART_VIEWS) &: $(call content,$(PNR_DIR)/fvt_part/$(PART_VIEW_STAGE).odb $(FLOW_DIR)/fvt_part/abstract.tcl \
+                 $(FLOW_DIR)/platform.tcl $(SDC_fvt_part))
 	@for corner in $(PART_CORNERS); do \
 	  echo "layout fvt_part views, $$corner"; \
 	  DESIGN=fvt_part PNR_DIR=$(PNR_DIR)/fvt_part FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) \
@@ -101,8 +101,8 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 GDS_fvt_part   :=
 GDS_fvt_top    := $(PNR_DIR)/fvt_part/final.gds
 
-$(PNR_DIR)/fvt_part/final.gds: $(PNR_DIR)/fvt_part/final.def $(FLOW_DIR)/gds.py
-$(PNR_DIR)/fvt_top/final.gds: $(PNR_DIR)/fvt_top/final.def $(FLOW_DIR)/gds.py $(PNR_DIR)/fvt_part/final.gds
+$(PNR_DIR)/fvt_part/final.gds: $(call content,$(PNR_DIR)/fvt_part/final.def $(FLOW_DIR)/gds.py)
+$(PNR_DIR)/fvt_top/final.gds: $(call content,$(PNR_DIR)/fvt_top/final.def $(FLOW_DIR)/gds.py $(PNR_DIR)/fvt_part/final.gds)
 
 $(PNR_DIR)/%/final.gds:
 	@echo "layout $* gds"
@@ -128,7 +128,7 @@ layout-fvt_top: $(PNR_DIR)/fvt_top/final.gds signoff/fvt_top.sources.toml
 
 # Bump feed points for the top's drop analysis follow its grid, which is
 # centred on the die; the file is committed so that sign-off reads it unbuilt
-signoff/fvt_top.sources.toml: $(PNR_DIR)/fvt_top/5_pdn.odb scripts/power_sources.py
+signoff/fvt_top.sources.toml: $(call content,$(PNR_DIR)/fvt_top/5_pdn.odb scripts/power_sources.py)
 	$(PYTHON) scripts/power_sources.py --def $(PNR_DIR)/fvt_top/5_pdn.def --out $@
 
 # Layout pictures for the documents, drawn from the DEF. Cells are drawn
@@ -140,8 +140,8 @@ IMAGE_STAGE          ?= 12_droute
 .PHONY: images
 images: doc/images/fvt_part.png doc/images/fvt_top.png
 
-doc/images/fvt_part.png: $(PNR_DIR)/fvt_part/$(IMAGE_STAGE).odb $(FLOW_DIR)/image.tcl
-doc/images/fvt_top.png: $(PNR_DIR)/fvt_top/$(IMAGE_STAGE).odb $(PART_VIEWS) $(FLOW_DIR)/image.tcl
+doc/images/fvt_part.png: $(call content,$(PNR_DIR)/fvt_part/$(IMAGE_STAGE).odb $(FLOW_DIR)/image.tcl)
+doc/images/fvt_top.png: $(call content,$(PNR_DIR)/fvt_top/$(IMAGE_STAGE).odb $(PART_VIEWS) $(FLOW_DIR)/image.tcl)
 
 doc/images/%.png:
 	@mkdir -p $(@D)
