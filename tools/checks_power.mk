@@ -49,19 +49,19 @@ CHECK_POWER := $(PYTHON) scripts/check_power.py --top $(POWER_TOP) --min-share $
 # ----------------------------------------------------------------------------
 # File lists
 # ----------------------------------------------------------------------------
-$(POWER_DIR)/rtl.f: designs/fvt_top.json
+$(POWER_DIR)/rtl.f: $(call content,designs/fvt_top.json)
 	@mkdir -p $(@D)
 	@for file in $(RTL_fvt_top) $(SIM_CELLS) $(BENCH_FILES); do echo $$file; done > $@
 
 # The bench imports the design's packages, also on the netlist
-$(POWER_DIR)/gate.f: designs/fvt_top.json $(SIM_CELL_MODELS) $(POWER_DIR)/inputs.txt
+$(POWER_DIR)/gate.f: $(call content,designs/fvt_top.json $(SIM_CELL_MODELS) $(POWER_DIR)/inputs.txt)
 	@for file in $(filter %_pkg.sv,$(RTL_fvt_top)) $(SIM_CELL_MODELS) \
 	             $(POWER_NETLISTS) $(BENCH_FILES); do echo $$file; done > $@
 
 # ----------------------------------------------------------------------------
 # Windows of each run, from the bench on the RTL
 # ----------------------------------------------------------------------------
-$(POWER_DIR)/%/rtl.log: $(POWER_DIR)/rtl.f $(RTL_fvt_top) $(BENCH_FILES)
+$(POWER_DIR)/%/rtl.log: $(call content,$(POWER_DIR)/rtl.f $(RTL_fvt_top) $(BENCH_FILES))
 	@mkdir -p $(@D)
 	@echo "power $*: bench on the RTL"
 	@taskset -c $(POWER_CPUS) $(SIM) sim -f $< --top $(BENCH_TOP) $(if $(SIM_SCALE),--timescale $(SIM_SCALE)) \
@@ -86,7 +86,7 @@ $(POWER_DIR)/%/window.txt: $(POWER_DIR)/%/rtl.log
 # reads) is not the load being measured. Times count in the bench's 1 ps
 # precision, and the window closes a nanosecond late so that the bench's own
 # line at its end is printed.
-$(POWER_DIR)/%/activity.saif: $(POWER_DIR)/%/window.txt $(POWER_DIR)/gate.f $(POWER_DIR)/inputs.txt $(BENCH_FILES)
+$(POWER_DIR)/%/activity.saif: $(call content,$(POWER_DIR)/%/window.txt $(POWER_DIR)/gate.f $(POWER_DIR)/inputs.txt $(BENCH_FILES))
 	@read from to < $<; \
 	echo "power $*: routed netlists from $$from to $$to ns"; \
 	rm -f $@ $(@D)/status.txt; \
@@ -102,7 +102,7 @@ $(POWER_DIR)/%/activity.saif: $(POWER_DIR)/%/window.txt $(POWER_DIR)/gate.f $(PO
 	mv $@.part $@; \
 	echo "power $*: simulation $$(( $$(date +%s) - start )) s"
 
-$(POWER_DIR)/%/pins.saif: $(POWER_DIR)/%/activity.saif $(POWER_DIR)/inputs.txt scripts/power_activity.py
+$(POWER_DIR)/%/pins.saif: $(call content,$(POWER_DIR)/%/activity.saif $(POWER_DIR)/inputs.txt scripts/power_activity.py)
 	@$(PYTHON) scripts/power_activity.py --activity $< --scope $(POWER_SCOPE) --top $(POWER_TOP) \
 	  $(addprefix --netlist ,$(POWER_NETLISTS)) --out $@.part --summary $(@D)/activity.json
 	@mv $@.part $@
@@ -110,8 +110,8 @@ $(POWER_DIR)/%/pins.saif: $(POWER_DIR)/%/activity.saif $(POWER_DIR)/inputs.txt s
 # ----------------------------------------------------------------------------
 # Power at the typical corner
 # ----------------------------------------------------------------------------
-$(POWER_DIR)/%/power/instances.json: $(POWER_DIR)/%/pins.saif $(POWER_DIR)/inputs.txt scripts/power.tcl \
-                                     $(FLOW_DIR)/platform.tcl $(POWER_SDC)
+$(POWER_DIR)/%/power/instances.json: $(call content,$(POWER_DIR)/%/pins.saif $(POWER_DIR)/inputs.txt scripts/power.tcl \
+                                     $(FLOW_DIR)/platform.tcl $(POWER_SDC))
 	@echo "power $*: power of the standard cells"
 	@rm -rf $(@D)
 	@start=$$(date +%s); \

@@ -60,8 +60,8 @@ endef
 .PHONY: eq-placed eq-placed-fvt_part eq-placed-fvt_top eq-placed-bad
 eq-placed: eq-placed-fvt_part eq-placed-fvt_top eq-placed-bad
 
-eq-placed-fvt_part eq-placed-fvt_top: eq-placed-%: $(PNR_DIR)/%/$(PNR_LAST).odb $(SYNTH_DIR)/%/synth.v \
-                                                 tools/eq_placed.job scripts/netlist_copy.py
+eq-placed-fvt_part eq-placed-fvt_top: eq-placed-%: $(call content,$(PNR_DIR)/%/$(PNR_LAST).odb $(SYNTH_DIR)/%/synth.v \
+                                                 tools/eq_placed.job scripts/netlist_copy.py)
 	@$(call eq_placed,$*,$*,); \
 	exit $$status
 
@@ -70,8 +70,8 @@ eq-placed-fvt_part eq-placed-fvt_top: eq-placed-%: $(PNR_DIR)/%/$(PNR_LAST).odb 
 # ----------------------------------------------------------------------------
 # The partition's placed netlist with the one gate changed that the case
 # names. Only a verdict of not equal counts: a pass or no answer fails.
-eq-placed-bad: $(PNR_DIR)/fvt_part/$(PNR_LAST).odb $(SYNTH_DIR)/fvt_part/synth.v \
-               tools/eq_placed.job scripts/netlist_copy.py $(EQ_PLACED_BAD)
+eq-placed-bad: $(call content,$(PNR_DIR)/fvt_part/$(PNR_LAST).odb $(SYNTH_DIR)/fvt_part/synth.v \
+               tools/eq_placed.job scripts/netlist_copy.py $(EQ_PLACED_BAD))
 	@$(call eq_placed,fvt_part,fvt_part_bad,$(shell sed -n '/^--/p' $(EQ_PLACED_BAD))); \
 	cat $$real/copy.log; \
 	if [ $$status = 0 ]; then \

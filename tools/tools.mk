@@ -52,7 +52,7 @@ synth: synth-fvt_part synth-fvt_top
 synth-fvt_part: $(SYNTH_DIR)/fvt_part/synth.v
 synth-fvt_top: $(SYNTH_DIR)/fvt_top/synth.v
 
-$(SYNTH_DIR)/%/synth.v: designs/%.json constraints/%.func.sdc tools/synth.tcl $(wildcard rtl/*.sv)
+$(SYNTH_DIR)/%/synth.v: $(call content,designs/%.json constraints/%.func.sdc tools/synth.tcl $(wildcard rtl/*.sv))
 	@mkdir -p $(@D)
 	@rm -rf $(@D)/synth.v $(@D)/ref.v $(@D)/hints $(@D)/stages $(@D)/rtl
 	@mkdir -p $(@D)/rtl
@@ -68,7 +68,7 @@ $(SYNTH_DIR)/%/synth.v: designs/%.json constraints/%.func.sdc tools/synth.tcl $(
 # Partition boundary timing for the top, from the partition's netlist
 $(SYNTH_DIR)/fvt_top/synth.v: $(PART_MODEL)
 
-$(PART_MODEL): $(SYNTH_DIR)/fvt_part/synth.v tools/part_model.tcl constraints/fvt_part.func.sdc
+$(PART_MODEL): $(call content,$(SYNTH_DIR)/fvt_part/synth.v tools/part_model.tcl constraints/fvt_part.func.sdc)
 	@echo "timing model fvt_part"
 	@OUT=$(@D) SDC=constraints/fvt_part.func.sdc \
 	  $(PNR) tools/part_model.tcl > $(@D)/part_model.log 2>&1 \
@@ -92,7 +92,7 @@ EQ_EXTRA_fvt_part :=
 EQ_EXTRA_fvt_top  := control_rule: off
 
 .PHONY: eq-fvt_part eq-fvt_top
-eq-fvt_part eq-fvt_top: eq-%: $(SYNTH_DIR)/%/synth.v tools/eqcheck.job
+eq-fvt_part eq-fvt_top: eq-%: $(call content,$(SYNTH_DIR)/%/synth.v tools/eqcheck.job)
 	@real=$$(realpath -m $(EQ_DIR))/$*; \
 	rm -rf $$real; mkdir -p $$real/in; \
 	cp $(SYNTH_DIR)/$*/synth.v $(SYNTH_DIR)/$*/ref.v $(SYNTH_DIR)/$*/ref.v.boxes $$real/in/; \
