@@ -77,6 +77,9 @@ $(foreach level,fvt_part fvt_top,$(eval $(call pnr_stage,$(level),13_fill,$(PNR_
 $(PNR_DIR)/%/final.odb $(PNR_DIR)/%/final.def $(PNR_DIR)/%/final.v $(PNR_DIR)/%/final.spef: $(PNR_DIR)/%/13_fill.odb
 	@test -f $@ || { echo "$@ missing after 13_fill"; exit 1; }
 
+# Placement also sources the congestion hook
+$(foreach level,fvt_part fvt_top,$(PNR_DIR)/$(level)/7_place.odb): $(call content,$(HOOK_DIR)/congestion.tcl)
+
 # ----------------------------------------------------------------------------
 # Partition views for the top
 # ----------------------------------------------------------------------------
