@@ -40,12 +40,51 @@ BLACKBOXES_fvt_part :=
 BLACKBOXES_fvt_top  := fvt_part
 
 # ----------------------------------------------------------------------------
+# Undriven signals
+# ----------------------------------------------------------------------------
+# Synthesis only warns of a signal without a driver (WIR-001) or an open input
+# (WIR-004), and ties it to a constant, so both fail here. So does a netlist
+# with an undriven bit, or a clock gate whose enable is open or constant.
+# Folder of the run and netlist; the verdict is left in status.
+SYNTH_UNDRIVEN := WIR-001|WIR-004
+
+define undriven_check
+status=0; \
+found=0; \
+grep -E '\[($(SYNTH_UNDRIVEN))\]' $(1)/synth.log > $(1)/undriven.log || found=$$?; \
+if [ $$found != 1 ]; then \
+  echo "undriven FAIL: synthesis warned of undriven signals or open inputs, or left no log:"; \
+  head -5 $(1)/undriven.log; status=1; \
+fi; \
+$(PYTHON) scripts/check_undriven.py --netlist $(1)/$(2) --lib $$(cat $(1)/libraries.txt) \
+  --report $(1)/undriven.rpt || status=1
+endef
+
+# ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
 # The sources are copied first, so that the netlist and the reference for the
-# equivalence check are made from the same text.
+# equivalence check are made from the same text. A netlist that fails the
+# undriven check is renamed, so that make runs synthesis again.
 SYNTH_DIR  := $(BUILD)/synth
 PART_MODEL := $(SYNTH_DIR)/fvt_part/fvt_part.lib
+
+# One run: level, folder, sources, constraints
+define synthesis
+mkdir -p $(2); \
+rm -rf $(2)/synth.v $(2)/synth.rejected.v $(2)/ref.v $(2)/hints $(2)/stages $(2)/rtl; \
+mkdir -p $(2)/rtl; \
+cp $(3) $(2)/rtl/; \
+echo "synthesis $(1)"; \
+LEVEL=$(1) OUT=$(2) SDC=$(4) THREADS=$(THREADS) \
+RTL="$(addprefix $(2)/rtl/,$(notdir $(3)))" MACRO_LIBS="$(MACRO_LIBS_$(1))" \
+BLACKBOXES="$(BLACKBOXES_$(1))" \
+  $(SYNTH) tools/synth.tcl > $(2)/synth.log 2>&1 \
+  || { tail -20 $(2)/synth.log; exit 1; }; \
+grep -h 'FLOW-040' $(2)/synth.log; \
+$(call undriven_check,$(2),synth.v); \
+if [ $$status != 0 ]; then mv $(2)/synth.v $(2)/synth.rejected.v; exit 1; fi
+endef
 
 .PHONY: synth synth-fvt_part synth-fvt_top
 synth: synth-fvt_part synth-fvt_top
@@ -53,17 +92,7 @@ synth-fvt_part: $(SYNTH_DIR)/fvt_part/synth.v
 synth-fvt_top: $(SYNTH_DIR)/fvt_top/synth.v
 
 $(SYNTH_DIR)/%/synth.v: $(call content,designs/%.json constraints/%.func.sdc tools/synth.tcl $(wildcard rtl/*.sv))
-	@mkdir -p $(@D)
-	@rm -rf $(@D)/synth.v $(@D)/ref.v $(@D)/hints $(@D)/stages $(@D)/rtl
-	@mkdir -p $(@D)/rtl
-	@cp $(RTL_$*) $(@D)/rtl/
-	@echo "synthesis $*"
-	@LEVEL=$* OUT=$(@D) SDC=constraints/$*.func.sdc THREADS=$(THREADS) \
-	RTL="$(addprefix $(@D)/rtl/,$(notdir $(RTL_$*)))" MACRO_LIBS="$(MACRO_LIBS_$*)" \
-	BLACKBOXES="$(BLACKBOXES_$*)" \
-	  $(SYNTH) tools/synth.tcl > $(@D)/synth.log 2>&1 \
-	  || { tail -20 $(@D)/synth.log; exit 1; }
-	@grep -h 'FLOW-040' $(@D)/synth.log
+	@$(call synthesis,$*,$(@D),$(RTL_$*),constraints/$*.func.sdc)
 
 # Partition boundary timing for the top, from the partition's netlist
 $(SYNTH_DIR)/fvt_top/synth.v: $(PART_MODEL)
@@ -73,6 +102,40 @@ $(PART_MODEL): $(call content,$(SYNTH_DIR)/fvt_part/synth.v tools/part_model.tcl
 	@OUT=$(@D) SDC=constraints/fvt_part.func.sdc \
 	  $(PNR) tools/part_model.tcl > $(@D)/part_model.log 2>&1 \
 	  || { tail -20 $(@D)/part_model.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Undriven check on both netlists and on its bad case
+# ----------------------------------------------------------------------------
+# The check script is no input of a netlist, so a change to it redoes no
+# synthesis. This target runs it on the netlists at hand.
+UNDRIVEN_BAD_CASE := tests/cases/undriven_bad
+UNDRIVEN_BAD_DIR  := $(BUILD)/checks/bad/undriven
+UNDRIVEN_BAD_RTL  := rtl/fvt_clock_gate.sv $(UNDRIVEN_BAD_CASE)/fvt_undriven_bad.sv
+
+.PHONY: check-undriven check-undriven-bad
+check-undriven: check-undriven-bad synth
+	@for level in $(LEVELS); do \
+	  $(call undriven_check,$(SYNTH_DIR)/$$level,synth.v); \
+	  [ $$status = 0 ] || exit 1; \
+	done
+
+# A register behind the clock gate wrapper, whose enable has no driver.
+# Synthesis must stop on the warning and on the netlist's constant enable.
+check-undriven-bad:
+	@rm -rf $(UNDRIVEN_BAD_DIR)
+	@mkdir -p $(UNDRIVEN_BAD_DIR)
+	@if ( $(call synthesis,fvt_undriven_bad,$(UNDRIVEN_BAD_DIR),$(UNDRIVEN_BAD_RTL),$(UNDRIVEN_BAD_CASE)/fvt_undriven_bad.sdc) ) \
+	    > $(UNDRIVEN_BAD_DIR)/run.log 2>&1; then \
+	  echo "check-undriven-bad: FAIL, synthesis passed a clock gate whose enable has no driver"; exit 1; \
+	fi; \
+	if ! test -f $(UNDRIVEN_BAD_DIR)/synth.rejected.v \
+	    || ! grep -q 'WIR-001.*load_enable' $(UNDRIVEN_BAD_DIR)/undriven.log \
+	    || ! grep -q 'enable .*u_gate\.u_icg/ENA is constant' $(UNDRIVEN_BAD_DIR)/undriven.rpt; then \
+	  echo "check-undriven-bad: FAIL, synthesis stopped for another reason:"; tail -5 $(UNDRIVEN_BAD_DIR)/run.log; exit 1; \
+	fi; \
+	echo "check-undriven-bad: PASS, synthesis failed the undriven enable, as it must:"; \
+	cat $(UNDRIVEN_BAD_DIR)/undriven.log; \
+	grep '^FAIL' $(UNDRIVEN_BAD_DIR)/undriven.rpt
 
 # ----------------------------------------------------------------------------
 # Equivalence of each synthesized netlist with its RTL
