@@ -110,7 +110,7 @@ early-fvt_top: place-fvt_top $(MACRO_VIEWS)
 ci: check-function ci-flow
 
 .PHONY: ci-flow
-ci-flow: eq-placed early check-floorplan
+ci-flow: eq-placed early check-floorplan check-undriven
 
 # ----------------------------------------------------------------------------
 # The project's own checks, each also run on its bad case

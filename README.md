@@ -97,8 +97,8 @@ Known weaknesses:
 - The power check's quarter run cuts updates to a quarter as well as
   descriptors, gate-level activity has no glitches, and the simulator's LVT
   and SLVT cell models are renamed RVT models.
-- An undriven enable is only a synthesis note, and the build does not fail
-  on it; one passed the RTL bench in a trial.
+- The undriven check reads the synthesized netlists only. The netlists of
+  the layout are not checked for undriven nets or clock gate enables.
 - The DR-21 test samples STATUS about every 17 cycles, and the pipeline
   model does not cover DR-21.
 - Mutants that survive within the bars (run r12) have no test yet: in the
@@ -136,8 +136,8 @@ platform is read from `$FLOW_HOME/platforms/asap7`.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: lock, design, bench, mutants and coverage by the sign-off command at both levels, placement of both levels, equivalence of both placed netlists, the early constraint check of both levels, and the floorplan check |
-| `make synth` | netlists of both levels in `build/synth/` |
+| `make ci` | the test command: lock, design, bench, mutants and coverage by the sign-off command at both levels, placement of both levels, equivalence of both placed netlists, the early constraint check of both levels, the floorplan check, and the undriven check on both netlists |
+| `make synth` | netlists of both levels in `build/synth/`; an undriven net or an open or constant clock gate enable fails the build |
 | `make place` | both levels through scan stitching in `build/pnr/` |
 | `make layout` | both levels to GDS, with the netlists, parasitics and the partition's LEF and Liberty views |
 | `make checks` | the project's own checks on the final layouts, each first seen to fail its bad case |
@@ -147,4 +147,7 @@ platform is read from `$FLOW_HOME/platforms/asap7`.
 A whole sign-off of the top must start after the partition's has ended,
 since the top takes each partition's power from that run's report.
 `build/` holds every result and is never committed; it may be a link to a
-cache folder.
+cache folder. Rules read committed files through stamps of their content in
+`build/stamps/`, so a fresh checkout redoes no step whose inputs are
+unchanged, and a changed file redoes the steps that read it and those after
+them.
