@@ -19,6 +19,13 @@ LEVELS  := fvt_part fvt_top
 # paths) keep their dates.
 STAMP_DIR := $(BUILD)/stamps
 
+# Under -n the stamps are brought up to date in a copy. A look ahead at an edit
+# that is then undone would otherwise count as two changes and redo the steps.
+ifneq (,$(findstring n,$(firstword -$(MAKEFLAGS))))
+$(shell rm -rf $(STAMP_DIR).dry; if [ -d $(STAMP_DIR) ]; then cp -a $(STAMP_DIR) $(STAMP_DIR).dry; fi)
+STAMP_DIR := $(STAMP_DIR).dry
+endif
+
 content = $(filter /% $(BUILD)/%,$(1)) $(patsubst %,$(STAMP_DIR)/%.sha256,$(filter-out /% $(BUILD)/%,$(1)))
 
 # A new stamp takes the file's own date, so that results made before the
