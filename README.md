@@ -150,4 +150,4 @@ since the top takes each partition's power from that run's report.
 cache folder. Rules read committed files through stamps of their content in
 `build/stamps/`, so a fresh checkout redoes no step whose inputs are
 unchanged, and a changed file redoes the steps that read it and those after
-them.
+them. `make -n` works on a copy of the stamps in `build/stamps.dry/`.
