@@ -115,29 +115,81 @@ eq-fvt_part eq-fvt_top: eq-%: $(SYNTH_DIR)/%/synth.v tools/eqcheck.job
 # Testbench on the RTL
 # ----------------------------------------------------------------------------
 # One simulation for each run that the top's design file lists, with the
-# first clock's period added last, as the sign-off runs them
-SIM_DIR    := $(BUILD)/sim
-SIM_CELLS  := $(wildcard tb/cells/*.v)
-SIM_PERIOD  = $(call design_key,fvt_top,["clocks"][0]["period_ns"])
-SIM_SCALE   = $(shell $(PYTHON) -c 'import json; print(json.load(open("designs/fvt_top.json"))["bench"].get("timescale", ""))')
+# first clock's period added last, as the sign-off runs them. The partition
+# checks are bound into every run here; the sign-off's runs go without them,
+# since its bench may not reach inside the design.
+SIM_DIR         := $(BUILD)/sim
+SIM_CELLS       := $(wildcard tb/cells/*.v)
+SIM_PERIOD       = $(call design_key,fvt_top,["clocks"][0]["period_ns"])
+SIM_SCALE        = $(shell $(PYTHON) -c 'import json; print(json.load(open("designs/fvt_top.json"))["bench"].get("timescale", ""))')
+BENCH_TOP        = $(call design_key,fvt_top,["bench"]["top"])
+SIM_BENCH_FILES  = $(RTL_fvt_top) $(SIM_CELLS) $(call design_key,fvt_top,["bench"]["files"])
+BENCH_CHECKS    := tb/fvt_part_checks.sv
+BENCH_FAULTS    := tb/fvt_faults.sv
+FAULT_CASES     := tests/cases/bench_faults/cases.txt
 
-.PHONY: bench
+# A run passes when its last line is BENCH PASS and no line says BENCH FAIL.
+# Lines that start with '- ' are the simulator's closing report.
+define bench_runs
+status=0; \
+for run in $(call design_runs,fvt_top); do \
+  args=$$(echo $$run | tr @ ' '); \
+  name=$$(echo $$args | tr -d + | tr ' ' ,); \
+  $(1) $$args +period_ns=$(SIM_PERIOD) > $(2)/$$name.log 2>&1 || true; \
+  if [ "$$(grep -v '^- ' $(2)/$$name.log | tail -1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(2)/$$name.log; then \
+    echo "bench $$name: pass"; \
+  else \
+    echo "bench $$name: FAIL"; tail -5 $(2)/$$name.log; status=1; \
+  fi; \
+done
+endef
+
+# A fault case passes when its run fails with the case's words
+define bench_fault_runs
+while IFS='|' read -r name args words; do \
+  name=$$(echo $$name); words=$$(echo $$words); \
+  $(1) $$args +fault=$$name +period_ns=$(SIM_PERIOD) > $(2)/fault_$$name.log 2>&1 || true; \
+  if [ "$$(grep -v '^- ' $(2)/fault_$$name.log | tail -1)" != "BENCH PASS" ] && grep 'BENCH FAIL' $(2)/fault_$$name.log | grep -qF "$$words"; then \
+    echo "bench fault $$name: caught"; \
+  else \
+    echo "bench fault $$name: NOT CAUGHT"; tail -5 $(2)/fault_$$name.log; status=1; \
+  fi; \
+done < <(sed -e '/^#/d' -e '/^ *$$/d' $(FAULT_CASES))
+endef
+
+SIM_COMMAND = $(SIM) sim -f $(SIM_DIR)/bench.f --top $(BENCH_TOP) $(if $(SIM_SCALE),--timescale $(SIM_SCALE))
+
+.PHONY: bench bench-faults
 bench:
 	@mkdir -p $(SIM_DIR)
-	@for file in $(RTL_fvt_top) $(SIM_CELLS) $(call design_key,fvt_top,["bench"]["files"]); do \
-	  echo $$file; \
-	done > $(SIM_DIR)/bench.f
+	@printf '%s\n' $(SIM_BENCH_FILES) $(BENCH_CHECKS) > $(SIM_DIR)/bench.f
+	@$(call bench_runs,$(SIM_COMMAND),$(SIM_DIR)); \
+	exit $$status
+
+# Each forced fault must fail its run with the message of its check
+bench-faults:
+	@mkdir -p $(SIM_DIR)
+	@printf '%s\n' $(SIM_BENCH_FILES) $(BENCH_CHECKS) $(BENCH_FAULTS) > $(SIM_DIR)/bench.f
 	@status=0; \
-	for run in $(call design_runs,fvt_top); do \
-	  args=$$(echo $$run | tr @ ' '); \
-	  name=$$(echo $$args | tr -d + | tr ' ' ,); \
-	  $(SIM) sim -f $(SIM_DIR)/bench.f --top $(call design_key,fvt_top,["bench"]["top"]) \
-	    $(if $(SIM_SCALE),--timescale $(SIM_SCALE)) \
-	    $$args +period_ns=$(SIM_PERIOD) > $(SIM_DIR)/$$name.log 2>&1 || true; \
-	  if [ "$$(tail -1 $(SIM_DIR)/$$name.log)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(SIM_DIR)/$$name.log; then \
-	    echo "bench $$name: pass"; \
-	  else \
-	    echo "bench $$name: FAIL"; tail -5 $(SIM_DIR)/$$name.log; status=1; \
-	  fi; \
-	done; \
+	$(call bench_fault_runs,$(SIM_COMMAND),$(SIM_DIR)); \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Testbench in Verilator
+# ----------------------------------------------------------------------------
+# The sign-off's simulator in two states, built once with the checks and the
+# faults, which act only when a run names one: every run, then every fault
+VERILATOR ?= verilator
+VL_DIR    := $(BUILD)/verilator
+
+.PHONY: bench-verilator
+bench-verilator:
+	@mkdir -p $(VL_DIR)
+	@printf '%s\n' $(SIM_BENCH_FILES) $(BENCH_CHECKS) $(BENCH_FAULTS) > $(VL_DIR)/bench.f
+	@echo "verilator build"
+	@$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style $(if $(SIM_SCALE),--timescale $(SIM_SCALE)) \
+	  --top-module $(BENCH_TOP) -j $(THREADS) --Mdir $(VL_DIR)/obj -o bench -f $(VL_DIR)/bench.f \
+	  > $(VL_DIR)/build.log 2>&1 || { tail -20 $(VL_DIR)/build.log; exit 1; }
+	@$(call bench_runs,$(VL_DIR)/obj/bench,$(VL_DIR)); \
+	$(call bench_fault_runs,$(VL_DIR)/obj/bench,$(VL_DIR)); \
 	exit $$status
