@@ -195,11 +195,14 @@ fixed.
 |        | one partition holds the window between 29    |           | event slot before the sweep: the readies     | expiry_hot_window: a stream of     |
 |        | and 30 entries, and a stream of evicting     |           | need 4 free entries and upd_ready 2 free     | hits on one bank, then evicting    |
 |        | updates holds the event slots full. Every    |           | slots, while a sweep read may take the last  | installs with exp_ready high one   |
-|        | entry or slot that frees goes back to a      |           | ones. The window still never exceeds 31      | cycle in five. TICK_NOW,           |
-|        | port, the sweep waits at its bank, and the   |           | entries, and two requests never take one     | SWEEP_BLOCKED and probe expiries   |
-|        | tick stops for the whole block for as long   |           | slot.                                        | are checked. Fails on the RTL      |
-|        | as the stream lasts (20,000 cycles           |           |                                              | before the fix, passes after.      |
-|        | measured).                                   |           |                                              |                                    |
+|        | entry or slot that frees goes back to a      |           | ones. The window still never exceeds 31      | cycle in five, every set of        |
+|        | port, the sweep waits at its bank, and the   |           | entries, and two requests never take one     | partition 0 holding one expired    |
+|        | tick stops for the whole block for as long   |           | slot.                                        | flow. Each gap between sweep       |
+|        | as the stream lasts (20,000 cycles           |           |                                              | events, TICK_NOW and SWEEP_BLOCKED |
+|        | measured).                                   |           |                                              | are checked. A sweep held 20       |
+|        |                                              |           |                                              | cycles past its promotion (make    |
+|        |                                              |           |                                              | bench-faults, sweep_starve) fails  |
+|        |                                              |           |                                              | it.                                |
 +--------+----------------------------------------------+-----------+----------------------------------------------+------------------------------------+
 | DR-22  | The interface specification said the ports   | low       | The specification now states the second      | Own four-state reset check, ports  |
 |        | close at the first rising edge after the     |           | edge. Gating the ports with the synchronized | sampled from the second edge, on   |
@@ -236,6 +239,30 @@ of full load against the 15% allowed (run r12).
 The clock gating changes of run r11 (the root gate of the SRAM clocks, the
 window flags that load only while an entry is busy or offered, and key
 writes only with an operation) have had no review of their own. The bench,
-the sign-off's gate-level runs and its equivalence check pass on them, but
-no test checks directly that a free entry's flags stay clear or that no
-SRAM access falls outside the bank gate's enable.
+the sign-off's gate-level runs and its equivalence check pass on them, and
+section 6 gives the checks that test two of their rules directly.
+
+6. Checks inside the partition
+==============================
+
+The rules below are checked in every cycle by assertions bound into every
+partition in the simulator runs of ``make bench`` and
+``make bench-verilator``. The sign-off's bench may not reach inside the
+design, so its runs go without them. Each check is seen to fail once on a
+fault that the testbench forces (``make bench-faults``), as the table
+below gives.
+
+==========================================  ===========================================  ==========================================
+Rule                                        Failing case (forced fault)                  Test
+==========================================  ===========================================  ==========================================
+A free window entry holds no flags          dirty flag set in free entry 20 of           partition check: no entry that is not
+                                            ``u_part_ne`` (window_flag)                  busy holds a resolved, owner, keyed,
+                                                                                         dirty, write-back or retire flag
+Every SRAM access falls inside the bank     bank gate of ``u_part_sw`` loses its         partition check: a chip or write enable
+gate's enable                               write-back term (bank_gate)                  of a bank's SRAMs only at an edge that
+                                                                                         the bank gate passes
+A promoted sweep read waits only for a      sweep of ``u_part_nw`` held 20 cycles past   Run +test=expiry, task expiry_hot_window
+write on its bank (DR-21)                   its promotion (sweep_starve)                 (sweep event gaps), and a partition
+                                                                                         check: no blocked run above 16 cycles in
+                                                                                         the DR-21 streams
+==========================================  ===========================================  ==========================================
