@@ -99,15 +99,32 @@ Known weaknesses:
   and SLVT cell models are renamed RVT models.
 - An undriven enable is only a synthesis note, and the build does not fail
   on it; one passed the RTL bench in a trial.
-- The DR-21 test samples STATUS about every 17 cycles, and the pipeline
-  model does not cover DR-21.
-- Mutants that survive within the bars (run r12) have no test yet: in the
-  partition the write-back's first flag, the held write's wait count, the
-  sweep's revisit flag, a window reference term, one admission case, two
-  lost resets, the dirty bit select and one sweep room case.
-- No test checks directly that a free window entry's flags stay clear, or
-  that no SRAM access falls outside the bank gate's enable; the bench and
-  the gate-level runs cover them only through their results.
+- The pipeline model does not cover DR-21.
+- The sign-off's mutant check on the RTL of the freeze catches 26 of 30
+  and 16 of 20 in the partition, and 27 of 30 and 15 of 20 at the top. The
+  cases run now catches the partition's dirty bit select and the top's
+  window occupancy bit. In the partition, four survivors change nothing at
+  the ports under the specification's rules: the held write's wait count
+  (cleared whenever a write is taken, and read only while one is held),
+  the revisit flag in the sweep's blocked status (a set read again always
+  leaves the pointer behind the front, which sets the status anyway), and
+  the lost resets of the last update's owner flag and of upd_ready (the
+  partition's reset lasts at least 8 cycles, and both registers clear from
+  inputs that are reset within two). The window reference term of entry 31
+  only lets that entry retire two cycles early, after the younger operation
+  has read it. The write-back's first flag, one admission case and one
+  sweep room case change only the timing at the window threshold, which
+  the specification leaves free. None of these has a test. At the top, the
+  stage-busy term of one partition's gate enables (power only) and the
+  order FIFO term of the verdict return (no response arrives with the FIFO
+  empty) change nothing at the ports; the read-owner terms of two
+  partitions, an update's valid select, the sweep's aging constant, the
+  event buffer's data load and the fabric reset's hold count have no test.
+- The partition checks (a free window entry holds no flags, every SRAM
+  access falls inside the bank gate's enable, a promoted sweep read waits
+  at most 16 cycles in the DR-21 streams) reach inside the design. They run
+  in `make bench` and `make bench-verilator`, but not in the sign-off's
+  bench, mutant and gate-level runs, whose bench may not reach inside.
 - CI takes about 21 minutes (1,279 s on a clean clone), against an aim of 20.
 
 ## Layout of the repository
@@ -115,7 +132,7 @@ Known weaknesses:
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; SRAMs, clock gates and synchronizers behind wrappers |
-| `tb/` | self-checking testbench (`fvt_tb`, twelve runs), reference model, scan shift and reset benches; macro simulation models |
+| `tb/` | self-checking testbench (`fvt_tb`, twelve runs), reference model, partition checks and forced faults, scan shift and reset benches; macro simulation models |
 | `designs/` | design descriptions of both levels for the sign-off command |
 | `constraints/` | SDC of each level in the functional and scan shift modes |
 | `flow/` | floorplan, grid, scan, placement, clock tree, routing and GDS scripts, one per stage, and `flow.mk` |
@@ -136,6 +153,9 @@ platform is read from `$FLOW_HOME/platforms/asap7`.
 
 | Command | Result |
 |---|---|
+| `make bench` | every run of the testbench in the simulator, with the partition checks bound in |
+| `make bench-faults` | each forced fault of `tests/cases/bench_faults/`, which must fail its run with its check's message |
+| `make bench-verilator` | every run and every forced fault in Verilator, the sign-off's simulator |
 | `make ci` | the test command: lock, design, bench, mutants and coverage by the sign-off command at both levels, placement of both levels, equivalence of both placed netlists, the early constraint check of both levels, and the floorplan check |
 | `make synth` | netlists of both levels in `build/synth/` |
 | `make place` | both levels through scan stitching in `build/pnr/` |
