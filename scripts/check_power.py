@@ -193,6 +193,8 @@ def main():
     parser.add_argument("--memories", default=r"fakeram|fakeregfile", help="masters left out, as a pattern")
     parser.add_argument("--expected-warnings", default="", help="codes of the power run's warnings that may stand")
     parser.add_argument("--groups", type=int, default=10, help="largest cell groups listed at idle")
+    parser.add_argument("--other-run", nargs=2, action="append", metavar=("NAME", "FOLDER"), default=[],
+                        help="a further load, reported against full load but not judged")
     args = parser.parse_args()
 
     report = Report()
@@ -241,6 +243,19 @@ def main():
                                                                  full["total"] * 1e3, 100 * LIMITS[label]))
     if full:
         figures.append("full %.3f mW" % (full["total"] * 1e3))
+
+    # Further loads, read with the same checks and reported only
+    for label, folder in args.other_run:
+        run = read_run(report, label, folder, limits, args.top)
+        if not run or not full or full["total"] <= 0:
+            report.judge("%s/full" % label, False, "no figure")
+            continue
+        print_levels(label, run, args.top)
+        rate = traffic(run)
+        report.note("%s/full" % label, "%.1f%% (%.3f of %.3f mW), not judged%s" % (
+            100 * run["total"] / full["total"], run["total"] * 1e3, full["total"] * 1e3,
+            "" if rate is None else ", %.0f descriptors and %.0f updates a thousand cycles" % (
+                rate["desc"][0], rate["upd"][0])))
 
     # Largest groups at idle
     if runs.get("idle"):
