@@ -9,8 +9,8 @@ POWER_THREADS ?= $(THREADS)
 POWER_SHARE   ?= 0.98
 
 # Bench runs: idle and quarter load are judged against the sustained run
-POWER_RUNS := idle quarter workload
-POWER_FULL := workload
+POWER_RUNS  := idle quarter workload quarter_updates
+POWER_FULL  := workload
 
 # Routed netlists and their extracted parasitics, as checks_timing.mk names
 # them, and the cell models that checks_sim.mk makes
@@ -136,7 +136,8 @@ check-power: $(POWER_RESULTS) check-power-bad
 	  || { echo "FAIL inputs: the layout changed during the run"; exit 1; }
 	@status=0; \
 	$(CHECK_POWER) --run idle $(POWER_DIR)/idle --run quarter $(POWER_DIR)/quarter \
-	  --run full $(POWER_DIR)/$(POWER_FULL) | tee $(POWER_DIR)/check_power.rpt || status=1; \
+	  --run full $(POWER_DIR)/$(POWER_FULL) --other-run quarter_updates $(POWER_DIR)/quarter_updates \
+	  | tee $(POWER_DIR)/check_power.rpt || status=1; \
 	$(PYTHON) scripts/power_consumers.py --netlist fvt_part=$(FINAL_PART_NETLIST) --netlist fvt_top=$(FINAL_TOP_NETLIST) \
 	  --run idle=$(POWER_DIR)/idle --run quarter=$(POWER_DIR)/quarter --run full=$(POWER_DIR)/$(POWER_FULL) \
 	  --json $(POWER_DIR)/consumers.json > $(POWER_DIR)/consumers.rpt || { cat $(POWER_DIR)/consumers.rpt; exit 1; }; \
