@@ -94,12 +94,12 @@ $(MACRO_VIEW_DIR)/%.lib: $(call content,$(FLOW_HOME)/platforms/asap7/lib/NLDM/%.
 # ----------------------------------------------------------------------------
 SIGNOFF_FUNCTION ?= lock,design,bench,mutants,coverage
 
-.PHONY: check-function
-check-function: $(MACRO_VIEWS)
-	@for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(THREADS) --only $(SIGNOFF_FUNCTION) \
-	    --out $(BUILD)/signoff/$$level.function || exit 1; \
-	done
+# One target a level, so that make -j runs the levels side by side
+.PHONY: check-function $(addprefix check-function-,$(LEVELS))
+check-function: $(addprefix check-function-,$(LEVELS))
+
+$(addprefix check-function-,$(LEVELS)): check-function-%: $(MACRO_VIEWS)
+	signoff run signoff/$*.toml -j $(THREADS) --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/$*.function
 
 # ----------------------------------------------------------------------------
 # Constraints and taps of each placed level, before routing
@@ -123,7 +123,7 @@ early-fvt_top: place-fvt_top $(MACRO_VIEWS)
 ci: check-function ci-flow
 
 .PHONY: ci-flow
-ci-flow: eq-placed early check-floorplan check-undriven
+ci-flow: eq-placed early check-floorplan check-undriven bench-faults check-views-bad
 
 # ----------------------------------------------------------------------------
 # The project's own checks, each also run on its bad case

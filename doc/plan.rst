@@ -163,28 +163,37 @@ groups. Each root gate's enable is registered one cycle early in a flop placed
 beside the gate, and is forced on by the reset of its level so that
 synchronous resets reach every flop. Every gate's test enable is ``scan_en``.
 
-Each partition has six root gates, with the enables below.
+Each partition has seven root gates, with the enables below.
 
 =============  ==================================================================
 Group          Enable
 =============  ==================================================================
-lanes          a valid in P0 to P2, and one more edge to clear the output valids
+desc lane      a descriptor bound for P0, a valid in P1 or P2, and one more edge to
+               clear the output valids
+update lane    an update bound for P0, the sweep group's enable, a valid in P1 or
+               P2, and one more edge to clear the output valids
 window         a P0 valid, or any live entry that does not retire at this edge
 write-back     any entry not yet written, or the table clear
 sweep          the interval counter's terminal count or a sweep read in flight
 events         an open event reservation, or an event in the input register or store
-banks          the lanes' or the write-back's enable, which bound every SRAM access
+banks          either lane's or the write-back's enable, which bound every SRAM access
 =============  ==================================================================
 
-The top has four root gates, with the enables below. A descriptor holds a
-credit from its dispatch until its verdict leaves the return buffers, so the
-credits out also cover the return stage.
+The top has six root gates, with the enables below. A descriptor holds a
+credit from its dispatch until its verdict leaves the return buffers, but
+the credit counters and the return stage run on the free clock, so the
+descriptor group stops between descriptors. A partition response comes with
+no warning a cycle ahead, so the return stage that registers it is not
+gated; the order queue and the return buffers open a cycle after it.
 
 ==========  =====================================================================
 Group       Enable
 ==========  =====================================================================
-descriptor  a descriptor taken at the port or in the input skid, a request queued
-            or in a dispatch register, or a credit out
+descriptor  a descriptor taken at the port or in the input skid, or a request
+            queued or in a dispatch register
+order       the descriptor group's enable, or the return group's enable
+return      a partition response, a response in the return stage, or a
+            buffered verdict
 update      an update taken at the port or in the input skid, the update queue not
             empty, or an update in a dispatch register
 event       an event in a lane, the selection register or the event queue
@@ -201,10 +210,14 @@ without notice), and each partition's request queues and configuration
 registers. The sweep's interval counter also sits below a leaf gate only, so
 it keeps counting while the sweep group is stopped.
 
-Inside the window, an entry's flags load only while the entry is busy or
-offered for allocation, since a free entry holds no flags, and an offered
-entry's key is written only while its lane holds an operation. Each entry's
-flags therefore sit behind a leaf gate of their own.
+Inside the window, an entry's registers load only while the entry is busy
+or offered for allocation, since a free entry holds no flags, and an offered
+entry's key is written only while its lane holds an operation. Each entry
+has a clock gate of its own on that condition (``fvt_clock_gate``, held open
+in reset), below the window's root gate, so the window's trunk drives 32
+gates; the key and state fields have leaf gates below the entry's gate. The
+partition's counters of window use, event slots and queue depth load only
+when they move.
 
 At idle every root gate is closed except for the sweep's visit once every
 SWEEP_INTERVAL cycles. A sweep read keeps the sweep and lane groups open for
