@@ -614,6 +614,7 @@ module fvt_part
     .rst_n             (reset_n),
     .cfg_interval      (sweep_interval),
     .cfg_sweep_en      (sweep_en),
+    .sweep_en_next     (cfg_sweep_en),
     .clear_done        (clear_done),
     .issue             (sweep_issue),
     .done              (sweep_done),
@@ -674,9 +675,9 @@ module fvt_part
   // ===========================================================================
   // Gate enables, one cycle ahead
   // ===========================================================================
-  // Each enable is a bound taken from registers and port transfers, so that
-  // it stays off the arbitration paths. It can stay on one cycle longer than
-  // the group needs.
+  // Each enable is a bound taken from registers and port transfers, and can
+  // stay on one cycle longer than the group needs. The sweep and event
+  // enables also take the sweep's issue, which follows the bank grant.
   logic queued_bound;
 
   assign queued_bound = req_active_bound | upd_active_bound;

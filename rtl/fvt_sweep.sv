@@ -11,6 +11,7 @@ module fvt_sweep
 
   input  logic [7:0]        cfg_interval,
   input  logic              cfg_sweep_en,
+  input  logic              sweep_en_next,
   input  logic              clear_done,
 
   // Read issue and result
@@ -146,7 +147,10 @@ module fvt_sweep
   assign aged    = again | overdue;
   assign set     = pointer;
 
-  assign group_active_next = due_next | again_next | (in_flight_next != 3'd0) | done;
+  // A read that is due waits while the sweep is off, and the group with it.
+  // The port's value is taken too, since the sweep runs in the edge after
+  // the enable is set.
+  assign group_active_next = ((due_next | again_next) & (cfg_sweep_en | sweep_en_next)) | (in_flight_next != 3'd0) | done;
 
   // ---------------------------------------------------------------------------
   // Status

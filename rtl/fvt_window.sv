@@ -311,14 +311,15 @@ module fvt_window
   // Registers
   // ---------------------------------------------------------------------------
   // A free entry holds no flags and only an allocation sets them, so an entry
-  // takes the clock only while it is busy or offered. Each entry sits behind
+  // takes the clock only while it is busy or offered to a lane that holds an
+  // operation. Each entry sits behind
   // a gate of its own, and its registers are local to it so that they stay
   // registers rather than the rows of an array with a clock per row.
   logic [WINDOW_DEPTH-1:0] entry_live;
 
   always_comb begin
     for (int i = 0; i < WINDOW_DEPTH; i++) begin
-      entry_live[i] = busy[i] | (alloc_idx[0] == IDX_W'(i)) | (alloc_idx[1] == IDX_W'(i));
+      entry_live[i] = busy[i] | (alloc_offer[0] & (alloc_idx[0] == IDX_W'(i))) | (alloc_offer[1] & (alloc_idx[1] == IDX_W'(i)));
     end
   end
 
