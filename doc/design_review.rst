@@ -231,16 +231,10 @@ these paths.
 5. Coverage of the findings
 ===========================
 
-Every finding of sections 1 to 4 names the test or run that covers it, and
-each named test passes on the RTL of run r12. One finding is not closed by
-its run: DR-02 bears on idle power, which the power check measures at 19.6%
-of full load against the 15% allowed (run r12).
-
-The clock gating changes of run r11 (the root gate of the SRAM clocks, the
-window flags that load only while an entry is busy or offered, and key
-writes only with an operation) have had no review of their own. The bench,
-the sign-off's gate-level runs and its equivalence check pass on them, and
-section 6 gives the checks that test two of their rules directly.
+Every finding of sections 1 to 4 and 7 names the test or run that covers it.
+Two findings of section 7 bear on power only and have no test of their own,
+as the table there says. DR-02 bears on idle power, which the power check
+measures above the 15% allowed (run r14).
 
 6. Checks inside the partition
 ==============================
@@ -266,3 +260,56 @@ write on its bank (DR-21)                   its promotion (sweep_starve)        
                                                                                          check: no blocked run above 16 cycles in
                                                                                          the DR-21 streams
 ==========================================  ===========================================  ==========================================
+
+7. Review of the clock gating changes
+=====================================
+
+The clock gating changes of runs r11 and r14 (root gates at both levels, the
+SRAMs' root gate, the window's flag enables and entry gates, the counters
+that load only when they move, and the verdict return's gates) were reviewed
+against the specification by a reviewer who had no part in them. Every
+gated group was worked through cycle by cycle, and a second copy of the top
+with every gate held open (``scan_en`` high) was run beside the gated one
+and compared in every cycle, under back-pressure, single-domain resets,
+register and counter reads, the sweep switched on and off and an interval
+of one. No register of a gated group changed at an edge that its gate
+stopped. Ten enables broken on purpose were each caught by the comparison.
+
++--------+----------------------------------------------+-----------+----------------------------------------------+------------------------------------+
+| Id     | Failing case                                 | Severity  | Fix                                          | Covering test or run               |
++========+==============================================+===========+==============================================+====================================+
+| DR-23  | The plan's table of the top's root gates     | low       | Plan section 1.6 gives every root gate of    | Document only.                     |
+|        | still named four gates and said that         |           | both levels, the entry gates and the         |                                    |
+|        | outstanding credits hold the descriptor gate |           | counters.                                    |                                    |
+|        | open.                                        |           |                                              |                                    |
++--------+----------------------------------------------+-----------+----------------------------------------------+------------------------------------+
+| DR-24  | The two window entries offered for           | power     | An offer opens the entry's gate only while   | Power check, idle run (run r14).   |
+|        | allocation took the clock in every cycle of  |           | the lane holds an operation.                 | Partition check: a free entry      |
+|        | the window's gate, with no operation; for    |           |                                              | holds no flags.                    |
+|        | entries 0 and 31 the condition always held,  |           |                                              |                                    |
+|        | and synthesis made their gates wires.        |           |                                              |                                    |
++--------+----------------------------------------------+-----------+----------------------------------------------+------------------------------------+
+| DR-25  | SWEEP_EN cleared while a sweep read is due   | power     | The sweep group's enable takes a due read    | No test. The power check runs with |
+|        | (SWEEP_INTERVAL 1, or the sweep switched off |           | only while the sweep is on, from the         | the sweep on.                      |
+|        | while blocked) kept the lane, window, sweep  |           | partition's register or its port. Gating it  |                                    |
+|        | and bank gates open in every cycle with no   |           | with the running flag alone loses the edge   |                                    |
+|        | traffic.                                     |           | of a read issued as the sweep is switched on.|                                    |
++--------+----------------------------------------------+-----------+----------------------------------------------+------------------------------------+
+| DR-26  | The entry gates' enables come from logic,    | low       | None needed: setup slack on the enables is   | Sign-off timing of the partition   |
+|        | not from a register, and the event slot      |           | positive at synthesis. The comment in        | (slack, at SS and FF).             |
+|        | count's gate enable follows the bank grant,  |           | fvt_part that claimed every enable stays off |                                    |
+|        | against the comment in fvt_part.             |           | the arbitration paths is corrected.          |                                    |
++--------+----------------------------------------------+-----------+----------------------------------------------+------------------------------------+
+| DR-27  | The return gates' enable takes the           | low       | None needed if timing holds.                 | Sign-off timing of the top.        |
+|        | descriptor port's valid, which arrives at    |           |                                              |                                    |
+|        | 425 ps.                                      |           |                                              |                                    |
++--------+----------------------------------------------+-----------+----------------------------------------------+------------------------------------+
+| DR-28  | A gate enable left undriven, or an entry     | medium    | The partition checks of section 6 and the    | make bench-faults; make            |
+|        | gate without its reset term, passes the      |           | undriven check on the synthesized netlists.  | check-undriven; the sign-off's     |
+|        | four-state bench, since X clock edges act as |           | A bench run that compares a gated and an     | mutant check on the final RTL.     |
+|        | edges; both fail within 300 cycles in two    |           | ungated copy was not added.                  |                                    |
+|        | states.                                      |           |                                              |                                    |
++--------+----------------------------------------------+-----------+----------------------------------------------+------------------------------------+
+
+The load-on-change enables of the counters, the tick prescaler and the
+occupancy status were found equal to the logic they replaced.
