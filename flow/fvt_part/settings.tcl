@@ -21,7 +21,10 @@ set place_density   0.60
 set root_gates      {u_desc_lane_gate u_upd_lane_gate u_window_gate u_writeback_gate u_sweep_gate}
 set clock_macros    fakeram_256x128
 set clock_buffers   {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set clock_skew      30
+# At 30 ps or less the tree puts a further level below the window's entry
+# gates and the free-running tree grows by a third; at 35 ps the port
+# registers stay within 30 ps of one another
+set clock_skew      35
 set cluster_size    64
 set setup_margin    10
 set slew_margin     15

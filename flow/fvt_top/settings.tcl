@@ -22,9 +22,9 @@ set place_density     0.60
 set root_gates        {u_descriptor_gate u_order_gate u_return_gate u_update_gate u_event_gate u_counter_gate}
 set clock_macros      {fakeregfile_64x64 fvt_part}
 set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-# At 40 ps the tree drops a fifth of its free-running buffers against 30,
-# and the partition interfaces stay within the 50 ps port budgets
-set clock_skew        40
+# A 40 ps limit saved a fifth of the free-running tree's power, but put the
+# partition interfaces 50 to 63 ps apart, over the 50 ps port budgets
+set clock_skew        30
 set cluster_size      64
 set setup_margin      10
 set slew_margin       15
