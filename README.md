@@ -100,26 +100,32 @@ Known weaknesses:
 - The undriven check reads the synthesized netlists only. The netlists of
   the layout are not checked for undriven nets or clock gate enables.
 - The pipeline model does not cover DR-21.
-- The sign-off's mutant check on the RTL of the freeze catches 26 of 30
-  and 16 of 20 in the partition, and 27 of 30 and 15 of 20 at the top. The
-  cases run now catches the partition's dirty bit select and the top's
-  window occupancy bit. In the partition, four survivors change nothing at
-  the ports under the specification's rules: the held write's wait count
-  (cleared whenever a write is taken, and read only while one is held),
-  the revisit flag in the sweep's blocked status (a set read again always
-  leaves the pointer behind the front, which sets the status anyway), and
-  the lost resets of the last update's owner flag and of upd_ready (the
-  partition's reset lasts at least 8 cycles, and both registers clear from
-  inputs that are reset within two). The window reference term of entry 31
-  only lets that entry retire two cycles early, after the younger operation
-  has read it. The write-back's first flag, one admission case and one
-  sweep room case change only the timing at the window threshold, which
-  the specification leaves free. None of these has a test. At the top, the
-  stage-busy term of one partition's gate enables (power only) and the
-  order FIFO term of the verdict return (no response arrives with the FIFO
-  empty) change nothing at the ports; the read-owner terms of two
-  partitions, an update's valid select, the sweep's aging constant, the
-  event buffer's data load and the fabric reset's hold count have no test.
+- On the RTL with the per-entry window gates, the sign-off's mutant check
+  catches 26 of 30 and 13 of 20 in the partition, below the bar of 14 for
+  the control group, and 27 of 30 and 15 of 20 at the top. The cases run
+  catches a write-back that loses an entry's busy mark, from an install in
+  the highest entry and from a hit in entry 4. The partition's survivor of
+  the same kind sits at entry 19, which a write reaches only with 19
+  entries busy below it, and has no test. In the partition, five survivors
+  change nothing at the ports: the held write's wait count (cleared
+  whenever a write is taken, and read only while one is held), the
+  re-read flag in the sweep's blocked status (a re-read always leaves the
+  pointer behind the front, which sets the status anyway), the lost reset
+  of upd_ready (the reset lasts at least 8 cycles and clear_done clears it
+  within two), the keyed flag kept on retire (only a resolve sets owner,
+  and it writes keyed too), and the update lane's gate held open (its
+  registers reload the values they hold). Two reference terms let an
+  entry retire up to two cycles early, after the younger operation has
+  read it, and a third holds entry 28 longer. These, the write-back's
+  first flag and one admission case change only the timing at the window
+  threshold, which the specification leaves free. At the top, the
+  update's counter base (counters that the new verdict does not use), the
+  fabric reset's hold count (the stuck bit runs it through the same eight
+  steps), an entry gate held open, the event buffer's data load (read only
+  in the cycle after a push) and the order FIFO term of the verdict return
+  (no response arrives with the FIFO empty) change nothing at the ports.
+  The read-owner terms of two partitions and the sweep's aging constant
+  (one cycle of tick hold) have no test.
 - The partition checks (a free window entry holds no flags, every SRAM
   access falls inside the bank gate's enable, a promoted sweep read waits
   at most 16 cycles in the DR-21 streams) reach inside the design. They run
