@@ -832,26 +832,40 @@ packed for it: M9 pairs every 10 um and M8 pairs every 6.4 um.
 -------------------------
 
 At idle no descriptor or update arrives, the bus is quiet, and the sweep reads
-one set every 16 cycles. Every root gate is then closed except the sweep's for
-a few cycles in every 16, the regfiles and SRAMs are disabled except for the
-sweep's reads, and only the sweep's interval counter, the tick prescaler and
-the synchronizers are clocked in every cycle. The idle ratio (at most 15%)
-was planned to rest on the clock tree below the root gates. At a quarter of
-the descriptor rate the lane and window gates open about a quarter of the
-cycles, so the ratio follows the traffic plus the ungated tree above the
-root gates.
+one set every 16 cycles. Every root gate is then closed except the sweep's, the
+update lane's, the window's and the banks' for a few cycles in every 16, the
+regfiles and SRAMs are disabled except for the sweep's reads, and only the
+sweep's interval counter, the readies, the gate enables, the tick prescaler
+and the synchronizers are clocked in every cycle. The idle ratio (at most
+15%) was planned to rest on the clock tree below the root gates.
 
-The power check on the routed netlists of run r12 gives idle 19.6% and
-quarter load 44.3% of full load (3.39, 7.64 and 17.24 mW, standard cells,
-TT), so neither limit is met. The clock network is 64% of idle power. The
-top's free tree takes 0.52 mW, since it reaches the partitions' clock pins
-at its first level and the top's own sinks through buffer chains that match
-the partitions' insertion delay. Each partition's free tree and the window's
-tree, which the sweep opens every 16 cycles, take about 0.3 mW a partition.
-At quarter load the top's descriptor gate is open about 80% of cycles,
-because a credit stays out until the verdict leaves the return buffers, and
-its tree takes 0.51 mW. Run r11 gives the changes tried and those these
-figures call for.
+Quarter load is the bench's quarter run (``+test=quarter``): descriptors at
+a quarter of the full rate and updates at a quarter of theirs. Updates are
+cut with the descriptors because the inspection engines send verdict updates
+in proportion to the packets that they inspect, so a pipeline at a quarter
+of its packet rate sends a quarter of the updates too. The power check
+also runs ``+test=quarter_updates``, with descriptors at a quarter and updates
+at the full rate, and reports it without judging it.
+
+The table below gives the power check on the routed netlists of run r14
+(standard cells, TT, the four partitions together, SRAMs and regfiles left
+out).
+
+==============================  ========  ========  ===========
+Load                            Power     Share     Judged
+==============================  ========  ========  ===========
+full (workload)                 16.49 mW  100%      reference
+idle                            2.81 mW   17.0%     at most 15%
+quarter                         6.74 mW   40.9%     at most 40%
+quarter, updates at full rate   10.91 mW  66.2%     no
+==============================  ========  ========  ===========
+
+Neither limit is met. The free-running trees are most of what is left: a
+partition's reaches six root gates and 33 registers that run in every cycle
+at the window's insertion delay of 280 to 310 ps, and the top's balances its
+port registers and leaf gates against gated groups up to thirteen levels
+deep; together they take 1.10 mW at idle. Run r14 gives the split by clock
+tree, the budget of each consumer, and the steps that these figures call for.
 
 7. Estimates and results
 ========================
