@@ -8,6 +8,10 @@ POWER_CPUS    ?= $(PNR_CPUS)
 POWER_THREADS ?= $(THREADS)
 POWER_SHARE   ?= 0.98
 
+# Memories are priced apart, from their enable duty: the table SRAMs' chip
+# enables and the queue regfiles' clock gates
+POWER_REGFILE_GATES := u_upd_queue.u_queue.u_memory_gate.u_icg u_exp_queue.u_queue.u_memory_gate.u_icg
+
 # Bench runs: idle and quarter load are judged against the sustained run
 POWER_RUNS  := idle quarter workload quarter_updates
 POWER_FULL  := workload
@@ -142,6 +146,10 @@ check-power: $(POWER_RESULTS) check-power-bad
 	  --run idle=$(POWER_DIR)/idle --run quarter=$(POWER_DIR)/quarter --run full=$(POWER_DIR)/$(POWER_FULL) \
 	  --json $(POWER_DIR)/consumers.json > $(POWER_DIR)/consumers.rpt || { cat $(POWER_DIR)/consumers.rpt; exit 1; }; \
 	echo "power consumers by clock tree: $(POWER_DIR)/consumers.rpt"; \
+	$(PYTHON) scripts/memory_power.py --part-netlist $(FINAL_PART_NETLIST) --top-netlist $(FINAL_TOP_NETLIST) \
+	  --regfile-gates $(POWER_REGFILE_GATES) $(foreach run,$(POWER_RUNS),--run $(run) $(POWER_DIR)/$(run)/pins.saif) \
+	  > $(POWER_DIR)/memories.rpt || { cat $(POWER_DIR)/memories.rpt; exit 1; }; \
+	echo "memory power estimates: $(POWER_DIR)/memories.rpt"; \
 	exit $$status
 
 # The full load's activity and power given as the idle run's must fail on
