@@ -19,9 +19,9 @@ This datasheet gives what the chip needs to place, connect, power, time and
 test the block. The files it describes are built by ``make views`` into
 ``build/views/fvt_top/`` and ``build/views/fvt_part/`` from the final routed
 layouts. Figures marked as generated come from the views built at commit
-|views_commit|, whose flow, constraints and RTL equal those of run r12
-(layouts of commit ``d0625d1``). Power and drop figures come from the
-whole sign-off of run r12.
+|views_commit|, whose flow, constraints and RTL equal those of run r15
+(layouts of commit ``8a23d55``). Power and drop figures come from the
+whole sign-off of run r15 and the power check of run r14.
 
 2. Outline
 ==========
@@ -35,8 +35,8 @@ the die. Their sizes, from the LEF abstracts, are below.
 =============  ==============  ==============  ============  ===================
 Level          Width           Height          Area          Signal layers
 =============  ==============  ==============  ============  ===================
-``fvt_top``    336.204 um      275.400 um      92,590.6 um2  M1 to M7
-``fvt_part``   133.110 um      132.840 um      17,682.3 um2  M1 to M6
+``fvt_top``    335.880 um      275.400 um      92,501.4 um2  M1 to M7
+``fvt_part``   132.948 um      132.840 um      17,660.8 um2  M1 to M6
 =============  ==============  ==============  ============  ===================
 
 The partitions fill the four corners of the top, each turned so that its
@@ -217,32 +217,56 @@ both        M1, M2        rails every 0.54 um                           standard
 7.2 Current and drop
 --------------------
 
-The full-load power of run r12 (Run r12: whole sign-off of the clock gating
-changes, section 2), at TT and 0.70 V on the bench's sustained workload, is
-below with the current it draws. The SRAMs and queue memories count at the
+The full-load power of run r15 (Run r15: whole sign-off of the power
+closure layouts, section 3), at TT and 0.70 V on the bench's sustained
+workload, is below with the current it draws. The SRAMs and queue memories count at the
 power that the design plan states for them (section 6.1), so these figures
 are estimates.
 
 ==================================  ===========  ===========
 Item                                Power        Current
 ==================================  ===========  ===========
-``fvt_part``, one copy              9.42 mW      13.5 mA
+``fvt_part``, one copy              9.26 mW      13.2 mA
 of which its four SRAMs             6.56 mW      9.4 mA
-``fvt_top`` with its partitions     45.4 mW      64.8 mA
+``fvt_top`` with its partitions     44.67 mW     63.8 mA
 ==================================  ===========  ===========
 
 The specification allows 3% static drop at 1.25 times full load, which is
 2.4% at full load. The levels share it along the path from a bump to a cell,
-as below, and the drops of run r12 lie within their shares.
+as below, and the drops of run r15 lie within their shares.
 
 =========  =====  =====================================  ==========================
-Level      Share  Path                                   Run r12, worst rail
+Level      Share  Path                                   Run r15, worst rail
 =========  =====  =====================================  ==========================
-partition  0.6%   M6 pins, M5 straps, M2 and M1 rails    0.48%
-top        1.8%   bumps, M9, M8 and M7 straps            0.95% on VSS, 0.82% on VDD
+partition  0.6%   M6 pins, M5 straps, M2 and M1 rails    0.39%
+top        1.8%   bumps, M9, M8 and M7 straps            1.03% on VSS, 0.77% on VDD
 =========  =====  =====================================  ==========================
 
 The package and the chip's own grid lie outside this budget.
+
+7.3 Power at each load
+----------------------
+
+The power check of run r14 gives the standard cells' power at TT from the
+gate-level activity of the bench's runs on the final netlists. The memories
+are priced apart, at 4 mW a table SRAM and 1.5 mW a queue regfile at one
+access a cycle, scaled by the enable duty that each run gives them, so
+their figures are estimates. The quarter-load run cuts updates to a quarter
+with the descriptors; the run with updates at the full rate is given for
+integration and is not judged.
+
+==================================  ==========  ==========  ==========  ==========  ==========
+Load                                Top cells   Partition   Share of    SRAMs (16)  Regfiles
+                                                cells (4)   full load               (2)
+==================================  ==========  ==========  ==========  ==========  ==========
+full (workload)                     5.07 mW     11.42 mW    100%        19.39 mW    1.50 mW
+quarter                             2.24 mW     4.50 mW     40.9%       6.22 mW     0.38 mW
+quarter, updates at the full rate   3.35 mW     7.57 mW     66.2%       12.37 mW    1.50 mW
+idle                                0.70 mW     2.11 mW     17.0%       2.01 mW     0.00 mW
+==================================  ==========  ==========  ==========  ==========  ==========
+
+The specification allows 15% at idle and 40% at quarter load, for the
+standard cells; neither is met (run r14).
 
 8. Scan
 =======
@@ -345,10 +369,10 @@ clock.
 The points below were not checked on the views, or hold only with the
 conditions given.
 
-* The GDS of the views was not run through DRC or LVS again. Run r12 checked
+* The GDS of the views was not run through DRC or LVS again. Run r15 checked
   both levels' GDS on the windows that the sign-off drew (40 of 196 in the
-  partition, 191 of 952 at the top), and the memories were black boxes
-  there too.
+  partition and 191 of 952 at the top, with further seeds for the
+  partition), and the memories were black boxes there too.
 * The parasitics were not compared net by net with those of the sign-off
   run. Read with the top's netlist in OpenSTA, they leave 42 drivers
   unannotated, among them the unread input ``ahb_htrans[0]`` and unused
