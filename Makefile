@@ -145,7 +145,8 @@ checks: layout
 signoff: layout $(MACRO_VIEWS)
 	@status=0; \
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(THREADS) --out $(BUILD)/signoff/$$level || status=1; \
+	  signoff run signoff/$$level.toml -j $(THREADS) --record --out $(BUILD)/signoff/$$level || status=1; \
 	done; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory check-views || status=1; \
 	exit $$status
