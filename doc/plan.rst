@@ -877,19 +877,19 @@ SRAM and regfile models are estimates.
 ======================================  ===================  ==============================  ===================
 Figure                                  Plan                 Built or measured               Source
 ======================================  ===================  ==============================  ===================
-partition cells                         21,000               20,843                          synthesis
-top cells, own logic                    12,000               13,664, 14% over                synthesis
+partition cells                         21,000               20,712                          synthesis, run r15
+top cells, own logic                    12,000               13,554, 13% over                synthesis, run r15
 average cell area, partition            0.146 um2            0.169 um2                       floorplan
-average cell area, top                  0.175 um2            to be confirmed                 top floorplan
+average cell area, top                  0.175 um2            0.180 um2                       synthesis, run r15
 registers, partition and top            5,000 and 4,000      4,446 and 5,701                 synthesis
-flops behind clock gates                at least 90%         98.9% and 98.0%                 routed, Run r12
-SLVT share of cells, partition and top  at most 28%          6.9% and 2.7%                   routed, Run r12
+flops behind clock gates                at least 90%         99.3% and 97.9%                 routed, run r15
+SLVT share of cells, partition and top  at most 28%          4.7% and 1.9%                   routed, run r15
 partition utilization                   53%                  53.0%                           floorplan
 top aspect ratio                        about 1.20           1.221                           floorplan
-partition clock insertion delay, SS     150 ps               244.8 to 317.9 ps               Run r03
-port register skew, partition and top   at most 50 ps        18.4 and 14.3 ps                Run r03
-spine wire, longest route               156 ps               to be confirmed                 top timing report
-partition setup slack                   68 ps (P1)           +50.2 ps                        Run r12
+partition clock insertion delay, SS     150 ps               279 to 308 ps                   run r15, port registers
+port register skew, partition and top   at most 50 ps        28.9 and 15.7 ps                run r15
+spine wire, longest route               156 ps               190 ps, with repeaters          top timing, run r15
+partition setup slack                   68 ps (P1)           +37.7 ps                        run r15
 window ready threshold                  11 or 3 entries      4 entries (sweep 3)             RTL
 EVENT_DEPTH                             9 or 6               9                               RTL
 sweep pass at SWEEP_INTERVAL = 1        1,024 cycles         1,015 cycles                    simulation
@@ -897,7 +897,7 @@ request queue and return buffer         4 and 8              4 and 8            
 latency without contention              8 cycles             8 cycles                        bench latency run
 descriptors and updates per 1,000       1,000 and 500        1,000 and 500                   bench workload run
 cycles
-partition full-load power               ..                   9.42 mW                         Run r12
-top full-load power                     ..                   45.4 mW                         Run r12
-top static IR drop, share of the limit  1.8%                 0.95% on VSS                    Run r12
+partition full-load power               ..                   9.26 mW                         run r15
+top full-load power                     ..                   44.67 mW                        run r15
+top static IR drop, share of the limit  1.8%                 1.03% on VSS                    run r15
 ======================================  ===================  ==============================  ===================
