@@ -32,6 +32,11 @@ r12    fvt_part   whole sign-off (PASS)         +50.2    0       +16.5   0      
 r12    fvt_top    whole sign-off (PASS)         +37.6    0       +7.9    1 edge      0      75,260
 r13    fvt_part   ECO, slack and electrical     +50.2    0       +16.5   0           0      9,828
 r13    fvt_top    ECO, slack and electrical     +37.6    0       +14.5   1 edge      0      75,262
+r14    both       routed, power (8 layouts)     +33.0    0       +15.1   0           n/a    n/a
+r15    fvt_part   first whole sign-off (FAIL)   +37.7    0       +16.3   0           0      9,806
+r15    fvt_top    first whole sign-off (FAIL)   +42.8    0       +5.5    0           0      75,055
+r15    fvt_part   whole sign-off (PASS)         +37.7    0       +16.3   0           0      9,806
+r15    fvt_top    whole sign-off (PASS)         +42.8    0       +5.5    0           0      75,055
 =====  =========  ============================  =======  ======  ======  ==========  =====  ==========
 
 The records:
@@ -49,7 +54,9 @@ The records:
 * r11_gating_per_enable.rst: clock gates per enable and ten trial layouts for idle power
 * r12_whole_signoff.rst: whole sign-off of the clock gating changes
 * r13_eco_stage.rst: timing repair on the routed layouts, cause of the top's weak hold
+* r14_power_closure.rst: idle and quarter-load power by clock tree, budgets and changes
+* r15_whole_signoff.rst: whole sign-off of the power closure layouts
 
 ``signoff.csv`` holds the figures that the sign-off command writes with
-``--record``; it is not edited by hand. Its rows are those of run r12, both
+``--record``; it is not edited by hand. Its rows are those of run r15, both
 levels.

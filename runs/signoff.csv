@@ -8,18 +8,18 @@ fvt_part,bench_quarter_to_ns,8782
 fvt_part,bench_upd_per_kcycle,500
 fvt_part,bench_workload_from_ns,3130
 fvt_part,bench_workload_to_ns,8782
-fvt_part,cell_area_um2,4128.2
-fvt_part,core_area_um2,17112.5
-fvt_part,die_area_um2,17682.3
+fvt_part,cell_area_um2,4188.32
+fvt_part,core_area_um2,17091.4
+fvt_part,die_area_um2,17660.8
 fvt_part,excepted_endpoints,0
 fvt_part,exceptions,4
-fvt_part,hold_slack_ns,0.016477
+fvt_part,hold_slack_ns,0.01634
 fvt_part,period_ns,0.941
-fvt_part,power_mw,9.42033
-fvt_part,setup_slack_ns,0.050153
-fvt_part,synth_cells,20843
-fvt_part,timed_endpoints,19378
-fvt_part,wire_length_um,240868
+fvt_part,power_mw,9.25602
+fvt_part,setup_slack_ns,0.037713
+fvt_part,synth_cells,20712
+fvt_part,timed_endpoints,19396
+fvt_part,wire_length_um,259811
 fvt_top,bench_desc_per_kcycle,1000
 fvt_top,bench_idle_from_ns,307
 fvt_top,bench_idle_to_ns,6427
@@ -29,16 +29,16 @@ fvt_top,bench_quarter_to_ns,8782
 fvt_top,bench_upd_per_kcycle,500
 fvt_top,bench_workload_from_ns,3130
 fvt_top,bench_workload_to_ns,8782
-fvt_top,cell_area_um2,3954.08
-fvt_top,core_area_um2,92590.6
-fvt_top,die_area_um2,92590.6
+fvt_top,cell_area_um2,3943.96
+fvt_top,core_area_um2,92501.4
+fvt_top,die_area_um2,92501.4
 fvt_top,excepted_endpoints,360
 fvt_top,exceptions,18
-fvt_top,hold_slack_ns,0.007948
+fvt_top,hold_slack_ns,0.005521
 fvt_top,max_delays_ns,2.941
 fvt_top,period_ns,0.941
-fvt_top,power_mw,45.3897
-fvt_top,setup_slack_ns,0.037573
-fvt_top,synth_cells,13664
-fvt_top,timed_endpoints,25270
-fvt_top,wire_length_um,213546
+fvt_top,power_mw,44.6742
+fvt_top,setup_slack_ns,0.042835
+fvt_top,synth_cells,13569
+fvt_top,timed_endpoints,25284
+fvt_top,wire_length_um,217547
