@@ -41,7 +41,7 @@ with 5% OCV and extracted parasitics (setup) and at FF (hold).
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, setup | 941 ps, slack >= 0 | partition +37.7 ps, top +42.8 ps; flat across both levels +33.1 ps | r15 |
-| Hold | slack >= 0 at FF | partition +16.3 ps, top +13.9 (shift +5.5) ps; flat +15.1 ps | r15 |
+| Hold | slack >= 0 at FF | partition +16.3 ps, top +13.9 ps (shift mode +5.5 ps); flat +15.1 ps | r15 |
 | Descriptor rate | >= 1000 per 1000 cycles | 1000 | r15, bench workload |
 | Update rate | >= 500 per 1000 cycles | 500 | r15, bench workload |
 | Descriptor-to-verdict latency | <= 9 cycles | 8 | r15, bench latency |
@@ -50,7 +50,7 @@ with 5% OCV and extracted parasitics (setup) and at FF (hold).
 | Flops behind clock gates | >= 90% | 98.9% (partition 99.3%, top 97.9%), routed netlists | r15, own check |
 | Partition utilization | 53% at the start | 53.0% at the floorplan, 57.4% routed | r15, own check |
 | Outlines | top at most 92,600 um2, partition at most 17,700 um2 | top 335.880 x 275.400 um (92,501 um2, 1.22), channel 9.7 um; partition 132.948 x 132.840 um (17,661 um2) | r15 |
-| Static IR drop | 3% per rail: partition <= 0.6%, top <= 1.8% | partition 0.39%, top 1.03 (VSS; VDD 0.77)% | r15 |
+| Static IR drop | 3% per rail: partition <= 0.6%, top <= 1.8% | partition 0.39%, top 1.03% (VSS; VDD 0.77%) | r15 |
 | Partition clock | port budgets of 50 ps | insertion 279 to 308 ps at SS, port register skew 28.9 ps; top to partition 48.1 ps flat | r15, own check |
 | Idle and quarter-load power | <= 15% and <= 40% of full load | idle 17.0%, quarter 40.9% (2.81, 6.74 and 16.49 mW, standard cells, TT) (open) | r15, own check |
 | DRC, LVS | clean | clean at both levels, on the windows that the command drew: partition 40 of 196 in each run, and 87 of 196 over five seeds; top 191 of 952 | r15 |
