@@ -371,8 +371,8 @@ conditions given.
 
 * The GDS of the views was not run through DRC or LVS again. Run r15 checked
   both levels' GDS on the windows that the sign-off drew (40 of 196 in the
-  partition and 191 of 952 at the top, with further seeds for the
-  partition), and the memories were black boxes there too.
+  partition and 191 of 952 at the top; 92 of the partition's windows over
+  six seeds), and the memories were black boxes there too.
 * The parasitics were not compared net by net with those of the sign-off
   run. Read with the top's netlist in OpenSTA, they leave 42 drivers
   unannotated, among them the unread input ``ahb_htrans[0]`` and unused

@@ -91,7 +91,7 @@ flat hold, which the ECO stage raised.
 
 DRC ran on the windows that the command drew. Further seeds of the
 partition's DRC (``--only drc --seed N``, each with its own folder) drew
-40 windows each with seeds 2, 3, 4 and 5, all clean: with the default
-seed, 87 of the partition's 196 windows have been drawn. Each seed took 21
+40 windows each with seeds 2 to 6, all clean: with the default seed, 92
+of the partition's 196 windows have been drawn. Each seed took 21
 to 28 minutes at three threads; the top was not drawn again. The power ratios of the project's
 own check fail (run r14, signoff/pending).

@@ -53,7 +53,7 @@ with 5% OCV and extracted parasitics (setup) and at FF (hold).
 | Static IR drop | 3% per rail: partition <= 0.6%, top <= 1.8% | partition 0.39%, top 1.03% (VSS; VDD 0.77%) | r15 |
 | Partition clock | port budgets of 50 ps | insertion 279 to 308 ps at SS, port register skew 28.9 ps; top to partition 48.1 ps flat | r15, own check |
 | Idle and quarter-load power | <= 15% and <= 40% of full load | idle 17.0%, quarter 40.9% (2.81, 6.74 and 16.49 mW, standard cells, TT) (open) | r15, own check |
-| DRC, LVS | clean | clean at both levels, on the windows that the command drew: partition 40 of 196 in each run, and 87 of 196 over five seeds; top 191 of 952 | r15 |
+| DRC, LVS | clean | clean at both levels, on the windows that the command drew: partition 40 of 196 in each run, and 92 of 196 over six seeds; top 191 of 952 | r15 |
 | Mutants caught | 85% of 30, 70% of 20 | partition 27 of 30, 14 of 20; top 27 of 30, 15 of 20 | r15 |
 | RTL coverage | 90% lines and branches | partition 100% and 100%, top 99.6% and 99.6% | r15 |
 
@@ -102,7 +102,7 @@ trees of both levels, 1.10 mW at idle against a budget of 0.70 mW.
 
 Known weaknesses:
 
-- The DRC deck ran on the windows that the command drew: in the partition 87 of its 196 windows over five seeds (the default and 2 to 5), all clean, and at the top 191 of its 952 windows in one seed. The
+- The DRC deck ran on the windows that the command drew: in the partition 92 of its 196 windows over six seeds (the default and 2 to 6), all clean, and at the top 191 of its 952 windows in one seed. The
   others were not checked.
 - Hold in shift mode at the top is +5.5 ps at FF, on the core reset pin's
   path into its first register; the ECO stage repairs the functional mode
