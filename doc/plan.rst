@@ -848,17 +848,22 @@ also runs ``+test=quarter_updates``, with descriptors at a quarter and updates
 at the full rate, and reports it without judging it.
 
 The table below gives the power check on the routed netlists of run r14
-(standard cells, TT, the four partitions together, SRAMs and regfiles left
-out).
+(standard cells at TT, the four partitions together). The memories are
+priced apart, at the figures of section 6.1 scaled by the enable duty of
+each run (the table SRAMs' chip enables, the queue regfiles' clock gates),
+so their columns are estimates.
 
-==============================  ========  ========  ===========
-Load                            Power     Share     Judged
-==============================  ========  ========  ===========
-full (workload)                 16.49 mW  100%      reference
-idle                            2.81 mW   17.0%     at most 15%
-quarter                         6.74 mW   40.9%     at most 40%
-quarter, updates at full rate   10.91 mW  66.2%     no
-==============================  ========  ========  ===========
+==============================  ========  ========  ========  ===========  ========  ========
+Load                            Top       Parts     Cells     Share        SRAMs     Regfiles
+==============================  ========  ========  ========  ===========  ========  ========
+full (workload)                 5.07 mW   11.42 mW  16.49 mW  100%         19.39 mW  1.50 mW
+idle                            0.70 mW   2.11 mW   2.81 mW   17.0%        2.01 mW   0.00 mW
+quarter                         2.24 mW   4.50 mW   6.74 mW   40.9%        6.22 mW   0.38 mW
+quarter, updates at full rate   3.35 mW   7.57 mW   10.91 mW  66.2%        12.37 mW  1.50 mW
+==============================  ========  ========  ========  ===========  ========  ========
+
+The share is judged at idle (at most 15%) and at quarter load (at most
+40%); the run with updates at the full rate is not judged.
 
 Neither limit is met. The free-running trees are most of what is left: a
 partition's reaches six root gates and 33 registers that run in every cycle
