@@ -13,6 +13,8 @@ import argparse
 import re
 import sys
 
+from power_consumers import read_netlist
+
 SRAM = "fakeram_256x128"
 REGFILE = "fakeregfile_64x64"
 
@@ -22,43 +24,19 @@ def fail(message):
     sys.exit(1)
 
 
-def statements(netlist, start):
-    """Text of each instance statement whose first word matches start."""
-    found = []
-    current = None
-    with open(netlist) as lines:
-        for line in lines:
-            if current is None and re.match(r"\s*%s\s" % start, line):
-                current = line
-            elif current is not None:
-                current += line
-            if current is not None and current.rstrip().endswith(");"):
-                found.append(current)
-                current = None
-    return found
-
-
-def pins(netlist, master, pin):
+def pins(cells, master, pin):
     """Net on one pin of every instance of a master."""
-    found = {}
-    for text in statements(netlist, master):
-        name = text.split()[1].lstrip("\\")
-        net = re.search(r"\.%s\(\s*([^()]*?)\s*\)" % pin, text)
-        if net:
-            found[name] = net.group(1).lstrip("\\").strip()
-    return found
+    return {name: net.lstrip("\\") for name, (cell, nets) in cells.items()
+            if cell == master and (net := nets.get(pin))}
 
 
-def gate_enables(netlist, gates):
+def gate_enables(cells, gates):
     """Enable net of each named clock gate."""
     found = {}
-    for text in statements(netlist, r"ICG\w+"):
-        name = text.split()[1].lstrip("\\")
-        if name in gates:
-            found[name] = re.search(r"\.ENA\(\s*([^()]*?)\s*\)", text).group(1).lstrip("\\").strip()
     for gate in gates:
-        if gate not in found:
-            fail(f"no clock gate {gate} in {netlist}")
+        if gate not in cells or "ENA" not in cells[gate][1]:
+            fail(f"no clock gate {gate} in the top's netlist")
+        found[gate] = cells[gate][1]["ENA"].lstrip("\\")
     return found
 
 
@@ -104,10 +82,10 @@ def main():
     parser.add_argument("--run", nargs=2, action="append", metavar=("NAME", "SAIF"), required=True)
     args = parser.parse_args()
 
-    enables = pins(args.part_netlist, SRAM, "ce_in")
+    enables = pins(read_netlist(args.part_netlist), SRAM, "ce_in")
     if len(enables) != 4:
         fail(f"{len(enables)} {SRAM} chip enables in {args.part_netlist}, expected 4")
-    gates = gate_enables(args.top_netlist, args.regfile_gates)
+    gates = gate_enables(read_netlist(args.top_netlist), args.regfile_gates)
 
     print(f"{'run':16s} {'SRAMs, mW':>10s} {'regfiles, mW':>13s} {'SRAM duty':>10s} {'regfile duty':>13s}")
     for name, saif in args.run:
