@@ -20,7 +20,8 @@ the review findings and the tests that cover them.
 **Not signed off.** Both levels reach GDS with the ECO stage, and the whole
 sign-off ends `SIGNOFF PASS` at both levels, in both modes and at SS, TT
 and FF (run r15, on the layouts of commit `8a23d55` with the bench of commit
-`4bb6c98`). The design is still not signed off, because the project's power
+`4bb6c98`; the bench changed after it only to share the sweep's switching
+in one task, with byte-identical run logs). The design is still not signed off, because the project's power
 check fails: idle power is 17.0% and quarter-load power 40.9% of full load,
 against 15% and 40%, after the third attempt at these ratios (run r14). The
 free-running clock trees of both levels are most of what is left. Open items
