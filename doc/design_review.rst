@@ -232,8 +232,11 @@ these paths.
 ===========================
 
 Every finding of sections 1 to 4 and 7 names the test or run that covers it.
-Two findings of section 7 bear on power only and have no test of their own,
-as the table there says. DR-02 bears on idle power, which the power check
+Two are not yet covered in full: DR-25 (the sweep switched off while a read
+is due) bears on power only and has no test, and for DR-28 the bench run that
+compares a gated copy of the design with an ungated one in two states was
+not added; the partition checks and the undriven check cover its two cases
+in part. DR-02 bears on idle power, which the power check
 measures above the 15% allowed (run r14).
 
 6. Checks inside the partition
