@@ -99,7 +99,9 @@ the windows that the sign-off command drew.
 Open: the idle and quarter-load power ratios (signoff/pending), after three
 attempts (runs r10, r11 and r14). Run r14 splits the power by clock tree,
 gives each consumer its budget and names what is left: the free-running
-trees of both levels, 1.10 mW at idle against a budget of 0.70 mW.
+trees of both levels, 1.10 mW at idle against a budget of 0.70 mW. With
+the ratios open there is no release: `signoff run --release` needs nothing
+open, and was not run.
 
 Known weaknesses:
 
