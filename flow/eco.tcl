@@ -5,7 +5,36 @@
 source $::env(FLOW_DIR)/platform.tcl
 source $::env(FLOW_DIR)/$design/settings.tcl
 
-open_stage 12_droute {slow fast}
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+# Hold is repaired in both modes at once. The shift mode opens the scan
+# paths and, at the top, the reset pins' bypass of their synchronizers,
+# which the functional constraints leave untimed. Its scenes take the
+# libraries of the functional corners.
+set corners {slow fast}
+read_libraries $corners
+read_db $build_dir/12_droute.odb
+set_mode func
+read_sdc $::env(SDC)
+read_sdc -mode shift $::env(SHIFT_SDC)
+foreach corner $corners {
+  define_scene shift_$corner -mode shift -liberty [dict get $::library_files $corner]
+}
+
+# A new scene becomes the current one, so the functional mode is taken back
+set_mode func
+set_wire_values
+set_cell_choice
+
+proc use_clock_trees {} {
+  use_clock_tree
+  set_mode shift
+  read_sdc $::env(SHIFT_SDC)
+  set_propagated_clock [all_clocks]
+  set_mode func
+}
+
 set_routing_layers -signal $signal_layers
 set block [ord::get_db_block]
 set rules $platform_dir/rcx_patterns.rules
@@ -13,8 +42,9 @@ set rules $platform_dir/rcx_patterns.rules
 # ----------------------------------------------------------------------------
 # Figures of the record
 # ----------------------------------------------------------------------------
-# Setup at the slow corner and hold at the fast one: label, side, scene
-set checks {setup max slow hold min fast}
+# Setup at the slow corner and hold at the fast one, in each mode: label,
+# side, scene
+set checks {setup max slow hold min fast shift_setup max shift_slow shift_hold min shift_fast}
 set record {}
 
 proc slack_figures {} {
@@ -79,7 +109,7 @@ proc note {line} {
 # delays count from the registers' mean clock arrival on the wires that the
 # timer holds when they are read
 extract_parasitics -for_timing -ext_model_file $rules
-use_clock_tree
+use_clock_trees
 report_corner_timing 12_eco.before
 set before [slack_figures]
 set before_classes [path_classes 12_eco.before]
@@ -185,7 +215,7 @@ if {[dict size $changed]} {
   }
 
   extract_parasitics -for_timing -ext_model_file $rules
-  use_clock_tree
+  use_clock_trees
 } else {
   global_route -end_incremental
   note "summary 12_eco nets: none touched, routes kept"

@@ -15,6 +15,9 @@ NETLIST_fvt_top  ?= $(BUILD)/synth/fvt_top/synth.v
 SDC_fvt_part     ?= constraints/fvt_part.func.sdc
 SDC_fvt_top      ?= constraints/fvt_top.func.sdc
 
+SHIFT_SDC_fvt_part ?= constraints/fvt_part.shift.sdc
+SHIFT_SDC_fvt_top  ?= constraints/fvt_top.shift.sdc
+
 # The top places each partition as a block from the views of the routed
 # partition. Its steps time at the slow corner, and after the clock tree at
 # the slow and fast corners. PART_VIEW_STAGE=8_scan_stitch gives placed
@@ -47,7 +50,7 @@ $(PNR_DIR)/$(1)/$(2).odb: $(call content,$(3) $(call stage_script,$(1),$(4)) $(F
 	@echo "layout $(1) $(2)"
 	@start=$$$$(date +%s); \
 	DESIGN=$(1) PNR_DIR=$(PNR_DIR)/$(1) FLOW_DIR=$(FLOW_DIR) HOOK_DIR=$(HOOK_DIR) THREADS=$(or $(5),$(THREADS)) \
-	NETLIST=$(NETLIST_$(1)) SDC=$(SDC_$(1)) \
+	NETLIST=$(NETLIST_$(1)) SDC=$(SDC_$(1)) SHIFT_SDC=$(SHIFT_SDC_$(1)) \
 	EXTRA_LEF="$(EXTRA_LEF_$(1))" EXTRA_LIB="$(EXTRA_LIB_$(1))" \
 	  $(if $(5),$(ROUTE_PNR),$(PNR)) $(call stage_script,$(1),$(4)) > $(PNR_DIR)/$(1)/logs/$(2).log 2>&1 \
 	  || { tail -20 $(PNR_DIR)/$(1)/logs/$(2).log; exit 1; }; \
@@ -71,7 +74,7 @@ $(foreach level,fvt_part fvt_top,$(eval $(call pnr_stage,$(level),9_cts,$(PNR_DI
 $(foreach level,fvt_part fvt_top,$(eval $(call pnr_stage,$(level),10_repair,$(PNR_DIR)/$(level)/9_cts.odb,repair)))
 $(foreach level,fvt_part fvt_top,$(eval $(call pnr_stage,$(level),11_groute,$(PNR_DIR)/$(level)/10_repair.odb,groute)))
 $(foreach level,fvt_part fvt_top,$(eval $(call pnr_stage,$(level),12_droute,$(PNR_DIR)/$(level)/11_groute.odb,droute,$(ROUTE_THREADS))))
-$(foreach level,fvt_part fvt_top,$(eval $(call pnr_stage,$(level),12_eco,$(PNR_DIR)/$(level)/12_droute.odb $(HOOK_DIR)/eco_hold.tcl,eco,$(ROUTE_THREADS))))
+$(foreach level,fvt_part fvt_top,$(eval $(call pnr_stage,$(level),12_eco,$(PNR_DIR)/$(level)/12_droute.odb $(HOOK_DIR)/eco_hold.tcl $(SHIFT_SDC_$(level)),eco,$(ROUTE_THREADS))))
 $(foreach level,fvt_part fvt_top,$(eval $(call pnr_stage,$(level),13_fill,$(PNR_DIR)/$(level)/12_eco.odb,final)))
 
 # The final database, DEF, netlist and parasitics come with the fill stage

@@ -16,6 +16,7 @@ set_thread_count $::env(THREADS)
 # clock tree work at the slow corner; repair after the tree loads the slow
 # and fast corners together. The SRAMs have one view, read for each corner.
 # A partition view whose name ends in a corner is read for that corner only.
+# The files of each corner are kept for scenes of a second mode.
 proc read_libraries {{corners slow}} {
   global lib_dir
   set several [expr {[llength $corners] > 1}]
@@ -46,6 +47,7 @@ proc read_libraries {{corners slow}} {
     foreach file $files {
       read_liberty {*}$option $file
     }
+    dict set ::library_files $corner $files
   }
 }
 
