@@ -227,6 +227,7 @@ bench:
 	@mkdir -p $(SIM_DIR)
 	@printf '%s\n' $(SIM_BENCH_FILES) $(BENCH_CHECKS) > $(SIM_DIR)/bench.f
 	@$(call bench_runs,$(SIM_COMMAND),$(SIM_DIR)); \
+	$(MAKE) --no-print-directory bench-lockstep || status=1; \
 	exit $$status
 
 # Each forced fault must fail its run with the message of its check
@@ -255,4 +256,125 @@ bench-verilator:
 	  > $(VL_DIR)/build.log 2>&1 || { tail -20 $(VL_DIR)/build.log; exit 1; }
 	@$(call bench_runs,$(VL_DIR)/obj/bench,$(VL_DIR)); \
 	$(call bench_fault_runs,$(VL_DIR)/obj/bench,$(VL_DIR)); \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Gated partition against an ungated copy, in two states
+# ----------------------------------------------------------------------------
+# In four states an X clock edge acts as an edge, so a gate enable without a
+# driver, or an entry gate without its reset term, still clocks its group.
+# Both copies of the partition run here side by side in two states, from
+# registers at zero and at random, and every output is compared in every
+# cycle. The ungated copy is the partition's RTL with each module renamed and
+# a clock gate cell that always passes the clock.
+LOCKSTEP_DIR   := $(BUILD)/lockstep
+LOCKSTEP_TB    := tb/fvt_lockstep_tb.sv
+LOCKSTEP_CELL  := tb/ungated/ICGx1_ASAP7_75t_L.v
+LOCKSTEP_FILES  = $(SIM_CELLS) tb/macros/fakeram_256x128.v $(LOCKSTEP_TB)
+LOCKSTEP_SEED  ?= 1
+LOCKSTEP_BAD   := tests/cases/lockstep_bad
+LOCKSTEP_CASES := $(patsubst $(LOCKSTEP_BAD)/%.sed,%,$(wildcard $(LOCKSTEP_BAD)/*/*.sed))
+LOCKSTEP_RUNS  := verilator,zero verilator,random simulator,zero simulator,random
+
+# Start state of each run. poppy's two-state mode is a trial in this
+# release; it fails both bad cases as Verilator does.
+LOCKSTEP_verilator_zero   := +verilator+rand+reset+0
+LOCKSTEP_verilator_random := +verilator+rand+reset+2 +verilator+seed+$(LOCKSTEP_SEED)
+LOCKSTEP_simulator_zero   := --two-state=0 --two-state-module fvt_lockstep_tb
+LOCKSTEP_simulator_random := --two-state=random:$(LOCKSTEP_SEED) --two-state-module fvt_lockstep_tb
+
+# Ungated copy and Verilator build: folder, partition sources
+define lockstep_build
+rm -rf $(1)/ungated $(1)/obj; \
+mkdir -p $(1)/ungated; \
+modules=$$(sed -n 's/^module \([A-Za-z0-9_]*\).*/\1/p' $(filter-out %_pkg.sv,$(2)) $(LOCKSTEP_CELL) | paste -sd'|'); \
+for file in $(filter-out %_pkg.sv,$(2)) $(LOCKSTEP_CELL); do \
+  sed -E "s/\<($$modules)\>/\1_ungated/g" $$file > $(1)/ungated/$$(basename $$file); \
+done; \
+grep -q '^module fvt_part_ungated\>' $(1)/ungated/fvt_part.sv \
+  || { echo "lockstep: FAIL, no ungated copy of fvt_part"; exit 1; }; \
+printf '%s\n' $(2) $(addprefix $(1)/ungated/,$(notdir $(filter-out %_pkg.sv,$(2)) $(LOCKSTEP_CELL))) \
+  $(LOCKSTEP_FILES) > $(1)/files.f; \
+echo "verilator build $(1)"; \
+$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style --x-assign unique --x-initial unique \
+  $(if $(SIM_SCALE),--timescale $(SIM_SCALE)) --top-module fvt_lockstep_tb -j $(THREADS) \
+  --Mdir $(1)/obj -o lockstep -f $(1)/files.f > $(1)/build.log 2>&1 \
+  || { tail -20 $(1)/build.log; echo "lockstep: FAIL, Verilator build in $(1)"; exit 1; }
+endef
+
+# Every run of one build: folder; each run's verdict is in RUN.verdict
+define lockstep_runs
+for run in $(LOCKSTEP_RUNS); do \
+  case $$run in \
+    verilator,zero)    command="$(1)/obj/lockstep $(LOCKSTEP_verilator_zero)" ;; \
+    verilator,random)  command="$(1)/obj/lockstep $(LOCKSTEP_verilator_random)" ;; \
+    simulator,zero)    command="$(SIM) sim -f $(1)/files.f --top fvt_lockstep_tb $(if $(SIM_SCALE),--timescale $(SIM_SCALE)) $(LOCKSTEP_simulator_zero)" ;; \
+    simulator,random)  command="$(SIM) sim -f $(1)/files.f --top fvt_lockstep_tb $(if $(SIM_SCALE),--timescale $(SIM_SCALE)) $(LOCKSTEP_simulator_random)" ;; \
+  esac; \
+  start=$$(date +%s); \
+  $$command +seed=$(LOCKSTEP_SEED) > $(1)/$$run.log 2>&1 || true; \
+  seconds=$$(( $$(date +%s) - start )); \
+  if [ "$$(grep -v '^- ' $(1)/$$run.log | tail -1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(1)/$$run.log; then \
+    echo pass > $(1)/$$run.verdict; \
+  elif grep -q 'BENCH FAIL lockstep: .* outputs differ' $(1)/$$run.log; then \
+    echo differ > $(1)/$$run.verdict; \
+  else \
+    echo fail > $(1)/$$run.verdict; \
+  fi; \
+  echo "$$seconds" > $(1)/$$run.seconds; \
+done
+endef
+
+$(LOCKSTEP_DIR)/good/obj/lockstep: $(call content,designs/fvt_part.json $(RTL_fvt_part) $(LOCKSTEP_FILES) $(LOCKSTEP_CELL) tools/tools.mk)
+	@mkdir -p $(LOCKSTEP_DIR)/good
+	@$(call lockstep_build,$(LOCKSTEP_DIR)/good,$(RTL_fvt_part))
+
+# A copy of the RTL with one edit (CASE/FILE.sed), which must change exactly
+# one line of FILE.sv
+$(LOCKSTEP_DIR)/bad/%/obj/lockstep: $(call content,$(LOCKSTEP_BAD)/%.sed designs/fvt_part.json $(RTL_fvt_part) \
+    $(LOCKSTEP_FILES) $(LOCKSTEP_CELL) tools/tools.mk)
+	@rm -rf $(LOCKSTEP_DIR)/bad/$*
+	@mkdir -p $(LOCKSTEP_DIR)/bad/$*/rtl
+	@cp $(RTL_fvt_part) $(LOCKSTEP_DIR)/bad/$*/rtl/
+	@sed -i -f $(LOCKSTEP_BAD)/$*.sed $(LOCKSTEP_DIR)/bad/$*/rtl/$(notdir $*).sv
+	@changed=$$(diff rtl/$(notdir $*).sv $(LOCKSTEP_DIR)/bad/$*/rtl/$(notdir $*).sv | grep -c '^<' || true); \
+	if [ "$$changed" != 1 ]; then \
+	  echo "bench-lockstep-bad $*: FAIL, the edit changed $$changed lines of $(notdir $*).sv, not one"; exit 1; \
+	fi
+	@$(call lockstep_build,$(LOCKSTEP_DIR)/bad/$*,$(addprefix $(LOCKSTEP_DIR)/bad/$*/rtl/,$(notdir $(RTL_fvt_part))))
+
+.PHONY: bench-lockstep bench-lockstep-bad
+bench-lockstep: $(LOCKSTEP_DIR)/good/obj/lockstep
+	@status=0; \
+	$(call lockstep_runs,$(LOCKSTEP_DIR)/good); \
+	for run in $(LOCKSTEP_RUNS); do \
+	  if [ "$$(cat $(LOCKSTEP_DIR)/good/$$run.verdict)" = pass ]; then \
+	    echo "bench lockstep $$run: pass ($$(cat $(LOCKSTEP_DIR)/good/$$run.seconds) s)"; \
+	  else \
+	    echo "bench lockstep $$run: FAIL"; sed '/^- /d' $(LOCKSTEP_DIR)/good/$$run.log | tail -5; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+# Each edit must make the copies differ in at least one run of each simulator
+bench-lockstep-bad: $(addprefix $(LOCKSTEP_DIR)/bad/,$(addsuffix /obj/lockstep,$(LOCKSTEP_CASES)))
+	@status=0; \
+	for case in $(LOCKSTEP_CASES); do \
+	  dir=$(LOCKSTEP_DIR)/bad/$$case; \
+	  $(call lockstep_runs,$$dir); \
+	  for simulator in verilator simulator; do \
+	    caught=""; \
+	    for run in $(LOCKSTEP_RUNS); do \
+	      case $$run in $$simulator,*) ;; *) continue ;; esac; \
+	      if [ "$$(cat $$dir/$$run.verdict)" = differ ]; then \
+	        caught="$$caught $$run"; first=$$(grep -m1 'outputs differ' $$dir/$$run.log); \
+	      fi; \
+	    done; \
+	    if [ -n "$$caught" ]; then \
+	      echo "bench lockstep bad $$case, $$simulator: caught in$$caught"; echo "  $$first"; \
+	    else \
+	      echo "bench lockstep bad $$case, $$simulator: NOT CAUGHT"; status=1; \
+	    fi; \
+	  done; \
+	done; \
 	exit $$status
