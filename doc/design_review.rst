@@ -232,12 +232,8 @@ these paths.
 ===========================
 
 Every finding of sections 1 to 4 and 7 names the test or run that covers it.
-Two are not yet covered in full: DR-25 (the sweep switched off while a read
-is due) bears on power only and has no test, and for DR-28 the bench run that
-compares a gated copy of the design with an ungated one in two states was
-not added; the partition checks and the undriven check cover its two cases
-in part. DR-02 bears on idle power, which the power check
-measures above the 15% allowed (run r14).
+DR-02 bears on idle power, which the power check measures above the 15%
+allowed (run r14).
 
 6. Checks inside the partition
 ==============================
@@ -262,7 +258,41 @@ A promoted sweep read waits only for a      sweep of ``u_part_nw`` held 20 cycle
 write on its bank (DR-21)                   its promotion (sweep_starve)                 (sweep event gaps), and a partition
                                                                                          check: no blocked run above 16 cycles in
                                                                                          the DR-21 streams
+The sweep group's gate passes no edge       sweep gates of every partition take a due    partition check: the sweep gate's enable
+while the sweep is off (DR-25)              read whatever SWEEP_EN (sweep_gate)          is 0 once SWEEP_EN has been 0 at the port
+                                                                                         and in the partition's register for 3
+                                                                                         cycles
 ==========================================  ===========================================  ==========================================
+
+The 3 cycles of the sweep gate check cover the register, which follows the
+port one cycle later, the registered gate enable, and a read issued in the
+last cycle with the register set, which holds the group up to the fourth edge
+after it. The sweep_gate fault is caught only where a run switches the sweep
+off with a read due, as +test=expiry does at SWEEP_INTERVAL 2.
+
+``make bench`` also runs the partition beside an ungated copy of itself,
+built from the same RTL with a clock gate cell model that always passes the
+clock. Both copies take the same inputs, and every output is compared in
+every cycle from the first reset on (``rsp_data`` and ``exp_data``, which
+have no reset, while their valid is high). The run covers traffic, idle, the
+sweep switched off with a read due at SWEEP_INTERVAL 1 and while blocked,
+held events and resets in traffic, and it fails if a root gate of the gated
+copy never closes. It is made in two states, in Verilator and in the
+simulator, once from registers at zero and once from random registers.
+Each run takes one or two seconds. Each edit of the RTL in the table below
+makes the copies differ (``make bench-lockstep-bad``).
+
+==========================================  ===========================================  ==========================================
+Edit                                        Runs that differ                             First difference
+==========================================  ===========================================  ==========================================
+Entry gates of the window without their     random start, in both simulators             cycle 270: req_ready, upd_ready
+reset term (entry_reset)
+Descriptor lane gate enable without a       zero start in both simulators, random start  cycle 274 or 275: rsp_valid
+driver (undriven_enable)                    in Verilator
+==========================================  ===========================================  ==========================================
+
+Run in four states, the first edit passes, and the second is found only
+because its gate never closes.
 
 7. Review of the clock gating changes
 =====================================
@@ -292,11 +322,16 @@ stopped. Ten enables broken on purpose were each caught by the comparison.
 |        | entries 0 and 31 the condition always held,  |           |                                              |                                    |
 |        | and synthesis made their gates wires.        |           |                                              |                                    |
 +--------+----------------------------------------------+-----------+----------------------------------------------+------------------------------------+
-| DR-25  | SWEEP_EN cleared while a sweep read is due   | power     | The sweep group's enable takes a due read    | No test. The power check runs with |
-|        | (SWEEP_INTERVAL 1, or the sweep switched off |           | only while the sweep is on, from the         | the sweep on.                      |
-|        | while blocked) kept the lane, window, sweep  |           | partition's register or its port. Gating it  |                                    |
-|        | and bank gates open in every cycle with no   |           | with the running flag alone loses the edge   |                                    |
-|        | traffic.                                     |           | of a read issued as the sweep is switched on.|                                    |
+| DR-25  | SWEEP_EN cleared while a sweep read is due   | power     | The sweep group's enable takes a due read    | Partition check of section 6: the  |
+|        | (SWEEP_INTERVAL 1, or the sweep switched off |           | only while the sweep is on, from the         | sweep gate stays closed while the  |
+|        | while blocked) kept the lane, window, sweep  |           | partition's register or its port. Gating it  | sweep is off. Runs +test=cases     |
+|        | and bank gates open in every cycle with no   |           | with the running flag alone loses the edge   | (task case_window_occupancy) and   |
+|        | traffic.                                     |           | of a read issued as the sweep is switched    | +test=expiry (task                 |
+|        |                                              |           | on.                                          | expiry_disabled) switch the sweep  |
+|        |                                              |           |                                              | off with a read due. make          |
+|        |                                              |           |                                              | bench-faults, sweep_gate, fails    |
+|        |                                              |           |                                              | it. The power check runs with the  |
+|        |                                              |           |                                              | sweep on.                          |
 +--------+----------------------------------------------+-----------+----------------------------------------------+------------------------------------+
 | DR-26  | The entry gates' enables come from logic,    | low       | None needed: setup slack on the enables is   | Sign-off timing of the partition   |
 |        | not from a register, and the event slot      |           | positive at synthesis. The comment in        | (slack, at SS and FF).             |
@@ -307,11 +342,12 @@ stopped. Ten enables broken on purpose were each caught by the comparison.
 |        | descriptor port's valid, which arrives at    |           |                                              |                                    |
 |        | 425 ps.                                      |           |                                              |                                    |
 +--------+----------------------------------------------+-----------+----------------------------------------------+------------------------------------+
-| DR-28  | A gate enable left undriven, or an entry     | medium    | The partition checks of section 6 and the    | make bench-faults; make            |
-|        | gate without its reset term, passes the      |           | undriven check on the synthesized netlists.  | check-undriven; the sign-off's     |
-|        | four-state bench, since X clock edges act as |           | A bench run that compares a gated and an     | mutant check on the final RTL.     |
-|        | edges; both fail within 300 cycles in two    |           | ungated copy was not added.                  |                                    |
-|        | states.                                      |           |                                              |                                    |
+| DR-28  | A gate enable left undriven, or an entry     | medium    | The partition checks and the comparison of a | Lockstep runs of make bench, which |
+|        | gate without its reset term, passes the      |           | gated and an ungated partition in two        | differ on both cases of make       |
+|        | four-state bench, since X clock edges act as |           | states, both in section 6, and the undriven  | bench-lockstep-bad by cycle 275;   |
+|        | edges; both fail within 300 cycles in two    |           | check on the synthesized netlists.           | make bench-faults; make            |
+|        | states.                                      |           |                                              | check-undriven; the sign-off's     |
+|        |                                              |           |                                              | mutant check on the final RTL.     |
 +--------+----------------------------------------------+-----------+----------------------------------------------+------------------------------------+
 
 The load-on-change enables of the counters, the tick prescaler and the

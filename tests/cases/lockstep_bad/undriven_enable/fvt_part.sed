@@ -1,0 +1,1 @@
+/^\s*assign desc_lane_enable_next /d
