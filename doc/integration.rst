@@ -310,8 +310,8 @@ Keyword         Value
 ---------
 
 ``make views`` writes the files below (generated). Both levels have one
-GDS, abstract, netlist, chain order and manifest, and a timing model and
-parasitics at each of SS, TT and FF, and the constraints of both modes.
+GDS, abstract, netlist, chain order, parasitics file and manifest, a timing
+model at each of SS, TT and FF, and the constraints of both modes.
 
 .. include:: generated/integration_views.rst
 
@@ -331,12 +331,18 @@ The files are made as follows.
 * The netlist is the final routed netlist with the chains. The top's file
   holds the partition's module first, so that it stands alone.
 * The parasitics are extracted in OpenROAD from the final DEF with the
-  platform's rules and via resistances, as the sign-off extracts them.
-  ASAP7 has one set of rules, so the three corners carry the same
-  parasitics. The top's file covers the top's own nets, and each partition
-  copy takes the partition's file.
+  platform's rules and via resistances, as the sign-off extracts them. The
+  rules hold one RC model and no corners, so each level has one file
+  (``LEVEL.spef``), which serves every timing corner. The top's file covers
+  the top's own nets, and each partition copy takes the partition's file.
 * The constraints of each mode are read on the final database and written
-  out whole, with each object named and nothing sourced.
+  out whole, with each object named and nothing sourced. In the shift
+  constraints the ``SE`` pin of every clock gate that ``scan_en`` holds
+  open is set to 0. OpenSTA 3.1 passes no rising edge through the kit's
+  view of a gate held open by ``SE``, and would leave every register behind
+  a gate unclocked. With ``SE`` at 0 the clock takes the gate's
+  unconditional arc, and the registers see the clock arrivals of the
+  sign-off.
 * The manifest names the commit and gives a checksum of each file.
 
 9.2 Make targets
@@ -350,18 +356,28 @@ machine loaded by other work (2 min 33 s of processor time).
 Target                        Result
 ============================  ================================================================
 ``make views``                both levels' views in ``build/views/``, from the final layouts
-``make check-views``          each level's netlist, abstract, models and chain order held to
-                              one another, after ``check-views-bad``
-``make check-views-bad``      passes only when the check rejects a small block whose abstract
-                              and order file disagree with its netlist
+``make check-views``          each level's netlist, abstract, models, parasitics and chain
+                              order held to one another, and each mode timed from the views
+                              alone, after ``check-views-bad``
+``make check-views-bad``      passes only when both checks reject a small block whose
+                              abstract, parasitics and order file disagree with its netlist,
+                              and whose shift constraints give the scan ports no delay
 ``make integration-tables``   the generated tables of this datasheet, from the views
 ============================  ================================================================
 
 The check compares, for each level, the ports' names, directions and
-widths in the netlist, the abstract and each timing model. It then walks
-each chain of the order file from its ``scan_in`` bit through each listed
-flop to its ``scan_out`` bit in the netlist, with each flop on the listed
-clock.
+widths in the netlist, the abstract, the parasitics and each timing model.
+It then walks each chain of the order file from its ``scan_in`` bit through
+each listed flop to its ``scan_out`` bit in the netlist, with each flop on
+the listed clock.
+
+Each level and mode is also read in a plain OpenSTA session at TT, with the
+kit's Liberty, the partition's timing model at the top, and the netlist,
+parasitics and constraints of the views. The session fails on an error, on
+a warning that one view does not fit another, and on any unconstrained
+endpoint or port. An input that the mode's case analysis holds
+(``scan_en`` and ``test_mode``) or that drives no cell has nothing to time.
+Each session takes about a minute.
 
 10. Not checked
 ===============
@@ -380,12 +396,12 @@ conditions given.
 * The timing models leave out exceptions that name ``-to``, which at the
   top are the clock crossing bounds inside the block. No flat timing run
   compared the models with the netlists and parasitics.
-* The constraints were read alone with the views in OpenSTA at TT. The
-  functional mode passes ``check_setup``. In shift mode the kit's ICGx1
-  view, read as it is, passes no clock edge through a gate that ``scan_en``
-  holds open, so registers behind gates are untimed (9,562 unconstrained
-  endpoints at the top, 9,526 with the project's own constraints). The
-  sign-off times them.
+* The views were timed alone at TT only, and for constraints, not slack.
+  In shift mode OpenSTA warns (1521) once for each clock gate that its
+  ``SE`` pin differs from ``scan_en``, 146 times in the partition and 192
+  at the top.
+* ``scan_en`` and ``test_mode`` are held by case analysis in both modes, so
+  neither mode times their own changes.
 * The keep-out is an obstruction in the abstract. Whether the monitor is
   placed inside it, and its connections, are the chip's.
 * The scan check shifts only. There is no capture test and no fault

@@ -91,6 +91,39 @@ def liberty_ports(path, level):
     return ports
 
 
+def spef_ports(path):
+    """The design named in a SPEF file, and its ports from the *PORTS section."""
+    design = None
+    names = {}
+    bits = {}
+    section = None
+    directions = {"I": "input", "O": "output", "B": "inout"}
+    with open(path) as spef:
+        for line in spef:
+            words = line.split()
+            if not words or words[0].startswith("//"):
+                continue
+            if words[0] == "*DESIGN" and len(words) > 1:
+                design = words[1].strip('"')
+            elif words[0] in ("*NAME_MAP", "*PORTS"):
+                section = words[0]
+            elif words[0] in ("*D_NET", "*R_NET", "*D_PNET", "*R_PNET"):
+                break
+            elif words[0].startswith("*") and words[0][1:].isdigit() and section == "*NAME_MAP":
+                names[words[0]] = words[1]
+            elif section == "*PORTS":
+                if len(words) < 2 or words[1] not in directions:
+                    raise ValueError("%s: port line not understood: %s" % (path, line.rstrip()))
+                name = names.get(words[0], words[0]).replace("\\", "")
+                base, index = re.match(r"^(.*?)(?:\[(\d+)\])?$", name).groups()
+                bits.setdefault(base, (directions[words[1]], []))[1].append(int(index) if index else None)
+            elif words[0].startswith("*") and not words[0][1:].isdigit():
+                section = None
+    if design is None:
+        raise ValueError("%s names no design" % path)
+    return design, {name: (direction, bus(indexes)) for name, (direction, indexes) in bits.items()}
+
+
 def closing_brace(text, start):
     depth = 1
     for index in range(start, len(text)):
@@ -303,6 +336,7 @@ def main():
     parser.add_argument("--lef", required=True)
     parser.add_argument("--lib", action="append", required=True)
     parser.add_argument("--scan", required=True)
+    parser.add_argument("--spef", required=True)
     parser.add_argument("--models", action="append", default=[], help="cell and macro models, for pin directions")
     args = parser.parse_args()
 
@@ -319,11 +353,15 @@ def main():
     reference = netlist_ports(design.directions[args.level])
     views = [("LEF", lef_ports(args.lef, args.level))]
     views += [(os.path.basename(path), liberty_ports(path, args.level)) for path in args.lib]
+    design_name, ports = spef_ports(args.spef)
+    if design_name != args.level:
+        fail("%s names design %s" % (os.path.basename(args.spef), design_name))
+    views.append(("SPEF", ports))
     for label, ports in views:
         for name in sorted(set(reference) | set(ports)):
             if reference.get(name) != ports.get(name):
                 fail("port %s: netlist %s, %s %s" % (name, describe(reference.get(name)), label, describe(ports.get(name))))
-    print("%s: %d ports compared in the netlist, the LEF and %d Liberty files" % (
+    print("%s: %d ports compared in the netlist, the LEF, the SPEF and %d Liberty files" % (
         args.level, len(reference), len(args.lib)))
 
     # Chains

@@ -30,7 +30,7 @@ CONTENTS = [
     (r"\.gds$", "layout, memories as empty cells"),
     (r"\.lef$", "abstract: outline, pins, obstructions"),
     (r"_(slow|typical|fast)\.lib$", "timing model, {corner}"),
-    (r"_(slow|typical|fast)\.spef$", "parasitics, {corner}"),
+    (r"\.spef$", "parasitics, every corner"),
     (r"\.v$", "netlist with scan"),
     (r"\.scan$", "scan chain order"),
     (r"\.func\.sdc$", "constraints, functional mode"),
@@ -226,11 +226,15 @@ def main():
     parser.add_argument("--out", required=True, help="folder for the generated tables")
     args = parser.parse_args()
 
+    # Every table is made before any is written, so that a fault leaves the
+    # committed tables whole
+    tables = [(name, maker(args.views)) for name, maker in (
+        ("source", source), ("pins", pin_table), ("latency", latency_table),
+        ("chains", chain_table), ("views", view_table))]
     os.makedirs(args.out, exist_ok=True)
-    for name, maker in (("source", source), ("pins", pin_table), ("latency", latency_table),
-                        ("chains", chain_table), ("views", view_table)):
+    for name, text in tables:
         with open(os.path.join(args.out, "integration_%s.rst" % name), "w") as out:
-            out.write(NOTE + maker(args.views))
+            out.write(NOTE + text)
     print("tables written to %s" % args.out)
 
 
