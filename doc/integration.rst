@@ -19,9 +19,8 @@ This datasheet gives what the chip needs to place, connect, power, time and
 test the block. The files it describes are built by ``make views`` into
 ``build/views/fvt_top/`` and ``build/views/fvt_part/`` from the final routed
 layouts. Figures marked as generated come from the views built at commit
-|views_commit|, whose flow, constraints and RTL equal those of run r15
-(layouts of commit ``8a23d55``). Power and drop figures come from the
-whole sign-off of run r15 and the power check of run r14.
+|views_commit|, the views of release 1.0 (run r16). Power and drop
+figures come from the whole sign-off and the power check of run r16.
 
 2. Outline
 ==========
@@ -217,11 +216,10 @@ both        M1, M2        rails every 0.54 um                           standard
 7.2 Current and drop
 --------------------
 
-The full-load power of run r15 (Run r15: whole sign-off of the power
-closure layouts, section 3), at TT and 0.70 V on the bench's sustained
-workload, is below with the current it draws. The SRAMs and queue memories count at the
-power that the design plan states for them (section 6.1), so these figures
-are estimates.
+The full-load power of run r16 (Run r16: release 1.0, section 2), at TT
+and 0.70 V on the bench's sustained workload, is below with the current it
+draws. The SRAMs and queue memories count at the power that the design plan
+states for them (section 6.1), so these figures are estimates.
 
 ==================================  ===========  ===========
 Item                                Power        Current
@@ -233,10 +231,10 @@ of which its four SRAMs             6.56 mW      9.4 mA
 
 The specification allows 3% static drop at 1.25 times full load, which is
 2.4% at full load. The levels share it along the path from a bump to a cell,
-as below, and the drops of run r15 lie within their shares.
+as below, and the drops of run r16 lie within their shares.
 
 =========  =====  =====================================  ==========================
-Level      Share  Path                                   Run r15, worst rail
+Level      Share  Path                                   Run r16, worst rail
 =========  =====  =====================================  ==========================
 partition  0.6%   M6 pins, M5 straps, M2 and M1 rails    0.39%
 top        1.8%   bumps, M9, M8 and M7 straps            1.03% on VSS, 0.77% on VDD
@@ -247,7 +245,7 @@ The package and the chip's own grid lie outside this budget.
 7.3 Power at each load
 ----------------------
 
-The power check of run r14 gives the standard cells' power at TT from the
+The power check of run r16 gives the standard cells' power at TT from the
 gate-level activity of the bench's runs on the final netlists. The memories
 are priced apart, at 4 mW a table SRAM and 1.5 mW a queue regfile at one
 access a cycle, scaled by the enable duty that each run gives them, so
@@ -266,7 +264,7 @@ idle                                0.70 mW     2.11 mW     17.0%       2.01 mW 
 ==================================  ==========  ==========  ==========  ==========  ==========
 
 The specification allows 15% at idle and 40% at quarter load, for the
-standard cells; neither is met (run r14).
+standard cells; neither is met (run r16).
 
 8. Scan
 =======
@@ -385,10 +383,10 @@ Each session takes about a minute.
 The points below were not checked on the views, or hold only with the
 conditions given.
 
-* The GDS of the views was not run through DRC or LVS again. Run r15 checked
-  both levels' GDS on the windows that the sign-off drew (40 of 196 in the
-  partition and 191 of 952 at the top; 92 of the partition's windows over
-  six seeds), and the memories were black boxes there too.
+* The GDS of the views was not run through DRC or LVS again. Run r16
+  checked both levels' GDS on the windows that the sign-off drew
+  (87 of 196 in the partition over five seeds, 419 of 952 at the top over
+  four), and the memories were black boxes there too.
 * The parasitics were not compared net by net with those of the sign-off
   run. Read with the top's netlist in OpenSTA, they leave 42 drivers
   unannotated, among them the unread input ``ahb_htrans[0]`` and unused

@@ -847,7 +847,7 @@ of its packet rate sends a quarter of the updates too. The power check
 also runs ``+test=quarter_updates``, with descriptors at a quarter and updates
 at the full rate, and reports it without judging it.
 
-The table below gives the power check on the routed netlists of run r14
+The table below gives the power check on the routed netlists of run r16
 (standard cells at TT, the four partitions together). The memories are
 priced apart, at the figures of section 6.1 scaled by the enable duty of
 each run (the table SRAMs' chip enables, the queue regfiles' clock gates),
@@ -882,19 +882,19 @@ SRAM and regfile models are estimates.
 ======================================  ===================  ==============================  ===================
 Figure                                  Plan                 Built or measured               Source
 ======================================  ===================  ==============================  ===================
-partition cells                         21,000               20,712                          synthesis, run r15
+partition cells                         21,000               20,712                          synthesis, run r16
 top cells, own logic                    12,000               13,554, 13% over                synthesis, run r15
 average cell area, partition            0.146 um2            0.169 um2                       floorplan
 average cell area, top                  0.175 um2            0.180 um2                       synthesis, run r15
 registers, partition and top            5,000 and 4,000      4,446 and 5,701                 synthesis
-flops behind clock gates                at least 90%         99.3% and 97.9%                 routed, run r15
-SLVT share of cells, partition and top  at most 28%          4.7% and 1.9%                   routed, run r15
+flops behind clock gates                at least 90%         99.3% and 97.9%                 routed, run r16
+SLVT share of cells, partition and top  at most 28%          4.7% and 1.9%                   routed, run r16
 partition utilization                   53%                  53.0%                           floorplan
 top aspect ratio                        about 1.20           1.221                           floorplan
-partition clock insertion delay, SS     150 ps               279 to 308 ps                   run r15, port registers
-port register skew, partition and top   at most 50 ps        28.9 and 15.7 ps                run r15
+partition clock insertion delay, SS     150 ps               279 to 308 ps                   run r16, port registers
+port register skew, partition and top   at most 50 ps        28.9 and 15.7 ps                run r16
 spine wire, longest route               156 ps               190 ps, with repeaters          top timing, run r15
-partition setup slack                   68 ps (P1)           +37.7 ps                        run r15
+partition setup slack                   68 ps (P1)           +37.7 ps                        run r16
 window ready threshold                  11 or 3 entries      4 entries (sweep 3)             RTL
 EVENT_DEPTH                             9 or 6               9                               RTL
 sweep pass at SWEEP_INTERVAL = 1        1,024 cycles         1,015 cycles                    simulation
@@ -902,7 +902,7 @@ request queue and return buffer         4 and 8              4 and 8            
 latency without contention              8 cycles             8 cycles                        bench latency run
 descriptors and updates per 1,000       1,000 and 500        1,000 and 500                   bench workload run
 cycles
-partition full-load power               ..                   9.26 mW                         run r15
-top full-load power                     ..                   44.67 mW                        run r15
-top static IR drop, share of the limit  1.8%                 1.03% on VSS                    run r15
+partition full-load power               ..                   9.26 mW                         run r16
+top full-load power                     ..                   44.67 mW                        run r16
+top static IR drop, share of the limit  1.8%                 1.03% on VSS                    run r16
 ======================================  ===================  ==============================  ===================

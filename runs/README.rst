@@ -37,6 +37,8 @@ r15    fvt_part   first whole sign-off (FAIL)   +37.7    0       +16.3   0      
 r15    fvt_top    first whole sign-off (FAIL)   +42.8    0       +5.5    0           0      75,055
 r15    fvt_part   whole sign-off (PASS)         +37.7    0       +16.3   0           0      9,806
 r15    fvt_top    whole sign-off (PASS)         +42.8    0       +5.5    0           0      75,055
+r16    fvt_part   release 1.0 sign-off (PASS)   +37.7    0       +16.3   0           0      9,889
+r16    fvt_top    release 1.0 sign-off (PASS)   +43.5    0       +13.9   0           0      75,164
 =====  =========  ============================  =======  ======  ======  ==========  =====  ==========
 
 The records:
@@ -56,7 +58,8 @@ The records:
 * r13_eco_stage.rst: timing repair on the routed layouts, cause of the top's weak hold
 * r14_power_closure.rst: idle and quarter-load power by clock tree, budgets and changes
 * r15_whole_signoff.rst: whole sign-off of the power closure layouts
+* r16_release.rst: release 1.0, with hold repaired in both modes
 
 ``signoff.csv`` holds the figures that the sign-off command writes with
-``--record``; it is not edited by hand. Its rows are those of run r15, both
+``--record``; it is not edited by hand. Its rows are those of run r16, both
 levels.

@@ -17,51 +17,57 @@ the review findings and the tests that cover them.
 
 ## Status
 
-**Not signed off.** Both levels reach GDS with the ECO stage, and the whole
-sign-off ends `SIGNOFF PASS` at both levels, in both modes and at SS, TT
-and FF (run r15, on the layouts of commit `8a23d55` with the bench of commit
-`4bb6c98`; the bench changed after it only to share the sweep's switching
-in one task, with byte-identical run logs). The design is still not signed off, because the project's power
-check fails: idle power is 17.0% and quarter-load power 40.9% of full load,
-against 15% and 40%, after the third attempt at these ratios (run r14). The
-free-running clock trees of both levels are most of what is left. Open items
-stand in [signoff/pending](signoff/pending) with their figures and causes.
+**Release 1.0 is commit `6ff632f`. The design is not signed off**, because
+the project's power check fails: idle power is 17.0% and quarter-load power
+40.9% of full load, against 15% and 40% (2.81, 6.74 and 16.49 mW, standard
+cells at TT). After three attempts (runs r10, r11 and r14) the free-running
+clock trees of both levels are most of what is left, 1.10 mW at idle
+against a budget of 0.70 mW. The item stands open in
+[signoff/pending](signoff/pending) with its figures and cause.
 
-**RTL.** The RTL was frozen at commit `4aedd4a` and changed after it only for
-the power ratios and the findings of the review of the clock gating changes
+Release 1.0 was built from a clean checkout of that commit with an empty
+build folder by `make signoff THREADS=10` (run r16): both levels were
+synthesized and laid out to GDS with the ECO stage, and the whole sign-off
+ended `SIGNOFF PASS` at both levels, in both modes and at SS, TT and FF,
+with its figures recorded in [runs/signoff.csv](runs/signoff.csv). Every
+own check of that run passed but the power ratios, and the hand-off views
+were built and checked. The command's release bars (`signoff run
+--release`, once at each level) then gave `SIGNOFF PASS` at both levels,
+with 29 and 30 checks passed and only those that the configurations do not
+use left as not applicable. They judge the command's checks, which do not
+include the power ratios.
+
+The RTL was frozen at commit `4aedd4a` and changed after it only for the
+power ratios and the findings of the review of the clock gating changes
 (design review, section 7), each change citing the power check's report or
-the review in its commit: a clock gate per window entry, counters that load
-only when they move, a gate for each lane, the verdict return's order queue
-and return buffers behind gates of their own, and the sweep's enable bounded
-by SWEEP_EN.
+the review in its commit.
 
-The figures below come from run r15 on the layouts built from commit
-`8a23d55`, except where the run column names another. Slacks are at SS
-with 5% OCV and extracted parasitics (setup) and at FF (hold).
+The figures below come from run r16 on the layouts of release 1.0. Slacks
+are at SS with 5% OCV and extracted parasitics (setup) and at FF (hold).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup | 941 ps, slack >= 0 | partition +37.7 ps, top +42.8 ps; flat across both levels +33.1 ps | r15 |
-| Hold | slack >= 0 at FF | partition +16.3 ps, top +13.9 ps (shift mode +5.5 ps); flat +15.1 ps | r15 |
-| Descriptor rate | >= 1000 per 1000 cycles | 1000 | r15, bench workload |
-| Update rate | >= 500 per 1000 cycles | 500 | r15, bench workload |
-| Descriptor-to-verdict latency | <= 9 cycles | 8 | r15, bench latency |
-| Cells | about 96,000, partition about 21,000 | 95,785 in all; partition 20,556, top 13,561 of its own | r15 |
-| SLVT share of cells | <= 28% | 4.2% (partition 4.7%, top 1.9%), routed netlists | r15, own check |
-| Flops behind clock gates | >= 90% | 98.9% (partition 99.3%, top 97.9%), routed netlists | r15, own check |
-| Partition utilization | 53% at the start | 53.0% at the floorplan, 57.4% routed | r15, own check |
-| Outlines | top at most 92,600 um2, partition at most 17,700 um2 | top 335.880 x 275.400 um (92,501 um2, 1.22), channel 9.7 um; partition 132.948 x 132.840 um (17,661 um2) | r15 |
-| Static IR drop | 3% per rail: partition <= 0.6%, top <= 1.8% | partition 0.39%, top 1.03% (VSS; VDD 0.77%) | r15 |
-| Partition clock | port budgets of 50 ps | insertion 279 to 308 ps at SS, port register skew 28.9 ps; top to partition 48.1 ps flat | r15, own check |
-| Idle and quarter-load power | <= 15% and <= 40% of full load | idle 17.0%, quarter 40.9% (2.81, 6.74 and 16.49 mW, standard cells, TT) (open) | r15, own check |
-| DRC, LVS | clean | clean at both levels, on the windows that the command drew: partition 40 of 196 in each run, and 92 of 196 over six seeds; top 191 of 952 | r15 |
-| Mutants caught | 85% of 30, 70% of 20 | partition 27 of 30, 14 of 20; top 27 of 30, 15 of 20 | r15 |
-| RTL coverage | 90% lines and branches | partition 100% and 100%, top 99.6% and 99.6% | r15 |
+| Core clock, setup | 941 ps, slack >= 0 | partition +37.7 ps, top +43.5 ps; flat across both levels +33.1 ps | r16 |
+| Hold | slack >= 0 at FF | partition +16.3 ps, top +13.9 ps, in both modes; flat +15.1 ps in both modes | r16 |
+| Descriptor rate | >= 1000 per 1000 cycles | 1000 | r16, bench workload |
+| Update rate | >= 500 per 1000 cycles | 500 | r16, bench workload |
+| Descriptor-to-verdict latency | <= 9 cycles | 8 | r16, bench latency |
+| Cells | about 96,000, partition about 21,000 | 95,785 in all; partition 20,556, top 13,561 of its own | r16 |
+| SLVT share of cells | <= 28% | 4.2% (partition 4.7%, top 1.9%), routed netlists | r16, own check |
+| Flops behind clock gates | >= 90% | 98.9% (partition 99.3%, top 97.9%), routed netlists | r16, own check |
+| Partition utilization | 53% at the start | 53.0% at the floorplan, 57.4% routed | r16, own check |
+| Outlines | top at most 92,600 um2, partition at most 17,700 um2 | top 335.880 x 275.400 um (92,501 um2, 1.22), channel 9.7 um; partition 132.948 x 132.840 um (17,661 um2) | r16 |
+| Static IR drop | 3% per rail: partition <= 0.6%, top <= 1.8% | partition 0.39%, top 1.03% (VSS; VDD 0.77%) | r16 |
+| Partition clock | port budgets of 50 ps | insertion 279 to 308 ps at SS, port register skew 28.9 ps; top to partition 48.1 ps flat | r16, own check |
+| Idle and quarter-load power | <= 15% and <= 40% of full load | idle 17.0%, quarter 40.9% (2.81, 6.74 and 16.49 mW, standard cells, TT) (open) | r16, own check |
+| DRC, LVS | clean | LVS clean at both levels; DRC clean on every window drawn: partition 87 of 196 windows over five seeds, top 419 of 952 over four | r16 |
+| Mutants caught | 85% of 30, 70% of 20 | partition 27 of 30, 14 of 20; top 28 of 30, 17 of 20 | r16 |
+| RTL coverage | 90% lines and branches | partition 100% and 100%, top 99.6% and 99.8% | r16 |
 
-Power at each load, from the power check's runs on the final netlists
-(standard cells at TT; memories at the specification's figure of 4 mW a
-table SRAM and 1.5 mW a queue regfile at one access a cycle, scaled by the
-enable duty of each run, so estimates):
+Power at each load, from the power check's runs on the final netlists of
+run r16 (standard cells at TT; memories at the specification's figure of
+4 mW a table SRAM and 1.5 mW a queue regfile at one access a cycle, scaled
+by the enable duty of each run, so estimates):
 
 | Load | Top cells, mW | Partition cells, mW (four) | Standard cells, mW | Share of full load | SRAMs, mW (16) | Regfiles, mW (2) |
 |---|---|---|---|---|---|---|
@@ -74,42 +80,44 @@ The sign-off's own power figure (44.67 mW for the top with its partitions
 at TT) takes each SRAM at the plan's enable duty of 0.41; the bench's
 workload gives 0.30.
 
-The project's own checks, run by `make checks` on the same layouts, give
+The project's own checks, run by `make signoff` on the same layouts, give
 these results.
 
 | Check | Result |
 |---|---|
 | Scan shift through every chain | pass: 36 chains of the top and its partitions, lengths 109 to 1,864 |
 | Four-state reset | pass on the RTL and the routed netlist |
-| Flat timing, both modes, SS and FF | pass: +33.1 ps setup, +15.1 ps hold (shift +6.9 ps) |
+| Flat timing, both modes, SS and FF | pass: +33.1 ps setup, +15.1 ps hold in both modes |
 | Port clock of the partition | pass: port register skew 28.9 ps (SS), top to partition 48.1 ps |
 | SLVT and gating shares, utilization | pass |
 | Power ratios | fail: idle 17.0%, quarter 40.9% |
-| Placed netlists against the RTL | pass at both levels |
-| Hand-off views against one another | pass: 26 and 30 ports, 8 and 36 chains |
+| Hand-off views against one another | pass: 26 and 30 ports, 8 and 36 chains, one SPEF a level |
+| Hand-off views timed alone in OpenSTA | pass: every port but the held scan_en and test_mode, and every endpoint constrained, in both modes at both levels |
+| Placed netlists against the RTL | pass at both levels (CI, `make eq-placed`) |
 
 Closed: the RTL and bench at both levels (throughput, latency, every review
 finding with a named test or a stated reason), equivalence, crossings, setup
 and hold in both modes at SS, TT and FF, flat timing, clocks and the port
 budgets, electrical rules, placement, routing, the grid and the drop limit at
 both levels, the outlines within their goals, coverage, mutants, gate-level
-simulation, scan shift, the hand-off views, and DRC and LVS at both levels on
-the windows that the sign-off command drew.
+simulation, scan shift, the hand-off views, LVS at both levels, and DRC on
+the windows drawn.
 
 Open: the idle and quarter-load power ratios (signoff/pending), after three
 attempts (runs r10, r11 and r14). Run r14 splits the power by clock tree,
 gives each consumer its budget and names what is left: the free-running
-trees of both levels, 1.10 mW at idle against a budget of 0.70 mW. With
-the ratios open there is no release: `signoff run --release` needs nothing
-open, and was not run.
+trees of both levels, 1.10 mW at idle against a budget of 0.70 mW.
+
+CI (`.ci/run`) passed on a clean clone of commit `63d85f8` (release 1.0 with
+a documentation change) with an empty HOME in 874 s, with nothing else
+running on the machine, against the aim of 20 minutes.
 
 Known weaknesses:
 
-- The DRC deck ran on the windows that the command drew: in the partition 92 of its 196 windows over six seeds (the default and 2 to 6), all clean, and at the top 191 of its 952 windows in one seed. The
-  others were not checked.
-- Hold in shift mode at the top is +5.5 ps at FF, on the core reset pin's
-  path into its first register; the ECO stage repairs the functional mode
-  only.
+- The DRC deck ran on the windows that the command drew on the release
+  layouts: in the partition 87 of its 196 windows over five seeds (the
+  default and 2 to 5), at the top 419 of its 952 windows over four (the
+  default and 2 to 4), all clean. The others were not checked.
 - The clock tree builder's result moves far with small changes of its input
   (run r14): a 30 ps skew limit in the partition adds a level of buffers
   below the window's entry gates and a third to the free-running tree.
@@ -121,45 +129,50 @@ Known weaknesses:
   is an estimate from enable duty.
 - The undriven check reads the synthesized netlists only. The netlists of
   the layout are not checked for undriven nets or clock gate enables.
-- The pipeline model does not cover DR-21, and DR-25 (the sweep switched off
-  while a read is due) has no test. No bench run compares a gated copy of
-  the design with an ungated one in two states (DR-28).
+- The pipeline model does not cover DR-21.
+- The DR-25 check is reached only where the cases and expiry runs happen to
+  switch the sweep off with a read due; no case aims at it.
+- The lockstep bench (DR-28) compares outputs only, from one seed. An
+  undriven enable that starts at 1 from random registers behaves as
+  ungated, so only the runs from registers at zero catch it, and in four
+  states the entry gate without its reset term passes.
 - Mutants that survive within the bars have no test. In the partition
-  (run r15): the write-back's first flag, an admission case and two window
+  (run r16): the write-back's first flag, an admission case and two window
   reference terms change only when an entry retires or the readies fall at
   the window threshold, which the specification leaves free; the re-read
   flag in the sweep's blocked status and the lost reset of upd_ready change
   nothing at the ports; the keyed flag kept on retire is caught by the
   partition checks of `make bench` but not at the ports; and an entry's
   gate or the update lane's gate held open costs power only. At the top:
-  the lost enable term of a dead update's base and the sweep's aging
-  constant (one cycle of tick hold) have no test; the fabric reset's hold
-  count runs the same eight steps with the stuck bit; two read-owner terms
-  need a stale source at a given entry as an evicting install claims its
-  way; the event buffer's data load is read only in the cycle after a push;
-  the order queue term of the verdict return holds since no response comes
-  with the queue empty; and an entry gate held open costs power only.
+  the lost enable term of a dead update's base changes only counters that
+  the new verdict does not use, which no port reads (a SAT miter of the
+  update stage shows this; the command's proof did not end within its
+  minute); the event buffer's data load is read only in the cycle after a
+  push, whose edge the event gate always passes, so both forms hold the
+  same value when it is read; the fabric reset's hold count runs the same
+  eight steps with the stuck bit; the order queue term of the verdict
+  return holds since no response comes with the queue empty; and an entry
+  gate held open costs power only.
 - The partition checks (a free window entry holds no flags, every SRAM
   access falls inside the bank gate's enable, a promoted sweep read waits
-  at most 16 cycles in the DR-21 streams) reach inside the design. They run
-  in `make bench` and `make bench-verilator`, but not in the sign-off's
-  bench, mutant and gate-level runs, whose bench may not reach inside.
-- In the hand-off views, the shift-mode SDC leaves the scan ports' paths
-  untimed in a plain OpenSTA session, the top's timing model leaves out
-  exceptions with -to (the reset ports' bounds are stated from the port
-  alone), and the three SPEF corners are equal, since ASAP7 has one set of
-  extraction rules.
-- CI passed on a clean clone in 1,280 s, measured while the whole sign-off
-  of the top ran beside it; its time on an otherwise idle machine, against
-  the aim of 20 minutes, was not measured after the function checks of the
-  two levels were put side by side.
+  at most 16 cycles in the DR-21 streams, the sweep gate stays closed
+  while the sweep is off) reach inside the design. They run in `make bench`
+  and `make bench-verilator`, but not in the sign-off's bench, mutant and
+  gate-level runs, whose bench may not reach inside.
+- In the hand-off views, the shift-mode SDC sets the `SE` pin of each
+  clock gate held open to 0, since OpenSTA 3.1 passes no rising edge
+  through the kit's gate view held open by `SE`; `scan_en` and `test_mode`
+  are held by the mode and start no timed path. The views' OpenSTA
+  sessions run at TT and check that everything is constrained, not the
+  slack. The top's timing model leaves out exceptions with -to (the reset
+  ports' bounds are stated from the port alone).
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; SRAMs, clock gates and synchronizers behind wrappers |
-| `tb/` | self-checking testbench (`fvt_tb`, twelve runs), reference model, partition checks and forced faults, scan shift and reset benches; macro simulation models |
+| `tb/` | self-checking testbench (`fvt_tb`, twelve runs), reference model, partition checks and forced faults, the lockstep bench of a gated and an ungated partition, scan shift and reset benches; macro and cell simulation models |
 | `designs/` | design descriptions of both levels for the sign-off command |
 | `constraints/` | SDC of each level in the functional and scan shift modes |
 | `flow/` | floorplan, grid, scan, placement, clock tree, routing, routed timing repair and GDS scripts, one per stage, and `flow.mk` |
@@ -174,22 +187,22 @@ Known weaknesses:
 
 The tools that the project needs are the synthesis, place-and-route,
 simulation and equivalence tools named in [tools/README.rst](tools/README.rst),
-OpenROAD and KLayout for pictures and the GDS merge, Python 3, and the
-machine's `signoff` command, which is the project's sign-off. The ASAP7
+OpenROAD and KLayout for pictures and the GDS merge, OpenSTA for the views'
+timing sessions, Verilator, Python 3, and the machine's `signoff` command, which is the project's sign-off. The ASAP7
 platform is read from `$FLOW_HOME/platforms/asap7`.
 
 | Command | Result |
 |---|---|
-| `make bench` | every run of the testbench in the simulator, with the partition checks bound in |
+| `make bench` | every run of the testbench in the simulator, with the partition checks bound in, then the gated partition against an ungated copy in two states (`make bench-lockstep`) |
 | `make bench-faults` | each forced fault of `tests/cases/bench_faults/`, which must fail its run with its check's message |
 | `make bench-verilator` | every run and every forced fault in Verilator, the sign-off's simulator |
-| `make ci` | the test command: lock, design, bench, mutants and coverage by the sign-off command at both levels, placement of both levels, equivalence of both placed netlists, the early constraint check of both levels, the floorplan check, and the undriven check on both netlists |
+| `make ci` | the test command: lock, design, bench, mutants and coverage by the sign-off command at both levels, placement of both levels, equivalence of both placed netlists, the early constraint check of both levels, the floorplan check, the undriven check on both netlists, and the bad cases of the forced faults, the lockstep bench and the view checks |
 | `make synth` | netlists of both levels in `build/synth/`; an undriven net or an open or constant clock gate enable fails the build |
 | `make place` | both levels through scan stitching in `build/pnr/` |
 | `make layout` | both levels to GDS, with the netlists, parasitics and the partition's LEF and Liberty views |
 | `make checks` | the project's own checks on the final layouts, each first seen to fail its bad case |
-| `make views` | hand-off views of both levels in `build/views/`, from the final layouts; `make check-views` holds them to one another, and [doc/integration.rst](doc/integration.rst) describes them |
-| `make signoff` | every level rebuilt to GDS, the whole sign-off of the partition and then the top, and the project's own checks |
+| `make views` | hand-off views of both levels in `build/views/`, from the final layouts; `make check-views` holds them to one another and times each level and mode from them alone in OpenSTA, and [doc/integration.rst](doc/integration.rst) describes them |
+| `make signoff` | every level rebuilt to GDS, the whole sign-off of the partition and then the top with `--record`, the project's own checks, and the hand-off views with their checks |
 | `make model` | the protocol models (outside CI) |
 
 A whole sign-off of the top must start after the partition's has ended,
