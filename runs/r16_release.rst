@@ -24,17 +24,17 @@ figures on the release layouts are below. Slacks are the router's, on its
 own extraction; the scan paths into ``SI`` pins are timed in both modes, so
 the two modes start from the same worst hold.
 
-==================================  ==============  ==============  ==============  ==============
-Figure                              fvt_part before fvt_part after  fvt_top before  fvt_top after
-==================================  ==============  ==============  ==============  ==============
-func setup WNS, SS                  +33.0 ps        +33.0 ps        +42.8 ps        +42.8 ps
-func hold WNS, FF                   +7.4 ps         +15.1 ps        +0.4 ps         +15.0 ps
-shift setup WNS, SS                 +6499.4 ps      +6499.4 ps      +755.9 ps       +755.9 ps
-shift hold WNS, FF                  +7.4 ps         +15.1 ps        +0.4 ps         +15.0 ps
-TNS, every mode and corner          0               0               0               0
-cells new, resized or moved         ..              1               ..              147
-nets routed again                   ..              4               ..              295
-==================================  ==============  ==============  ==============  ==============
+==================================  =================  =================  =================  =================
+Figure                              fvt_part before    fvt_part after     fvt_top before     fvt_top after
+==================================  =================  =================  =================  =================
+func setup WNS, SS                  +33.0 ps           +33.0 ps           +42.8 ps           +42.8 ps
+func hold WNS, FF                   +7.4 ps            +15.1 ps           +0.4 ps            +15.0 ps
+shift setup WNS, SS                 +6499.4 ps         +6499.4 ps         +755.9 ps          +755.9 ps
+shift hold WNS, FF                  +7.4 ps            +15.1 ps           +0.4 ps            +15.0 ps
+TNS, every mode and corner          0                  0                  0                  0
+cells new, resized or moved         ..                 1                  ..                 147
+nets routed again                   ..                 4                  ..                 295
+==================================  =================  =================  =================  =================
 
 The top's worst hold before the stage was a scan hop from the verdict
 return's response registers into its order queue (``SI``), and after it
