@@ -385,8 +385,8 @@ conditions given.
 
 * The GDS of the views was not run through DRC or LVS again. Run r16
   checked both levels' GDS on the windows that the sign-off drew
-  (87 of 196 in the partition over five seeds, 419 of 952 at the top over
-  four), and the memories were black boxes there too.
+  (100 of 196 in the partition over nine seeds, 465 of 952 at the top
+  over five), and the memories were black boxes there too.
 * The parasitics were not compared net by net with those of the sign-off
   run. Read with the top's netlist in OpenSTA, they leave 42 drivers
   unannotated, among them the unread input ``ahb_htrans[0]`` and unused

@@ -214,14 +214,14 @@ command writes for it.
 =========  ===========================  ================  ================
 Level      Seeds                        Windows drawn     Time a seed
 =========  ===========================  ================  ================
-fvt_part   default, 2, 3, 4, 5          87 of 196         15 to 19 min, 4 threads
-fvt_top    default, 2, 3, 4             419 of 952        60 to 64 min, 4 threads
+fvt_part   default, 2 to 9              100 of 196        15 to 19 min, 3 or 4 threads
+fvt_top    default, 2 to 5              465 of 952        33 min at 8 threads, 60 to 64 at 4
 =========  ===========================  ================  ================
 
 Every seed passed with no marker in a judged rule. The seeds overlap
-widely: at the partition the fifth added 7 windows, at the top the fourth
-63. The windows never drawn, 109 in the partition and 533 at the top, were
-not checked.
+widely: at the partition the last four added 5, 3, 1 and 4 windows, at the
+top the last 46. The windows never drawn, 96 in the partition and 487 at
+the top, were not checked.
 
 6. Not run or not checked
 =========================

@@ -60,7 +60,7 @@ are at SS with 5% OCV and extracted parasitics (setup) and at FF (hold).
 | Static IR drop | 3% per rail: partition <= 0.6%, top <= 1.8% | partition 0.39%, top 1.03% (VSS; VDD 0.77%) | r16 |
 | Partition clock | port budgets of 50 ps | insertion 279 to 308 ps at SS, port register skew 28.9 ps; top to partition 48.1 ps flat | r16, own check |
 | Idle and quarter-load power | <= 15% and <= 40% of full load | idle 17.0%, quarter 40.9% (2.81, 6.74 and 16.49 mW, standard cells, TT) (open) | r16, own check |
-| DRC, LVS | clean | LVS clean at both levels; DRC clean on every window drawn: partition 87 of 196 windows over five seeds, top 419 of 952 over four | r16 |
+| DRC, LVS | clean | LVS clean at both levels; DRC clean on every window drawn: partition 100 of 196 windows over nine seeds, top 465 of 952 over five | r16 |
 | Mutants caught | 85% of 30, 70% of 20 | partition 27 of 30, 14 of 20; top 28 of 30, 17 of 20 | r16 |
 | RTL coverage | 90% lines and branches | partition 100% and 100%, top 99.6% and 99.8% | r16 |
 
@@ -115,9 +115,9 @@ running on the machine, against the aim of 20 minutes.
 Known weaknesses:
 
 - The DRC deck ran on the windows that the command drew on the release
-  layouts: in the partition 87 of its 196 windows over five seeds (the
-  default and 2 to 5), at the top 419 of its 952 windows over four (the
-  default and 2 to 4), all clean. The others were not checked.
+  layouts: in the partition 100 of its 196 windows over nine seeds (the
+  default and 2 to 9), at the top 465 of its 952 windows over five (the
+  default and 2 to 5), all clean. The others were not checked.
 - The clock tree builder's result moves far with small changes of its input
   (run r14): a 30 ps skew limit in the partition adds a level of buffers
   below the window's entry gates and a third to the free-running tree.
