@@ -231,9 +231,14 @@ these paths.
 5. Coverage of the findings
 ===========================
 
-Every finding of sections 1 to 4 and 7 names the test or run that covers it.
-DR-02 bears on idle power, which the power check measures above the 15%
-allowed (run r14).
+Every finding of sections 1 to 4 and 7 names the test or run that covers it,
+and none is left without one. DR-02 is covered but not met: it bears on idle
+power, which the power check measures at 17.0% of full load against the 15%
+allowed (runs r14 and r16). Two tests cover their findings only in part: the
+DR-25 check is reached only where the cases and expiry runs switch the sweep
+off with a read due, and the DR-28 lockstep compares outputs only, from one
+seed, so an undriven enable that starts at 1 is caught only from registers
+at zero.
 
 6. Checks inside the partition
 ==============================

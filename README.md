@@ -8,7 +8,7 @@ ASAP7 at 941 ps (1.0625 GHz, SS, 0.63 V, 100 C) as a top level, `fvt_top`,
 with four copies of one hardened partition, `fvt_part`, each a 4-way table of
 2,048 entries in four 256x128 SRAMs, and two 64x64 queue memories at the top.
 
-![Top level, routed](doc/images/fvt_top.png)
+![Top level of release 1.0, routed (run r16)](doc/images/fvt_top.png)
 
 The specification is [doc/interface.rst](doc/interface.rst) (ports, formats,
 registers, rules) and [doc/plan.rst](doc/plan.rst) (design, floorplan,
