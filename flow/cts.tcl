@@ -92,8 +92,18 @@ foreach {group gate chain target} $moved {
 # registers on each partition interface up to 60 ps from the partition's
 # port registers, over the 50 ps that the port budgets allow.
 set_wire_rc -clock -layer M5
+if {[info exists block_lead]} {
+  source $::env(FLOW_DIR)/block_clock.tcl
+  block_clock_detach
+}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers end] \
   -max_skew $clock_skew -sink_clustering_size $cluster_size
+if {[info exists block_lead]} {
+  block_clock_attach
+}
+if {[info exists lean_buffer]} {
+  source $::env(FLOW_DIR)/lean_clock.tcl
+}
 detailed_placement
 check_placement -verbose
 

@@ -70,7 +70,7 @@ $(foreach level,fvt_part fvt_top,$(eval $(call pnr_stage,$(level),5_pdn,$(PNR_DI
 $(foreach level,fvt_part fvt_top,$(eval $(call pnr_stage,$(level),6_scan_swap,$(PNR_DIR)/$(level)/5_pdn.odb,scan_swap)))
 $(foreach level,fvt_part fvt_top,$(eval $(call pnr_stage,$(level),7_place,$(PNR_DIR)/$(level)/6_scan_swap.odb,place)))
 $(foreach level,fvt_part fvt_top,$(eval $(call pnr_stage,$(level),8_scan_stitch,$(PNR_DIR)/$(level)/7_place.odb,scan_stitch)))
-$(foreach level,fvt_part fvt_top,$(eval $(call pnr_stage,$(level),9_cts,$(PNR_DIR)/$(level)/8_scan_stitch.odb,cts)))
+$(foreach level,fvt_part fvt_top,$(eval $(call pnr_stage,$(level),9_cts,$(PNR_DIR)/$(level)/8_scan_stitch.odb $(FLOW_DIR)/block_clock.tcl $(FLOW_DIR)/lean_clock.tcl,cts)))
 $(foreach level,fvt_part fvt_top,$(eval $(call pnr_stage,$(level),10_repair,$(PNR_DIR)/$(level)/9_cts.odb,repair)))
 $(foreach level,fvt_part fvt_top,$(eval $(call pnr_stage,$(level),11_groute,$(PNR_DIR)/$(level)/10_repair.odb,groute)))
 $(foreach level,fvt_part fvt_top,$(eval $(call pnr_stage,$(level),12_droute,$(PNR_DIR)/$(level)/11_groute.odb,droute,$(ROUTE_THREADS))))

@@ -66,3 +66,20 @@ set scan_chains {
   core_clk   {0 1 2}
   fabric_clk {3}
 }
+
+# Partition clock pins on their own branch (flow/block_clock.tcl): a tap
+# midway between the two rows of partitions, a relay at each row, and a
+# chain of BUFx8 in front of the builder's tree until the top's registers
+# lead the pins by block_lead at placement. BUFx8 stages keep the lead's
+# ratio between the slow and fast corners close to the partitions' own, so
+# that the port registers meet at both. Runs of balancing buffers on the
+# free-running clock become BUFx2 stages (flow/lean_clock.tcl).
+set block_lead      334
+set trunk_buffer    BUFx12_ASAP7_75t_L
+set chain_buffer    BUFx8_ASAP7_75t_L
+set chain_step      16
+set tap_buffer      BUFx16f_ASAP7_75t_L
+set block_relay     BUFx12_ASAP7_75t_L
+set block_row       20
+set lean_buffer     BUFx2_ASAP7_75t_L
+set lean_step       20

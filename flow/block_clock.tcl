@@ -1,0 +1,161 @@
+# ============================================================================
+# block_clock.tcl : partition clock pins on a branch of their own
+# ============================================================================
+# Sourced by cts.tcl where block_lead is set. A partition's clock pin must
+# lead the top's own registers by the partition's insertion delay. Left to
+# the tree builder, that lead is paid in balancing buffers on every branch to
+# the top's registers and gates, which run in every cycle. The pins leave
+# the clock net while the builder runs, so that it balances the top's own
+# sinks alone. Afterwards the clock entry feeds the pins over a branch of
+# placed buffers, and the builder's tree through a chain whose length sets
+# the lead.
+
+proc block_clock_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+proc block_clock_buffer {master name location input output} {
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+  $inst setLocation {*}$location
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  return $inst
+}
+
+proc block_clock_centre {items} {
+  set sum_x 0
+  set sum_y 0
+  foreach item $items {
+    incr sum_x [lindex $item 0]
+    incr sum_y [lindex $item 1]
+  }
+  list [expr {$sum_x / [llength $items]}] [expr {$sum_y / [llength $items]}]
+}
+
+# ----------------------------------------------------------------------------
+# Before the builder
+# ----------------------------------------------------------------------------
+proc block_clock_detach {} {
+  set ::block_pins {}
+  foreach iterm [[[[ord::get_db_block] findBTerm core_clk] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+      lappend ::block_pins $iterm
+    }
+  }
+  foreach iterm $::block_pins {
+    $iterm disconnect
+  }
+  puts "block clock: [llength $::block_pins] partition clock pins left out of the tree"
+}
+
+# ----------------------------------------------------------------------------
+# After the builder
+# ----------------------------------------------------------------------------
+proc block_clock_attach {} {
+  set block [ord::get_db_block]
+  set port  [$block findBTerm core_clk]
+  set port_net [$port getNet]
+  set box  [[lindex [$port getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set entry [list \
+    [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + [dbu 1.0]), [$core xMax] - [dbu 4.0])}] \
+    [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + [dbu 1.0]), [$core yMax] - [dbu 1.0])}]]
+
+  # Entry buffer, and the builder's tree behind the first chain stage
+  set tree_loads {}
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend tree_loads $iterm
+    }
+  }
+  set trunk [block_clock_net clock_trunk]
+  block_clock_buffer $::trunk_buffer clock_entry $entry $port_net $trunk
+  set chain_end [block_clock_net clock_chain_0]
+  foreach iterm $tree_loads {
+    $iterm disconnect
+    $iterm connect $chain_end
+  }
+  block_clock_buffer $::chain_buffer clock_chain_buf_0 $entry $trunk $chain_end
+
+  # Rows of pins, within block_row of one another
+  set blocks [block_clock_net clock_blocks]
+  set tap [block_clock_buffer $::tap_buffer clock_blocks_tap $entry $trunk $blocks]
+  set rows {}
+  foreach iterm $::block_pins {
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set index [lsearch -exact [lmap row $rows {
+      expr {abs([lindex $row 0 1] - $y) <= [dbu $::block_row]}
+    }] 1]
+    if {$index < 0} {
+      lappend rows [list [list $x $y $iterm]]
+    } else {
+      lset rows $index end+1 [list $x $y $iterm]
+    }
+  }
+
+  # With two rows the tap stands midway and drives both row relays over
+  # equal wires, so that the rows arrive together at every corner
+  if {[llength $rows] == 2} {
+    $tap setLocation {*}[block_clock_centre [list \
+      [block_clock_centre [lindex $rows 0]] [block_clock_centre [lindex $rows 1]]]]
+  }
+
+  # A relay at the centre of each row
+  set index 0
+  foreach row $rows {
+    lassign [block_clock_centre $row] x y
+    set location [list [expr {min(max($x, [$core xMin] + [dbu 1.0]), [$core xMax] - [dbu 4.0])}] \
+                       [expr {min(max($y, [$core yMin] + [dbu 1.0]), [$core yMax] - [dbu 1.0])}]]
+    set net [block_clock_net clock_blocks_row$index]
+    block_clock_buffer $::block_relay clock_blocks_row${index}_buf $location $blocks $net
+    foreach item $row {
+      [lindex $item 2] connect $net
+    }
+    incr index
+  }
+  puts "block clock: [llength $::block_pins] pins in [llength $rows] rows"
+
+  # The chain grows in front of the builder's tree until the registers
+  # (one in seven, as a sample) lead the pins by block_lead, to within half
+  # a stage
+  use_clock_tree
+  set probes {}
+  set count 0
+  foreach pin [all_registers -clock_pins -clock [get_clocks core_clk]] {
+    if {[incr count] % 7 == 0} {
+      lappend probes $pin
+    }
+  }
+  set stages 1
+  while {1} {
+    estimate_parasitics -placement
+    set registers 0.0
+    foreach pin $probes {
+      set registers [expr {$registers + [get_property $pin arrival_max_rise] / [llength $probes]}]
+    }
+    set pins 0.0
+    foreach iterm $::block_pins {
+      set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      set pins [expr {$pins + [get_property [get_pins $name] arrival_max_rise] / [llength $::block_pins]}]
+    }
+    set lead [expr {$registers - $pins}]
+    if {$lead + $::chain_step / 2.0 >= $::block_lead} {
+      break
+    }
+    set next [block_clock_net clock_chain_$stages]
+    foreach iterm $tree_loads {
+      $iterm disconnect
+      $iterm connect $next
+    }
+    block_clock_buffer $::chain_buffer clock_chain_buf_$stages $entry $chain_end $next
+    set chain_end $next
+    incr stages
+  }
+  puts [format "block clock: pins at %.1f ps, registers at %.1f ps, lead %.1f ps against %.1f ps, %d chain stages" \
+    $pins $registers $lead $::block_lead $stages]
+}
