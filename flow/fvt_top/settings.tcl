@@ -83,3 +83,9 @@ set block_relay     BUFx12_ASAP7_75t_L
 set block_row       20
 set lean_buffer     BUFx2_ASAP7_75t_L
 set lean_step       20
+
+# The flat design's port delays count from a mean clock arrival that the
+# partitions' registers move later than the top's own; the ECO repairs the
+# core outputs' hold against a reference later by this much (flow/eco.tcl)
+set eco_port_hold_margin 30
+set eco_port_hold_ports  {desc_ready vrd_valid vrd_data[*] upd_ready exp_valid exp_data[*]}
