@@ -41,9 +41,12 @@ proc block_clock_centre {items} {
 proc block_clock_detach {} {
   set ::block_pins {}
   foreach iterm [[[[ord::get_db_block] findBTerm core_clk] getNet] getITerms] {
-    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] eq $::partition_master} {
       lappend ::block_pins $iterm
     }
+  }
+  if {[llength $::block_pins] != [dict size $::partitions]} {
+    error "block clock: [llength $::block_pins] partition clock pins on core_clk, [dict size $::partitions] partitions"
   }
   foreach iterm $::block_pins {
     $iterm disconnect
@@ -98,12 +101,13 @@ proc block_clock_attach {} {
     }
   }
 
-  # With two rows the tap stands midway and drives both row relays over
-  # equal wires, so that the rows arrive together at every corner
-  if {[llength $rows] == 2} {
-    $tap setLocation {*}[block_clock_centre [list \
-      [block_clock_centre [lindex $rows 0]] [block_clock_centre [lindex $rows 1]]]]
+  # The tap stands midway between the two rows, so that it drives both row
+  # relays over wires of one length
+  if {[llength $rows] != 2} {
+    error "block clock: the partition clock pins lie in [llength $rows] rows, not two"
   }
+  $tap setLocation {*}[block_clock_centre [list \
+    [block_clock_centre [lindex $rows 0]] [block_clock_centre [lindex $rows 1]]]]
 
   # A relay at the centre of each row
   set index 0

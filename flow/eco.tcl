@@ -141,11 +141,11 @@ foreach net [$block getNets] {
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 
-# In the flat design the port delays count from the mean clock arrival of
-# every register, the partitions' included, which lies later than this
-# level's own mean. The output ports' hold is repaired against a reference
-# later by eco_port_hold_margin, so that the flat design keeps the margin.
-# The constraints are read afresh after the repair.
+# In the flat design at FF the port delays count from the mean clock
+# arrival of every register, the partitions' included, which lies later than
+# this level's own mean. The output ports' hold is repaired against a
+# reference later by eco_port_hold_margin, so that the flat design keeps
+# the margin. The constraints are read again right after the repair.
 if {[info exists eco_port_hold_margin]} {
   foreach mode {func shift} {
     set_mode $mode
@@ -158,6 +158,9 @@ if {[info exists eco_port_hold_margin]} {
 # Hold repair by the tool set's own hook, which pads only the ends under
 # the margin
 source [file join $::env(HOOK_DIR) eco_hold.tcl]
+if {[info exists eco_port_hold_margin]} {
+  use_clock_trees
+}
 
 set changed {}
 foreach inst [$block getInsts] {
