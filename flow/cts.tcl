@@ -98,6 +98,39 @@ if {[info exists block_lead]} {
 }
 clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers end] \
   -max_skew $clock_skew -sink_clustering_size $cluster_size
+
+# The row along a placement blockage's edge takes its supply from the ends
+# of a rail that the blockage cuts, so clock buffers, which switch in every
+# cycle, move clock_clear_rows rows away from it
+if {[info exists clock_clear_rows]} {
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set band [expr {$clock_clear_rows * $row_height}]
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    foreach inst [$block getInsts] {
+      if {![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set net [[$inst findITerm Y] getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+        continue
+      }
+      set cell [$inst getBBox]
+      if {[$cell xMax] <= [$box xMin] || [$cell xMin] >= [$box xMax]} {
+        continue
+      }
+      set x [$cell xMin]
+      if {[$cell yMin] >= [$box yMax] && [$cell yMin] < [$box yMax] + $band} {
+        $inst setLocation $x [expr {[$cell yMin] + $band}]
+        puts "clock buffer [$inst getName] moved $clock_clear_rows rows off the blockage's north edge"
+      } elseif {[$cell yMax] <= [$box yMin] && [$cell yMax] > [$box yMin] - $band} {
+        $inst setLocation $x [expr {[$cell yMin] - $band}]
+        puts "clock buffer [$inst getName] moved $clock_clear_rows rows off the blockage's south edge"
+      }
+    }
+  }
+}
+
 if {[info exists block_lead]} {
   block_clock_attach
 }

@@ -84,6 +84,10 @@ set block_row       20
 set lean_buffer     BUFx2_ASAP7_75t_L
 set lean_step       20
 
+# Clock buffers stay off the row along the monitor keep-out's edge, whose
+# rail the keep-out cuts (flow/cts.tcl)
+set clock_clear_rows 1
+
 # The flat design's port delays count from a mean clock arrival that the
 # partitions' registers move later than the top's own; the ECO repairs the
 # core outputs' hold against a reference later by this much (flow/eco.tcl)
