@@ -231,10 +231,12 @@ these paths.
 5. Coverage of the findings
 ===========================
 
-Every finding of sections 1 to 4 and 7 names the test or run that covers it,
-and none is left without one. DR-02 is covered but not met: it bears on idle
-power, which the power check measures at 17.0% of full load against the 15%
-allowed (runs r14 and r16). Two tests cover their findings only in part: the
+Every finding of sections 1 to 4, 7 and 8 names the test or run that covers
+it, and none is left without one. Five findings of section 8 (DR-29 to DR-31,
+DR-33 and DR-34) are open: the check named beside each is what stands for
+them in release 1.1. DR-02 is covered but not met: it bears on idle
+power, which the power check measures at 16.9% of full load against the 15%
+allowed (runs r14 and r17). Two tests cover their findings only in part: the
 DR-25 check is reached only where the cases and expiry runs switch the sweep
 off with a read due, and the DR-28 lockstep compares outputs only, from one
 seed, so an undriven enable that starts at 1 is caught only from registers
@@ -357,3 +359,61 @@ stopped. Ten enables broken on purpose were each caught by the comparison.
 
 The load-on-change enables of the counters, the tick prescaler and the
 occupancy status were found equal to the logic they replaced.
+
+8. Review of the clock plan of release 1.1
+==========================================
+
+The top's planned clock distribution (plan, section 3.4) and its scripts
+were reviewed against the specification by a reviewer who had no part in
+them, on the routed layouts of run r17 and their reports. No fault was
+found. Scan shift passes no gate on either branch, the port budgets use at
+most 41 ps of their margin, the top keeps its 186 clock gates and the
+partition its layout, so the gating checks and the lockstep bench still
+apply, and the crossing paths have +49.4 ps of hold at FF in both modes
+(run r17).
+The weaknesses found are below.
+
++--------+----------------------------------------------+-----------+----------------------------------------------+------------------------------------+
+| Id     | Failing case                                 | Severity  | Fix                                          | Covering test or run               |
++========+==============================================+===========+==============================================+====================================+
+| DR-29  | The chain stops at the first stage at which  | medium    | Open. The lead that release 1.1 built        | make check-port-clock on every     |
+|        | the lead is within half a stage of 334 ps,   |           | (330.2 ps) gives 37.5 ps at SS and 27.9 ps   | routed layout (run r17: 37.5 and   |
+|        | so any lead from 326 to 342 ps is taken. A   |           | at FF. Measuring the lead at the port        | 27.9 ps).                          |
+|        | lead 12 ps above this build's would put the  |           | registers and keeping the stage count        |                                    |
+|        | top-to-partition skew at SS near 53 ps.      |           | nearest a target centred between the         |                                    |
+|        |                                              |           | corners (about 325 ps) is the next step.     |                                    |
++--------+----------------------------------------------+-----------+----------------------------------------------+------------------------------------+
+| DR-30  | The monitor keep-out lies between the tap    | low       | Open. Placing the tap and relays clear of    | make check-port-clock, per copy    |
+|        | and the south row's relay, so that wire      |           | the keep-out's x range, or balancing the     | (pin arrival of each partition).   |
+|        | goes around it and the south row arrives     |           | rows after global route. The plan states     |                                    |
+|        | 8.3 ps after the north at SS, 7.9 ps at FF.  |           | the rows' difference.                        |                                    |
++--------+----------------------------------------------+-----------+----------------------------------------------+------------------------------------+
+| DR-31  | The balancing runs become BUFx2 stages after | low       | Open. The plan gives the arrivals as logged; | The lean lines of the clock tree   |
+|        | the lead is set, and their inputs arrive     |           | the lead, the port skew and the flat timing  | stage's log; make check-port-clock |
+|        | -8.9 to +5.3 ps from the builder's arrival.  |           | are measured on the layout as built.         | and check-flat-timing.             |
++--------+----------------------------------------------+-----------+----------------------------------------------+------------------------------------+
+| DR-32  | The ECO stage read the constraints again     | medium    | The constraints are read again right after   | Run r17: the top's routed layout   |
+|        | only where the repair changed cells, so with |           | the hold repair in every case (commit        | is the same with and without the   |
+|        | no change its figures after the repair would |           | e0c6d8f).                                    | change; check-flat-timing.         |
+|        | have kept the 30 ps tighter output delay.    |           |                                              |                                    |
++--------+----------------------------------------------+-----------+----------------------------------------------+------------------------------------+
+| DR-33  | The 30 ps output-port hold margin was set by | low       | Open. It is a repair margin only, never a    | make check-flat-timing (hold at    |
+|        | trial; the offset that it covers moves with  |           | constraint of sign-off or of the views; the  | the output ports, both modes).     |
+|        | the corner and the lead.                     |           | flat check judges what it leaves.            |                                    |
++--------+----------------------------------------------+-----------+----------------------------------------------+------------------------------------+
+| DR-34  | The flat check times hold at FF only. With   | low       | Open. The sign-off command times hold at SS  | The top's sign-off (hold at SS and |
+|        | the top's port registers later than the      |           | and FF at each level, the partitions through | FF, both modes); check-flat-timing |
+|        | partitions' at SS, the paths from the        |           | their timing views; flat sessions at SS for  | at FF.                             |
+|        | partitions into the top have their least     |           | hold are the next step.                      |                                    |
+|        | hold there.                                  |           |                                              |                                    |
++--------+----------------------------------------------+-----------+----------------------------------------------+------------------------------------+
+| DR-35  | The clock tree stage took every block pin on | low       | Only the partition master's pins are taken,  | The clock tree stage of both       |
+|        | the clock net and assumed two rows; an       |           | and the stage stops unless it finds one pin  | levels in make.                    |
+|        | ungated memory clock would have joined them. |           | per partition in two rows (commit e0c6d8f).  |                                    |
++--------+----------------------------------------------+-----------+----------------------------------------------+------------------------------------+
+| DR-36  | The plan said that the port registers meet   | doc       | Section 3.4 gives the skew at each corner,   | Document only.                     |
+|        | at both corners, that the rows arrive        |           | its sign, the rows' difference and the       |                                    |
+|        | together and that the partitions' registers  |           | corner at which the flat reference lies      |                                    |
+|        | move the flat reference later at both        |           | later.                                       |                                    |
+|        | corners.                                     |           |                                              |                                    |
++--------+----------------------------------------------+-----------+----------------------------------------------+------------------------------------+

@@ -483,10 +483,102 @@ skew at port registers, top                 14.3 ps
 The partition's insertion delay is longer than the estimate, and the skew at
 the port registers of both levels stays within the 50 ps allowed.
 
-Each root gate sits next to the partition clock pin with its enable flop
-beside it. The enable path is a flop and a short wire, so the gate's enable
-timing does not depend on the pipeline valids that feed the enable logic one
-cycle earlier.
+Each partition root gate stands at the centre of the sinks that it drives,
+with its enable flop beside it, so that its group's tree starts among its
+sinks and the free-running clock, not the gated one, crosses the die to it.
+
+3.4 Clock distribution
+----------------------
+
+The partition keeps the tree of release 1.0. The tree builder builds it from
+the clock pin on the east edge in one run, with clusters of up to 64 sinks
+and a 35 ps skew limit. The window sets the insertion delay, since its
+registers sit below three levels of gates (the root gate, a gate per entry
+and the leaf gates that synthesis draws from the entries' enables), and
+each entry's 83 flags and keys are spread over the window's whole area by
+the bit-sliced datapath. Every other group is balanced against it, and the
+delay that those groups need is paid on the free-running net. Lowering the
+window's depth means placing each entry's registers together, which this
+release does not do. The trials of this release on the partition (run r17)
+cost more power than they saved, and they are kept out of it.
+
+The top's clock enters at the south edge of the spine. The entry buffer
+feeds two branches, which the clock tree stage builds as below.
+
+==================  ========================================================
+Branch              Cells and placement
+==================  ========================================================
+partition pins      a BUFx16f tap midway between the two rows of
+                    partitions, and a BUFx12 relay at each row, which drives
+                    the two pins of that row over equal wires
+top's own sinks     a chain of BUFx8 stages at the entry, then the builder's
+                    tree for the six root gates, 39 leaf gates and 59
+                    registers on the free-running clock, built with the
+                    partition pins left out
+==================  ========================================================
+
+The builder balances the top's own sinks alone, within 30 ps, so none of
+them is delayed to meet the partitions' insertion. The partitions' pins
+must still lead the top's registers by that insertion delay, and the chain
+supplies the lead. It grows by one stage until the top's registers (a
+sample of one in seven) arrive 334 ps after the partitions' pins at
+placement, to within half a stage. That target was set on routed layouts,
+where it keeps the top-to-partition port register skew under 50 ps at both
+corners. The skew changes sign between them: at SS the top's port
+registers are the later side, at FF the partitions'. BUFx8 stages are used
+because BUFx2 stages slow down by a larger factor from FF to SS than the
+partitions' own trees do. With BUFx2 stages, a lead that met at SS left the
+partitions' port registers late enough at FF to take the flat hold at the
+top's output ports down to +2.5 ps. Runs of single-load buffers that the
+builder strings on the free-running net for balancing give way to BUFx2
+stages placed at the run's start. The stage count is the one at which the
+run's last buffer sees its input within half a stage of the builder's
+arrival (-8.9 to +5.3 ps in release 1.1).
+
+The tap stands midway between the two rows of partitions. The monitor
+keep-out lies between it and the south row's relay, so that wire goes
+around it, and the south row's pins arrive 8.3 ps after the north row's at
+SS and 7.9 ps at FF. The keep-out also cuts the rail of the row along its
+north edge, whose cells draw from the rail's ends, so clock buffers that
+the builder places on a row along a placement blockage's edge move one row
+away before the branch and the chain are built.
+
+Hold between the two branches is timed across both levels by the flat
+timing check at FF, where the crossing paths have +49.4 ps of hold in both
+modes; at SS the top's sign-off times them through the partitions' timing
+views. In the flat design the port delays count from the mean clock
+arrival of every register, and at FF the partitions' registers move that
+mean later than the top's own. The ECO stage therefore repairs the top's
+core output ports' hold against a reference 30 ps later than the top's own
+mean. This is a margin of the repair only, read again from the
+constraints right after it, and it reaches neither sign-off nor the
+hand-off views. Scan shift uses the same branches, since no gate stands on
+them. No clock gate was added or removed, and none changed its group, so
+the gating checks and the lockstep bench still apply.
+
+The figures that the distribution aims at and those of the release 1.1
+layouts (run r17) are below.
+
+============================================  ===============  ======================
+Figure                                        Aim              Release 1.1
+============================================  ===============  ======================
+partition insertion delay, SS, port regs      as release 1.0   279.3 to 308.2 ps
+gate levels, partition window and others      3 and 2          3 and 2
+partition free-running tree, four copies      as release 1.0   0.589 mW
+partition clock pins at the top, SS           rows together    146.2 and 154.5 ps
+top free-running tree                         below 0.490 mW   0.444 mW
+top to partition port register skew, SS, FF   below 48.1 ps    37.5 and 27.9 ps
+port register skew inside the partition       below 50 ps      28.9 ps
+flat hold in both modes                       +15.1 ps         +15.3 ps
+============================================  ===============  ======================
+
+The free-running trees are the power check's figures (the clock tree above
+the gates and its balancing buffers).
+
+The free-running trees run in every cycle, so their power is the same at
+idle, quarter and full load. The distribution took 0.05 mW from the top's
+tree, against the 0.36 mW less at every load that the idle ratio still
+needs (section 6.2).
 
 4. Timing budgets
 =================
@@ -847,30 +939,31 @@ of its packet rate sends a quarter of the updates too. The power check
 also runs ``+test=quarter_updates``, with descriptors at a quarter and updates
 at the full rate, and reports it without judging it.
 
-The table below gives the power check on the routed netlists of run r16
-(standard cells at TT, the four partitions together). The memories are
-priced apart, at the figures of section 6.1 scaled by the enable duty of
-each run (the table SRAMs' chip enables, the queue regfiles' clock gates),
-so their columns are estimates.
+The table below gives the power check on the routed netlists of run r17,
+release 1.1 (standard cells at TT, the four partitions together). The
+memories are priced apart, at the figures of section 6.1 scaled by the
+enable duty of each run (the table SRAMs' chip enables, the queue regfiles'
+clock gates), so their columns are estimates.
 
 ==============================  ========  ========  ========  ===========  ========  ========
 Load                            Top       Parts     Cells     Share        SRAMs     Regfiles
 ==============================  ========  ========  ========  ===========  ========  ========
-full (workload)                 5.07 mW   11.42 mW  16.49 mW  100%         19.39 mW  1.50 mW
-idle                            0.70 mW   2.11 mW   2.81 mW   17.0%        2.01 mW   0.00 mW
-quarter                         2.24 mW   4.50 mW   6.74 mW   40.9%        6.22 mW   0.38 mW
-quarter, updates at full rate   3.35 mW   7.57 mW   10.91 mW  66.2%        12.37 mW  1.50 mW
+full (workload)                 4.98 mW   11.42 mW  16.39 mW  100%         19.39 mW  1.50 mW
+idle                            0.66 mW   2.11 mW   2.77 mW   16.9%        2.01 mW   0.00 mW
+quarter                         2.18 mW   4.50 mW   6.68 mW   40.7%        6.22 mW   0.38 mW
+quarter, updates at full rate   3.25 mW   7.56 mW   10.82 mW  66.0%        12.37 mW  1.50 mW
 ==============================  ========  ========  ========  ===========  ========  ========
 
 The share is judged at idle (at most 15%) and at quarter load (at most
 40%); the run with updates at the full rate is not judged.
 
-Neither limit is met. The free-running trees are most of what is left: a
-partition's reaches six root gates and 33 registers that run in every cycle
-at the window's insertion delay of 280 to 310 ps, and the top's balances its
-port registers and leaf gates against gated groups up to thirteen levels
-deep; together they take 1.10 mW at idle. Run r14 gives the split by clock
-tree, the budget of each consumer, and the steps that these figures call for.
+Neither limit is met. The free-running trees are most of what is left:
+0.589 mW in the four partitions, whose trees reach six root gates and 33
+registers that run in every cycle at the window's insertion delay of 280 to
+310 ps, and 0.444 mW at the top (section 3.4). Power removed at every load
+lowers full load by as much, so from these figures the idle ratio needs
+0.36 mW less at every load and the quarter-load ratio 0.20 mW. Runs r14 and
+r17 give the split by clock tree and the trials.
 
 7. Estimates and results
 ========================
@@ -888,11 +981,12 @@ average cell area, partition            0.146 um2            0.169 um2          
 average cell area, top                  0.175 um2            0.180 um2                       synthesis, run r15
 registers, partition and top            5,000 and 4,000      4,446 and 5,701                 synthesis
 flops behind clock gates                at least 90%         99.3% and 97.9%                 routed, run r16
-SLVT share of cells, partition and top  at most 28%          4.7% and 1.9%                   routed, run r16
+SLVT share of cells, partition and top  at most 28%          4.7% and 1.5%                   routed, run r17
 partition utilization                   53%                  53.0%                           floorplan
 top aspect ratio                        about 1.20           1.221                           floorplan
 partition clock insertion delay, SS     150 ps               279 to 308 ps                   run r16, port registers
-port register skew, partition and top   at most 50 ps        28.9 and 15.7 ps                run r16
+port register skew, partition and top   at most 50 ps        28.9 and 15.9 ps                run r17
+top to partition port register skew     at most 50 ps        37.5 ps at SS, 27.9 ps at FF    run r17
 spine wire, longest route               156 ps               190 ps, with repeaters          top timing, run r15
 partition setup slack                   68 ps (P1)           +37.7 ps                        run r16
 window ready threshold                  11 or 3 entries      4 entries (sweep 3)             RTL
@@ -902,7 +996,7 @@ request queue and return buffer         4 and 8              4 and 8            
 latency without contention              8 cycles             8 cycles                        bench latency run
 descriptors and updates per 1,000       1,000 and 500        1,000 and 500                   bench workload run
 cycles
-partition full-load power               ..                   9.26 mW                         run r16
-top full-load power                     ..                   44.67 mW                        run r16
-top static IR drop, share of the limit  1.8%                 1.03% on VSS                    run r16
+partition full-load power               ..                   9.26 mW                         run r17
+top full-load power                     ..                   44.59 mW                        run r17
+top static IR drop, share of the limit  1.8%                 1.01% on VSS                    run r17
 ======================================  ===================  ==============================  ===================
