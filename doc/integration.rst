@@ -19,8 +19,8 @@ This datasheet gives what the chip needs to place, connect, power, time and
 test the block. The files it describes are built by ``make views`` into
 ``build/views/fvt_top/`` and ``build/views/fvt_part/`` from the final routed
 layouts. Figures marked as generated come from the views built at commit
-|views_commit|, the views of release 1.0 (run r16). Power and drop
-figures come from the whole sign-off and the power check of run r16.
+|views_commit|, the views of release 1.1 (run r17). Power and drop
+figures come from the whole sign-off and the power check of run r17.
 
 2. Outline
 ==========
@@ -216,7 +216,8 @@ both        M1, M2        rails every 0.54 um                           standard
 7.2 Current and drop
 --------------------
 
-The full-load power of run r16 (Run r16: release 1.0, section 2), at TT
+The full-load power of run r17 (Run r17: planned top clock and release
+1.1, section 4), at TT
 and 0.70 V on the bench's sustained workload, is below with the current it
 draws. The SRAMs and queue memories count at the power that the design plan
 states for them (section 6.1), so these figures are estimates.
@@ -226,18 +227,18 @@ Item                                Power        Current
 ==================================  ===========  ===========
 ``fvt_part``, one copy              9.26 mW      13.2 mA
 of which its four SRAMs             6.56 mW      9.4 mA
-``fvt_top`` with its partitions     44.67 mW     63.8 mA
+``fvt_top`` with its partitions     44.59 mW     63.7 mA
 ==================================  ===========  ===========
 
 The specification allows 3% static drop at 1.25 times full load, which is
 2.4% at full load. The levels share it along the path from a bump to a cell,
-as below, and the drops of run r16 lie within their shares.
+as below, and the drops of run r17 lie within their shares.
 
 =========  =====  =====================================  ==========================
-Level      Share  Path                                   Run r16, worst rail
+Level      Share  Path                                   Run r17, worst rail
 =========  =====  =====================================  ==========================
 partition  0.6%   M6 pins, M5 straps, M2 and M1 rails    0.39%
-top        1.8%   bumps, M9, M8 and M7 straps            1.03% on VSS, 0.77% on VDD
+top        1.8%   bumps, M9, M8 and M7 straps            1.01% on VSS, 0.80% on VDD
 =========  =====  =====================================  ==========================
 
 The package and the chip's own grid lie outside this budget.
@@ -245,7 +246,7 @@ The package and the chip's own grid lie outside this budget.
 7.3 Power at each load
 ----------------------
 
-The power check of run r16 gives the standard cells' power at TT from the
+The power check of run r17 gives the standard cells' power at TT from the
 gate-level activity of the bench's runs on the final netlists. The memories
 are priced apart, at 4 mW a table SRAM and 1.5 mW a queue regfile at one
 access a cycle, scaled by the enable duty that each run gives them, so
@@ -257,14 +258,14 @@ integration and is not judged.
 Load                                Top cells   Partition   Share of    SRAMs (16)  Regfiles
                                                 cells (4)   full load               (2)
 ==================================  ==========  ==========  ==========  ==========  ==========
-full (workload)                     5.07 mW     11.42 mW    100%        19.39 mW    1.50 mW
-quarter                             2.24 mW     4.50 mW     40.9%       6.22 mW     0.38 mW
-quarter, updates at the full rate   3.35 mW     7.57 mW     66.2%       12.37 mW    1.50 mW
-idle                                0.70 mW     2.11 mW     17.0%       2.01 mW     0.00 mW
+full (workload)                     4.98 mW     11.42 mW    100%        19.39 mW    1.50 mW
+quarter                             2.18 mW     4.50 mW     40.7%       6.22 mW     0.38 mW
+quarter, updates at the full rate   3.25 mW     7.56 mW     66.0%       12.37 mW    1.50 mW
+idle                                0.66 mW     2.11 mW     16.9%       2.01 mW     0.00 mW
 ==================================  ==========  ==========  ==========  ==========  ==========
 
 The specification allows 15% at idle and 40% at quarter load, for the
-standard cells; neither is met (run r16).
+standard cells; neither is met (run r17).
 
 8. Scan
 =======
@@ -383,10 +384,11 @@ Each session takes about a minute.
 The points below were not checked on the views, or hold only with the
 conditions given.
 
-* The GDS of the views was not run through DRC or LVS again. Run r16
-  checked both levels' GDS on the windows that the sign-off drew
-  (100 of 196 in the partition over nine seeds, 465 of 952 at the top
-  over five), and the memories were black boxes there too.
+* The GDS of the views was not run through DRC or LVS again. The
+  sign-off checked both levels' GDS on the windows that it drew: 100 of
+  196 in the partition over nine seeds (run r16, on the layout that
+  release 1.1 keeps) and 191 of 952 at the top (run r17). The memories
+  were black boxes there too.
 * The parasitics were not compared net by net with those of the sign-off
   run. Read with the top's netlist in OpenSTA, they leave 42 drivers
   unannotated, among them the unread input ``ahb_htrans[0]`` and unused

@@ -39,6 +39,9 @@ r15    fvt_part   whole sign-off (PASS)         +37.7    0       +16.3   0      
 r15    fvt_top    whole sign-off (PASS)         +42.8    0       +5.5    0           0      75,055
 r16    fvt_part   release 1.0 sign-off (PASS)   +37.7    0       +16.3   0           0      9,889
 r16    fvt_top    release 1.0 sign-off (PASS)   +43.5    0       +13.9   0           0      75,164
+r17    both       placed and routed (14 trials) n/a      n/a     n/a     n/a         n/a    n/a
+r17    fvt_part   release 1.1 sign-off (PASS)   +37.7    0       +16.3   0           0      9,889
+r17    fvt_top    release 1.1 sign-off (PASS)   +46.6    0       +14.4   0           0      75,142
 =====  =========  ============================  =======  ======  ======  ==========  =====  ==========
 
 The records:
@@ -59,7 +62,8 @@ The records:
 * r14_power_closure.rst: idle and quarter-load power by clock tree, budgets and changes
 * r15_whole_signoff.rst: whole sign-off of the power closure layouts
 * r16_release.rst: release 1.0, with hold repaired in both modes
+* r17_clock_plan.rst: the top's planned clock, the trials for the power ratios, and release 1.1
 
 ``signoff.csv`` holds the figures that the sign-off command writes with
-``--record``; it is not edited by hand. Its rows are those of run r16, both
+``--record``; it is not edited by hand. Its rows are those of run r17, both
 levels.

@@ -29,16 +29,16 @@ fvt_top,bench_quarter_to_ns,8782
 fvt_top,bench_upd_per_kcycle,500
 fvt_top,bench_workload_from_ns,3130
 fvt_top,bench_workload_to_ns,8782
-fvt_top,cell_area_um2,3944.04
+fvt_top,cell_area_um2,3922.69
 fvt_top,core_area_um2,92501.4
 fvt_top,die_area_um2,92501.4
 fvt_top,excepted_endpoints,360
 fvt_top,exceptions,18
-fvt_top,hold_slack_ns,0.013929
+fvt_top,hold_slack_ns,0.014408
 fvt_top,max_delays_ns,2.941
 fvt_top,period_ns,0.941
-fvt_top,power_mw,44.6742
-fvt_top,setup_slack_ns,0.04349
+fvt_top,power_mw,44.5868
+fvt_top,setup_slack_ns,0.046575
 fvt_top,synth_cells,13569
 fvt_top,timed_endpoints,25284
-fvt_top,wire_length_um,217549
+fvt_top,wire_length_um,216815

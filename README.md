@@ -8,7 +8,7 @@ ASAP7 at 941 ps (1.0625 GHz, SS, 0.63 V, 100 C) as a top level, `fvt_top`,
 with four copies of one hardened partition, `fvt_part`, each a 4-way table of
 2,048 entries in four 256x128 SRAMs, and two 64x64 queue memories at the top.
 
-![Top level of release 1.0, routed (run r16)](doc/images/fvt_top.png)
+![Top level of release 1.1, routed (run r17)](doc/images/fvt_top.png)
 
 The specification is [doc/interface.rst](doc/interface.rst) (ports, formats,
 registers, rules) and [doc/plan.rst](doc/plan.rst) (design, floorplan,
@@ -17,16 +17,20 @@ the review findings and the tests that cover them.
 
 ## Status
 
-**Release 1.0 is commit `6ff632f`. The design is not signed off**, because
-the project's power check fails: idle power is 17.0% and quarter-load power
-40.9% of full load, against 15% and 40% (2.81, 6.74 and 16.49 mW, standard
-cells at TT). After three attempts (runs r10, r11 and r14) the free-running
-clock trees of both levels are most of what is left, 1.10 mW at idle
-against a budget of 0.70 mW. The item stands open in
-[signoff/pending](signoff/pending) with its figures and cause.
+**Release 1.1 is commit `96f7e32`. The design is not signed off**, because
+the project's power check fails: idle power is 16.9% and quarter-load power
+40.7% of full load, against 15% and 40% (2.77, 6.68 and 16.39 mW, standard
+cells at TT). Release 1.1 is the fourth attempt at these ratios (run r17):
+the top's clock is now planned, with the partitions' clock pins on a branch
+of placed buffers and the lead over the top's registers given by one chain,
+which took 0.05 mW at idle and 0.06 mW at quarter load. The free-running clock trees of both
+levels (1.03 mW) are most of what is left; from these figures the idle
+ratio needs 0.36 mW less at every load and the quarter-load ratio 0.20 mW.
+The item stands open in [signoff/pending](signoff/pending) with its
+figures and cause.
 
-Release 1.0 was built from a clean checkout of that commit with an empty
-build folder by `make signoff THREADS=10` (run r16): both levels were
+Release 1.1 was built from a clean checkout of that commit with an empty
+build folder by `make signoff THREADS=10` (run r17): both levels were
 synthesized and laid out to GDS with the ECO stage, and the whole sign-off
 ended `SIGNOFF PASS` at both levels, in both modes and at SS, TT and FF,
 with its figures recorded in [runs/signoff.csv](runs/signoff.csv). Every
@@ -35,48 +39,53 @@ were built and checked. The command's release bars (`signoff run
 --release`, once at each level) then gave `SIGNOFF PASS` at both levels,
 with 29 and 30 checks passed and only those that the configurations do not
 use left as not applicable. They judge the command's checks, which do not
-include the power ratios.
+include the power ratios. Every other target holds, and the worst figure
+against each limit is release 1.0's or better. Two lesser figures rose: the
+top's VDD drop (0.77% to 0.80%, its worst rail VSS fell from 1.03% to
+1.01%) and the top's own port register skew (15.7 to 15.9 ps, the worst
+port skew, top to partition, fell from 48.1 to 37.5 ps); run r17, section
+4, compares them all.
 
 The RTL was frozen at commit `4aedd4a` and changed after it only for the
 power ratios and the findings of the review of the clock gating changes
 (design review, section 7), each change citing the power check's report or
 the review in its commit.
 
-The figures below come from run r16 on the layouts of release 1.0. Slacks
+The figures below come from run r17 on the layouts of release 1.1. Slacks
 are at SS with 5% OCV and extracted parasitics (setup) and at FF (hold).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup | 941 ps, slack >= 0 | partition +37.7 ps, top +43.5 ps; flat across both levels +33.1 ps | r16 |
-| Hold | slack >= 0 at FF | partition +16.3 ps, top +13.9 ps, in both modes; flat +15.1 ps in both modes | r16 |
-| Descriptor rate | >= 1000 per 1000 cycles | 1000 | r16, bench workload |
-| Update rate | >= 500 per 1000 cycles | 500 | r16, bench workload |
-| Descriptor-to-verdict latency | <= 9 cycles | 8 | r16, bench latency |
-| Cells | about 96,000, partition about 21,000 | 95,785 in all; partition 20,556, top 13,561 of its own | r16 |
-| SLVT share of cells | <= 28% | 4.2% (partition 4.7%, top 1.9%), routed netlists | r16, own check |
-| Flops behind clock gates | >= 90% | 98.9% (partition 99.3%, top 97.9%), routed netlists | r16, own check |
-| Partition utilization | 53% at the start | 53.0% at the floorplan, 57.4% routed | r16, own check |
-| Outlines | top at most 92,600 um2, partition at most 17,700 um2 | top 335.880 x 275.400 um (92,501 um2, 1.22), channel 9.7 um; partition 132.948 x 132.840 um (17,661 um2) | r16 |
-| Static IR drop | 3% per rail: partition <= 0.6%, top <= 1.8% | partition 0.39%, top 1.03% (VSS; VDD 0.77%) | r16 |
-| Partition clock | port budgets of 50 ps | insertion 279 to 308 ps at SS, port register skew 28.9 ps; top to partition 48.1 ps flat | r16, own check |
-| Idle and quarter-load power | <= 15% and <= 40% of full load | idle 17.0%, quarter 40.9% (2.81, 6.74 and 16.49 mW, standard cells, TT) (open) | r16, own check |
-| DRC, LVS | clean | LVS clean at both levels; DRC clean on every window drawn: partition 100 of 196 windows over nine seeds, top 465 of 952 over five | r16 |
-| Mutants caught | 85% of 30, 70% of 20 | partition 27 of 30, 14 of 20; top 28 of 30, 17 of 20 | r16 |
-| RTL coverage | 90% lines and branches | partition 100% and 100%, top 99.6% and 99.8% | r16 |
+| Core clock, setup | 941 ps, slack >= 0 | partition +37.7 ps, top +46.6 ps; flat across both levels +33.1 ps | r17 |
+| Hold | slack >= 0 at FF | partition +16.3 ps, top +14.4 ps, in both modes; flat +15.3 ps in both modes | r17 |
+| Descriptor rate | >= 1000 per 1000 cycles | 1000 | r17, bench workload |
+| Update rate | >= 500 per 1000 cycles | 500 | r17, bench workload |
+| Descriptor-to-verdict latency | <= 9 cycles | 8 | r17, bench latency |
+| Cells | about 96,000, partition about 21,000 | 95,785 in all; partition 20,556, top 13,561 of its own | r17 |
+| SLVT share of cells | <= 28% | 4.1% (partition 4.7%, top 1.5%), routed netlists | r17, own check |
+| Flops behind clock gates | >= 90% | 98.9% (partition 99.3%, top 97.9%), routed netlists | r17, own check |
+| Partition utilization | 53% at the start | 53.0% at the floorplan, 57.4% routed | r17, own check |
+| Outlines | top at most 92,600 um2, partition at most 17,700 um2 | top 335.880 x 275.400 um (92,501 um2, 1.22), channel 9.7 um; partition 132.948 x 132.840 um (17,661 um2) | r17 |
+| Static IR drop | 3% per rail: partition <= 0.6%, top <= 1.8% | partition 0.39%, top 1.01% (VSS; VDD 0.80%) | r17 |
+| Partition clock | port budgets of 50 ps | insertion 279 to 308 ps at SS, port register skew 28.9 ps; top to partition 37.5 ps flat at SS, 27.9 ps at FF | r17, own check |
+| Idle and quarter-load power | <= 15% and <= 40% of full load | idle 16.9%, quarter 40.7% (2.77, 6.68 and 16.39 mW, standard cells, TT) (open) | r17, own check |
+| DRC, LVS | clean | LVS clean at both levels; DRC clean on every window drawn: partition 100 of 196 windows over nine seeds (run r16, on the same layout), top 191 of 952 | r16, r17 |
+| Mutants caught | 85% of 30, 70% of 20 | partition 27 of 30, 14 of 20; top 28 of 30, 17 of 20 | r17 |
+| RTL coverage | 90% lines and branches | partition 100% and 100%, top 99.6% and 99.8% | r17 |
 
 Power at each load, from the power check's runs on the final netlists of
-run r16 (standard cells at TT; memories at the specification's figure of
+run r17 (standard cells at TT; memories at the specification's figure of
 4 mW a table SRAM and 1.5 mW a queue regfile at one access a cycle, scaled
 by the enable duty of each run, so estimates):
 
 | Load | Top cells, mW | Partition cells, mW (four) | Standard cells, mW | Share of full load | SRAMs, mW (16) | Regfiles, mW (2) |
 |---|---|---|---|---|---|---|
-| Full (workload) | 5.07 | 11.42 | 16.49 | 100% | 19.39 | 1.50 |
-| Quarter | 2.24 | 4.50 | 6.74 | 40.9% | 6.22 | 0.38 |
-| Quarter, updates at the full rate | 3.35 | 7.57 | 10.91 | 66.2% (not judged) | 12.37 | 1.50 |
-| Idle | 0.70 | 2.11 | 2.81 | 17.0% | 2.01 | 0.00 |
+| Full (workload) | 4.98 | 11.42 | 16.39 | 100% | 19.39 | 1.50 |
+| Quarter | 2.18 | 4.50 | 6.68 | 40.7% | 6.22 | 0.38 |
+| Quarter, updates at the full rate | 3.25 | 7.56 | 10.82 | 66.0% (not judged) | 12.37 | 1.50 |
+| Idle | 0.66 | 2.11 | 2.77 | 16.9% | 2.01 | 0.00 |
 
-The sign-off's own power figure (44.67 mW for the top with its partitions
+The sign-off's own power figure (44.59 mW for the top with its partitions
 at TT) takes each SRAM at the plan's enable duty of 0.41; the bench's
 workload gives 0.30.
 
@@ -87,10 +96,10 @@ these results.
 |---|---|
 | Scan shift through every chain | pass: 36 chains of the top and its partitions, lengths 109 to 1,864 |
 | Four-state reset | pass on the RTL and the routed netlist |
-| Flat timing, both modes, SS and FF | pass: +33.1 ps setup, +15.1 ps hold in both modes |
-| Port clock of the partition | pass: port register skew 28.9 ps (SS), top to partition 48.1 ps |
+| Flat timing, both modes, SS and FF | pass: +33.1 ps setup, +15.3 ps hold in both modes |
+| Port clock of the partition | pass: port register skew 28.9 ps (SS), top to partition 37.5 ps (SS) and 27.9 ps (FF) |
 | SLVT and gating shares, utilization | pass |
-| Power ratios | fail: idle 17.0%, quarter 40.9% |
+| Power ratios | fail: idle 16.9%, quarter 40.7% |
 | Hand-off views against one another | pass: 26 and 30 ports, 8 and 36 chains, one SPEF a level |
 | Hand-off views timed alone in OpenSTA | pass: every port but the held scan_en and test_mode, and every endpoint constrained, in both modes at both levels |
 | Placed netlists against the RTL | pass at both levels (CI, `make eq-placed`) |
@@ -103,10 +112,11 @@ both levels, the outlines within their goals, coverage, mutants, gate-level
 simulation, scan shift, the hand-off views, LVS at both levels, and DRC on
 the windows drawn.
 
-Open: the idle and quarter-load power ratios (signoff/pending), after three
-attempts (runs r10, r11 and r14). Run r14 splits the power by clock tree,
-gives each consumer its budget and names what is left: the free-running
-trees of both levels, 1.10 mW at idle against a budget of 0.70 mW.
+Open: the idle and quarter-load power ratios (signoff/pending), after four
+attempts (runs r10, r11, r14 and r17). Run r14 splits the power by clock
+tree and gives each consumer its budget; run r17 gives the clock
+distributions tried and what limits the ratios now: the free-running trees
+of both levels, 1.03 mW at every load.
 
 CI (`.ci/run`) passed on a clean clone of commit `63d85f8` (release 1.0 with
 a documentation change) with an empty HOME in 874 s, with nothing else
@@ -114,10 +124,18 @@ running on the machine, against the aim of 20 minutes.
 
 Known weaknesses:
 
-- The DRC deck ran on the windows that the command drew on the release
-  layouts: in the partition 100 of its 196 windows over nine seeds (the
-  default and 2 to 9), at the top 465 of its 952 windows over five (the
-  default and 2 to 5), all clean. The others were not checked.
+- The DRC deck ran on the windows that the command drew: in the partition
+  100 of its 196 windows over nine seeds (the default and 2 to 9, run r16,
+  on the layout that release 1.1 keeps), at the top 191 of its 952 windows
+  (the default seed, run r17), all clean. The top's other seeds of run r16
+  were drawn on release 1.0's layout only. The others were not checked.
+- The planned top clock (plan, section 3.4) has five open findings of its
+  review (design review, DR-29 to DR-31, DR-33 and DR-34): the chain's
+  stopping rule accepts a lead one stage wide, the keep-out makes the south
+  row of partitions 8 ps later than the north, the balancing runs move
+  arrivals by up to 9 ps after the lead is set, the ECO's 30 ps output-port
+  hold margin was set by trial, and the flat check times hold at FF only.
+  The port clock and flat timing checks judge the layout as built.
 - The clock tree builder's result moves far with small changes of its input
   (run r14): a 30 ps skew limit in the partition adds a level of buffers
   below the window's entry gates and a third to the free-running tree.
@@ -137,7 +155,7 @@ Known weaknesses:
   ungated, so only the runs from registers at zero catch it, and in four
   states the entry gate without its reset term passes.
 - Mutants that survive within the bars have no test. In the partition
-  (run r16): the write-back's first flag, an admission case and two window
+  (runs r16 and r17): the write-back's first flag, an admission case and two window
   reference terms change only when an entry retires or the readies fall at
   the window threshold, which the specification leaves free; the re-read
   flag in the sweep's blocked status and the lost reset of upd_ready change
