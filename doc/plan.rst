@@ -543,8 +543,11 @@ north edge, whose cells draw from the rail's ends, so clock buffers that
 the builder places on a row along a placement blockage's edge move one row
 away before the branch and the chain are built.
 
-Hold between the two branches is timed across both levels by the flat
-timing check at FF, where the crossing paths have +49.4 ps of hold in both
+Setup and hold between the branches and between the builder's groups are
+timed first on the placed database, where the repair stage after the clock
+tree reads the slow and fast corners together, then on the routed one by
+the ECO stage and the sign-off. Hold between the two branches is timed
+across both levels by the flat timing check at FF, where the crossing paths have +49.4 ps of hold in both
 modes; at SS the top's sign-off times them through the partitions' timing
 views. In the flat design the port delays count from the mean clock
 arrival of every register, and at FF the partitions' registers move that

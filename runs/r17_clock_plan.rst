@@ -79,7 +79,11 @@ M: L with clock buffers off the keep-out's edge (1.1)       route  16.87%   40.7
 ==========================================================  =====  =======  =======  ========  ==============  ============================
 
 E1 and X2 were the first trials of this run; their top and partition
-figures were taken from their own routed layouts. Layout M's figures are
+figures were taken from their own routed layouts. The partition's insertion
+delay is release 1.0's (279 to 308 ps at SS at the port registers) in every
+trial that left the partition's tree alone (E and F to M), and in A, B and
+C, which kept the builder's arrivals; D raised it by 55 ps, and E1 and X2
+did not measure it. Layout M's figures are
 the power check's own (section 4); the others are from the short sessions
 of section 1.
 
@@ -120,6 +124,13 @@ the keep-out cuts, so that row draws from the rail's ends: 10.9 mV there,
 against 2.5 mV a row higher. Clock buffers on such a row now move one row
 away before the branch and the chain are built (layout M), and the drop is
 1.01% on VSS and 0.80% on VDD (release 1.0: 1.03% and 0.77%).
+
+The change of release 1.1 removes power outright: the top's free-running
+tree lost 0.046 mW, which runs at every load, and nothing moved behind a
+gate (the gated groups, up to thirteen levels deep at the top, are built
+as before). The power check's totals fell by 0.045, 0.059 and 0.096 mW at
+idle, quarter and full load; full load also lost power in the hold buffers
+and sizes that the repair and ECO stages chose on the new tree.
 
 What limits the ratios now is the distribution itself. The four
 partitions' free trees (0.589 mW) and the top's (0.444 mW) run in every
