@@ -129,8 +129,9 @@ The change of release 1.1 removes power outright: the top's free-running
 tree lost 0.046 mW, which runs at every load, and nothing moved behind a
 gate (the gated groups, up to thirteen levels deep at the top, are built
 as before). The power check's totals fell by 0.045, 0.059 and 0.096 mW at
-idle, quarter and full load; full load also lost power in the hold buffers
-and sizes that the repair and ECO stages chose on the new tree.
+idle, quarter and full load. At full load the top's clock network fell by
+0.046 mW and its logic by 0.048 mW, the second from the repair and ECO
+stages' different choices on the new tree, which were not traced further.
 
 What limits the ratios now is the distribution itself. The four
 partitions' free trees (0.589 mW) and the top's (0.444 mW) run in every
