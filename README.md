@@ -69,7 +69,7 @@ are at SS with 5% OCV and extracted parasitics (setup) and at FF (hold).
 | Static IR drop | 3% per rail: partition <= 0.6%, top <= 1.8% | partition 0.39%, top 1.01% (VSS; VDD 0.80%) | r17 |
 | Partition clock | port budgets of 50 ps | insertion 279 to 308 ps at SS, port register skew 28.9 ps; top to partition 37.5 ps flat at SS, 27.9 ps at FF | r17, own check |
 | Idle and quarter-load power | <= 15% and <= 40% of full load | idle 16.9%, quarter 40.7% (2.77, 6.68 and 16.39 mW, standard cells, TT) (open) | r17, own check |
-| DRC, LVS | clean | LVS clean at both levels; DRC clean on every window drawn: partition 100 of 196 windows over nine seeds (run r16, on the same layout), top 191 of 952 | r16, r17 |
+| DRC, LVS | clean | LVS clean at both levels; DRC clean on every window drawn: partition 100 of 196 windows over nine seeds (run r16, on the same layout), top 468 of 952 over five | r16, r17 |
 | Mutants caught | 85% of 30, 70% of 20 | partition 27 of 30, 14 of 20; top 28 of 30, 17 of 20 | r17 |
 | RTL coverage | 90% lines and branches | partition 100% and 100%, top 99.6% and 99.8% | r17 |
 
@@ -126,9 +126,9 @@ Known weaknesses:
 
 - The DRC deck ran on the windows that the command drew: in the partition
   100 of its 196 windows over nine seeds (the default and 2 to 9, run r16,
-  on the layout that release 1.1 keeps), at the top 191 of its 952 windows
-  (the default seed, run r17), all clean. The top's other seeds of run r16
-  were drawn on release 1.0's layout only. The others were not checked.
+  on the layout that release 1.1 keeps), at the top 468 of its 952 windows
+  over five seeds (the default and 2 to 5, run r17), all clean. The others
+  were not checked.
 - The planned top clock (plan, section 3.4) has five open findings of its
   review (design review, DR-29 to DR-31, DR-33 and DR-34): the chain's
   stopping rule accepts a lead one stage wide, the keep-out makes the south
