@@ -202,15 +202,14 @@ and the worst port skew, top to partition, 10.6 ps lower. The power check on the
 5. Not run or not checked
 =========================
 
-The port clock check has no figure at placement or global route. The
-partition trials (A to D, X2) were not routed where their power at the
-clock tree stage already exceeded release 1.0's, and E1's top free tree
-was not measured. The flat timing check times hold at FF only, so the paths
+The port clock check has no figure at placement or global route. Trials A
+to D were not routed, since their power at the clock tree stage already
+exceeded release 1.0's, and E1's top free tree was not measured. The flat timing check times hold at FF only, so the paths
 from the partitions into the top at SS are timed by the top's sign-off
 through the partitions' timing views (design review, DR-34). The DRC deck
 drew 468 of the top's 952 windows on the release 1.1 layout, all clean,
 over five seeds (the default and 2 to 5, each a ``signoff run --only drc
 --seed N`` in its own folder, 20 to 23 minutes at five threads), counted by
-each window's clip in the GDS that the command writes. The partition's layout is release 1.0's, so
-its 100 windows of run r16 stand. The review of the plan (design review,
+each window's clip in the GDS that the command writes. The partition's
+layout is release 1.0's, so its 100 windows of run r16 stand. The review of the plan (design review,
 section 8) left DR-29 to DR-31, DR-33 and DR-34 open.
