@@ -10,21 +10,6 @@
 # placed buffers, and the builder's tree through a chain whose length sets
 # the lead.
 
-proc block_clock_net {name} {
-  set net [odb::dbNet_create [ord::get_db_block] $name]
-  $net setSigType CLOCK
-  return $net
-}
-
-proc block_clock_buffer {master name location input output} {
-  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
-  $inst setLocation {*}$location
-  $inst setPlacementStatus PLACED
-  [$inst findITerm A] connect $input
-  [$inst findITerm Y] connect $output
-  return $inst
-}
-
 proc block_clock_centre {items} {
   set sum_x 0
   set sum_y 0
@@ -33,6 +18,13 @@ proc block_clock_centre {items} {
     incr sum_y [lindex $item 1]
   }
   list [expr {$sum_x / [llength $items]}] [expr {$sum_y / [llength $items]}]
+}
+
+# A point moved inside the core, with room for a buffer
+proc block_clock_inside {point} {
+  set core [[ord::get_db_block] getCoreArea]
+  list [expr {min(max([lindex $point 0], [$core xMin] + [dbu 1.0]), [$core xMax] - [dbu 4.0])}] \
+       [expr {min(max([lindex $point 1], [$core yMin] + [dbu 1.0]), [$core yMax] - [dbu 1.0])}]
 }
 
 # ----------------------------------------------------------------------------
@@ -62,10 +54,8 @@ proc block_clock_attach {} {
   set port  [$block findBTerm core_clk]
   set port_net [$port getNet]
   set box  [[lindex [$port getBPins] 0] getBBox]
-  set core [$block getCoreArea]
-  set entry [list \
-    [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + [dbu 1.0]), [$core xMax] - [dbu 4.0])}] \
-    [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + [dbu 1.0]), [$core yMax] - [dbu 1.0])}]]
+  set entry [block_clock_inside [list [expr {([$box xMin] + [$box xMax]) / 2}] \
+                                      [expr {([$box yMin] + [$box yMax]) / 2}]]]
 
   # Entry buffer, and the builder's tree behind the first chain stage
   set tree_loads {}
@@ -74,18 +64,18 @@ proc block_clock_attach {} {
       lappend tree_loads $iterm
     }
   }
-  set trunk [block_clock_net clock_trunk]
-  block_clock_buffer $::trunk_buffer clock_entry $entry $port_net $trunk
-  set chain_end [block_clock_net clock_chain_0]
+  set trunk [clock_net_create clock_trunk]
+  clock_buffer_create $::trunk_buffer clock_entry $entry $port_net $trunk
+  set chain_end [clock_net_create clock_chain_0]
   foreach iterm $tree_loads {
     $iterm disconnect
     $iterm connect $chain_end
   }
-  block_clock_buffer $::chain_buffer clock_chain_buf_0 $entry $trunk $chain_end
+  clock_buffer_create $::chain_buffer clock_chain_buf_0 $entry $trunk $chain_end
 
   # Rows of pins, within block_row of one another
-  set blocks [block_clock_net clock_blocks]
-  set tap [block_clock_buffer $::tap_buffer clock_blocks_tap $entry $trunk $blocks]
+  set blocks [clock_net_create clock_blocks]
+  set tap [clock_buffer_create $::tap_buffer clock_blocks_tap $entry $trunk $blocks]
   set rows {}
   foreach iterm $::block_pins {
     set box [$iterm getBBox]
@@ -112,11 +102,9 @@ proc block_clock_attach {} {
   # A relay at the centre of each row
   set index 0
   foreach row $rows {
-    lassign [block_clock_centre $row] x y
-    set location [list [expr {min(max($x, [$core xMin] + [dbu 1.0]), [$core xMax] - [dbu 4.0])}] \
-                       [expr {min(max($y, [$core yMin] + [dbu 1.0]), [$core yMax] - [dbu 1.0])}]]
-    set net [block_clock_net clock_blocks_row$index]
-    block_clock_buffer $::block_relay clock_blocks_row${index}_buf $location $blocks $net
+    set location [block_clock_inside [block_clock_centre $row]]
+    set net [clock_net_create clock_blocks_row$index]
+    clock_buffer_create $::block_relay clock_blocks_row${index}_buf $location $blocks $net
     foreach item $row {
       [lindex $item 2] connect $net
     }
@@ -151,12 +139,12 @@ proc block_clock_attach {} {
     if {$lead + $::chain_step / 2.0 >= $::block_lead} {
       break
     }
-    set next [block_clock_net clock_chain_$stages]
+    set next [clock_net_create clock_chain_$stages]
     foreach iterm $tree_loads {
       $iterm disconnect
       $iterm connect $next
     }
-    block_clock_buffer $::chain_buffer clock_chain_buf_$stages $entry $chain_end $next
+    clock_buffer_create $::chain_buffer clock_chain_buf_$stages $entry $chain_end $next
     set chain_end $next
     incr stages
   }

@@ -99,13 +99,8 @@ foreach run $lean_runs_found {
       break
     }
     [$last findITerm A] disconnect
-    set next [odb::dbNet_create $lean_block clock_lean_${lean_index}_$stages]
-    $next setSigType CLOCK
-    set stage [odb::dbInst_create $lean_block [[ord::get_db] findMaster $lean_buffer] clock_lean_${lean_index}_${stages}_buf]
-    $stage setLocation {*}$location
-    $stage setPlacementStatus PLACED
-    [$stage findITerm A] connect $net
-    [$stage findITerm Y] connect $next
+    set next [clock_net_create clock_lean_${lean_index}_$stages]
+    clock_buffer_create $lean_buffer clock_lean_${lean_index}_${stages}_buf $location $net $next
     [$last findITerm A] connect $next
     set net $next
     incr stages

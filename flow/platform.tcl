@@ -110,6 +110,23 @@ proc save_stage {stage} {
   write_def $build_dir/$stage.def
 }
 
+# A clock net, and a buffer placed at a location between two nets, for the
+# clock tree stage's own branches
+proc clock_net_create {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+proc clock_buffer_create {master name location input output} {
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+  $inst setLocation {*}$location
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  return $inst
+}
+
 proc dbu {microns} {
   return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
 }

@@ -72,8 +72,9 @@ set scan_chains {
 # chain of BUFx8 in front of the builder's tree until the top's registers
 # lead the pins by block_lead at placement. BUFx8 stages keep the lead's
 # ratio between the slow and fast corners close to the partitions' own, so
-# that the port registers meet at both. Runs of balancing buffers on the
-# free-running clock become BUFx2 stages (flow/lean_clock.tcl).
+# that the top-to-partition port skew stays under 50 ps at both. Runs of
+# balancing buffers on the free-running clock become BUFx2 stages
+# (flow/lean_clock.tcl).
 set block_lead      334
 set trunk_buffer    BUFx12_ASAP7_75t_L
 set chain_buffer    BUFx8_ASAP7_75t_L
