@@ -40,6 +40,8 @@ r15    fvt_top    whole sign-off (PASS)         +42.8    0       +5.5    0      
 r16    fvt_part   release 1.0 sign-off (PASS)   +37.7    0       +16.3   0           0      9,889
 r16    fvt_top    release 1.0 sign-off (PASS)   +43.5    0       +13.9   0           0      75,164
 r17    both       placed and routed (14 trials) n/a      n/a     n/a     n/a         n/a    n/a
+r17    fvt_part   sign-off of layout L (PASS)   +37.7    0       +16.3   0           0      9,889
+r17    fvt_top    sign-off of L (drop 1.56%)    +53.0    0       +14.1   0           0      n/a
 r17    fvt_part   release 1.1 sign-off (PASS)   +37.7    0       +16.3   0           0      9,889
 r17    fvt_top    release 1.1 sign-off (PASS)   +46.6    0       +14.4   0           0      75,142
 =====  =========  ============================  =======  ======  ======  ==========  =====  ==========

@@ -117,13 +117,24 @@ than the partitions' trees, so a lead that met one corner missed the other
 midway between the rows (L) meet both, with the output ports' hold
 repaired against a reference 30 ps later (64 hold buffers at the top).
 
-The first whole sign-off of layout L passed at both levels, but the top's
-static drop on VSS rose from 1.03% to 1.56%. The builder had put a BUFx8
-leaf (15 uW) on the row along the monitor keep-out's north edge, whose rail
+The first whole sign-off of layout L passed at both levels (top setup
++53.0 ps, hold +14.1 ps), but the top's static drop on VSS rose from 1.03%
+to 1.56%::
+
+  ir        drop/VDD    0.76729 % (at most 1.8), 5.37 mV at clkbuf_0__06233_ (150.444, 261.09)
+  ir        drop/VSS    1.555 % (at most 1.8), 10.9 mV at clkbuf_leaf_1_core_clk (176.31, 124.74)
+
+The builder had put a BUFx8 leaf (15 uW) on the row along the monitor keep-out's north edge, whose rail
 the keep-out cuts, so that row draws from the rail's ends: 10.9 mV there,
 against 2.5 mV a row higher. Clock buffers on such a row now move one row
 away before the branch and the chain are built (layout M), and the drop is
-1.01% on VSS and 0.80% on VDD (release 1.0: 1.03% and 0.77%).
+1.01% on VSS and 0.80% on VDD (release 1.0: 1.03% and 0.77%)::
+
+  ir        drop/VDD    0.802 % (at most 1.8), 5.61 mV at clkbuf_0__06233_ (150.444, 261.09)
+  ir        drop/VSS    1.011 % (at most 1.8), 7.08 mV at clkbuf_0__06215_ (162.378, 273.78)
+
+The grid itself is not mended: the row's other cells (about 8 uW at full
+load) still hang from the cut rail.
 
 The change of release 1.1 removes power outright: the top's free-running
 tree lost 0.046 mW, which runs at every load, and nothing moved behind a
@@ -198,6 +209,10 @@ and the worst port skew, top to partition, 10.6 ps lower. The power check on the
   FAIL quarter/full: 40.7% (6.679 of 16.392 mW), limit 40%
   NOTE quarter_updates/full: 66.0% (10.815 of 16.392 mW), not judged,
        250 descriptors and 500 updates a thousand cycles
+
+Commit ``b62ea0c``, after the release, gives the clock scripts one helper
+for their nets and buffers; both levels laid out from it on the release
+build give final DEFs byte-identical to release 1.1's.
 
 5. Not run or not checked
 =========================

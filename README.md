@@ -51,7 +51,10 @@ power ratios and the findings of the review of the clock gating changes
 (design review, section 7), each change citing the power check's report or
 the review in its commit.
 
-The figures below come from run r17 on the layouts of release 1.1. Slacks
+The figures below come from run r17 on the layouts of release 1.1. Later
+commits change documents and, in `b62ea0c`, share two helpers between the
+clock scripts; both levels laid out from that commit give DEFs
+byte-identical to release 1.1's. Slacks
 are at SS with 5% OCV and extracted parasitics (setup) and at FF (hold).
 
 | Target | Specification | Measured | Run |
@@ -136,6 +139,15 @@ Known weaknesses:
   arrivals by up to 9 ps after the lead is set, the ECO's 30 ps output-port
   hold margin was set by trial, and the flat check times hold at FF only.
   The port clock and flat timing checks judge the layout as built.
+- The monitor keep-out cuts the supply rail of the row along its north
+  edge, so that row's cells draw from the rail's ends. The clock tree stage
+  keeps clock buffers off that row, which brought the top's drop back to
+  1.01%, but the grid itself is not mended and the row's other cells
+  (about 8 uW at full load) still hang from the cut rail.
+- The ECO stage's 30 ps output-port hold margin stands in for the flat
+  design's later clock reference, which the top's own sessions cannot see.
+  It is a repair margin, not a constraint, and the flat timing check judges
+  what it leaves (DR-33).
 - The clock tree builder's result moves far with small changes of its input
   (run r14): a 30 ps skew limit in the partition adds a level of buffers
   below the window's entry gates and a third to the free-running tree.
