@@ -124,8 +124,9 @@ to 1.56%::
   ir        drop/VDD    0.76729 % (at most 1.8), 5.37 mV at clkbuf_0__06233_ (150.444, 261.09)
   ir        drop/VSS    1.555 % (at most 1.8), 10.9 mV at clkbuf_leaf_1_core_clk (176.31, 124.74)
 
-The builder had put a BUFx8 leaf (15 uW) on the row along the monitor keep-out's north edge, whose rail
-the keep-out cuts, so that row draws from the rail's ends: 10.9 mV there,
+The builder had put a BUFx8 leaf (15 uW) on the row along the monitor
+keep-out's north edge, whose rail the keep-out cuts, so that row draws from
+the rail's ends: 10.9 mV there,
 against 2.5 mV a row higher. Clock buffers on such a row now move one row
 away before the branch and the chain are built (layout M), and the drop is
 1.01% on VSS and 0.80% on VDD (release 1.0: 1.03% and 0.77%)::
