@@ -32,8 +32,8 @@ proc block_clock_inside {point} {
 # ----------------------------------------------------------------------------
 proc block_clock_detach {} {
   set ::block_pins {}
-  foreach iterm [[[[ord::get_db_block] findBTerm core_clk] getNet] getITerms] {
-    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] eq $::partition_master} {
+  foreach iterm [net_loads [[[ord::get_db_block] findBTerm core_clk] getNet]] {
+    if {[[[$iterm getInst] getMaster] getName] eq $::partition_master} {
       lappend ::block_pins $iterm
     }
   }
@@ -53,17 +53,10 @@ proc block_clock_attach {} {
   set block [ord::get_db_block]
   set port  [$block findBTerm core_clk]
   set port_net [$port getNet]
-  set box  [[lindex [$port getBPins] 0] getBBox]
-  set entry [block_clock_inside [list [expr {([$box xMin] + [$box xMax]) / 2}] \
-                                      [expr {([$box yMin] + [$box yMax]) / 2}]]]
+  set entry [block_clock_inside [center [lindex [$port getBPins] 0]]]
 
   # Entry buffer, and the builder's tree behind the first chain stage
-  set tree_loads {}
-  foreach iterm [$port_net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend tree_loads $iterm
-    }
-  }
+  set tree_loads [net_loads $port_net]
   set trunk [clock_net_create clock_trunk]
   clock_buffer_create $::trunk_buffer clock_entry $entry $port_net $trunk
   set chain_end [clock_net_create clock_chain_0]
@@ -78,9 +71,7 @@ proc block_clock_attach {} {
   set tap [clock_buffer_create $::tap_buffer clock_blocks_tap $entry $trunk $blocks]
   set rows {}
   foreach iterm $::block_pins {
-    set box [$iterm getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    lassign [center $iterm] x y
     set index [lsearch -exact [lmap row $rows {
       expr {abs([lindex $row 0 1] - $y) <= [dbu $::block_row]}
     }] 1]

@@ -9,11 +9,6 @@ open_stage 8_scan_stitch
 set_routing_layers -signal $signal_layers
 set block [ord::get_db_block]
 
-proc center {inst} {
-  set box [$inst getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -53,13 +48,11 @@ foreach group $root_gates {
   set sum_x 0
   set sum_y 0
   set count 0
-  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-      lassign [center [$iterm getInst]] x y
-      incr sum_x $x
-      incr sum_y $y
-      incr count
-    }
+  foreach iterm [net_loads [[$gate findITerm GCLK] getNet]] {
+    lassign [center [$iterm getInst]] x y
+    incr sum_x $x
+    incr sum_y $y
+    incr count
   }
   set x [expr {$sum_x / $count - [[$gate getMaster] getWidth] / 2}]
   set y [expr {$sum_y / $count}]

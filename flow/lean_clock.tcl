@@ -14,12 +14,7 @@ proc lean_single_load {inst} {
   if {$net eq "NULL"} {
     return NULL
   }
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
-    }
-  }
+  set loads [net_loads $net]
   if {[llength $loads] != 1 || [llength [$net getBTerms]] > 0} {
     return NULL
   }
@@ -34,10 +29,7 @@ proc lean_single_load {inst} {
 # alone; the last drives the branch
 proc lean_runs {net} {
   set runs {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
+  foreach iterm [net_loads $net] {
     set inst [$iterm getInst]
     if {![string match BUF* [[$inst getMaster] getName]]} {
       continue

@@ -110,6 +110,23 @@ proc save_stage {stage} {
   write_def $build_dir/$stage.def
 }
 
+# Centre of a cell, pin or port shape
+proc center {object} {
+  set box [$object getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Input pins on a net
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
 # A clock net, and a buffer placed at a location between two nets, for the
 # clock tree stage's own branches
 proc clock_net_create {name} {
