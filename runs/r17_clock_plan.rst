@@ -212,8 +212,9 @@ and the worst port skew, top to partition, 10.6 ps lower. The power check on the
        250 descriptors and 500 updates a thousand cycles
 
 Commit ``b62ea0c``, after the release, gives the clock scripts one helper
-for their nets and buffers; both levels laid out from it on the release
-build give final DEFs byte-identical to release 1.1's.
+for their nets and buffers, and commit ``64aac2e`` shares the pin centres
+and net loads; both levels laid out from each of them give final DEFs
+byte-identical to release 1.1's.
 
 5. Not run or not checked
 =========================

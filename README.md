@@ -52,9 +52,12 @@ power ratios and the findings of the review of the clock gating changes
 the review in its commit.
 
 The figures below come from run r17 on the layouts of release 1.1. Later
-commits change documents and, in `b62ea0c`, share two helpers between the
-clock scripts; both levels laid out from that commit give DEFs
-byte-identical to release 1.1's. Slacks
+commits change documents and, in `b62ea0c` and `64aac2e`, share helpers
+between the clock scripts; both levels laid out from each of those commits
+give DEFs byte-identical to release 1.1's. The top's picture above is
+release 1.1's routed layout (run r17); the partition's,
+[doc/images/fvt_part.png](doc/images/fvt_part.png), is its routed layout
+of run r16, which release 1.1 keeps unchanged. Slacks
 are at SS with 5% OCV and extracted parasitics (setup) and at FF (hold).
 
 | Target | Specification | Measured | Run |
