@@ -124,8 +124,8 @@ tree and gives each consumer its budget; run r17 gives the clock
 distributions tried and what limits the ratios now: the free-running trees
 of both levels, 1.03 mW at every load.
 
-CI (`.ci/run`) passed on a clean clone of commit `b62ea0c` (release 1.1
-with the clock scripts' shared helpers) with an empty HOME in 624 s, with
+CI (`.ci/run`) passed on a clean clone of commit `312403e` (release 1.1
+with the clock scripts' shared helpers) with an empty HOME in 669 s, with
 nothing else running on the machine, against the aim of 20 minutes.
 
 Known weaknesses:
