@@ -47,14 +47,19 @@ def is_repeater(master):
     return re.match(r"(BUF|INV|HB)", master) is not None
 
 
-def clock_trees(cells, clock_port):
-    """Tree of every clock cell and sink, from the clock port."""
+def clock_loads(cells):
+    """Cells and pins on each net that a clock could drive."""
     loads = collections.defaultdict(list)
     for name, (master, pins) in cells.items():
         for pin, net in pins.items():
             if pin in CLOCK_IN and net:
                 loads[net].append((name, pin))
+    return loads
 
+
+def clock_trees(cells, clock_port):
+    """Tree of every clock cell and sink, from the clock port."""
+    loads = clock_loads(cells)
     tree = {}
     balancing = set()
     depth = {}
@@ -95,6 +100,75 @@ def group_label(group):
     return group.split(".")[0]
 
 
+def read_results(run, folder):
+    """Classes of cells.tsv and the entries of instances.json of one run."""
+    kinds = {}
+    try:
+        lines = open(f"{folder}/power/cells.tsv").readlines()
+        entries = json.load(open(f"{folder}/power/instances.json"))
+    except OSError as error:
+        fail(f"{run}: {error.filename} cannot be read")
+    except ValueError as error:
+        fail(f"{run}: instances.json does not parse ({error})")
+    for line in lines:
+        fields = line.rstrip("\n").split("\t")
+        if len(fields) != 4:
+            fail(f"{run}: unparsed line in cells.tsv: {line.strip()}")
+        kinds[fields[0]] = fields[2]
+    return kinds, entries
+
+
+def consumers(run, folder, trees, copies, partition, top):
+    """Level, local name, entry and consumer of every standard cell of a run."""
+    kinds, entries = read_results(run, folder)
+    for entry in entries:
+        name, power = entry["name"].replace("\\", ""), entry["total"] * 1e3
+        if name in kinds and kinds[name] == "macro":
+            continue
+        copy, _, local = name.partition("/")
+        if copy in copies:
+            level = partition
+        else:
+            local, level = name, top
+        cells, tree, balancing, _ = trees[level]
+        if local not in cells:
+            if kinds.get(name) in ("combinational", None) and power == 0.0:
+                continue
+            fail(f"{run}: {name} not in the {level} netlist")
+        master = cells[local][0]
+        kind = kinds.get(name)
+        if kind is None:
+            fail(f"{run}: {name} has no class in cells.tsv")
+        if local in tree and (is_repeater(master) or is_gate(master)):
+            group = group_label(tree[local])
+            part = "clock, balancing buffers" if local in balancing else f"clock, {group}"
+        elif kind == "register":
+            group = group_label(tree.get(local, "unclocked"))
+            part = f"registers, {group}"
+        elif kind == "clock":
+            part = "clock, other"
+        else:
+            part = "logic"
+        yield level, local, entry, part
+
+
+def read_levels(items, clock, partition, top):
+    """Netlist and clock tree of each level, and the partition's copies."""
+    netlists = dict(item.split("=", 1) for item in items)
+    trees = {}
+    for level, path in netlists.items():
+        cells = read_netlist(path)
+        trees[level] = (cells,) + clock_trees(cells, clock)
+        tree = trees[level][1]
+        sinks = sum(1 for name in tree if not is_repeater(cells[name][0]) and not is_gate(cells[name][0]))
+        if sinks == 0:
+            fail(f"{level}: no clock sinks found from {clock}")
+
+    top_cells = trees[top][0]
+    copies = [name for name, (master, _) in top_cells.items() if master == partition]
+    return trees, copies
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", action="append", required=True, metavar="LEVEL=FILE")
@@ -105,60 +179,17 @@ def main():
     parser.add_argument("--json", help="write the table as JSON too")
     args = parser.parse_args()
 
-    netlists = dict(item.split("=", 1) for item in args.netlist)
-    trees = {}
-    for level, path in netlists.items():
-        cells = read_netlist(path)
-        trees[level] = (cells,) + clock_trees(cells, args.clock)
-        tree = trees[level][1]
-        sinks = sum(1 for name in tree if not is_repeater(cells[name][0]) and not is_gate(cells[name][0]))
-        if sinks == 0:
-            fail(f"{level}: no clock sinks found from {args.clock}")
-
-    top_cells = trees[args.top][0]
-    copies = [name for name, (master, _) in top_cells.items() if master == args.partition]
+    trees, copies = read_levels(args.netlist, args.clock, args.partition, args.top)
 
     result = {}
     for item in args.run:
         run, folder = item.split("=", 1)
-        kinds = {}
-        for line in open(f"{folder}/power/cells.tsv"):
-            fields = line.rstrip("\n").split("\t")
-            if len(fields) != 4:
-                fail(f"{run}: unparsed line in cells.tsv: {line.strip()}")
-            kinds[fields[0]] = fields[2]
         table = collections.defaultdict(float)
         total = 0.0
-        for entry in json.load(open(f"{folder}/power/instances.json")):
-            name, power = entry["name"].replace("\\", ""), entry["total"] * 1e3
-            if name in kinds and kinds[name] == "macro":
-                continue
-            copy, _, local = name.partition("/")
-            if copy in copies:
-                level = args.partition
-            else:
-                local, level = name, args.top
-            cells, tree, balancing, _ = trees[level]
-            if local not in cells:
-                if kinds.get(name) in ("combinational", None) and power == 0.0:
-                    continue
-                fail(f"{run}: {name} not in the {level} netlist")
-            master = cells[local][0]
-            kind = kinds.get(name)
-            if kind is None:
-                fail(f"{run}: {name} has no class in cells.tsv")
+        for level, _, entry, part in consumers(run, folder, trees, copies, args.partition, args.top):
+            power = entry["total"] * 1e3
             total += power
-            if local in tree and (is_repeater(master) or is_gate(master)):
-                group = group_label(tree[local])
-                part = "clock, balancing buffers" if local in balancing else f"clock, {group}"
-                table[(level, part)] += power
-            elif kind == "register":
-                group = group_label(tree.get(local, "unclocked"))
-                table[(level, f"registers, {group}")] += power
-            elif kind == "clock":
-                table[(level, "clock, other")] += power
-            else:
-                table[(level, "logic")] += power
+            table[(level, part)] += power
         result[run] = {"total": total, "rows": {f"{level}|{part}": value for (level, part), value in table.items()}}
 
     runs = [item.split("=", 1)[0] for item in args.run]
