@@ -146,6 +146,10 @@ check-power: $(POWER_RESULTS) check-power-bad
 	  --run idle=$(POWER_DIR)/idle --run quarter=$(POWER_DIR)/quarter --run full=$(POWER_DIR)/$(POWER_FULL) \
 	  --json $(POWER_DIR)/consumers.json > $(POWER_DIR)/consumers.rpt || { cat $(POWER_DIR)/consumers.rpt; exit 1; }; \
 	echo "power consumers by clock tree: $(POWER_DIR)/consumers.rpt"; \
+	$(PYTHON) scripts/power_groups.py --netlist fvt_part=$(FINAL_PART_NETLIST) --netlist fvt_top=$(FINAL_TOP_NETLIST) \
+	  --run idle=$(POWER_DIR)/idle --run quarter=$(POWER_DIR)/quarter --run full=$(POWER_DIR)/$(POWER_FULL) \
+	  --scope $(POWER_SCOPE) > $(POWER_DIR)/groups.rpt || { cat $(POWER_DIR)/groups.rpt; exit 1; }; \
+	echo "power by clock-gate group: $(POWER_DIR)/groups.rpt"; \
 	$(PYTHON) scripts/memory_power.py --part-netlist $(FINAL_PART_NETLIST) --top-netlist $(FINAL_TOP_NETLIST) \
 	  --regfile-gates $(POWER_REGFILE_GATES) $(foreach run,$(POWER_RUNS),--run $(run) $(POWER_DIR)/$(run)/pins.saif) \
 	  > $(POWER_DIR)/memories.rpt || { cat $(POWER_DIR)/memories.rpt; exit 1; }; \
