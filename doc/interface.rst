@@ -444,6 +444,8 @@ done) and one of the cases below holds.
   cycle, whatever holds it: an event slot, a window entry or the bank.
 * A set waits to be read again because its last read found more due ways.
 * The sweep is reading again sets that it has already read in this pass.
+* A set in which the first read of the set found an expired way waits for
+  its full read (section 9.2).
 
 9.2 Sweep
 ---------
@@ -458,6 +460,16 @@ sweep read removes the lowest-numbered due way of its set. An expired entry
 sends an event with evicted = 0, and a tombstone leaves without an event.
 Ways that are not due are left as they are, and a claimed way is checked
 again on the next pass.
+
+A sweep read first examines only the valid bit and the expiry of each way,
+except when it goes back to a set for more due ways. When it finds no valid
+way that has expired, it ends there. When it finds one, the set is read again
+at once, ahead of every other access, and that read removes the
+lowest-numbered way that was due at the first read and is still unclaimed,
+or none when the way has been claimed or refreshed in between. Both reads
+are one sweep read of the set: they hold one event slot and one window
+entry. When CTRL.SWEEP_EN is 0 at the first read, the set is read again when
+the sweep resumes.
 
 Several sweep reads can be in flight, each holding its own event slot and
 window entry. When a read finds more due ways in its set, the sweep goes

@@ -111,7 +111,8 @@ served.
 ====  ============================================================================
 Rank  Access
 ====  ============================================================================
-1     promoted sweep read (section 5.5), or a set read again for more due ways
+1     promoted sweep read (section 5.5), full read of a set that its look found
+      due, or a set read again for more due ways
 2     update read that has waited AGE_LIMIT = 8 cycles
 3     write-back that has waited AGE_LIMIT = 8 cycles
 4     descriptor read
@@ -139,6 +140,25 @@ and one window entry before it is issued, and several sweep reads can be in
 flight. Each removes at most one way, the lowest-numbered one that is due.
 When its set has more due ways, the sweep goes back to that set, up to 8 sets
 behind its position, and reads it again as a promoted access.
+
+Every sweep read starts as a look, except the read of a set that goes back
+for more due ways, which is a full read from the start. The look reads the
+set's row like any other access, but only the valid bits and the expiry
+fields of the four ways are examined, in the sweep group, at P1. Claims are
+not checked. A look that finds no valid expired way ends in the cycle in
+which a full read would leave P3, and gives back its window entry and event
+slot. The window entry is counted in the ready decisions but never loaded,
+and the update lane, the window, the write-back and the events take no part.
+A look that finds an expired way keeps both reservations, and its set waits
+for a full read through the update lane, which goes at rank 1 on the same
+entry and slot and takes the look's tick with it. That read decides as every
+sweep read does, by the look's tick, so it removes the lowest-numbered way
+that was due at the look and is unclaimed at its own P3, or nothing when the
+way has been claimed or refreshed since the look. No look issues while a set
+waits, so at most two sets wait: the first that its look found due and the
+look behind it. With the sweep switched off at the look's P1, the look ends
+as if it had found more due ways, and its set is read again in full when the
+sweep resumes.
 ``upd_ready`` is 0 while fewer unreserved slots are free than the
 reservations that can still arrive plus one, and a sweep read is issued only
 while a slot is left beyond those reservations (section 5.2). An event
@@ -149,8 +169,13 @@ and the last slot always goes to the sweep.
 in which the sweep runs (CTRL.SWEEP_EN = 1 and the clear done) and a
 promoted read of a new set is not issued, whatever holds it (event slot,
 window entry or bank), or a set waits to be read again, or the sweep is
-reading again sets that it already read in this pass. The top holds the tick
-prescaler while any partition raises it.
+reading again sets that it already read in this pass, or a set that its look
+found due waits for its full read. The top holds the tick prescaler while
+any partition raises it. A full read after a look issues in the cycle in
+which the look ends unless a write holds its bank, and then no cycle is
+blocked for it. At SWEEP_INTERVAL 1 a set with an expired way takes two
+reads, so a pass over sets that all hold one is blocked for about half its
+cycles and takes twice as long in cycles, but not in ticks.
 
 1.6 Clock gating
 ----------------
@@ -170,13 +195,17 @@ Group          Enable
 =============  ==================================================================
 desc lane      a descriptor bound for P0, a valid in P1 or P2, and one more edge to
                clear the output valids
-update lane    an update bound for P0, the sweep group's enable, a valid in P1 or
-               P2, and one more edge to clear the output valids
-window         a P0 valid, or any live entry that does not retire at this edge
+update lane    an update bound for P0, a full sweep read waiting or issuing (section
+               1.5), a valid in P1 or P2, and one more edge to clear the output
+               valids
+window         a P0 valid, a full sweep read waiting or issuing while the sweep runs,
+               or any live entry that does not retire at this edge
 write-back     any entry not yet written, or the table clear
 sweep          the interval counter's terminal count or a sweep read in flight
-events         an open event reservation, or an event in the input register or store
-banks          either lane's or the write-back's enable, which bound every SRAM access
+events         a valid in P1 or P2 of the update lane, which alone pushes events, or an
+               event in the input register or store
+banks          either lane's or the write-back's enable, a sweep read due or a set
+               waiting for its full read, which bound every SRAM access
 =============  ==================================================================
 
 The top has six root gates, with the enables below. A descriptor holds a
@@ -220,9 +249,12 @@ partition's counters of window use, event slots and queue depth load only
 when they move.
 
 At idle every root gate is closed except for the sweep's visit once every
-SWEEP_INTERVAL cycles. A sweep read keeps the sweep and lane groups open for
-4 cycles, the window for 5, the events for 3 and the write-back for 2, which
-is what the idle and quarter-load power ratios rest on.
+SWEEP_INTERVAL cycles. A look keeps the sweep group open for 4 cycles and
+the banks for the edge of its read, and the update lane, the window, the
+write-back and the events stay closed. Only a set with an expired way adds a
+full read, which keeps the update lane open for 4 cycles, the window for 5
+and the write-back and the events for 2 or 3. This is what the idle and
+quarter-load power ratios rest on.
 
 1.7 Reset
 ---------
@@ -858,6 +890,15 @@ read again for more due ways and those in which the sweep reads again sets
 that it already read in this pass. At most 2 x SWEEP_INTERVAL unblocked
 cycles therefore separate two reads of new sets, and a pass of 512 sets
 takes at most 1024 x SWEEP_INTERVAL unblocked cycles.
+
+A look that finds a due way does not end the read of its set: the full read
+follows on the look's window entry and event slot, ahead of every other
+access, every cycle in which it waits is blocked, and it decides by the
+look's tick. A way found due at the look is therefore removed as if at the
+look, and the bound below holds with the full reads counted. A look ignores
+claims, so a way claimed or refreshed between the look and the full read is
+left by the full read, as any sweep read leaves a claimed way, and is checked
+again on the next pass.
 
 Blocked cycles do not count, because the tick prescaler holds while any
 partition reports a blocked sweep. The tick advances once every
