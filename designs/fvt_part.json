@@ -17,6 +17,7 @@
     "rtl/fvt_writeback.sv",
     "rtl/fvt_table_clear.sv",
     "rtl/fvt_sweep.sv",
+    "rtl/fvt_sweep_look.sv",
     "rtl/fvt_event_buf.sv",
     "rtl/fvt_admit.sv",
     "rtl/fvt_part.sv"

@@ -20,6 +20,7 @@ module fvt_event_buf
   input  logic               reserve_sweep,
   input  logic               sweep_may_issue,
   input  logic               release_slot,
+  input  logic               push_ahead,
 
   output logic               exp_valid,
   input  logic               exp_ready,
@@ -210,9 +211,10 @@ module fvt_event_buf
   // ---------------------------------------------------------------------------
   // Group work
   // ---------------------------------------------------------------------------
-  // Every event is pushed under a reservation, which is counted until the
-  // cycle after its push, so the data registers need the clock only while a
-  // reservation is open or the store holds events.
-  assign group_active_next = (reserved_next != '0) || push_q || (stored != '0);
+  // Events come only from P3 of the update lane, so the data registers need
+  // the clock only while that lane holds an operation, in the cycle after a
+  // push, and while the store holds events. Reservations of sweep reads that
+  // end without a full read open nothing.
+  assign group_active_next = push_ahead || push_q || (stored != '0);
 
 endmodule

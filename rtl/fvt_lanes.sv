@@ -26,7 +26,10 @@ module fvt_lanes
   input  logic                    sweep_pending,
   input  logic                    sweep_aged,
   input  logic                    sweep_room,
+  input  logic                    sweep_full,
   input  logic [SET_W-1:0]        sweep_set,
+  input  logic                    sweep_tick_held,
+  input  logic [TICK_W-1:0]       sweep_tick,
 
   // Time and configuration, registered at the ports
   input  logic [TICK_W-1:0]       tick,
@@ -116,6 +119,8 @@ module fvt_lanes
 
   logic                    p1_upd_valid;
   logic                    p1_upd_keyed;
+  logic                    p1_upd_tick_held;
+  logic [TICK_W-1:0]       p1_upd_tick;
   logic [IDX_W-1:0]        p1_upd_idx;
   logic [KEY_W-1:0]        p1_upd_key;
   upd_payload_t            p1_upd_payload;
@@ -134,24 +139,30 @@ module fvt_lanes
   logic [IDX_W-1:0]        p2_upd_idx;
   logic [KEY_W-1:0]        p2_upd_key;
 
-  // Update lane choice: an aged sweep first, then a waiting update
+  // Update lane choice: an aged sweep first, then a waiting update. A sweep
+  // read that only looks at its set uses the lane's bank request alone.
   logic             upd_take_sweep;
+  logic             upd_take_full;
+  logic             upd_sweep_look;
   logic             upd_op_valid;
   logic [KEY_W-1:0] upd_op_key;
   logic [3:0]       upd_wait;
 
   assign upd_take_sweep = sweep_pending & sweep_room & (sweep_aged | ~upd_valid);
+  assign upd_take_full  = upd_take_sweep & sweep_full;
+  assign upd_sweep_look = upd_take_sweep & ~sweep_full;
   assign upd_op_valid   = upd_valid | upd_take_sweep;
   assign upd_op_key     = upd_take_sweep ? KEY_W'(sweep_set) : upd_key;
 
   // The update lane matches the update's key, and its set match takes the
-  // sweep's set when the sweep goes, which keeps the choice off the key path
+  // sweep's set when a full read goes, which keeps the choice off the key
+  // path and the window's set compare still during a look
   assign look_keyed[0] = desc_valid;
   assign look_key[0]   = desc_key;
   assign look_set[0]   = desc_key[SET_W-1:0];
   assign look_keyed[1] = upd_valid & ~upd_take_sweep;
   assign look_key[1]   = upd_key;
-  assign look_set[1]   = upd_op_key[SET_W-1:0];
+  assign look_set[1]   = upd_take_full ? sweep_set : upd_key[SET_W-1:0];
 
   // Window hit index; at most one keyed owner holds a flow
   function automatic logic [IDX_W-1:0] encode_match(input logic [WINDOW_DEPTH-1:0] match);
@@ -259,7 +270,7 @@ module fvt_lanes
 
   assign alloc_en[0]  = desc_advance;
   assign alloc_key[0] = desc_key;
-  assign alloc_en[1]  = upd_advance;
+  assign alloc_en[1]  = upd_advance & ~upd_sweep_look;
   assign alloc_key[1] = upd_op_key;
 
   // Update wait count for the age rule, cleared when the update leaves
@@ -288,7 +299,7 @@ module fvt_lanes
     if (!rst_n) begin
       p1_upd_valid <= 1'b0;
     end else begin
-      p1_upd_valid <= upd_advance;
+      p1_upd_valid <= upd_advance & ~upd_sweep_look;
     end
   end
 
@@ -306,7 +317,7 @@ module fvt_lanes
   end
 
   always_ff @(posedge upd_clk) begin
-    if (upd_advance) begin
+    if (upd_advance && !upd_sweep_look) begin
       p1_upd_keyed          <= ~upd_take_sweep;
       p1_upd_idx            <= alloc_idx[1];
       p1_upd_key            <= upd_op_key;
@@ -317,6 +328,13 @@ module fvt_lanes
       p1_upd_from_last_upd  <= upd_hit_p1_upd & ~upd_hit_pair;
       p1_upd_from_last_desc <= upd_hit_p1_desc & ~upd_hit_p1_upd & ~upd_hit_pair;
       p1_upd_set_eq         <= look_set_eq[1];
+      p1_upd_tick_held      <= upd_take_full & sweep_tick_held;
+    end
+  end
+
+  always_ff @(posedge upd_clk) begin
+    if (upd_advance && upd_take_full && sweep_tick_held) begin
+      p1_upd_tick <= sweep_tick;
     end
   end
 
@@ -378,9 +396,14 @@ module fvt_lanes
     .way_state (upd_way_state)
   );
 
+  // A full read after a look decides by the look's tick
+  logic [TICK_W-1:0] upd_rank_tick;
+
+  assign upd_rank_tick = p1_upd_tick_held ? p1_upd_tick : tick;
+
   fvt_victim_rank u_update_rank (
     .row          (upd_row_word),
-    .tick         (tick),
+    .tick         (upd_rank_tick),
     .way_ident    (upd_way_ident),
     .invalid      (upd_invalid),
     .tomb_expired (upd_tomb_expired),

@@ -353,12 +353,31 @@ module fvt_part
   logic               sweep_room;
   logic               sweep_window_room;
   logic               sweep_event_room;
+  logic               sweep_full;
   logic               sweep_done;
   logic               sweep_more;
   logic [SET_W-1:0]   sweep_done_set;
+  logic               full_done;
+  logic               full_more;
+  logic [SET_W-1:0]   full_done_set;
+  logic               full_wait;
+  logic               full_wait_next;
+  logic [SET_W-1:0]   full_wait_set;
+  logic [TICK_W-1:0]  full_wait_tick;
+  logic               look_done;
+  logic               look_more;
+  logic [SET_W-1:0]   look_done_set;
+  logic               lane_sweep_pending;
+  logic               lane_sweep_room;
+  logic               lane_sweep_aged;
+  logic               lane_sweep_full;
+  logic [SET_W-1:0]   lane_sweep_set;
+  logic               full_issue;
+  logic               new_issue;
   logic               event_push;
   logic [PEXP_W-1:0]  event_data;
   logic               event_release;
+  logic               full_release;
   logic               desc_busy;
   logic               upd_busy;
   logic               stage_busy;
@@ -367,9 +386,23 @@ module fvt_part
 
   assign sweep_room = sweep_window_room & sweep_event_room;
 
-  // A lane may allocate only with an operation at P0
+  // The update lane takes a waiting full read first, then the sweep's own
+  // read. A full read of a set that a look found due holds the look's window
+  // entry and event slot, so it needs no room and goes ahead of every other
+  // access.
+  assign lane_sweep_pending = sweep_pending | full_wait;
+  assign lane_sweep_room    = sweep_room | full_wait;
+  assign lane_sweep_aged    = sweep_aged | full_wait;
+  assign lane_sweep_full    = sweep_full | full_wait;
+  assign lane_sweep_set     = full_wait ? full_wait_set : sweep_set;
+
+  assign full_issue = sweep_issue & full_wait;
+  assign new_issue  = sweep_issue & ~full_wait;
+
+  // A lane may allocate only with an operation at P0, which for the sweep is
+  // a full read
   assign alloc_offer[0] = req_head_valid;
-  assign alloc_offer[1] = upd_head_valid | sweep_pending;
+  assign alloc_offer[1] = upd_head_valid | (lane_sweep_pending & lane_sweep_full);
 
   // Ways 3 to 0 of a bank, macro B above macro A
   assign bank_row[0] = {mem_rdata[1], mem_rdata[0]};
@@ -389,10 +422,13 @@ module fvt_part
     .upd_valid           (upd_head_valid),
     .upd_key             (upd_head[PUPD_HASH_LSB +: KEY_W]),
     .upd_payload         (upd_head[PUPD_HASH_LSB-1:0]),
-    .sweep_pending       (sweep_pending),
-    .sweep_aged          (sweep_aged),
-    .sweep_room          (sweep_room),
-    .sweep_set           (sweep_set),
+    .sweep_pending       (lane_sweep_pending),
+    .sweep_aged          (lane_sweep_aged),
+    .sweep_room          (lane_sweep_room),
+    .sweep_full          (lane_sweep_full),
+    .sweep_set           (lane_sweep_set),
+    .sweep_tick_held     (full_wait),
+    .sweep_tick          (full_wait_tick),
     .tick                (tick),
     .cfg_idle_timeout    (idle_timeout),
     .cfg_reinspect_bytes (reinspect_bytes),
@@ -443,10 +479,10 @@ module fvt_part
     .rsp_data            (rsp_data),
     .event_push          (event_push),
     .event_data          (event_data),
-    .event_release       (event_release),
-    .sweep_done          (sweep_done),
-    .sweep_more          (sweep_more),
-    .sweep_done_set      (sweep_done_set),
+    .event_release       (full_release),
+    .sweep_done          (full_done),
+    .sweep_more          (full_more),
+    .sweep_done_set      (full_done_set),
     .desc_busy           (desc_busy),
     .upd_busy            (upd_busy),
     .stage_busy          (stage_busy)
@@ -602,11 +638,48 @@ module fvt_part
   // ===========================================================================
   // Sweep and events
   // ===========================================================================
+  logic sweep_read_next;
   logic sweep_group_active_next;
+  logic sweep_full_active_next;
   logic sweep_may_issue;
   logic event_room_next;
 
-  assign sweep_may_issue = sweep_pending & sweep_room;
+  assign sweep_may_issue = sweep_pending & sweep_room & ~full_wait;
+
+  // A read of a new set first looks at the valid and expiry fields of its
+  // row. It holds a window entry and an event slot like a full read and
+  // gives them back when it finds nothing due. A set with a due way is read
+  // again in full, on the same entry and slot, so that the window, the
+  // update lane and the events take part only then. With the sweep switched
+  // off at the look, the set is left to be read again when it resumes.
+  logic sweep_on;
+
+  assign sweep_on = sweep_en & cfg_sweep_en;
+
+  fvt_sweep_look u_sweep_look (
+    .clk            (sweep_clk),
+    .rst_n          (reset_n),
+    .issue          (new_issue & ~sweep_full),
+    .set            (sweep_set),
+    .bank_row       (bank_row),
+    .tick           (tick),
+    .sweep_on       (sweep_on),
+    .done           (look_done),
+    .more           (look_more),
+    .done_set       (look_done_set),
+    .full_issue     (full_issue),
+    .full_wait      (full_wait),
+    .full_wait_next (full_wait_next),
+    .full_set       (full_wait_set),
+    .full_tick      (full_wait_tick)
+  );
+
+  // A look and a full read end in the same cycle after their issue, and one
+  // sweep read issues in a cycle, so they never end together
+  assign sweep_done     = full_done | look_done;
+  assign sweep_more     = look_done ? look_more : full_more;
+  assign sweep_done_set = look_done ? look_done_set : full_done_set;
+  assign event_release  = full_release | look_done;
 
   fvt_sweep u_sweep (
     .clk               (core_clk),
@@ -616,7 +689,8 @@ module fvt_part
     .cfg_sweep_en      (sweep_en),
     .sweep_en_next     (cfg_sweep_en),
     .clear_done        (clear_done),
-    .issue             (sweep_issue),
+    .issue             (new_issue),
+    .full_held         (full_wait & ~full_issue),
     .done              (sweep_done),
     .more              (sweep_more),
     .done_set          (sweep_done_set),
@@ -625,7 +699,10 @@ module fvt_part
     .aging             (sweep_aging),
     .set               (sweep_set),
     .blocked           (stat_sweep_blocked),
-    .group_active_next (sweep_group_active_next)
+    .full              (sweep_full),
+    .read_next         (sweep_read_next),
+    .group_active_next (sweep_group_active_next),
+    .full_active_next  (sweep_full_active_next)
   );
 
   fvt_event_buf #(
@@ -637,9 +714,10 @@ module fvt_part
     .push             (event_push),
     .push_data        (event_data),
     .reserve_update   (upd_push),
-    .reserve_sweep    (sweep_issue),
+    .reserve_sweep    (new_issue),
     .sweep_may_issue  (sweep_may_issue),
     .release_slot     (event_release),
+    .push_ahead       (upd_busy),
     .exp_valid        (exp_valid),
     .exp_ready        (exp_ready),
     .exp_data         (exp_data),
@@ -651,6 +729,11 @@ module fvt_part
   // ===========================================================================
   // Port readies
   // ===========================================================================
+  // A look gives its window entry back as it ends
+  logic [IDX_W:0] admit_retire_count;
+
+  assign admit_retire_count = retire_count + (IDX_W + 1)'(look_done);
+
   fvt_admit #(
     .WINDOW_DEPTH (WINDOW_DEPTH),
     .IDX_W        (IDX_W)
@@ -664,8 +747,8 @@ module fvt_part
     .event_room_next (event_room_next),
     .clear_done      (clear_done),
     .sweep_may_issue (sweep_may_issue),
-    .sweep_issue     (sweep_issue),
-    .retire_count    (retire_count),
+    .sweep_issue     (new_issue),
+    .retire_count    (admit_retire_count),
     .req_ready       (req_ready),
     .upd_ready       (upd_ready),
     .sweep_room      (sweep_window_room),
@@ -677,17 +760,23 @@ module fvt_part
   // ===========================================================================
   // Each enable is a bound taken from registers and port transfers, and can
   // stay on one cycle longer than the group needs. The sweep and event
-  // enables also take the sweep's issue, which follows the bank grant.
+  // enables also take the sweep's issue, which follows the bank grant. A
+  // look needs the sweep group alone, and the banks at its issue.
   logic queued_bound;
+  logic sweep_full_next;
 
   assign queued_bound = req_active_bound | upd_active_bound;
 
+  // A full read waits or issues, up to the edge after its issue
+  assign sweep_full_next = sweep_full_active_next | (sweep_pending & sweep_full) | full_wait_next | full_wait;
+
   assign desc_lane_enable_next = req_active_bound | desc_busy;
-  assign upd_lane_enable_next  = upd_active_bound | sweep_group_active_next | upd_busy;
-  assign window_enable_next    = queued_bound | sweep_group_active_next | any_busy;
+  assign upd_lane_enable_next  = upd_active_bound | sweep_full_next | upd_busy;
+  assign window_enable_next    = queued_bound | sweep_full_next | any_busy;
   assign writeback_enable_next = any_dirty | stage_busy | writeback_busy | clearing_next;
   assign sweep_enable_next     = sweep_group_active_next;
-  assign bank_enable_next      = desc_lane_enable_next | upd_lane_enable_next | writeback_enable_next;
+  assign bank_enable_next      = desc_lane_enable_next | upd_lane_enable_next | writeback_enable_next
+                               | sweep_read_next | full_wait_next;
 
   // ===========================================================================
   // Status

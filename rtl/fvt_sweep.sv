@@ -16,6 +16,7 @@ module fvt_sweep
 
   // Read issue and result
   input  logic              issue,
+  input  logic              full_held,
   input  logic              done,
   input  logic              more,
   input  logic [SET_W-1:0]  done_set,
@@ -25,7 +26,10 @@ module fvt_sweep
   output logic              aging,
   output logic [SET_W-1:0]  set,
   output logic              blocked,
-  output logic              group_active_next
+  output logic              full,
+  output logic              read_next,
+  output logic              group_active_next,
+  output logic              full_active_next
 );
 
   // Reads still in P1 to P3 when a set asks to be read again
@@ -146,11 +150,16 @@ module fvt_sweep
   assign pending = running & (due | again);
   assign aged    = again | overdue;
   assign set     = pointer;
+  assign full    = again;
 
   // A read that is due waits while the sweep is off, and the group with it.
   // The port's value is taken too, since the sweep runs in the edge after
   // the enable is set.
-  assign group_active_next = ((due_next | again_next) & (cfg_sweep_en | sweep_en_next)) | (in_flight_next != 3'd0) | done;
+  assign read_next         = (due_next | again_next) & (cfg_sweep_en | sweep_en_next);
+  assign group_active_next = read_next | (in_flight_next != 3'd0) | done;
+
+  // The lanes and the window take part only in full reads
+  assign full_active_next = again_next & (cfg_sweep_en | sweep_en_next);
 
   // ---------------------------------------------------------------------------
   // Status
@@ -161,7 +170,9 @@ module fvt_sweep
   // set, so at most 2 x cfg_interval unblocked cycles separate two such
   // reads, and a pass of 512 sets takes at most 1024 x cfg_interval. With
   // the tick prescale at 8 x cfg_interval or more and held while blocked,
-  // that is 128 ticks.
+  // that is 128 ticks. A set whose look found a due way and that waits for
+  // its full read counts too, so that the way leaves in no tick time after
+  // the look.
   logic revisit;
 
   assign revisit = pointer != front;
@@ -170,7 +181,7 @@ module fvt_sweep
     if (!rst_n) begin
       blocked <= 1'b0;
     end else begin
-      blocked <= running & ((overdue & ~issue) | again | revisit);
+      blocked <= running & ((overdue & ~issue) | again | revisit | full_held);
     end
   end
 
