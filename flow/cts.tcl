@@ -9,6 +9,34 @@ open_stage 8_scan_stitch
 set_routing_layers -signal $signal_layers
 set block [ord::get_db_block]
 
+proc is_clock_gate {inst} {
+  string match ICG* [[$inst getMaster] getName]
+}
+
+# A clock gate, and the gates below it first, at the centre of the sinks
+# below it; the sum of their centres and their count are returned
+proc centre_gate_tree {gate} {
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [net_loads [[$gate findITerm GCLK] getNet]] {
+    set load [$iterm getInst]
+    if {[is_clock_gate $load]} {
+      lassign [centre_gate_tree $load] x y n
+    } else {
+      lassign [center $load] x y
+      set n 1
+    }
+    incr sum_x $x
+    incr sum_y $y
+    incr count $n
+  }
+  if {$count > 0} {
+    $gate setLocation [expr {$sum_x / $count - [[$gate getMaster] getWidth] / 2}] [expr {$sum_y / $count}]
+  }
+  list $sum_x $sum_y $count
+}
+
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -21,7 +49,7 @@ proc driver_of {net} {
 # ----------------------------------------------------------------------------
 # Root gates
 # ----------------------------------------------------------------------------
-# Each root gate stands at the centre of the sinks it drives, so that its
+# Each root gate stands at the centre of its group's sinks, so that its
 # group's tree starts there, and the register that holds its enable stands
 # beside it. Placement pulls the gates to the clock port and their enable
 # registers to the pipeline valids, which lengthens the gated trees and the
@@ -45,15 +73,12 @@ foreach group $root_gates {
   }
   lappend chain $driver
 
-  set sum_x 0
-  set sum_y 0
-  set count 0
-  foreach iterm [net_loads [[$gate findITerm GCLK] getNet]] {
-    lassign [center [$iterm getInst]] x y
-    incr sum_x $x
-    incr sum_y $y
-    incr count
-  }
+  # The tree builder moves each clock gate below a root gate towards the
+  # sinks below it. The gates are moved there first, and the root gate to
+  # the centre of all its group's sinks, and not to where placement left its
+  # loads, near the clock port, which put two to four trunk buffers in front
+  # of every register of the window.
+  lassign [centre_gate_tree $gate] sum_x sum_y count
   set x [expr {$sum_x / $count - [[$gate getMaster] getWidth] / 2}]
   set y [expr {$sum_y / $count}]
   $gate setLocation $x $y
