@@ -77,6 +77,21 @@ names  = ["test_mode"]
 reason = "the partition holds no reset synchronizer for test_mode to bypass"
 
 # ----------------------------------------------------------------------------
+# Further testbenches
+# ----------------------------------------------------------------------------
+# The sweep's expiry bound at the smallest tick prescale, for both intervals.
+# The bench drives the top, so it brings the top's own RTL.
+[[extra_bench]]
+top       = "fvt_sweep_tb"
+files     = ["rtl/fvt_regfile_64x64.sv", "rtl/fvt_sync.sv", "rtl/fvt_reset_sync.sv", "rtl/fvt_fifo.sv",
+             "rtl/fvt_skid.sv", "rtl/fvt_rf_fifo.sv", "rtl/fvt_desc_in.sv", "rtl/fvt_vrd_return.sv",
+             "rtl/fvt_upd_queue.sv", "rtl/fvt_exp_queue.sv", "rtl/fvt_counters.sv", "rtl/fvt_tick.sv",
+             "rtl/fvt_regs.sv", "rtl/fvt_ahb_slave.sv", "rtl/fvt_top.sv",
+             "tb/macros/fakeram_256x128.v", "tb/macros/fakeregfile_64x64.v", "tb/fvt_sweep_tb.sv"]
+plusargs  = ["+interval=1", "+interval=2"]
+timescale = "1ns/1ps"
+
+# ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
 # Enable duty of one table SRAM in the sustained workload, estimated from the

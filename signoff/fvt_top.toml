@@ -114,6 +114,16 @@ stage  = "layout"
 reason = "scan flops are swapped in and the chains stitched after placement, and the RTL leaves scan_in unread and ties scan_out low"
 
 # ----------------------------------------------------------------------------
+# Further testbenches
+# ----------------------------------------------------------------------------
+# The sweep's expiry bound at the smallest tick prescale, for both intervals
+[[extra_bench]]
+top       = "fvt_sweep_tb"
+files     = ["tb/macros/fakeram_256x128.v", "tb/macros/fakeregfile_64x64.v", "tb/fvt_sweep_tb.sv"]
+plusargs  = ["+interval=1", "+interval=2"]
+timescale = "1ns/1ps"
+
+# ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
 # The update queue writes one update every second cycle and reads it out at
