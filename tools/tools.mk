@@ -239,6 +239,49 @@ bench-faults:
 	exit $$status
 
 # ----------------------------------------------------------------------------
+# Sweep expiry bound at the smallest tick prescale
+# ----------------------------------------------------------------------------
+# One build, kept in the simulator's cache, serves a run at each sweep
+# interval. The bad case sets the bound below the worst delay of the normal
+# run at interval 2 (87 ticks, the smallest bound that passes), so it must
+# fail on a late event.
+SWEEP_DIR       := $(SIM_DIR)/sweep
+SWEEP_TB        := tb/fvt_sweep_tb.sv
+SWEEP_RUNS      := +interval=1 +interval=2
+SWEEP_BAD_ARGS  := +interval=2 +bound_ticks=80
+SWEEP_FILES      = $(RTL_fvt_top) $(SIM_CELLS) $(filter tb/macros/%,$(call design_key,fvt_top,["bench"]["files"])) $(SWEEP_TB)
+SWEEP_COMMAND    = $(SIM) sim -f $(SWEEP_DIR)/bench.f --top fvt_sweep_tb --cache $(SWEEP_DIR)/cache \
+                   $(if $(SIM_SCALE),--timescale $(SIM_SCALE))
+
+.PHONY: bench-sweep
+bench-sweep:
+	@rm -rf $(SWEEP_DIR)
+	@mkdir -p $(SWEEP_DIR)
+	@printf '%s\n' $(SWEEP_FILES) > $(SWEEP_DIR)/bench.f
+	@status=0; \
+	for args in $(SWEEP_RUNS); do \
+	  name=$$(echo $$args | tr -d +); \
+	  start=$$(date +%s); \
+	  $(SWEEP_COMMAND) $$args +period_ns=$(SIM_PERIOD) > $(SWEEP_DIR)/$$name.log 2>&1 || true; \
+	  seconds=$$(( $$(date +%s) - start )); \
+	  if [ "$$(grep -v '^- ' $(SWEEP_DIR)/$$name.log | tail -1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(SWEEP_DIR)/$$name.log; then \
+	    echo "bench sweep $$name: pass ($$seconds s)"; grep '^FIGURE' $(SWEEP_DIR)/$$name.log | sed 's/^/  /'; \
+	  else \
+	    echo "bench sweep $$name: FAIL"; grep -v '^- ' $(SWEEP_DIR)/$$name.log | tail -5; status=1; \
+	  fi; \
+	done; \
+	$(SWEEP_COMMAND) $(SWEEP_BAD_ARGS) +period_ns=$(SIM_PERIOD) > $(SWEEP_DIR)/bad.log 2>&1 || true; \
+	if [ "$$(grep -v '^- ' $(SWEEP_DIR)/bad.log | tail -1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(SWEEP_DIR)/bad.log; then \
+	  echo "bench sweep bad case: FAIL, passed with $(SWEEP_BAD_ARGS)"; status=1; \
+	elif grep -q 'BENCH FAIL .* ticks after its expiry' $(SWEEP_DIR)/bad.log; then \
+	  echo "bench sweep bad case: caught with $(SWEEP_BAD_ARGS), as it must be:"; \
+	  grep -m1 'BENCH FAIL' $(SWEEP_DIR)/bad.log | sed 's/^/  /'; \
+	else \
+	  echo "bench sweep bad case: FAIL, the run failed for another reason:"; grep -v '^- ' $(SWEEP_DIR)/bad.log | tail -5; status=1; \
+	fi; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
 # Testbench in Verilator
 # ----------------------------------------------------------------------------
 # The sign-off's simulator in two states, built once with the checks and the
