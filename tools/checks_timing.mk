@@ -27,30 +27,34 @@ SLVT_LIMIT   := 28
 GATED_TARGET := 90
 
 # ----------------------------------------------------------------------------
-# Flat timing sessions: mode, corner, folder, top constraints, partition
-# parasitics
+# Flat timing sessions: mode, corner, check, folder, top constraints,
+# partition parasitics
 # ----------------------------------------------------------------------------
 # One corner a session, because several corners in one session mix their
-# clock latencies. Setup is judged at the slow corner, hold at the fast one.
+# clock latencies. Setup is judged at the slow corner, hold at both: at the
+# fast corner the partitions' registers are the later side, at the slow one
+# the top's port registers, so the paths out of the partitions have their
+# least hold there.
 flat_session = \
-  mkdir -p $(3); \
-  rm -f $(3)/$(1)_$(2).rpt; \
-  echo "flat timing session $(1) $(2)"; \
+  mkdir -p $(4); \
+  rm -f $(4)/$(1)_$(2)_$(3).rpt; \
+  echo "flat timing session $(1) $(2) $(3)"; \
   FLOW_DIR=$(FLOW_DIR) DESIGN=fvt_top PNR_DIR=$(PNR_DIR)/fvt_top THREADS=$(THREADS) \
-  MODE=$(1) CORNER=$(2) PARTITIONS="$(PARTITION_COPIES)" PART_DESIGN=fvt_part \
+  MODE=$(1) CORNER=$(2) CHECK=$(3) PARTITIONS="$(PARTITION_COPIES)" PART_DESIGN=fvt_part \
   TOP_NETLIST=$(FINAL_TOP_NETLIST) PART_NETLIST=$(FINAL_PART_NETLIST) \
-  TOP_SPEF=$(FINAL_TOP_SPEF) PART_SPEF=$(5) \
-  SDC=$(4) PART_SDC=constraints/fvt_part.$(1).sdc REPORT=$(3)/$(1)_$(2).rpt \
-    $(PNR) scripts/flat_timing.tcl > $(3)/$(1)_$(2).log 2>&1 \
-    || { echo "flat timing FAIL: session $(1) $(2) stopped"; \
-         grep -m 3 -E '^(Error|\[ERROR)' $(3)/$(1)_$(2).log; exit 1; }
+  TOP_SPEF=$(FINAL_TOP_SPEF) PART_SPEF=$(6) \
+  SDC=$(5) PART_SDC=constraints/fvt_part.$(1).sdc REPORT=$(4)/$(1)_$(2)_$(3).rpt \
+    $(PNR) scripts/flat_timing.tcl > $(4)/$(1)_$(2)_$(3).log 2>&1 \
+    || { echo "flat timing FAIL: session $(1) $(2) $(3) stopped"; \
+         grep -m 3 -E '^(Error|\[ERROR)' $(4)/$(1)_$(2)_$(3).log; exit 1; }
 
 FLAT_DIR      := $(CHECK_DIR)/flat
-FLAT_SESSIONS := func_slow func_fast shift_slow shift_fast
+FLAT_SESSIONS := $(foreach mode,func shift,$(mode)_slow_setup $(mode)_slow_hold $(mode)_fast_hold)
+session_word   = $(word $(1),$(subst _, ,$(2)))
 
 .PHONY: $(addprefix flat-session-,$(FLAT_SESSIONS))
 $(addprefix flat-session-,$(FLAT_SESSIONS)): flat-session-%:
-	@$(call flat_session,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(FLAT_DIR),constraints/fvt_top.$(word 1,$(subst _, ,$*)).sdc,$(FINAL_PART_SPEF))
+	@$(call flat_session,$(call session_word,1,$*),$(call session_word,2,$*),$(call session_word,3,$*),$(FLAT_DIR),constraints/fvt_top.$(call session_word,1,$*).sdc,$(FINAL_PART_SPEF))
 
 CHECK_FLAT_TIMING = $(PYTHON) scripts/check_flat_timing.py --partitions $(PARTITION_COPIES) --derate $(OCV_DERATE)
 
@@ -71,10 +75,10 @@ check-flat-timing-bad:
 	@awk '/^\*D_NET/ {nets++} nets > 100 {exit} {print}' $(FINAL_PART_SPEF) > $(FLAT_BAD_DIR)/fvt_part.spef
 	@sed 's/-period 941 /-period 800 /' constraints/fvt_top.func.sdc > $(FLAT_BAD_DIR)/fvt_top.func.sdc
 	@grep -q -- '-period 800 ' $(FLAT_BAD_DIR)/fvt_top.func.sdc
-	@$(call flat_session,func,slow,$(FLAT_BAD_DIR)/annotation,constraints/fvt_top.func.sdc,$(FLAT_BAD_DIR)/fvt_part.spef)
-	@$(call flat_session,func,slow,$(FLAT_BAD_DIR)/slack,$(FLAT_BAD_DIR)/fvt_top.func.sdc,$(FINAL_PART_SPEF))
+	@$(call flat_session,func,slow,setup,$(FLAT_BAD_DIR)/annotation,constraints/fvt_top.func.sdc,$(FLAT_BAD_DIR)/fvt_part.spef)
+	@$(call flat_session,func,slow,setup,$(FLAT_BAD_DIR)/slack,$(FLAT_BAD_DIR)/fvt_top.func.sdc,$(FINAL_PART_SPEF))
 	@for case in annotation slack; do \
-	  if $(CHECK_FLAT_TIMING) $(FLAT_BAD_DIR)/$$case/func_slow.rpt --report $(FLAT_BAD_DIR)/$$case.rpt \
+	  if $(CHECK_FLAT_TIMING) $(FLAT_BAD_DIR)/$$case/func_slow_setup.rpt --report $(FLAT_BAD_DIR)/$$case.rpt \
 	      > $(FLAT_BAD_DIR)/$$case.out 2>&1; then \
 	    echo "check_flat_timing passed the bad $$case case"; exit 1; \
 	  elif ! grep -q "failed: .*$$case" $(FLAT_BAD_DIR)/$$case.out; then \
@@ -107,10 +111,10 @@ CHECK_PORT_CLOCK = $(PYTHON) scripts/check_port_clock.py --limit $(PORT_SKEW_LIM
 # The flat functional sessions give the arrivals at every copy
 .PHONY: check-port-clock
 check-port-clock: check-port-clock-bad port-clock-session-slow port-clock-session-fast \
-                  flat-session-func_slow flat-session-func_fast
+                  flat-session-func_slow_setup flat-session-func_fast_hold
 	@$(CHECK_PORT_CLOCK) --lib slow=$(PART_LIB_slow) --lib fast=$(PART_LIB_fast) \
 	  --partition slow=$(PORT_DIR)/fvt_part_slow.rpt --partition fast=$(PORT_DIR)/fvt_part_fast.rpt \
-	  --flat slow=$(FLAT_DIR)/func_slow.rpt --flat fast=$(FLAT_DIR)/func_fast.rpt \
+	  --flat slow=$(FLAT_DIR)/func_slow_setup.rpt --flat fast=$(FLAT_DIR)/func_fast_hold.rpt \
 	  --report $(CHECK_DIR)/port_clock.rpt
 
 # The bad case is a view that states the plan's first estimate of the
