@@ -130,8 +130,8 @@ def main():
         inside = [item["slack"] for item in session["slacks"]
                   if item["class"] == "within" and item["where"] != "top"]
         if worst is not None and crossing and inside:
-            summary.append("%s %s %+.1f ps (crossing %+.1f, inside %+.1f)" %
-                           (session["mode"], session["check"], worst, min(crossing), min(inside)))
+            summary.append("%s %s %s %+.1f ps (crossing %+.1f, inside %+.1f)" %
+                           (session["mode"], session["corner"], session["check"], worst, min(crossing), min(inside)))
 
     verdict = "FAIL" if failures else "PASS"
     head = "flat timing %s: %s" % (verdict, "; ".join(summary) if summary else "no session judged")
@@ -139,10 +139,10 @@ def main():
         head += " (failed: %s)" % "; ".join(failures)
     with open(args.report, "w") as channel:
         channel.write(head + "\n\n")
-        channel.write("Setup at the slow corner and hold at the fast corner, one session a corner,\n"
-                      "with the extracted parasitics of the top and of every partition copy and the\n"
-                      "top's constraints of each mode. Crossing paths pass a partition's pins\n"
-                      "(into, out_of); 'within' paths keep every point on one side.\n")
+        channel.write("Setup at the slow corner and hold at the slow and fast corners, one session a\n"
+                      "corner and check, with the extracted parasitics of the top and of every\n"
+                      "partition copy and the top's constraints of each mode. Crossing paths pass a\n"
+                      "partition's pins (into, out_of); 'within' paths keep every point on one side.\n")
         channel.write("\n".join(lines) + "\n")
     print(head)
     return 1 if failures else 0

@@ -7,8 +7,9 @@ source [file dirname [info script]]/timing_procedures.tcl
 
 set mode       $::env(MODE)
 set corner     $::env(CORNER)
+set check      $::env(CHECK)
 set partitions $::env(PARTITIONS)
-set side       [dict get {slow max fast min} $corner]
+set side       [dict get {setup max hold min} $check]
 
 foreach name {TOP_NETLIST PART_NETLIST TOP_SPEF PART_SPEF SDC PART_SDC} {
   if {![file exists $::env($name)]} {
@@ -17,7 +18,7 @@ foreach name {TOP_NETLIST PART_NETLIST TOP_SPEF PART_SPEF SDC PART_SDC} {
 }
 
 set report [open $::env(REPORT).part w]
-puts $report "session mode $mode corner $corner check [dict get {max setup min hold} $side]"
+puts $report "session mode $mode corner $corner check $check"
 foreach name {TOP_NETLIST PART_NETLIST TOP_SPEF PART_SPEF SDC} {
   puts $report "input [string tolower $name] $::env($name)"
 }
