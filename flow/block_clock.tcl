@@ -103,42 +103,88 @@ proc block_clock_attach {} {
   }
   puts "block clock: [llength $::block_pins] pins in [llength $rows] rows"
 
-  # The chain grows in front of the builder's tree until the registers
-  # (one in seven, as a sample) lead the pins by block_lead, to within half
-  # a stage
+  # The lead is measured at the top's port registers, those that launch
+  # into the partitions' data pins or capture from them, since they alone
+  # meet the partitions' port registers
   use_clock_tree
-  set probes {}
-  set count 0
-  foreach pin [all_registers -clock_pins -clock [get_clocks core_clk]] {
-    if {[incr count] % 7 == 0} {
-      lappend probes $pin
+  set inputs {}
+  set outputs {}
+  foreach name [dict keys $::partitions] {
+    foreach pin [get_pins -of_objects [get_cells $name]] {
+      if {[sta::is_clock $pin]} {
+        continue
+      }
+      if {[get_property $pin direction] eq "input"} {
+        lappend inputs $pin
+      } else {
+        lappend outputs $pin
+      }
     }
   }
+  set probes {}
+  foreach pin [concat [get_fanin -to $inputs -startpoints_only] [get_fanout -from $outputs -endpoints_only]] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell ref_name] eq $::partition_master || [get_property $cell is_clock_gate]} {
+      continue
+    }
+    foreach clock [get_pins -of_objects $cell -filter is_register_clock] {
+      dict set probes [get_full_name $clock] $clock
+    }
+  }
+  set probes [dict values $probes]
+  if {![llength $probes]} {
+    error "block clock: no register at the partitions' data pins"
+  }
+  puts "block clock: [llength $probes] port registers on [llength $inputs] input and [llength $outputs] output pins"
+
+  # The chain grows in front of the builder's tree until the lead passes
+  # block_lead, and keeps the stage count whose lead lies nearest it
+  set chain_nets [list $chain_end]
+  set chain_buffers [list [$block findInst clock_chain_buf_0]]
   set stages 1
   while {1} {
-    estimate_parasitics -placement
-    set registers 0.0
-    foreach pin $probes {
-      set registers [expr {$registers + [get_property $pin arrival_max_rise] / [llength $probes]}]
-    }
-    set pins 0.0
-    foreach iterm $::block_pins {
-      set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-      set pins [expr {$pins + [get_property [get_pins $name] arrival_max_rise] / [llength $::block_pins]}]
-    }
-    set lead [expr {$registers - $pins}]
-    if {$lead + $::chain_step / 2.0 >= $::block_lead} {
+    lassign [block_clock_lead $probes] pins registers lead
+    puts [format "block clock: %d chain stages, lead %.1f ps" $stages $lead]
+    if {$lead >= $::block_lead} {
       break
     }
+    set previous $lead
     set next [clock_net_create clock_chain_$stages]
     foreach iterm $tree_loads {
       $iterm disconnect
       $iterm connect $next
     }
-    clock_buffer_create $::chain_buffer clock_chain_buf_$stages $entry $chain_end $next
+    lappend chain_buffers [clock_buffer_create $::chain_buffer clock_chain_buf_$stages $entry $chain_end $next]
     set chain_end $next
+    lappend chain_nets $next
     incr stages
   }
-  puts [format "block clock: pins at %.1f ps, registers at %.1f ps, lead %.1f ps against %.1f ps, %d chain stages" \
+  if {$stages > 1 && $::block_lead - $previous < $lead - $::block_lead} {
+    foreach iterm $tree_loads {
+      $iterm disconnect
+      $iterm connect [lindex $chain_nets end-1]
+    }
+    odb::dbInst_destroy [lindex $chain_buffers end]
+    odb::dbNet_destroy [lindex $chain_nets end]
+    incr stages -1
+    lassign [block_clock_lead $probes] pins registers lead
+  }
+  puts [format "block clock: pins at %.1f ps, port registers at %.1f ps, lead %.1f ps against %.1f ps, %d chain stages" \
     $pins $registers $lead $::block_lead $stages]
+}
+
+# Mean arrival at the partition clock pins and at the registers given, and
+# the lead of the second over the first, on placement parasitics
+proc block_clock_lead {probes} {
+  estimate_parasitics -placement
+  set registers 0.0
+  foreach pin $probes {
+    set registers [expr {$registers + [get_property $pin arrival_max_rise] / [llength $probes]}]
+  }
+  set pins 0.0
+  foreach iterm $::block_pins {
+    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    set pins [expr {$pins + [get_property [get_pins $name] arrival_max_rise] / [llength $::block_pins]}]
+  }
+  list $pins $registers [expr {$registers - $pins}]
 }

@@ -69,16 +69,16 @@ set scan_chains {
 
 # Partition clock pins on their own branch (flow/block_clock.tcl): a tap
 # midway between the two rows of partitions, a relay at each row, and a
-# chain of BUFx8 in front of the builder's tree until the top's registers
-# lead the pins by block_lead at placement. BUFx8 stages keep the lead's
-# ratio between the slow and fast corners close to the partitions' own, so
-# that the top-to-partition port skew stays under 50 ps at both. Runs of
-# balancing buffers on the free-running clock become BUFx2 stages
-# (flow/lean_clock.tcl).
-set block_lead      334
+# chain of BUFx8 in front of the builder's tree with the stage count whose
+# lead of the top's port registers over the pins, at placement, lies nearest
+# block_lead. BUFx8 stages keep the lead's ratio between the slow and fast
+# corners close to the partitions' own, so that the top-to-partition port
+# skew stays under 50 ps at both. Runs of balancing buffers on the
+# free-running clock become BUFx2 stages (flow/lean_clock.tcl).
+# Lead at which the port skew is equal at SS and FF, about 31 ps at both
+set block_lead      322
 set trunk_buffer    BUFx12_ASAP7_75t_L
 set chain_buffer    BUFx8_ASAP7_75t_L
-set chain_step      16
 set tap_buffer      BUFx16f_ASAP7_75t_L
 set block_relay     BUFx12_ASAP7_75t_L
 set block_row       20
