@@ -552,20 +552,44 @@ top's own sinks     a chain of BUFx8 stages at the entry, then the builder's
 The builder balances the top's own sinks alone, within 30 ps, so none of
 them is delayed to meet the partitions' insertion. The partitions' pins
 must still lead the top's registers by that insertion delay, and the chain
-supplies the lead. It grows by one stage until the top's registers (a
-sample of one in seven) arrive 334 ps after the partitions' pins at
-placement, to within half a stage. That target was set on routed layouts,
-where it keeps the top-to-partition port register skew under 50 ps at both
-corners. The skew changes sign between them: at SS the top's port
-registers are the later side, at FF the partitions'. BUFx8 stages are used
-because BUFx2 stages slow down by a larger factor from FF to SS than the
-partitions' own trees do. With BUFx2 stages, a lead that met at SS left the
-partitions' port registers late enough at FF to take the flat hold at the
-top's output ports down to +2.5 ps. Runs of single-load buffers that the
-builder strings on the free-running net for balancing give way to BUFx2
-stages placed at the run's start. The stage count is the one at which the
-run's last buffer sees its input within half a stage of the builder's
-arrival (-8.9 to +5.3 ps in release 1.1).
+supplies the lead. The lead is measured at placement between the
+partitions' pins and the top's port registers (the 1147 registers that
+launch into the partitions' data pins or capture from them), and the chain
+takes the stage count whose lead lies nearest a target of 322 ps. A stage
+adds 24.0 ps.
+
+At each corner the top-to-partition port register skew is the larger of
+two terms: the top's latest port register against the partitions'
+earliest, and the reverse. A stage moves the top's registers against the
+partitions' by about 24 ps at SS and 13 ps at FF, which raises one term
+and lowers the other. On the release 1.1 layout (3 stages, lead
+328.3 ps) the top is the later side at SS (37.5 ps, against 20.2 ps the
+other way) and the partitions at FF (27.9 ps, against 13.1 ps). The target
+is the lead at which the larger terms at the two corners are equal, so
+that both keep the same margin below the 50 ps allowed. With 0.99 ps of
+skew at SS and 0.53 ps at FF for each picosecond of lead, that is
+328.3 - (37.5 - 27.9) / (0.99 + 0.53) = 322 ps, where the skew is 31 ps at
+both corners. The nearest stage count leaves the lead within 12 ps of the
+target, where the skew stays below 44 ps at SS and 39 ps at FF. The
+sensitivities come from the routed layouts with one stage fewer and one
+more, below.
+
+======  ===============  =========  =========  ============
+Stages  Lead, placement  Skew, SS   Skew, FF   Flat hold FF
+======  ===============  =========  =========  ============
+2       304.3 ps         42.2 ps    40.6 ps    +13.5 ps
+3       328.3 ps         37.5 ps    27.9 ps    +15.3 ps
+4       352.2 ps         61.1 ps    26.5 ps    +12.8 ps
+======  ===============  =========  =========  ============
+
+BUFx8 stages are used because BUFx2 stages slow down by a larger factor
+from FF to SS than the partitions' own trees do. With BUFx2 stages, a lead
+that met at SS left the partitions' port registers late enough at FF to
+take the flat hold at the top's output ports down to +2.5 ps. Runs of
+single-load buffers that the builder strings on the free-running net for
+balancing give way to BUFx2 stages placed at the run's start. The stage
+count is the one at which the run's last buffer sees its input within half
+a stage of the builder's arrival (-8.9 to +5.3 ps in release 1.1).
 
 The tap stands midway between the two rows of partitions. The monitor
 keep-out lies between it and the south row's relay, so that wire goes
@@ -579,17 +603,17 @@ Setup and hold between the branches and between the builder's groups are
 timed first on the placed database, where the repair stage after the clock
 tree reads the slow and fast corners together, then on the routed one by
 the ECO stage and the sign-off. Hold between the two branches is timed
-across both levels by the flat timing check at FF, where the crossing paths have +49.4 ps of hold in both
-modes; at SS the top's sign-off times them through the partitions' timing
-views. In the flat design the port delays count from the mean clock
-arrival of every register, and at FF the partitions' registers move that
-mean later than the top's own. The ECO stage therefore repairs the top's
-core output ports' hold against a reference 30 ps later than the top's own
-mean. This is a margin of the repair only, read again from the
-constraints right after it, and it reaches neither sign-off nor the
-hand-off views. Scan shift uses the same branches, since no gate stands on
-them. No clock gate was added or removed, and none changed its group, so
-the gating checks and the lockstep bench still apply.
+across both levels by the flat timing check at SS and at FF in both modes.
+The crossing paths have +49.4 ps of hold at FF and +158.8 ps at SS, where
+the top's port registers are the later side. In the flat design the port
+delays count from the mean clock arrival of every register, and at FF the
+partitions' registers move that mean later than the top's own. The ECO
+stage therefore repairs the top's core output ports' hold against a
+reference 30 ps later than the top's own mean. This is a margin of the
+repair only, read again from the constraints right after it, and it reaches
+neither sign-off nor the hand-off views. Scan shift uses the same branches,
+since no gate stands on them. No clock gate was added or removed, and none
+changed its group, so the gating checks and the lockstep bench still apply.
 
 The figures that the distribution aims at and those of the release 1.1
 layouts (run r17) are below.
@@ -604,7 +628,8 @@ partition clock pins at the top, SS           rows together    146.2 and 154.5 p
 top free-running tree                         below 0.490 mW   0.444 mW
 top to partition port register skew, SS, FF   below 48.1 ps    37.5 and 27.9 ps
 port register skew inside the partition       below 50 ps      28.9 ps
-flat hold in both modes                       +15.1 ps         +15.3 ps
+flat hold in both modes, FF                   +15.1 ps         +15.3 ps
+flat hold in both modes, SS                   at least 0       +37.0 ps
 ============================================  ===============  ======================
 
 The free-running trees are the power check's figures (the clock tree above
