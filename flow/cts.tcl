@@ -49,7 +49,7 @@ proc driver_of {net} {
 # ----------------------------------------------------------------------------
 # Root gates
 # ----------------------------------------------------------------------------
-# Each root gate stands at the centre of its group's sinks, so that its
+# Each root gate stands at the centre of the sinks it drives, so that its
 # group's tree starts there, and the register that holds its enable stands
 # beside it. Placement pulls the gates to the clock port and their enable
 # registers to the pipeline valids, which lengthens the gated trees and the
@@ -73,12 +73,25 @@ foreach group $root_gates {
   }
   lappend chain $driver
 
-  # The tree builder moves each clock gate below a root gate towards the
-  # sinks below it. The gates are moved there first, and the root gate to
-  # the centre of all its group's sinks, and not to where placement left its
-  # loads, near the clock port, which put two to four trunk buffers in front
-  # of every register of the window.
-  lassign [centre_gate_tree $gate] sum_x sum_y count
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [net_loads [[$gate findITerm GCLK] getNet]] {
+    lassign [center [$iterm getInst]] x y
+    incr sum_x $x
+    incr sum_y $y
+    incr count
+  }
+
+  # The tree builder moves each clock gate below a root gate to the sinks
+  # below it, which leaves the root gate's trunk with lengths it did not
+  # plan for. The gates are moved there first, leaf gates before the gates
+  # above them, so that the builder sees the trunk it will have to build.
+  foreach iterm [net_loads [[$gate findITerm GCLK] getNet]] {
+    if {[is_clock_gate [$iterm getInst]]} {
+      centre_gate_tree [$iterm getInst]
+    }
+  }
   set x [expr {$sum_x / $count - [[$gate getMaster] getWidth] / 2}]
   set y [expr {$sum_y / $count}]
   $gate setLocation $x $y
