@@ -28,8 +28,6 @@ module fvt_lanes
   input  logic                    sweep_room,
   input  logic                    sweep_full,
   input  logic [SET_W-1:0]        sweep_set,
-  input  logic                    sweep_tick_held,
-  input  logic [TICK_W-1:0]       sweep_tick,
 
   // Time and configuration, registered at the ports
   input  logic [TICK_W-1:0]       tick,
@@ -119,8 +117,6 @@ module fvt_lanes
 
   logic                    p1_upd_valid;
   logic                    p1_upd_keyed;
-  logic                    p1_upd_tick_held;
-  logic [TICK_W-1:0]       p1_upd_tick;
   logic [IDX_W-1:0]        p1_upd_idx;
   logic [KEY_W-1:0]        p1_upd_key;
   upd_payload_t            p1_upd_payload;
@@ -328,13 +324,6 @@ module fvt_lanes
       p1_upd_from_last_upd  <= upd_hit_p1_upd & ~upd_hit_pair;
       p1_upd_from_last_desc <= upd_hit_p1_desc & ~upd_hit_p1_upd & ~upd_hit_pair;
       p1_upd_set_eq         <= look_set_eq[1];
-      p1_upd_tick_held      <= upd_take_full & sweep_tick_held;
-    end
-  end
-
-  always_ff @(posedge upd_clk) begin
-    if (upd_advance && upd_take_full && sweep_tick_held) begin
-      p1_upd_tick <= sweep_tick;
     end
   end
 
@@ -396,14 +385,9 @@ module fvt_lanes
     .way_state (upd_way_state)
   );
 
-  // A full read after a look decides by the look's tick
-  logic [TICK_W-1:0] upd_rank_tick;
-
-  assign upd_rank_tick = p1_upd_tick_held ? p1_upd_tick : tick;
-
   fvt_victim_rank u_update_rank (
     .row          (upd_row_word),
-    .tick         (upd_rank_tick),
+    .tick         (tick),
     .way_ident    (upd_way_ident),
     .invalid      (upd_invalid),
     .tomb_expired (upd_tomb_expired),

@@ -82,24 +82,33 @@ module fvt_part
 
   // Loaded only on a change, so that these registers sit behind a leaf gate
   logic port_change;
+  logic tick_hold;
 
-  assign port_change = (tick != tick_now)
-                     | (sweep_interval != cfg_sweep_interval)
+  assign port_change = (sweep_interval != cfg_sweep_interval)
                      | (idle_timeout != cfg_idle_timeout)
                      | (reinspect_bytes != cfg_reinspect_bytes)
                      | (miss_verdict != cfg_miss_verdict)
                      | (sweep_en != cfg_sweep_en);
 
+  // The tick holds from the look that finds a due way up to the full read's
+  // P1, so that every operation ordered before that read sees the look's
+  // tick, and a flow due at the look is removed before it can read as live
   always_ff @(posedge core_clk) begin
     if (!reset_n) begin
-      tick            <= '0;
+      tick <= '0;
+    end else if (tick != tick_now && !tick_hold) begin
+      tick <= tick_now;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!reset_n) begin
       sweep_interval  <= 8'd16;
       idle_timeout    <= 8'd64;
       reinspect_bytes <= 16'd1500;
       miss_verdict    <= V_INSPECT;
       sweep_en        <= 1'b0;
     end else if (port_change) begin
-      tick            <= tick_now;
       sweep_interval  <= cfg_sweep_interval;
       idle_timeout    <= cfg_idle_timeout;
       reinspect_bytes <= cfg_reinspect_bytes;
@@ -363,7 +372,7 @@ module fvt_part
   logic               full_wait;
   logic               full_wait_next;
   logic [SET_W-1:0]   full_wait_set;
-  logic [TICK_W-1:0]  full_wait_tick;
+  logic               look_found;
   logic               look_done;
   logic               look_more;
   logic [SET_W-1:0]   look_done_set;
@@ -427,8 +436,6 @@ module fvt_part
     .sweep_room          (lane_sweep_room),
     .sweep_full          (lane_sweep_full),
     .sweep_set           (lane_sweep_set),
-    .sweep_tick_held     (full_wait),
-    .sweep_tick          (full_wait_tick),
     .tick                (tick),
     .cfg_idle_timeout    (idle_timeout),
     .cfg_reinspect_bytes (reinspect_bytes),
@@ -671,8 +678,10 @@ module fvt_part
     .full_wait      (full_wait),
     .full_wait_next (full_wait_next),
     .full_set       (full_wait_set),
-    .full_tick      (full_wait_tick)
+    .found          (look_found)
   );
+
+  assign tick_hold = look_found | full_wait;
 
   // A look and a full read end in the same cycle after their issue, and one
   // sweep read issues in a cycle, so they never end together

@@ -26,7 +26,7 @@ module fvt_sweep_look
   output logic                 full_wait,
   output logic                 full_wait_next,
   output logic [SET_W-1:0]     full_set,
-  output logic [TICK_W-1:0]    full_tick
+  output logic                 found
 );
 
   // P1: the row is on the bank's outputs
@@ -85,14 +85,11 @@ module fvt_sweep_look
   end
 
   // Waiting sets, oldest first. No look issues while a set waits, so only
-  // the look behind the first due one can join it. Each keeps the tick of
-  // its look, by which its full read decides, so that a way due at the look
-  // is still due then.
-  logic              push_second;
-  logic              wait_valid      [2];
-  logic              wait_valid_next [2];
-  logic [SET_W-1:0]  wait_set        [2];
-  logic [TICK_W-1:0] wait_tick       [2];
+  // the look behind the first due one can join it.
+  logic             push_second;
+  logic             wait_valid      [2];
+  logic             wait_valid_next [2];
+  logic [SET_W-1:0] wait_set        [2];
 
   assign push_second = full_issue ? wait_valid[1] : wait_valid[0];
 
@@ -123,22 +120,19 @@ module fvt_sweep_look
 
   always_ff @(posedge clk) begin
     if (full_issue) begin
-      wait_set[0]  <= wait_set[1];
-      wait_tick[0] <= wait_tick[1];
+      wait_set[0] <= wait_set[1];
     end
     if (push && !push_second) begin
-      wait_set[0]  <= p1_set;
-      wait_tick[0] <= tick;
+      wait_set[0] <= p1_set;
     end
     if (push && push_second) begin
-      wait_set[1]  <= p1_set;
-      wait_tick[1] <= tick;
+      wait_set[1] <= p1_set;
     end
   end
 
   assign full_wait      = wait_valid[0];
   assign full_wait_next = wait_valid_next[0];
   assign full_set       = wait_set[0];
-  assign full_tick      = wait_tick[0];
+  assign found          = push;
 
 endmodule
