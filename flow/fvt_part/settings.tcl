@@ -2,7 +2,9 @@
 # settings.tcl : partition floorplan, clock, repair and scan settings
 # ============================================================================
 
-set utilization     0.53
+# 53.3% holds the outline within its 17,700 um2 goal with the sweep look's
+# cells, which put 53% at 17,781 um2
+set utilization     0.533
 set aspect_ratio    1.0
 set core_margin     1.08
 set sram_master     fakeram_256x128
