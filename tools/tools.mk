@@ -188,7 +188,7 @@ SIM_SCALE        = $(shell $(PYTHON) -c 'import json; print(json.load(open("desi
 BENCH_TOP        = $(call design_key,fvt_top,["bench"]["top"])
 SIM_BENCH_FILES  = $(RTL_fvt_top) $(SIM_CELLS) $(call design_key,fvt_top,["bench"]["files"])
 BENCH_CHECKS    := tb/fvt_part_checks.sv
-BENCH_FAULTS    := tb/fvt_faults.sv
+BENCH_FAULTS    := tb/fvt_faults.sv tb/fvt_faults_look.sv
 FAULT_CASES     := tests/cases/bench_faults/cases.txt
 
 # A run passes when its last line is BENCH PASS and no line says BENCH FAIL.
@@ -278,6 +278,46 @@ bench-sweep:
 	  grep -m1 'BENCH FAIL' $(SWEEP_DIR)/bad.log | sed 's/^/  /'; \
 	else \
 	  echo "bench sweep bad case: FAIL, the run failed for another reason:"; grep -v '^- ' $(SWEEP_DIR)/bad.log | tail -5; status=1; \
+	fi; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Sweep look on one partition
+# ----------------------------------------------------------------------------
+# Every case of the partition bench must pass. The bad case takes the look's
+# tick away from the full read, so the tick case must then miss its event.
+LOOK_DIR      := $(SIM_DIR)/look
+LOOK_TB       := tb/fvt_look_tb.sv
+LOOK_CASES    := tick off again idle tombs claimed hit
+LOOK_BAD_ARGS := +case=tick +fault=tick_held
+LOOK_FILES     = $(RTL_fvt_part) $(SIM_CELLS) tb/macros/fakeram_256x128.v $(BENCH_CHECKS) $(LOOK_TB)
+LOOK_COMMAND   = $(SIM) sim -f $(LOOK_DIR)/bench.f --top fvt_look_tb --cache $(LOOK_DIR)/cache \
+                 $(if $(SIM_SCALE),--timescale $(SIM_SCALE))
+
+.PHONY: bench-look
+bench-look:
+	@rm -rf $(LOOK_DIR)
+	@mkdir -p $(LOOK_DIR)
+	@printf '%s\n' $(LOOK_FILES) > $(LOOK_DIR)/bench.f
+	@status=0; \
+	for name in $(LOOK_CASES); do \
+	  start=$$(date +%s); \
+	  $(LOOK_COMMAND) +case=$$name +period_ns=$(SIM_PERIOD) > $(LOOK_DIR)/$$name.log 2>&1 || true; \
+	  seconds=$$(( $$(date +%s) - start )); \
+	  if [ "$$(grep -v '^- ' $(LOOK_DIR)/$$name.log | tail -1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(LOOK_DIR)/$$name.log; then \
+	    echo "bench look $$name: pass ($$seconds s)"; \
+	  else \
+	    echo "bench look $$name: FAIL"; grep -v '^- ' $(LOOK_DIR)/$$name.log | tail -5; status=1; \
+	  fi; \
+	done; \
+	$(LOOK_COMMAND) $(LOOK_BAD_ARGS) +period_ns=$(SIM_PERIOD) > $(LOOK_DIR)/bad.log 2>&1 || true; \
+	if [ "$$(grep -v '^- ' $(LOOK_DIR)/bad.log | tail -1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(LOOK_DIR)/bad.log; then \
+	  echo "bench look bad case: FAIL, passed with $(LOOK_BAD_ARGS)"; status=1; \
+	elif grep -q 'BENCH FAIL look tick: 0 events, expected 1' $(LOOK_DIR)/bad.log; then \
+	  echo "bench look bad case: caught with $(LOOK_BAD_ARGS), as it must be:"; \
+	  grep -m1 'BENCH FAIL' $(LOOK_DIR)/bad.log | sed 's/^/  /'; \
+	else \
+	  echo "bench look bad case: FAIL, the run failed for another reason:"; grep -v '^- ' $(LOOK_DIR)/bad.log | tail -5; status=1; \
 	fi; \
 	exit $$status
 
