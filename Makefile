@@ -123,7 +123,7 @@ early-fvt_top: place-fvt_top $(MACRO_VIEWS)
 ci: check-function ci-flow
 
 .PHONY: ci-flow
-ci-flow: eq-placed early check-floorplan check-undriven bench-faults bench-lockstep-bad check-views-bad
+ci-flow: eq-placed early check-floorplan check-undriven bench-faults bench-lockstep-bad bench-sweep bench-look check-views-bad
 
 # ----------------------------------------------------------------------------
 # The project's own checks, each also run on its bad case
