@@ -417,3 +417,84 @@ The weaknesses found are below.
 |        | move the flat reference later at both        |           | later.                                       |                                    |
 |        | corners.                                     |           |                                              |                                    |
 +--------+----------------------------------------------+-----------+----------------------------------------------+------------------------------------+
+
+9. Review of the sweep look
+===========================
+
+The sweep look of release 1.2 (plan, section 1.5) and its gate enables were
+reviewed against the specification by a reviewer who had no part in them,
+with the bench's runs, the lockstep runs, the forced faults, a monitor bound
+into the partition and a partition bench of the reviewer's own. A second
+engineer then wrote the partition bench of the findings (make bench-look)
+and the sweep bound bench (make bench-sweep) from the specification; DR-40
+was found by the former. No fault was found in the ordering against updates
+in flight, the two-entry wait, the pointer's return of up to 8 sets, the
+count of reads in flight, reset or scan. The findings are below.
+
++--------+----------------------------------------------+-----------+----------------------------------------------+------------------------------------+
+| Id     | Failing case                                 | Severity  | Fix                                          | Covering test or run               |
++========+==============================================+===========+==============================================+====================================+
+| DR-37  | The full read after a look decided by its    | serious   | The partition holds its registered tick from | make bench-look, case tick, and    |
+|        | own tick. A way at age 127 at the look and   |           | the look that finds a due way to the full    | its bad case with the hold forced  |
+|        | 128 at the full read read as live: nothing   |           | read's P1, so that the full read and every   | off; make bench-sweep.             |
+|        | was removed, no event was sent, and the flow |           | operation ordered before it see the look's   |                                    |
+|        | stayed for another 128 ticks. A pass at the  |           | tick.                                        |                                    |
+|        | smallest legal prescale can reach age 127.   |           |                                              |                                    |
++--------+----------------------------------------------+-----------+----------------------------------------------+------------------------------------+
+| DR-38  | SWEEP_EN cleared just after a look that      | serious   | With the sweep off at the look's P1, the     | make bench-look, case off, with    |
+|        | finds a due way: the full read kept the      |           | look ends as if more ways were due, and the  | the partition checks of section 6  |
+|        | sweep group's gate open one edge past the    |           | set is read again in full when the sweep     | bound in.                          |
+|        | DR-25 allowance.                             |           | resumes.                                     |                                    |
++--------+----------------------------------------------+-----------+----------------------------------------------+------------------------------------+
+| DR-39  | The term for a set waiting to be read again  | serious   | The term counts only while the sweep's read  | make bench-look, case again: the   |
+|        | was not gated by SWEEP_EN, so the update     |           | is pending, which requires the sweep to run. | three gates close within 5 cycles  |
+|        | lane, window and bank gates stayed open for  |           |                                              | and stay closed.                   |
+|        | as long as the sweep was off (178 of 178     |           |                                              |                                    |
+|        | cycles).                                     |           |                                              |                                    |
++--------+----------------------------------------------+-----------+----------------------------------------------+------------------------------------+
+| DR-40  | A descriptor taken in the cycle of a look at | serious   | The tick hold of DR-37: the descriptor is    | make bench-look, case hit.         |
+|        | age 127, with the tick at 128 before the     |           | ordered before the full read, sees the       |                                    |
+|        | full read, hit the flow that the look had    |           | look's tick and misses, and the flow leaves  |                                    |
+|        | found due, so an expired flow read as live.  |           | with its event.                              |                                    |
++--------+----------------------------------------------+-----------+----------------------------------------------+------------------------------------+
+| DR-41  | The SRAM outputs now reach the update        | low       | None needed while timing holds.              | Sign-off timing of the partition   |
+|        | lane's, window's and banks' gate enable      |           |                                              | at SS and FF; make check-flat-     |
+|        | registers and the tick hold through the      |           |                                              | timing.                            |
+|        | look's expiry compare, a new timing path.    |           |                                              |                                    |
++--------+----------------------------------------------+-----------+----------------------------------------------+------------------------------------+
+| DR-42  | The forced fault bank_gate also drops the    | low       | A new fault, bank_gate_writeback, drops the  | make bench-faults: caught at the   |
+|        | sweep's new bank terms and is first caught   |           | write-back term alone.                       | write-back's write (we 0001).      |
+|        | on a look's read, so the missing write-back  |           |                                              |                                    |
+|        | term is no longer shown.                     |           |                                              |                                    |
++--------+----------------------------------------------+-----------+----------------------------------------------+------------------------------------+
+| DR-43  | A set with an expired way takes two reads,   | low       | None. The pass bound holds in tick time,     | make bench-look, case tombs (512   |
+|        | so more cycles are blocked with no event at  |           | since blocked cycles hold the tick; the case | tombstones in 647 unblocked        |
+|        | the port (expiry run: 123, 23, 22 and 26     |           | of all sets due is outside the bench's runs. | cycles, bound 1,024); make bench-  |
+|        | against 39, 0, 3 and 0 per partition). A     |           |                                              | sweep (worst 83 and 88 ticks).     |
+|        | pass over sets that all hold an expired      |           |                                              |                                    |
+|        | tombstone at SWEEP_INTERVAL 1 is blocked for |           |                                              |                                    |
+|        | about half its cycles. The bench's tick      |           |                                              |                                    |
+|        | model allows 24 such cycles.                 |           |                                              |                                    |
++--------+----------------------------------------------+-----------+----------------------------------------------+------------------------------------+
+| DR-44  | The events' gate opened for 3 cycles on      | power     | The events' group clock follows the update   | make bench-look, case idle (the    |
+|        | every look, with nothing below it loading.   |           | lane's P1 and P2 valids, which alone push    | events' gate never opens); the     |
+|        |                                              |           | events.                                      | power check.                       |
++--------+----------------------------------------------+-----------+----------------------------------------------+------------------------------------+
+| DR-45  | The plan and the interface specification     | doc       | Plan sections 1.5, 1.6, 5.5 and 6.2 and      | Document only.                     |
+|        | described the earlier version: the look used |           | interface section 9 now match the RTL.       |                                    |
+|        | for every read, the gate terms, the blocked  |           |                                              |                                    |
+|        | cycles, the removal at the look.             |           |                                              |                                    |
++--------+----------------------------------------------+-----------+----------------------------------------------+------------------------------------+
+| DR-46  | The interface specification said in section  | doc       | Section 11.2 now refers to section 9.1.      | make bench-sweep writes            |
+|        | 11.2 that a write of TICK_PRESCALE restarts  |           |                                              | TICK_PRESCALE mid-period.          |
+|        | the prescale count, and in section 9.1 that  |           |                                              |                                    |
+|        | it applies to the current period. The RTL    |           |                                              |                                    |
+|        | does the latter.                             |           |                                              |                                    |
++--------+----------------------------------------------+-----------+----------------------------------------------+------------------------------------+
+
+The sweep bound bench also found that the 128-tick bound of section 9.2 is
+judged at the port with TICK_NOW read over the bus, which places an event
+within 1 to 4 ticks at SWEEP_INTERVAL 1, so a design with a true delay near
+126 ticks could be failed at the bound; the worst delays seen (83 and 88
+ticks) are far from it.
+

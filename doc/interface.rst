@@ -430,7 +430,7 @@ three rules below; the block cannot detect a breach.
 
 The 8-bit tick count increments once every TICK_PRESCALE core cycles and
 wraps at 256. It reads as TICK_NOW and is broadcast through registers to the
-partitions, which see it at most 4 core cycles late. The prescale count
+partitions, which see it at most 7 core cycles late. The prescale count
 holds in every cycle in which any partition reports a blocked sweep
 (STATUS.SWEEP_BLOCKED), so tick time stops while events are held back. A new
 TICK_PRESCALE applies to the current tick period, which ends when its count
@@ -618,9 +618,9 @@ Software learns that the core is ready from the first read that ends OKAY.
 
 A legal write changes the register in one core cycle. Legality is judged on
 the field bits only. Operations taken after the AHB write ends use the new
-value. The prescale count restarts when TICK_PRESCALE is written. Setting
-CNT_CLEAR clears every counter and every snapshot in one core cycle, and an
-event in that cycle is not counted.
+value. A new TICK_PRESCALE applies to the current tick period (section
+9.1). Setting CNT_CLEAR clears every counter and every snapshot in one core
+cycle, and an event in that cycle is not counted.
 
 11.3 Counter reads
 ------------------

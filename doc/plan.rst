@@ -931,8 +931,12 @@ TICK_PRESCALE unblocked cycles, so a pass takes at most
 1024 x SWEEP_INTERVAL / TICK_PRESCALE ticks, which is at most 128 when
 TICK_PRESCALE >= 8 x SWEEP_INTERVAL. The registers refuse any write that
 breaks this. At the reset values (16 and 1024) an unhindered pass is 8 ticks
-and a fully delayed one 16 ticks. The partitions see the tick up to 4 cycles
-late, which is less than one tick at any legal prescale.
+and a fully delayed one 16 ticks. The partitions see the tick up to 7 cycles
+late, which is less than one tick at any legal prescale: 4 through the top's
+broadcast and their port register, and up to 3 more while a look that found
+a due way waits for its full read (section 1.5), which holds the partition's
+tick so that the full read and every operation ordered before it see the
+look's tick. A longer wait blocks the sweep, which holds the prescaler.
 
 Several sweep reads can be in flight, each with its own event slot and
 window entry, so the sweep keeps its schedule at SWEEP_INTERVAL = 1. A read
