@@ -1,5 +1,5 @@
 // ============================================================================
-// fvt_sweep_tb.sv : sweep expiry bound at the smallest tick prescale
+// fvt_sweep_tb.sv : sweep expiry bound and order at the smallest tick prescale
 // ============================================================================
 
 module fvt_sweep_tb;
@@ -10,6 +10,7 @@ module fvt_sweep_tb;
   // ==========================================================================
   // Registers and constants
   // ==========================================================================
+  localparam bit [11:0] A_CTRL     = 12'h000;
   localparam bit [11:0] A_STATUS   = 12'h004;
   localparam bit [11:0] A_PRESCALE = 12'h008;
   localparam bit [11:0] A_SWEEP    = 12'h00C;
@@ -22,6 +23,8 @@ module fvt_sweep_tb;
   localparam int        SETTLE_CYCLES  = 500;
   localparam int        MAX_ERRORS     = 12;
   localparam longint    CYCLE_LIMIT    = 60000;
+  localparam int        ORDER_PAIRS    = 4;
+  localparam int        ORDER_CYCLES   = 4096;
 
   // Ways of a set: an offset added to the set's base timeout, -1 for a
   // control with a long timeout, -2 for a way left empty
@@ -38,6 +41,11 @@ module fvt_sweep_tb;
   localparam way_offsets_t CLUSTER [CLUSTER_PATTERNS] = '{
     '{0, 0, 0, 0}, '{0, 0, 1, 1}, '{1, 0, 0, 1}, '{0, 1, -1, 0}
   };
+
+  // First sets of the order round's pairs, before each partition's own mask.
+  // The first two are complements in bits 8:1, so every set bit is seen at
+  // 0 and at 1 in every partition.
+  localparam int ORDER_BASES [ORDER_PAIRS] = '{170, 340, 204, 306};
 
   // ==========================================================================
   // Clocks, resets and the design
@@ -163,6 +171,11 @@ module fvt_sweep_tb;
   bit          refresh_on;
   bit          ready_seen;
   bit          verbose;
+
+  // Places (partition x 1000 + position) of the order round's events, as
+  // they leave
+  bit          order_on;
+  int          order_seen[$];
 
   // Descriptor load on the controls of partition 0
   bit [31:0]   load_flows[$];
@@ -322,6 +335,8 @@ module fvt_sweep_tb;
       return;
     end
     reports_of[flow]++;
+    if (order_on)
+      order_seen.push_back(place_of[flow]);
     if (reports_of[flow] > 1)
       fail($sformatf("flow %h reported %0d times", flow, reports_of[flow]));
     if (word[0] || word[7:5] != verdict_of[flow] || word[4:1] != seq_of[flow])
@@ -780,6 +795,109 @@ module fvt_sweep_tb;
     load_on = 1'b0;
   endtask
 
+  // Pairs of adjacent sets in every partition, each set with one expired
+  // flow, swept at SWEEP_INTERVAL 1 with the tick frozen. The look of the
+  // second set issues before the first set's look has found its way, so the
+  // second set waits behind the first for its full read. No set holds two
+  // due ways, so there is no rewind, and every flow must leave within the
+  // one pass that starts where its partition's sweep resumes, in the order
+  // of its set. Events of different partitions may interleave freely, so
+  // the order is checked in each partition alone.
+  task automatic round_order();
+    longint frozen;
+    longint expired;
+    longint last_expiry;
+    longint since;
+    int     missing;
+    int     mask [4];
+    round_shorts.delete();
+    reg_write(A_CTRL, 32'h0);
+    freeze(frozen);
+    last_expiry = 0;
+    for (int part = 0; part < 4; part++) begin
+      bit clash;
+
+      // An even mask keeps each pair in one row and the first two bases
+      // complements of each other
+      mask[part] = (part * 74 + interval * 36) % 512;
+      do begin
+        clash = 1'b0;
+        foreach (ORDER_BASES[k])
+          if (taken(part, ORDER_BASES[k] ^ mask[part]) || taken(part, (ORDER_BASES[k] ^ mask[part]) + 1))
+            clash = 1'b1;
+        if (clash)
+          mask[part] = (mask[part] + 2) % 512;
+      end while (clash);
+
+      foreach (ORDER_BASES[k]) begin
+        int position;
+        position = ORDER_BASES[k] ^ mask[part];
+        install_set(part, position, '{0, -2, -2, -2}, 1, frozen, last_expiry);
+        install_set(part, position + 1, '{0, -2, -2, -2}, 1, frozen, last_expiry);
+      end
+    end
+    settle_round();
+
+    // Two ticks with the sweep off expire the flows; the tick then stays
+    reg_write(A_PRESCALE, prescale);
+    while (tick_low() <= last_expiry)
+      wait_cycles(1);
+    freeze(expired);
+
+    hold_phase = 1'b0;
+    order_seen.delete();
+    order_on = 1'b1;
+    reg_write(A_SWEEP, 1);
+    reg_write(A_CTRL, 32'h1);
+    since = cycle;
+    note($sformatf("order round: %0d flows in %0d pairs of sets of each partition, expired at tick %0d, swept at SWEEP_INTERVAL 1 with the tick at %0d",
+                   round_shorts.size(), ORDER_PAIRS, last_expiry % 256, expired % 256));
+    do begin
+      wait_cycles(16);
+      missing = 0;
+      foreach (round_shorts[k])
+        if (reports_of[round_shorts[k]] == 0)
+          missing++;
+    end while (missing != 0 && cycle - since < ORDER_CYCLES);
+    order_on = 1'b0;
+
+    if (missing != 0)
+      fail($sformatf("order round: %0d of %0d flows not reported %0d cycles after the sweep resumed",
+                     missing, round_shorts.size(), ORDER_CYCLES));
+
+    // Distance each sweep travelled from its first event to its last. With
+    // every flow reported once, less than a pass means set order.
+    for (int part = 0; part < 4; part++) begin
+      int    travel;
+      int    last;
+      string seen;
+      travel = 0;
+      last   = -1;
+      seen   = "";
+      foreach (order_seen[k]) begin
+        int position;
+        if (order_seen[k] / 1000 != part)
+          continue;
+        position = order_seen[k] % 1000;
+        seen = {seen, $sformatf(" %0d", position)};
+        if (last >= 0)
+          travel += (position - last + 512) % 512;
+        last = position;
+      end
+      if (missing == 0 && travel >= 512)
+        fail($sformatf("order round: partition %0d reported its sets in the order%s, over %0d sets of sweep travel, more than one pass",
+                       part, seen, travel));
+      else
+        note($sformatf("order round: partition %0d, mask %0d, sets reported in the order%s",
+                       part, mask[part], seen));
+    end
+    if (missing == 0)
+      note($sformatf("order round: every flow reported in %0d cycles", cycle - since));
+
+    reg_write(A_SWEEP, interval);
+    reg_write(A_PRESCALE, prescale);
+  endtask
+
   // Updates drain and apply with the tick still frozen; the round's controls
   // join the refresh only once they are in the table
   task automatic settle_round();
@@ -817,6 +935,7 @@ module fvt_sweep_tb;
     polling        = 1'b0;
     refresh_on     = 1'b0;
     load_on        = 1'b0;
+    order_on       = 1'b0;
     load_next      = 0;
     ready_seen     = 1'b0;
     exp_hold       = 1'b0;
@@ -892,6 +1011,7 @@ module fvt_sweep_tb;
     round_spread(1);
     round_cluster(1);
     round_loaded(0);
+    round_order();
 
     // A further pass for late or repeated events
     tail = tick_low() + 80;
