@@ -1,44 +1,44 @@
 name,figure,value
 fvt_part,bench_desc_per_kcycle,1000
 fvt_part,bench_idle_from_ns,307
-fvt_part,bench_idle_to_ns,6427
+fvt_part,bench_idle_to_ns,6429
 fvt_part,bench_latency_cycles,8
 fvt_part,bench_quarter_from_ns,3130
 fvt_part,bench_quarter_to_ns,8782
 fvt_part,bench_upd_per_kcycle,500
 fvt_part,bench_workload_from_ns,3130
 fvt_part,bench_workload_to_ns,8782
-fvt_part,cell_area_um2,4188.32
-fvt_part,core_area_um2,17091.4
-fvt_part,die_area_um2,17660.8
+fvt_part,cell_area_um2,4273.14
+fvt_part,core_area_um2,17112.5
+fvt_part,die_area_um2,17682.3
 fvt_part,excepted_endpoints,0
 fvt_part,exceptions,4
-fvt_part,hold_slack_ns,0.01634
+fvt_part,hold_slack_ns,0.016221
 fvt_part,period_ns,0.941
-fvt_part,power_mw,9.25602
-fvt_part,setup_slack_ns,0.037713
-fvt_part,synth_cells,20712
-fvt_part,timed_endpoints,19396
-fvt_part,wire_length_um,259811
+fvt_part,power_mw,9.09596
+fvt_part,setup_slack_ns,0.05119
+fvt_part,synth_cells,21107
+fvt_part,timed_endpoints,19570
+fvt_part,wire_length_um,245862
 fvt_top,bench_desc_per_kcycle,1000
 fvt_top,bench_idle_from_ns,307
-fvt_top,bench_idle_to_ns,6427
+fvt_top,bench_idle_to_ns,6429
 fvt_top,bench_latency_cycles,8
 fvt_top,bench_quarter_from_ns,3130
 fvt_top,bench_quarter_to_ns,8782
 fvt_top,bench_upd_per_kcycle,500
 fvt_top,bench_workload_from_ns,3130
 fvt_top,bench_workload_to_ns,8782
-fvt_top,cell_area_um2,3922.69
-fvt_top,core_area_um2,92501.4
-fvt_top,die_area_um2,92501.4
+fvt_top,cell_area_um2,3917.65
+fvt_top,core_area_um2,92590.6
+fvt_top,die_area_um2,92590.6
 fvt_top,excepted_endpoints,360
 fvt_top,exceptions,18
-fvt_top,hold_slack_ns,0.014408
+fvt_top,hold_slack_ns,0.013321
 fvt_top,max_delays_ns,2.941
 fvt_top,period_ns,0.941
-fvt_top,power_mw,44.5868
-fvt_top,setup_slack_ns,0.046575
-fvt_top,synth_cells,13569
+fvt_top,power_mw,43.7962
+fvt_top,setup_slack_ns,0.057987
+fvt_top,synth_cells,13539
 fvt_top,timed_endpoints,25284
-fvt_top,wire_length_um,216815
+fvt_top,wire_length_um,214974
