@@ -231,12 +231,11 @@ these paths.
 5. Coverage of the findings
 ===========================
 
-Every finding of sections 1 to 4, 7 and 8 names the test or run that covers
-it, and none is left without one. Five findings of section 8 (DR-29 to DR-31,
-DR-33 and DR-34) are open: the check named beside each is what stands for
-them in release 1.1. DR-02 is covered but not met: it bears on idle
-power, which the power check measures at 16.9% of full load against the 15%
-allowed (runs r14 and r17). Two tests cover their findings only in part: the
+Every finding of sections 1 to 4 and 7 to 9 names the test or run that
+covers it, and none is left without one. Three findings of section 8
+(DR-30, DR-31 and DR-33) are open: the check named beside each is what
+stands for them in release 1.2. DR-02 is met in release 1.2, whose idle
+power is 14.1% of full load against the 15% allowed (run r18). Two tests cover their findings only in part: the
 DR-25 check is reached only where the cases and expiry runs switch the sweep
 off with a read due, and the DR-28 lockstep compares outputs only, from one
 seed, so an undriven enable that starts at 1 is caught only from registers
@@ -376,12 +375,15 @@ The weaknesses found are below.
 +--------+----------------------------------------------+-----------+----------------------------------------------+------------------------------------+
 | Id     | Failing case                                 | Severity  | Fix                                          | Covering test or run               |
 +========+==============================================+===========+==============================================+====================================+
-| DR-29  | The chain stops at the first stage at which  | medium    | Open. The lead that release 1.1 built        | make check-port-clock on every     |
-|        | the lead is within half a stage of 334 ps,   |           | (330.2 ps) gives 37.5 ps at SS and 27.9 ps   | routed layout (run r17: 37.5 and   |
-|        | so any lead from 326 to 342 ps is taken. A   |           | at FF. Measuring the lead at the port        | 27.9 ps).                          |
-|        | lead 12 ps above this build's would put the  |           | registers and keeping the stage count        |                                    |
-|        | top-to-partition skew at SS near 53 ps.      |           | nearest a target centred between the         |                                    |
-|        |                                              |           | corners (about 325 ps) is the next step.     |                                    |
+| DR-29  | The chain stops at the first stage at which  | medium    | Closed. The lead is measured at the top's    | make check-port-clock, whose bad   |
+|        | the lead is within half a stage of 334 ps,   |           | 1,147 port registers on the partition        | view still fails (run r18: 47.2 ps |
+|        | so any lead from 326 to 342 ps is taken. A   |           | interfaces, found by query from the          | at SS, 34.1 ps at FF).             |
+|        | lead 12 ps above this build's would put the  |           | partitions' pins, and the chain keeps the    |                                    |
+|        | top-to-partition skew at SS near 53 ps.      |           | stage count whose lead is nearest 322 ps,    |                                    |
+|        |                                              |           | where the skew was equal at SS and FF (plan, |                                    |
+|        |                                              |           | section 3.4, from layouts with 2, 3 and 4    |                                    |
+|        |                                              |           | stages). Release 1.2 takes 4 stages (317.5   |                                    |
+|        |                                              |           | ps).                                         |                                    |
 +--------+----------------------------------------------+-----------+----------------------------------------------+------------------------------------+
 | DR-30  | The monitor keep-out lies between the tap    | low       | Open. Placing the tap and relays clear of    | make check-port-clock, per copy    |
 |        | and the south row's relay, so that wire      |           | the keep-out's x range, or balancing the     | (pin arrival of each partition).   |
@@ -401,11 +403,12 @@ The weaknesses found are below.
 |        | trial; the offset that it covers moves with  |           | constraint of sign-off or of the views; the  | the output ports, both modes).     |
 |        | the corner and the lead.                     |           | flat check judges what it leaves.            |                                    |
 +--------+----------------------------------------------+-----------+----------------------------------------------+------------------------------------+
-| DR-34  | The flat check times hold at FF only. With   | low       | Open. The sign-off command times hold at SS  | The top's sign-off (hold at SS and |
-|        | the top's port registers later than the      |           | and FF at each level, the partitions through | FF, both modes); check-flat-timing |
-|        | partitions' at SS, the paths from the        |           | their timing views; flat sessions at SS for  | at FF.                             |
-|        | partitions into the top have their least     |           | hold are the next step.                      |                                    |
-|        | hold there.                                  |           |                                              |                                    |
+| DR-34  | The flat check times hold at FF only. With   | low       | Closed. The flat check also times hold at SS | make check-flat-timing (run r18:   |
+|        | the top's port registers later than the      |           | in the functional and the shift mode, in     | hold at SS +28.3 ps in both modes, |
+|        | partitions' at SS, the paths from the        |           | sessions judged like the FF ones.            | +108.0 ps on crossing paths). Its  |
+|        | partitions into the top have their least     |           |                                              | bad cases are setup sessions; the  |
+|        | hold there.                                  |           |                                              | hold sessions at SS have none of   |
+|        |                                              |           |                                              | their own.                         |
 +--------+----------------------------------------------+-----------+----------------------------------------------+------------------------------------+
 | DR-35  | The clock tree stage took every block pin on | low       | Only the partition master's pins are taken,  | The clock tree stage of both       |
 |        | the clock net and assumed two rows; an       |           | and the stage stops unless it finds one pin  | levels in make.                    |

@@ -313,20 +313,22 @@ top, fabric domain   1       109             ..
 ---------------------
 
 Utilization is the synthesized cells, with scan flops, plus the macros, over
-the core area, and starts at 53%. The plan estimated 21,000 cells at 0.146 um2
-each (25% of them SDFHx1 flops at 0.365 um2, the rest at 0.073 um2). Synthesis
-at WINDOW_DEPTH = 32 gives 20,843 cells (20,893 at the first synthesis), of
-which 4,446 are registers, at 0.166 um2 on average. The outline built from
-them is below.
+the core area, and starts at 53.3%. The plan estimated 21,000 cells at 0.146
+um2 each (25% of them SDFHx1 flops at 0.365 um2, the rest at 0.073 um2).
+Synthesis at WINDOW_DEPTH = 32 gave 20,843 cells at the RTL freeze, and
+gives 21,107 in release 1.2, of which 4,488 are registers. The sweep look
+added 59 um2 of cells, which at 53% would have given a 17,781 um2 die
+against the 17,700 um2 goal, so the starting utilization is 53.3%. The
+outline of release 1.2 is below.
 
 =======================================================  ==================
 Item                                                     Value
 =======================================================  ==================
 SRAMs, 4 x fakeram_256x128 at 16.72 x 84.0 um            5,617.9 um2
-Standard cells with scan flops, 20,843                   3,450.9 um2
-Total placed area                                        9,068.8 um2
+Standard cells with scan flops, 21,107                   3,499.6 um2
+Total placed area                                        9,117.5 um2
 Core, 130.95 x 130.68 um                                 17,112.5 um2
-Utilization at the floorplan                             53.0%
+Utilization at the floorplan                             53.3%
 Die, with the core margin                                133.110 x 132.840 um
 =======================================================  ==================
 
@@ -955,6 +957,11 @@ SWEEP_INTERVAL  Worst pass, measured  Bound
 16              12,508 cycles         16,384 cycles
 ==============  ====================  ==================
 
+These passes were measured before the sweep look and not again after it.
+With the look, a pass over 512 sets that all hold an expired tombstone at
+SWEEP_INTERVAL 1 took 647 unblocked cycles and 638 blocked ones (make
+bench-look, case tombs).
+
 6. Power
 ========
 
@@ -997,12 +1004,13 @@ packed for it: M9 pairs every 10 um and M8 pairs every 6.4 um.
 -------------------------
 
 At idle no descriptor or update arrives, the bus is quiet, and the sweep reads
-one set every 16 cycles. Every root gate is then closed except the sweep's, the
-update lane's, the window's and the banks' for a few cycles in every 16, the
+one set every 16 cycles. Every root gate is then closed except the sweep's,
+open 4 cycles a read, and the banks', open for the edge of each read; the
 regfiles and SRAMs are disabled except for the sweep's reads, and only the
 sweep's interval counter, the readies, the gate enables, the tick prescaler
-and the synchronizers are clocked in every cycle. The idle ratio (at most
-15%) was planned to rest on the clock tree below the root gates.
+and the synchronizers are clocked in every cycle. A read that finds an
+expired way adds a full read, which opens the update lane, the window and
+the write-back for a few cycles.
 
 Quarter load is the bench's quarter run (``+test=quarter``): descriptors at
 a quarter of the full rate and updates at a quarter of theirs. Updates are
@@ -1012,8 +1020,8 @@ of its packet rate sends a quarter of the updates too. The power check
 also runs ``+test=quarter_updates``, with descriptors at a quarter and updates
 at the full rate, and reports it without judging it.
 
-The table below gives the power check on the routed netlists of run r17,
-release 1.1 (standard cells at TT, the four partitions together). The
+The table below gives the power check on the routed netlists of run r18,
+release 1.2 (standard cells at TT, the four partitions together). The
 memories are priced apart, at the figures of section 6.1 scaled by the
 enable duty of each run (the table SRAMs' chip enables, the queue regfiles'
 clock gates), so their columns are estimates.
@@ -1021,22 +1029,26 @@ clock gates), so their columns are estimates.
 ==============================  ========  ========  ========  ===========  ========  ========
 Load                            Top       Parts     Cells     Share        SRAMs     Regfiles
 ==============================  ========  ========  ========  ===========  ========  ========
-full (workload)                 4.98 mW   11.42 mW  16.39 mW  100%         19.39 mW  1.50 mW
-idle                            0.66 mW   2.11 mW   2.77 mW   16.9%        2.01 mW   0.00 mW
-quarter                         2.18 mW   4.50 mW   6.68 mW   40.7%        6.22 mW   0.38 mW
-quarter, updates at full rate   3.25 mW   7.56 mW   10.82 mW  66.0%        12.37 mW  1.50 mW
+full (workload)                 4.81 mW   10.76 mW  15.57 mW  100%         19.39 mW  1.50 mW
+idle                            0.70 mW   1.50 mW   2.19 mW   14.1%        2.01 mW   0.00 mW
+quarter                         2.13 mW   3.84 mW   5.97 mW   38.3%        6.22 mW   0.38 mW
+quarter, updates at full rate   3.09 mW   6.89 mW   9.98 mW   64.1%        12.37 mW  1.50 mW
 ==============================  ========  ========  ========  ===========  ========  ========
 
 The share is judged at idle (at most 15%) and at quarter load (at most
-40%); the run with updates at the full rate is not judged.
+40%); the run with updates at the full rate is not judged. Against release
+1.1's full load (16.39 mW) the shares are 13.4% and 36.4%.
 
-Neither limit is met. The free-running trees are most of what is left:
-0.589 mW in the four partitions, whose trees reach six root gates and 33
-registers that run in every cycle at the window's insertion delay of 280 to
-310 ps, and 0.444 mW at the top (section 3.4). Power removed at every load
-lowers full load by as much, so from these figures the idle ratio needs
-0.36 mW less at every load and the quarter-load ratio 0.20 mW. Runs r14 and
-r17 give the split by clock tree and the trials.
+Release 1.1 missed both limits (16.9% and 40.7%). Its group report showed
+that at idle the partitions' update lane, window, write-back and events
+(0.91 mW) served only sweep reads that found nothing due. The sweep look of
+section 1.5 closes them for such reads, and with the banks' narrower enable
+took 0.83 mW off these groups at idle, 0.82 mW at quarter and 0.75 mW at
+full load. The partitions' free-running tree (1.08 mW with its registers
+and logic at idle, 0.83 mW of it clock) is now the largest single consumer
+at idle. Its clock took 0.24 mW more than release 1.1's, because the tree
+builder's result moves with small changes of the netlist (run r18 gives the
+layouts tried).
 
 7. Estimates and results
 ========================
@@ -1048,20 +1060,20 @@ SRAM and regfile models are estimates.
 ======================================  ===================  ==============================  ===================
 Figure                                  Plan                 Built or measured               Source
 ======================================  ===================  ==============================  ===================
-partition cells                         21,000               20,712                          synthesis, run r16
-top cells, own logic                    12,000               13,554, 13% over                synthesis, run r15
+partition cells                         21,000               20,910                          synthesis, run r18
+top cells, own logic                    12,000               13,531, 13% over                synthesis, run r18
 average cell area, partition            0.146 um2            0.169 um2                       floorplan
 average cell area, top                  0.175 um2            0.180 um2                       synthesis, run r15
-registers, partition and top            5,000 and 4,000      4,446 and 5,701                 synthesis
-flops behind clock gates                at least 90%         99.3% and 97.9%                 routed, run r16
-SLVT share of cells, partition and top  at most 28%          4.7% and 1.5%                   routed, run r17
-partition utilization                   53%                  53.0%                           floorplan
+registers, partition and top            5,000 and 4,000      4,488 and 5,703                 synthesis, run r18
+flops behind clock gates                at least 90%         99.3% and 97.9%                 routed, run r18
+SLVT share of cells, partition and top  at most 28%          2.2% and 2.0%                   routed, run r18
+partition utilization                   53%                  53.3%                           floorplan, run r18
 top aspect ratio                        about 1.20           1.221                           floorplan
-partition clock insertion delay, SS     150 ps               279 to 308 ps                   run r16, port registers
-port register skew, partition and top   at most 50 ps        28.9 and 15.9 ps                run r17
-top to partition port register skew     at most 50 ps        37.5 ps at SS, 27.9 ps at FF    run r17
+partition clock insertion delay, SS     150 ps               308 to 333 ps                   run r18, port registers
+port register skew, partition and top   at most 50 ps        24.6 and 15.7 ps                run r18
+top to partition port register skew     at most 50 ps        47.2 ps at SS, 34.1 ps at FF    run r18
 spine wire, longest route               156 ps               190 ps, with repeaters          top timing, run r15
-partition setup slack                   68 ps (P1)           +37.7 ps                        run r16
+partition setup slack                   68 ps (P1)           +51.2 ps                        run r18
 window ready threshold                  11 or 3 entries      4 entries (sweep 3)             RTL
 EVENT_DEPTH                             9 or 6               9                               RTL
 sweep pass at SWEEP_INTERVAL = 1        1,024 cycles         1,015 cycles                    simulation
@@ -1069,7 +1081,7 @@ request queue and return buffer         4 and 8              4 and 8            
 latency without contention              8 cycles             8 cycles                        bench latency run
 descriptors and updates per 1,000       1,000 and 500        1,000 and 500                   bench workload run
 cycles
-partition full-load power               ..                   9.26 mW                         run r17
-top full-load power                     ..                   44.59 mW                        run r17
-top static IR drop, share of the limit  1.8%                 1.01% on VSS                    run r17
+partition full-load power               ..                   9.10 mW                         run r18
+top full-load power                     ..                   43.80 mW                        run r18
+top static IR drop, share of the limit  1.8%                 1.03% on VSS                    run r18
 ======================================  ===================  ==============================  ===================

@@ -44,6 +44,9 @@ r17    fvt_part   sign-off of layout L (PASS)   +37.7    0       +16.3   0      
 r17    fvt_top    sign-off of L (drop 1.56%)    +53.0    0       +14.1   0           0      n/a
 r17    fvt_part   release 1.1 sign-off (PASS)   +37.7    0       +16.3   0           0      9,889
 r17    fvt_top    release 1.1 sign-off (PASS)   +46.6    0       +14.4   0           0      75,142
+r18    both       routed, power (7 trials)      n/a      n/a     n/a     n/a         n/a    n/a
+r18    fvt_part   release 1.2 sign-off (PASS)   +51.2    0       +16.2   0           0      9,973
+r18    fvt_top    release 1.2 sign-off (PASS)   +58.0    0       +13.3   0           0      75,223
 =====  =========  ============================  =======  ======  ======  ==========  =====  ==========
 
 The records:
@@ -65,7 +68,8 @@ The records:
 * r15_whole_signoff.rst: whole sign-off of the power closure layouts
 * r16_release.rst: release 1.0, with hold repaired in both modes
 * r17_clock_plan.rst: the top's planned clock, the trials for the power ratios, and release 1.1
+* r18_sweep_look.rst: power by clock-gate group, the sweep look, the layouts tried, and release 1.2
 
 ``signoff.csv`` holds the figures that the sign-off command writes with
-``--record``; it is not edited by hand. Its rows are those of run r17, both
+``--record``; it is not edited by hand. Its rows are those of run r18, both
 levels.
