@@ -385,10 +385,9 @@ The points below were not checked on the views, or hold only with the
 conditions given.
 
 * The GDS of the views was not run through DRC or LVS again. The
-  sign-off checked both levels' GDS on the windows that it drew: 100 of
-  196 in the partition over nine seeds (run r16, on the layout that
-  release 1.1 keeps) and 468 of 952 at the top over five seeds (run
-  r17). The memories were black boxes there too.
+  sign-off checked both levels' GDS on the windows that it drew: 97 of 196
+  in the partition over eleven seeds and 190 of 952 at the top with the
+  default seed (run r18). The memories were black boxes there too.
 * The parasitics were not compared net by net with those of the sign-off
   run. Read with the top's netlist in OpenSTA, they leave 42 drivers
   unannotated, among them the unread input ``ahb_htrans[0]`` and unused
