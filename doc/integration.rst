@@ -386,8 +386,8 @@ conditions given.
 
 * The GDS of the views was not run through DRC or LVS again. The
   sign-off checked both levels' GDS on the windows that it drew: 97 of 196
-  in the partition over eleven seeds and 190 of 952 at the top with the
-  default seed (run r18). The memories were black boxes there too.
+  in the partition over eleven seeds and 450 of 952 at the top over five
+  seeds (run r18). The memories were black boxes there too.
 * The parasitics were not compared net by net with those of the sign-off
   run. Read with the top's netlist in OpenSTA, they leave 42 drivers
   unannotated, among them the unread input ``ahb_htrans[0]`` and unused

@@ -263,13 +263,14 @@ centre of its clip box in the GDS that the command writes for it.
 Level      Seeds                        Windows drawn     Time a seed
 =========  ===========================  ================  ================
 fvt_part   default, 2 to 11             97 of 196         11 to 16 min, 2 threads
-fvt_top    default                      190 of 952        in the whole sign-off
+fvt_top    default, 2 to 5              450 of 952        16 to 23 min, 5 to 7 threads
 =========  ===========================  ================  ================
 
 Every seed passed. The partition's seeds added 19, 10, 9, 7, 3, 2, 1, 5, 1
-and 0 windows, so further seeds would add few; 90% of the windows, which
-the task aimed at, was not reached at either level. The windows never
-drawn, 99 in the partition and 762 at the top, were not checked.
+and 0 windows and the top's 96, 63, 57 and 44, so further seeds add fewer
+each time; 90% of the windows, which the task aimed at, was not reached at
+either level. The windows never drawn, 99 in the partition and 502 at the
+top, were not checked.
 
 8. Not run or not checked
 =========================
