@@ -235,11 +235,13 @@ Every finding of sections 1 to 4 and 7 to 9 names the test or run that
 covers it, and none is left without one. Three findings of section 8
 (DR-30, DR-31 and DR-33) are open: the check named beside each is what
 stands for them in release 1.2. DR-02 is met in release 1.2, whose idle
-power is 14.1% of full load against the 15% allowed (run r18). Two tests cover their findings only in part: the
-DR-25 check is reached only where the cases and expiry runs switch the sweep
-off with a read due, and the DR-28 lockstep compares outputs only, from one
-seed, so an undriven enable that starts at 1 is caught only from registers
-at zero.
+power is 14.1% of full load against the 15% allowed (run r18). The DR-25
+check is now aimed at by the off and again cases of make bench-look, besides
+the cases and expiry runs. Two findings are covered only in part: the DR-28
+lockstep compares outputs only, from one seed, so an undriven enable that
+starts at 1 is caught only from registers at zero; and DR-41 rests on the
+sign-off's timing, with no test of its own. DR-43 is not reached by any run
+of the locked bench (a pass over sets that all hold an expired way).
 
 6. Checks inside the partition
 ==============================
