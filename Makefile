@@ -117,6 +117,30 @@ early-fvt_top: place-fvt_top $(MACRO_VIEWS)
 	  --out $(BUILD)/signoff/fvt_top.early
 
 # ----------------------------------------------------------------------------
+# Further DRC windows: the sign-off draws a fifth of a large die's windows,
+# and each seed draws others. Each seed runs the drc check alone into its
+# own folder, and drc_windows.py counts the distinct windows drawn with the
+# whole sign-off's default draw.
+#   make drc-seeds DRC_LEVEL=fvt_top DRC_SEEDS="2 3 4"
+# ----------------------------------------------------------------------------
+DRC_LEVEL ?= fvt_part
+DRC_SEEDS ?= 2 3 4 5
+
+.PHONY: drc-seeds
+drc-seeds: layout
+	@test -f $(BUILD)/signoff/$(DRC_LEVEL)/report.json || { echo "drc-seeds: run make signoff first"; exit 1; }
+	@mkdir -p $(BUILD)/drc
+	@status=0; \
+	for seed in $(DRC_SEEDS); do \
+	  signoff run signoff/$(DRC_LEVEL).toml -j $(THREADS) --only drc --seed $$seed \
+	    --out $(BUILD)/drc/$(DRC_LEVEL)_s$$seed > $(BUILD)/drc/$(DRC_LEVEL)_s$$seed.log 2>&1 || status=1; \
+	  tail -1 $(BUILD)/drc/$(DRC_LEVEL)_s$$seed.log; \
+	done; \
+	$(KLAYOUT_PYTHON) scripts/drc_windows.py --json $(BUILD)/drc/$(DRC_LEVEL).windows.json \
+	  $(BUILD)/signoff/$(DRC_LEVEL) $(addprefix $(BUILD)/drc/$(DRC_LEVEL)_s,$(DRC_SEEDS)) || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 .PHONY: ci

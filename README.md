@@ -243,6 +243,7 @@ platform is read from `$FLOW_HOME/platforms/asap7`.
 | `make checks` | the project's own checks on the final layouts, each first seen to fail its bad case |
 | `make views` | hand-off views of both levels in `build/views/`, from the final layouts; `make check-views` holds them to one another and times each level and mode from them alone in OpenSTA, and [doc/integration.rst](doc/integration.rst) describes them |
 | `make signoff` | every level rebuilt to GDS, the whole sign-off of the partition and then the top with `--record`, the project's own checks, and the hand-off views with their checks |
+| `make drc-seeds DRC_LEVEL=fvt_top DRC_SEEDS="2 3"` | after `make signoff`: the sign-off's drc check alone with each further seed, each into its own folder under `build/drc/`, and the count of distinct windows drawn with the default draw (`scripts/drc_windows.py`) |
 | `make model` | the protocol models (outside CI) |
 
 A whole sign-off of the top must start after the partition's has ended,
