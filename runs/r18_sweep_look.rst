@@ -272,6 +272,17 @@ each time; 90% of the windows, which the task aimed at, was not reached at
 either level. The windows never drawn, 99 in the partition and 502 at the
 top, were not checked.
 
+Second build. A clean ``make signoff THREADS=8`` of commit ``a57b53b`` on
+another machine gave final DEFs byte-identical to the release's (md5
+58ffae2e and 400b8ce1) and SIGNOFF PASS at both levels (28 and 29 checks).
+On it, further top seeds ran with ``--only drc`` (the command of ``make
+drc-seeds``), and ``scripts/drc_windows.py`` counted the distinct windows
+by the shapes of their clips: the default and seeds 6, 2, 7, 3, 9, 4, 11, 5,
+13 and 8 drew 191, then 91, 78, 66, 48, 43, 40, 39, 33, 32 and 32 new
+windows, 693 of 952 (72.8%), every seed clean. The partition's default and
+seeds 2 to 8 drew 92 of 196 there (40, then 19, 10, 9, 7, 3, 3 and 1). The
+90% aim stays unmet at both levels.
+
 8. Not run or not checked
 =========================
 

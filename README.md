@@ -64,7 +64,7 @@ are at SS with 5% OCV and extracted parasitics (setup) and at FF (hold).
 | Static IR drop | 3% per rail: partition <= 0.6%, top <= 1.8% | partition 0.32%, top 1.03% (VSS; VDD 0.96%) | r18 |
 | Partition clock | port budgets of 50 ps | insertion 308 to 333 ps at SS, port register skew 24.6 ps; top to partition 47.2 ps flat at SS, 34.1 ps at FF | r18, own check |
 | Idle and quarter-load power | <= 15% and <= 40% of full load | idle 14.1%, quarter 38.3% (2.19, 5.97 and 15.57 mW, standard cells, TT); 13.4% and 36.4% of release 1.1's full load | r18, own check |
-| DRC, LVS | clean | LVS clean at both levels; DRC clean on every window drawn: partition 97 of 196 windows over eleven seeds, top 450 of 952 over five seeds | r18 |
+| DRC, LVS | clean | LVS clean at both levels; DRC clean on every window drawn: partition 97 of 196 windows over eleven seeds (r18), top 693 of 952 over eleven seeds (second build of the release layouts) | r18 |
 | Mutants caught | 85% of 30, 70% of 20 | partition 26 of 30, 14 of 20; top 26 of 30, 18 of 20 | r18 |
 | RTL coverage | 90% lines and branches | partition 100% and 100%, top 99.7% and 99.8% | r18 |
 
@@ -122,11 +122,14 @@ top ran beside it on the same machine, against the aim of 20 minutes.
 Known weaknesses:
 
 - The DRC deck ran on the windows that the command drew, a fifth of each
-  level's windows a seed: in the partition 97 of its 196 windows over
-  eleven seeds (the default and 2 to 11; the last three added 5, 1 and 0),
-  at the top 450 of its 952 over five seeds (the default and 2 to 5), all
-  clean (run r18). The
-  seeds overlap widely, and the others were not checked.
+  level's windows a seed, all clean. Partition: 97 of its 196 windows over
+  eleven seeds (the default and 2 to 11, run r18; a second build with
+  byte-identical DEFs drew 92 over the default and 2 to 8). Top: 693 of its
+  952 over eleven seeds (default, 2 to 9, 11 and 13) on that second build,
+  counted by `scripts/drc_windows.py`; the last seeds still added 32 windows
+  each. The 90% aim was not reached at either level; the partition's seeds
+  had stopped adding windows (1 and 0 for the last). The other windows
+  were not checked.
 - The partition's free-running clock tree took 0.24 mW more than release
   1.1's at every load (run r18): the tree builder's result moves with small
   changes of the netlist, and two layouts of one flow differed by 0.12 mW at
