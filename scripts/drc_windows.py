@@ -11,8 +11,8 @@
 #   drc_windows.py [--die-um W H] [--pitch-um 10] [--json OUT] RUN_FOLDER...
 #
 # Each RUN_FOLDER is an --out folder of `signoff run --only drc`, or of a
-# whole run. Its verdict line for drc is read from report.json when present.
-# A folder without window clips, or a clip whose box cannot be found, stops
+# whole run, and must hold its report.json, whose drc verdict is printed.
+# A folder without window clips or report, or a clip without shapes, stops
 # the script with an error.
 
 import argparse
@@ -94,13 +94,13 @@ def main():
         clips = sorted(folder.glob("window*.gds"))
         if not clips:
             raise SystemExit(f"drc_windows: no window clips in {folder}")
-        verdict = "no report"
         report = Path(run) / "report.json"
-        if report.exists():
-            checks = json.loads(report.read_text()).get("checks", {})
-            if "drc" not in checks:
-                raise SystemExit(f"drc_windows: no drc check in {report}")
-            verdict = checks["drc"]["status"]
+        if not report.exists():
+            raise SystemExit(f"drc_windows: no report in {run}")
+        checks = json.loads(report.read_text()).get("checks", {})
+        if "drc" not in checks:
+            raise SystemExit(f"drc_windows: no drc check in {report}")
+        verdict = checks["drc"]["status"]
         windows = set()
         for clip in clips:
             windows.add(clip_key(clip))
