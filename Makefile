@@ -60,6 +60,12 @@ include tools/checks_power.mk
 # Hand-off views of both levels, which trace the chains with the checks' cell models
 include flow/views.mk
 
+# ECO 1: the patched copy's synthesis, and its layout and checks
+include tools/eco.mk
+include eco/eco.mk
+include tools/eco_hold.mk
+include tools/eco_counter.mk
+
 # Protocol models
 -include model/model.mk
 

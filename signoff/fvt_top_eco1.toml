@@ -1,0 +1,164 @@
+# ============================================================================
+# fvt_top_eco1.toml : sign-off of the top after ECO 1
+# ============================================================================
+
+# The top level's own limits, under its own name. The design file names the
+# patched copy of the RTL and benches under the build folder.
+name    = "fvt_top"
+include = ["signoff/fvt_top.limits.toml", "signoff/fvt_top.sources.toml", "signoff/fvt_top_eco1.frozen.toml"]
+design  = "designs/fvt_top_eco1.json"
+
+# ----------------------------------------------------------------------------
+# Build results
+# ----------------------------------------------------------------------------
+# The patched RTL's netlist, so that equivalence compares the change
+[files]
+synth = "build/eco/synth/synth.v"
+def   = "build/eco/pnr/fvt_top/final.def"
+gds   = "build/eco/pnr/fvt_top/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/fvt_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/fvt_top.shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+# The partition's views from its layout. An early run before that layout can
+# take the synthesis model: -D part_slow=build/synth/fvt_part/fvt_part.lib,
+# and the same for part_typical and part_fast.
+[vars]
+part_slow    = "build/pnr/fvt_part/fvt_part_slow.lib"
+part_typical = "build/pnr/fvt_part/fvt_part_typical.lib"
+part_fast    = "build/pnr/fvt_part/fvt_part_fast.lib"
+
+[[macro]]
+name = "fvt_part"
+lef  = "build/pnr/fvt_part/fvt_part.lef"
+gds  = "build/pnr/fvt_part/final.gds"
+lib  = { slow = "$part_slow", typical = "$part_typical", fast = "$part_fast" }
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.v"]
+
+# The kit's view with its placeholder power removed (see the Makefile), so
+# that the memory counts with the [power] figure below alone
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["tb/macros/fakeregfile_64x64.v"]
+lib   = { slow = "build/views/fakeregfile_64x64.lib", typical = "build/views/fakeregfile_64x64.lib", fast = "build/views/fakeregfile_64x64.lib" }
+
+# ----------------------------------------------------------------------------
+# Clock domain crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+modes  = ["func"]
+reason = "asynchronous assertion, release through the core reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["fabric_rst_n"]
+modes  = ["func"]
+reason = "asynchronous assertion, release through the fabric reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "fabric_rst_n"]
+modes  = ["shift"]
+reason = "test_mode routes the reset pins past their synchronizers, and the tester holds them still while the chains shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb_slave.request_q"]
+reason = "AHB request, the fabric side of the four-phase handshake, into the core side's two-flop synchronizer"
+
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_regs.acknowledge_q"]
+gated_by = ["u_fabric_reset.held_n"]
+reason   = "acknowledge, the core side of the four-phase handshake, into the fabric side's two-flop synchronizer, which the synchronized fabric reset clears"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb_slave.payload_address", "u_ahb_slave.payload_write", "u_ahb_slave.payload_size", "u_ahb_slave.payload_data"]
+reason = "the request payload loads only when a request starts and holds until the acknowledge is seen, and the core loads it once the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.read_data_q", "u_regs.error_q"]
+reason = "read data and error flag change only while the acknowledge is low, and the fabric side loads them once the synchronized acknowledge rises"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+# The slave serves SEQ as NONSEQ and BUSY as IDLE, so htrans[1] alone decides
+# whether a transfer is taken.
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]"]
+reason = "SEQ is served as NONSEQ and BUSY as IDLE, so only htrans[1] is read"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and the chains stitched after placement, and the RTL leaves scan_in unread and ties scan_out low"
+
+# ----------------------------------------------------------------------------
+# Further testbenches
+# ----------------------------------------------------------------------------
+# The sweep's expiry bound at the smallest tick prescale, for both intervals
+[[extra_bench]]
+top       = "fvt_sweep_tb"
+files     = ["tb/macros/fakeram_256x128.v", "tb/macros/fakeregfile_64x64.v", "build/eco/src/tb/fvt_sweep_tb.sv"]
+plusargs  = ["+interval=1", "+interval=2"]
+timescale = "1ns/1ps"
+
+# Counter 7 held between the bounds that the tick's progress gives
+[[extra_bench]]
+top       = "fvt_hold_tb"
+files     = ["tb/macros/fakeram_256x128.v", "tb/macros/fakeregfile_64x64.v", "build/eco/src/tb/fvt_hold_tb.sv"]
+plusargs  = ["+case=dr43", "+case=hold", "+case=idle", "+case=sweepoff", "+case=clear", "+case=reset"]
+timescale = "1ns/1ps"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+# The update queue writes one update every second cycle and reads it out at
+# the same rate, 1.0 access a cycle on the macro, so 1.5 mW. The expiry queue
+# carries fewer words, but both share the macro's name, so both are taken at
+# the update queue's figure. The partitions bring their own run's power.
+[power]
+mode     = "func"
+macro_mw = { fakeregfile_64x64 = 1.5 }
+
+
+# ----------------------------------------------------------------------------
+# ECO targets
+# ----------------------------------------------------------------------------
+# Twice the plan's estimate of the cells added, the replaced cones' cells of
+# the start, and no start cell moved but those that the frozen table lists
+[[goal]]
+figure = "cells_added"
+max    = 1520
+
+[[goal]]
+figure = "cells_removed"
+max    = 489
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
