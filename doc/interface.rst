@@ -592,7 +592,7 @@ Address            Name             Access  Reset       Fields
 0x104 + 8k         CNT_k_HI         RO      0           15:0 snapshot of counter k taken by the last CNT_k_LO read
 =================  ===============  ======  ==========  ======================================================
 
-Counter k is one of the seven below.
+Counter k is one of the eight below.
 
 ===  ==========  ================================================================
 k    Counter     Counts
@@ -604,6 +604,7 @@ k    Counter     Counts
 4    inspect     verdicts with hit = 1 and verdict 4
 5    miss        verdicts with hit = 0, whatever MISS_VERDICT is
 6    malformed   malformed updates dropped (section 8.1)
+7    tick hold   core cycles in which the prescale count holds (section 11.5)
 ===  ==========  ================================================================
 
 Verdicts are counted when they are transferred at the verdict port. Counters
@@ -619,8 +620,10 @@ Software learns that the core is ready from the first read that ends OKAY.
 A legal write changes the register in one core cycle. Legality is judged on
 the field bits only. Operations taken after the AHB write ends use the new
 value. A new TICK_PRESCALE applies to the current tick period (section
-9.1). Setting CNT_CLEAR clears every counter and every snapshot in one core
-cycle, and an event in that cycle is not counted.
+9.1). Setting CNT_CLEAR clears every counter and every snapshot at the end of the
+write's core cycle. Events are registered before they are counted, so an
+event in the cycle just before the write's is not counted, and one in the
+write's cycle or later is.
 
 11.3 Counter reads
 ------------------
@@ -654,7 +657,7 @@ no effect on any register, counter or snapshot.
 ====================================================  ==============================================
 Case                                                  Example
 ====================================================  ==============================================
-unmapped address                                      0x024, 0x0FC, 0x138, 0xFFC
+unmapped address                                      0x024, 0x0FC, 0x140, 0xFFC
 ``ahb_hsize`` other than 3'b010                       byte or halfword access
 address not a multiple of 4                           0x002
 write to a read-only register                         STATUS, WINDOW_OCC, TICK_NOW, CNT_k_LO, CNT_k_HI
@@ -665,6 +668,41 @@ write that leaves TICK_PRESCALE < 8 x SWEEP_INTERVAL  TICK_PRESCALE 127 at SWEEP
                                                       SWEEP_INTERVAL 129 at TICK_PRESCALE 1024
 any access while the core is in reset or table clear  read or write of any address
 ====================================================  ==============================================
+
+11.5 Tick hold counter
+----------------------
+
+Counter 7 counts the core cycles in which the tick's prescale count holds
+(section 9.1), so that software can tell how far tick time has fallen behind
+core time. A cycle is held when any bit of STATUS.SWEEP_BLOCKED is 1 in it,
+and it counts once however many partitions report a blocked sweep. Over any
+stretch of time without a core reset, a TICK_PRESCALE write, a CNT_CLEAR or a
+wrap of counter 7, the core cycles elapsed equal the cycles held plus the
+cycles not held, and TICK_NOW advances by the cycles not held divided by
+TICK_PRESCALE, to within one tick.
+
+A held cycle is added to the count at the edge that ends the next core cycle.
+The counter follows the rules of section 11.3 for its reads and snapshot and wraps
+to 0 after 2^48 - 1. Its other cases are below.
+
+=============================  ================================================================
+Case                           Counter 7
+=============================  ================================================================
+CNT_CLEAR written              The count and the snapshot are 0 at the edge that ends the
+                               write's core cycle. The held cycle just before that cycle is not
+                               counted. A held cycle in the write's cycle or after it is.
+CNT_7_LO read                  returns the count as it stood at the start of the read's core
+                               cycle, and snapshots bits 47:32 of the same value. A held cycle
+                               two or more cycles before the read's cycle is included, and one
+                               in the cycle just before it is not.
+Core reset and table clear     The count and snapshot are 0 and nothing is counted during the
+                               reset. No sweep runs during the table clear, so no cycle is
+                               held then.
+CTRL.SWEEP_EN at 0             A partition reports a blocked sweep only in the cycle after one
+                               in which its sweep runs, so no cycle is held from the fourth core
+                               cycle after the write that clears SWEEP_EN, and the count stays
+                               from the fifth.
+=============================  ================================================================
 
 12. Resets
 ==========

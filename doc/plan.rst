@@ -1085,3 +1085,105 @@ partition full-load power               ..                   9.10 mW            
 top full-load power                     ..                   43.80 mW                        run r18
 top static IR drop, share of the limit  1.8%                 1.03% on VSS                    run r18
 ======================================  ===================  ==============================  ===================
+
+8. ECO 1: tick hold counter
+===========================
+
+Release 1.3 adds counter 7, which counts the core cycles in which the tick's
+prescale count holds (interface specification, section 11.5). It is made as
+a functional ECO on release 1.2's routed top. The RTL, bench, constraints and
+flow scripts of release 1.2 stay as they are, so make still rebuilds release
+1.2's layouts, and the change is a patch that make applies to a copy
+(``eco/rtl.patch``, ``eco/tb.patch``). The partitions are not touched.
+
+8.1 Logic
+---------
+
+The counters module takes one more event, ``tick_hold``, the OR of the four
+registered SWEEP_BLOCKED flags that already holds the prescale count. It
+gets the same treatment as the other seven events: a registered event bit,
+a 48-bit count and a 16-bit snapshot, cleared by CNT_CLEAR and reset by the
+core reset. The register decode takes word addresses 0x138 and 0x13C into
+the counter range, and the read multiplexer gets an eighth input. The
+counters' root gate enable takes the new event like the others, so the
+group opens only in held cycles and for register accesses.
+
+The patch is found by comparing release 1.2's synthesized netlist with the
+patched RTL's, synthesized with the same script and constraints
+(``eco/eco_patch.py``). Every register's next state, its data and its clock
+gates' enables together, is compared on random values and then proved with
+an SMT solver where the values agree and the structures differ. The change
+reaches 34 registers of the release (the 32 read data bits, the error flag
+and the counters' gate enable register) and adds 65. The patch copies the
+patched netlist's fan-in cones of these 99 registers and of the two new
+clock gates' enables, down to registers, ports and block pins, under new
+names. The estimate below is the size of that copy.
+
+=====================================  ==========  ==================================
+Item                                   Cells       Note
+=====================================  ==========  ==================================
+new registers                          65          48 count, 16 snapshot, 1 event
+leaf clock gates                       2           count and snapshot enables
+clock buffers                          8           at most 8 sinks each
+copied gates                           614         increment, clear, read mux, decode
+repair buffers, allowance              70          about a tenth of the above
+total added, estimate                  760
+release cells in the replaced cones    489         swept where no load is left
+=====================================  ==========  ==================================
+
+The ECO's own targets are cells added at most twice the estimate (1,520),
+cells removed at most the 489 cells of the replaced cones, and no start cell
+moved outside the frozen table's exceptions.
+
+8.2 Placement and routing
+-------------------------
+
+The start is release 1.2's routed and filled top, checked against the DEF
+checksum of run r18. Fillers are taken out and put back afterwards by the
+release's fill stage, so only the sites under new cells lose theirs. Every
+start cell is locked. The new cells start at the mean of the pins that they
+connect to, the placer spreads them into the free sites around those places
+with the start cells held, and the detailed placer legalizes them. They land
+among the counters and the register block, west of the spine's south end,
+where the top's utilization left 14,500 um2 free.
+
+Counter 7's count and snapshot take the leaf clock gates that synthesis
+gives their enables. Each gate is tapped from the clock net that feeds the
+gate of the same register group of counter 6, so it sits at that gate's
+depth below the counters' root gate, and drives its sinks through BUFx4
+buffers, one for each 8 sinks. No clock cell of the start is moved or
+resized. The event register of counter 7 takes the clock net of counter 6's.
+
+Nets whose pins changed lose their wires and are routed again by the
+incremental global and detailed router, as in the release's ECO stage. The
+repair then works on the extracted routes with every start cell locked and
+held from resizing, so it adds buffers and sizes new cells only, and repeats
+while setup or hold misses, at most three times.
+
+8.3 Clock and timing
+--------------------
+
+The new gates' branches are one gate and one buffer deeper than counter 6's,
+so counter 7's registers are clocked about 45 ps later at SS. The increment
+path runs from counter 7 back into counter 7, on one branch, so the offset
+does not enter it. Paths from counter 7 to the read data registers lose
+that much setup, and paths into counter 7 from registers on other branches
+gain that much setup and lose that much hold, which the repair pads where
+it misses. At 941 ps the 48-bit increment is the longest
+new path, with about 23 gates of the carry chain, as in counters 0 to 6.
+
+8.4 Scan
+--------
+
+The 65 new registers are scan flops like the rest. They join one core-domain
+chain as one run, ordered by location, between the two neighbouring flops
+of that chain that leave the shortest detour. The fabric chain is not used.
+The chain lengths are given in the interface specification, section 13.
+
+8.5 Power
+---------
+
+At idle no partition holds the tick, so the counters' root gate stays shut
+and counter 7 is not clocked. At quarter load held cycles are rare too. The
+new clock gates' sinks sit behind the counters' root gate, so the tree that
+never stops is not changed.
