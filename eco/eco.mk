@@ -13,24 +13,33 @@ ECO_PATCHES := eco/rtl.patch eco/tb.patch
 $(ECO_SRC)/stamp: $(call content,$(ECO_PATCHES) $(wildcard rtl/*.sv) $(wildcard tb/*.sv) $(wildcard tb/*/*.v) \
                   $(wildcard eco/tb/*.sv))
 	@echo "eco patched copy"
-	@rm -rf $(@D)
-	@mkdir -p $(@D)
-	@cp -r rtl tb $(@D)/
-	@cp eco/tb/*.sv $(@D)/tb/
+	@rm -rf $(@D).new
+	@mkdir -p $(@D).new $(@D)
+	@cp -r rtl tb $(@D).new/
+	@cp eco/tb/*.sv $(@D).new/tb/
 	@for patch in $(ECO_PATCHES); do \
-	  patch -d $(@D) -p1 --no-backup-if-mismatch --forward --quiet < $$patch \
+	  patch -d $(@D).new -p1 --no-backup-if-mismatch --forward --quiet < $$patch \
 	    || { echo "$$patch does not apply"; exit 1; }; \
 	done
+	@rsync -rc --delete --exclude stamp $(@D).new/ $(@D)/
+	@rm -rf $(@D).new
 	@touch $@
+
+# Files of the copy keep their dates where their text is unchanged, so that
+# a bench edit redoes no synthesis
+$(ECO_RTL): $(ECO_SRC)/stamp ;
 
 # ----------------------------------------------------------------------------
 # Start
 # ----------------------------------------------------------------------------
 # The ECO starts from release 1.2's routed top, rebuilt by make from the
 # frozen sources. Its DEF must be the one that run r18 recorded.
+# The release's folders are named from the build folder, not PNR_DIR, which
+# the checks on the ECO'd top point at the ECO's folders
+ECO_RELEASE_PNR := $(BUILD)/pnr
 ECO_TREE      := $(ECO_DIR)/pnr
 ECO_PNR       := $(ECO_TREE)/fvt_top
-ECO_START_DEF := $(PNR_DIR)/fvt_top/final.def
+ECO_START_DEF := $(ECO_RELEASE_PNR)/fvt_top/final.def
 ECO_START_MD5 := 400b8ce135fc0e1358f6d334fa3eeb7b
 
 eco_start_check = \
@@ -62,7 +71,7 @@ eco-start-bad: $(ECO_START_DEF)
 ECO_RELEASE_STAGES := $(foreach stage,1_floorplan 2_macros 3_pins 4_taps 5_pdn 6_scan_swap 7_place \
                         8_scan_stitch 9_cts 10_repair 11_groute 12_droute,$(stage).odb $(stage).def) 8_scan_stitch.v
 
-$(ECO_PNR)/release.links: $(addprefix $(PNR_DIR)/fvt_top/,$(ECO_RELEASE_STAGES))
+$(ECO_PNR)/release.links: $(addprefix $(ECO_RELEASE_PNR)/fvt_top/,$(ECO_RELEASE_STAGES))
 	@mkdir -p $(@D)/logs $(@D)/reports
 	@for file in $(ECO_RELEASE_STAGES); do ln -sfn ../../../pnr/fvt_top/$$file $(@D)/$$file; done
 	@ln -sfn ../../pnr/fvt_part $(ECO_TREE)/fvt_part
@@ -81,7 +90,7 @@ $(ECO_PNR)/patch.tcl: $(ECO_PNR)/start.md5 $(SYNTH_DIR)/fvt_top/synth.v $(ECO_SY
 
 ECO_ENV = DESIGN=fvt_top PNR_DIR=$(ECO_PNR) ECO_DIR=$(ECO_PNR) FLOW_DIR=$(FLOW_DIR) HOOK_DIR=$(HOOK_DIR) \
           SDC=$(SDC_fvt_top) SHIFT_SDC=$(SHIFT_SDC_fvt_top) EXTRA_LEF="$(EXTRA_LEF_fvt_top)" EXTRA_LIB="$(EXTRA_LIB_fvt_top)" \
-          START_DB=$(PNR_DIR)/fvt_top/13_fill.odb START_CHAINS=$(PNR_DIR)/fvt_top/reports/scan_chains.rpt
+          START_DB=$(ECO_RELEASE_PNR)/fvt_top/13_fill.odb START_CHAINS=$(ECO_RELEASE_PNR)/fvt_top/reports/scan_chains.rpt
 
 # One stage: name, script, threads
 define eco_stage
@@ -92,7 +101,7 @@ $(ECO_ENV) THREADS=$(3) $(if $(filter $(ROUTE_THREADS),$(3)),$(ROUTE_PNR),$(PNR)
 echo "$(1) $$(( $$(date +%s) - start )) s" >> $(ECO_PNR)/logs/times.txt
 endef
 
-$(ECO_PNR)/eco1_patch.odb: $(ECO_PNR)/patch.tcl $(ECO_PNR)/release.links $(PNR_DIR)/fvt_top/13_fill.odb \
+$(ECO_PNR)/eco1_patch.odb: $(ECO_PNR)/patch.tcl $(ECO_PNR)/release.links $(ECO_RELEASE_PNR)/fvt_top/13_fill.odb \
                            $(call content,eco/eco1_patch.tcl $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/fvt_top/settings.tcl $(SDC_fvt_top))
 	@rm -f $(ECO_PNR)/logs/times.txt
 	$(call eco_stage,eco1_patch,eco/eco1_patch.tcl,$(ROUTE_THREADS))
@@ -109,11 +118,11 @@ $(ECO_PNR)/13_fill.odb: $(ECO_PNR)/12_eco.odb $(call content,$(FLOW_DIR)/final.t
 
 # Clock arrivals at the counters in the start, for the record
 $(ECO_PNR)/reports/eco1_clock_start.rpt: $(ECO_PNR)/eco1_patch.odb $(call content,eco/eco1_repair.tcl)
-	@$(ECO_ENV) THREADS=$(THREADS) CLOCK_DB=$(PNR_DIR)/fvt_top/13_fill.odb $(PNR) eco/eco1_repair.tcl \
+	@$(ECO_ENV) THREADS=$(THREADS) CLOCK_DB=$(ECO_RELEASE_PNR)/fvt_top/13_fill.odb $(PNR) eco/eco1_repair.tcl \
 	  > $(ECO_PNR)/logs/eco1_clock_start.log 2>&1 || { tail -20 $(ECO_PNR)/logs/eco1_clock_start.log; exit 1; }
 
 # The GDS, drawn as the release's
-$(ECO_PNR)/final.gds: $(ECO_PNR)/13_fill.odb $(PNR_DIR)/fvt_part/final.gds $(call content,$(FLOW_DIR)/gds.py)
+$(ECO_PNR)/final.gds: $(ECO_PNR)/13_fill.odb $(ECO_RELEASE_PNR)/fvt_part/final.gds $(call content,$(FLOW_DIR)/gds.py)
 	@echo "eco gds"
 	@$(KLAYOUT_PYTHON) $(FLOW_DIR)/gds.py --design fvt_top --def $(ECO_PNR)/final.def \
 	  --lef "$(EXTRA_LEF_fvt_top)" --gds "$(GDS_fvt_top)" --empty 'fakeram_.*|fakeregfile_.*' --out $@ \

@@ -165,7 +165,9 @@ proc add_inst {master_name name} {
   if {$master eq "NULL"} {
     error "no cell $master_name"
   }
-  set inst [odb::dbInst_create [ord::get_db_block] $master $name]
+  # Names keep the database's escaped brackets, as the start's do, so that
+  # the DEF and the parasitics name them alike
+  set inst [odb::dbInst_create [ord::get_db_block] $master [string map {[ \\[ ] \\]} $name]]
   lappend added $inst
   return $inst
 }

@@ -113,7 +113,7 @@ foreach cell [dict get $patch cells] {
   dict set new_names [dict get $cell name] 1
 }
 foreach register [dict get $patch registers] {
-  dict set new_names [dict get $register name] 1
+  dict set new_names [string map {[ \\[ ] \\]} [dict get $register name]] 1
 }
 foreach gate [dict get $patch gates] {
   dict set new_names [dict get $gate name] 1
@@ -151,7 +151,7 @@ proc net_pins {net} {
 # One round: repair, legalization of the changed cells, routing of the nets
 # they touch, extraction. A round repeats while setup or hold misses.
 proc repair_round {round} {
-  global block eco_dir rules setup_margin eco_hold_margin
+  global block eco_dir rules setup_margin slew_margin eco_hold_margin
   set cells {}
   foreach inst [$block getInsts] {
     dict set cells [$inst getName] [cell_state $inst]
@@ -162,6 +162,7 @@ proc repair_round {round} {
   }
 
   global_route -start_incremental
+  repair_design -slew_margin $slew_margin
   repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
   source [file join $::env(HOOK_DIR) eco_hold.tcl]
 

@@ -542,7 +542,7 @@ def patch(old, new, macros, changed, added_registers):
     def net_ref(net):
         if signer.leaf(net) is not None:
             return leaf_ref(net)
-        return {"new": prefix + "n" + net.strip("_$").replace("$", "_")}
+        return {"new": prefix + "n" + re.sub(r"[^\w]", "_", net.strip("_$"))}
 
     cells = set()
     roots = []
@@ -714,8 +714,12 @@ def main():
     for register in changed:
         old_gates, old_root = clock_path(old, register)
         new_gates, new_root = clock_path(new, register)
-        if old_root != new_root or len(old_gates) != len(new_gates):
-            fail(f"the clock of {register} changed; only data cones are patched")
+        old_clock = old_eval.clock(old.cells[register][1]["CLK"])
+        new_clock = new_eval.clock(new.cells[register][1]["CLK"])
+        if old_root != new_root or len(old_gates) != len(new_gates) or old_clock[1] != new_clock[1]:
+            fail(f"the clock or clock gate enable of {register} changed; only data cones are patched")
+        if old.master(register) != new.master(register):
+            fail(f"{register} changed from {old.master(register)} to {new.master(register)}")
     result = patch(old, new, macros, changed, added_registers)
     result["changed"] = changed
     result["added"] = added_registers

@@ -162,3 +162,11 @@ max    = 489
 [[goal]]
 figure = "cells_moved"
 max    = 0
+
+# The repair may not resize a start cell; the nets rerouted are recorded
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
