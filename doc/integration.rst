@@ -284,7 +284,7 @@ reset synchronizers pass their pins through. Chains never mix the two clock
 domains. The scan flops are SDFHx1, whose only output is inverted, so a chain's
 polarity follows its number of flops and any inverter on its path. The
 order file gives the polarity of each chain. A full load takes as many shift
-cycles as the longest chain has flops, 18.6 us at 100 MHz. In functional
+cycles as the longest chain has flops, 19.3 us at 100 MHz. In functional
 mode ``scan_out`` is free.
 
 The order file (``LEVEL.scan``) lists each chain between a ``chain N`` line

@@ -698,8 +698,9 @@ CNT_7_LO read                  returns the count as it stood at the start of the
 Core reset and table clear     The count and snapshot are 0 and nothing is counted during the
                                reset. No sweep runs during the table clear, so no cycle is
                                held then.
-CTRL.SWEEP_EN at 0             A partition reports a blocked sweep only in the cycle after one
-                               in which its sweep runs, so no cycle is held from the fourth core
+CTRL.SWEEP_EN at 0             A partition takes CTRL.SWEEP_EN one core cycle after the register
+                               changes and reports a blocked sweep only in the cycle after one
+                               in which its sweep runs. No cycle is held from the fourth core
                                cycle after the write that clears SWEEP_EN, and the count stays
                                from the fifth.
 =============================  ================================================================
@@ -795,14 +796,15 @@ use, as below.
 ===============  =========================================================  ==============
 Bits             Chains                                                     Flops each
 ===============  =========================================================  ==============
-0 to 2           top core domain                                            1,861 to 1,862
+0                top core domain, with counter 7's 65 flops                 1,928
+1 to 2           top core domain                                            1,863 to 1,864
 3                top fabric domain                                          109
-4 + 8p + c       chain c (0 to 7) of partition p (0 nw, 1 ne, 2 sw, 3 se)   555 to 556
+4 + 8p + c       chain c (0 to 7) of partition p (0 nw, 1 ne, 2 sw, 3 se)   561
 ===============  =========================================================  ==============
 
 The chains are stitched after placement. The RTL ties ``scan_out`` to 0 and
 leaves ``scan_in`` unread, and the lengths above are those of the stitched
-netlist, so a full load takes 1,862 shift cycles. In func mode ``scan_out``
+netlist, so a full load takes 1,928 shift cycles. In func mode ``scan_out``
 is free.
 
 14. Throughput and latency
@@ -911,3 +913,15 @@ which ``rst_n`` is sampled 0 up to the first at which it is sampled 1 again.
 Registers behind the root clock gates take it from the third such edge, so
 ``rst_n`` must be low for at least 2 cycles. The top holds it low for at
 least 8.
+
+16. Changes in release 1.3
+==========================
+
+Release 1.3 adds counter 7, the tick hold counter, at 0x138 and 0x13C
+(sections 11.1 and 11.5). The two addresses were unmapped in release 1.2,
+so the error table's example of an unmapped address is now 0x140. The rule
+of section 11.2 for an event that meets a CNT_CLEAR write now names the
+event that is lost, the one registered in the cycle before the write's, as
+counters 0 to 6 always behaved. Scan chain 0 carries the counter's 65 flops
+(section 13). Nothing else seen at the ports changed, and the partition is
+that of release 1.2.

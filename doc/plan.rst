@@ -294,15 +294,15 @@ A partition has 8 chains and the top 4, three in the core domain and one in
 the fabric domain. Chains never mix clock domains and never end on the first
 stage of a synchronizer. The reset synchronizers pass the reset pins through
 when ``test_mode`` is 1. Chains are stitched by location after the first
-global placement. Synthesis gives 4,444 registers per partition and 5,697
-in the top, and the stitched chains are below. The longest chain takes
-18.6 us to load at 100 MHz.
+global placement. Synthesis gives 4,488 registers per partition and 5,703
+in the top, 5,768 with counter 7 (section 8), and the stitched chains of
+release 1.3 are below. The longest chain takes 19.3 us to load at 100 MHz.
 
 ===================  ======  ==============  ================
 Chains               Count   Flops each      Length
 ===================  ======  ==============  ================
-partition            8       555 to 556      0.92 to 0.99 mm
-top, core domain     3       1,861 to 1,862  4.4 to 4.9 mm
+partition            8       561             0.92 to 0.99 mm
+top, core domain     3       1,863 to 1,928  4.4 to 4.9 mm
 top, fabric domain   1       109             ..
 ===================  ======  ==============  ================
 
@@ -1106,7 +1106,8 @@ a 48-bit count and a 16-bit snapshot, cleared by CNT_CLEAR and reset by the
 core reset. The register decode takes word addresses 0x138 and 0x13C into
 the counter range, and the read multiplexer gets an eighth input. The
 counters' root gate enable takes the new event like the others, so the
-group opens only in held cycles and for register accesses.
+group opens in held cycles as it does for verdicts, malformed updates and
+register accesses.
 
 The patch is found by comparing release 1.2's synthesized netlist with the
 patched RTL's, synthesized with the same script and constraints
