@@ -162,7 +162,7 @@ ci: check-function ci-flow
 
 .PHONY: ci-flow
 ci-flow: eq-placed early check-floorplan check-undriven bench-faults bench-lockstep-bad bench-sweep bench-look check-views-bad \
-         check-function-eco1 bench-hold bench-counter
+         check-function-eco1 bench-hold bench-counter eco-patch-bad
 
 # ----------------------------------------------------------------------------
 # The project's own checks, each also run on its bad case

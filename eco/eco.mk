@@ -160,3 +160,25 @@ eco-checks: eco
 	  $(MAKE) --no-print-directory $$check $(ECO_CHECK_VARS) || { echo "$$check: FAIL"; status=1; }; \
 	done; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Bad case of the patch
+# ----------------------------------------------------------------------------
+# A register whose clock gate enable changes with the same data must stop
+# the patch, which copies data cones only
+ECO_PATCH_BAD := tests/cases/eco_patch_bad
+ECO_KIT_LIBS   = $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+                 $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz
+
+.PHONY: eco-patch-bad
+eco-patch-bad:
+	@mkdir -p $(ECO_DIR)/bad
+	@printf '%s\n' $(ECO_KIT_LIBS) > $(ECO_DIR)/bad/libraries.txt
+	@if $(PYTHON) eco/eco_patch.py --old $(ECO_PATCH_BAD)/old.v --new $(ECO_PATCH_BAD)/new.v --top fvt_top \
+	    --libraries $(ECO_DIR)/bad/libraries.txt --out $(ECO_DIR)/bad/patch.json > $(ECO_DIR)/bad/patch.out 2>&1; then \
+	  echo "eco_patch passed a changed clock gate enable"; exit 1; \
+	elif grep -q "clock or clock gate enable of r\$$_DFFE_PP_ changed" $(ECO_DIR)/bad/patch.out; then \
+	  echo "eco_patch stopped a changed clock gate enable, as it must:"; tail -1 $(ECO_DIR)/bad/patch.out; \
+	else \
+	  echo "eco_patch failed the bad case for another reason:"; tail -5 $(ECO_DIR)/bad/patch.out; exit 1; \
+	fi
