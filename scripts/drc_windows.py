@@ -51,6 +51,32 @@ def clip_key(path):
     return hashlib.sha1(repr(shapes).encode()).hexdigest()
 
 
+def clip_place(path, pitch_um):
+    """The grid cell of a clip's window: the median centre of its shapes
+    smaller than half a window, which are the cells and wires that the window
+    cut, not the straps and rows that a clip keeps whole."""
+    layout = db.Layout()
+    layout.read(str(path))
+    top = layout.top_cell()
+    pitch_dbu = pitch_um / layout.dbu
+    xs = []
+    ys = []
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        if (info.layer, info.datatype) == BOUNDARY_LAYER:
+            continue
+        for shape in top.shapes(index).each():
+            box = shape.bbox()
+            if box.width() < pitch_dbu / 2 and box.height() < pitch_dbu / 2:
+                xs.append((box.left + box.right) / 2)
+                ys.append((box.bottom + box.top) / 2)
+    if not xs:
+        raise SystemExit(f"drc_windows: no small shapes in {path}")
+    xs.sort()
+    ys.sort()
+    return int(xs[len(xs) // 2] // pitch_dbu), int(ys[len(ys) // 2] // pitch_dbu)
+
+
 def die_size(runs):
     """The die's width and height from the boundary layer of the first clip,
     which every clip keeps whole."""
@@ -74,6 +100,8 @@ def main():
                         help="die width and height; default: the box of the clips' boundary layer")
     parser.add_argument("--pitch-um", type=float, default=10.0)
     parser.add_argument("--json", help="write the counts here")
+    parser.add_argument("--map", action="store_true",
+                        help="also place each window on the grid and print the windows never drawn")
     parser.add_argument("runs", nargs="+")
     args = parser.parse_args()
 
@@ -87,6 +115,7 @@ def main():
 
     seen = set()
     per_run = []
+    places = {}
     for run in args.runs:
         if not args.die_um and die_size([run]) != (width, height):
             raise SystemExit(f"drc_windows: {run} is of another die")
@@ -103,7 +132,11 @@ def main():
         verdict = checks["drc"]["status"]
         windows = set()
         for clip in clips:
-            windows.add(clip_key(clip))
+            key = clip_key(clip)
+            windows.add(key)
+            if args.map and key not in places:
+                column, row = clip_place(clip, args.pitch_um)
+                places[key] = (column, row)
         if len(windows) != len(clips):
             raise SystemExit(f"drc_windows: {run} holds {len(clips)} clips of "
                              f"{len(windows)} windows")
@@ -115,6 +148,15 @@ def main():
               f"{len(seen)} of {total} drawn, drc {verdict}")
 
     print(f"drawn: {len(seen)} of {total} windows ({100.0 * len(seen) / total:.1f}%)")
+    if args.map:
+        cells = set(places.values())
+        if len(cells) != len(places):
+            print(f"map: {len(places)} windows fall on {len(cells)} grid cells")
+        print("map, north at the top, # drawn, . never drawn:")
+        for row in reversed(range(rows)):
+            print(f"  {row:2d} " + "".join("#" if (column, row) in cells else "." for column in range(columns)))
+        missing = [(column, row) for row in range(rows) for column in range(columns) if (column, row) not in cells]
+        print(f"never drawn: {len(missing)} grid cells")
     if args.json:
         Path(args.json).write_text(json.dumps(
             {"total": total, "drawn": len(seen), "runs": per_run,
