@@ -231,7 +231,7 @@ these paths.
 5. Coverage of the findings
 ===========================
 
-Every finding of sections 1 to 4 and 7 to 9 names the test or run that
+Every finding of sections 1 to 4 and 7 to 10 names the test or run that
 covers it, and none is left without one. Three findings of section 8
 (DR-30, DR-31 and DR-33) are open: the check named beside each is what
 stands for them in release 1.2. DR-02 is met in release 1.2, whose idle
@@ -241,7 +241,11 @@ the cases and expiry runs. Two findings are covered only in part: the DR-28
 lockstep compares outputs only, from one seed, so an undriven enable that
 starts at 1 is caught only from registers at zero; and DR-41 rests on the
 sign-off's timing, with no test of its own. DR-43 is not reached by any run
-of the locked bench (a pass over sets that all hold an expired way).
+of the locked bench (a pass over sets that all hold an expired way); from
+release 1.3 the port bench of counter 7 (make bench-hold, case dr43) makes
+such a pass at SWEEP_INTERVAL 1, held for about 55% of its cycles. Every
+finding of section 10 names its test; DR-51 is covered only by a make
+target, not by the sign-off's benches.
 
 6. Checks inside the partition
 ==============================
@@ -503,3 +507,69 @@ within 1 to 4 ticks at SWEEP_INTERVAL 1, so a design with a true delay near
 126 ticks could be failed at the bound; the worst delays seen (83 and 88
 ticks) are far from it.
 
+10. Review of ECO 1
+===================
+
+ECO 1 (plan, section 8) was reviewed against the specification by a
+reviewer who had no part in it, from the plan, the patches, the ECO scripts,
+the sign-off configuration and the two new benches. The reviewer ran the
+port bench with a monitor that compared counter 7 with the rules of section
+11.5 in every cycle (no mismatch in the six cases), compared the bus map of
+releases 1.2 and 1.3 transfer by transfer (only reads of 0x138 and 0x13C
+changed, from ERROR to OKAY), simulated the ECO'd routed netlist against the
+RTL with counter 7 forced near its wrap, and shifted all 36 chains of the
+ECO'd netlist. No fault was found in the counter's function, in CNT_CLEAR or
+a CNT_7_LO read in a held cycle, in reset, the table clear or SWEEP_EN at 0,
+in the wrap, or in the new clock gates' test enables. The engineers who
+wrote the two benches from the specification and the first sign-off runs of
+the ECO'd top gave the other findings below.
+
++--------+----------------------------------------------+-----------+----------------------------------------------+------------------------------------+
+| Id     | Failing case                                 | Severity  | Fix                                          | Covering test or run               |
++========+==============================================+===========+==============================================+====================================+
+| DR-47  | The new registers took unescaped brackets in | serious   | New cells take the start's escaped names and | Sign-off parasitics, power and ir  |
+|        | the database, so the DEF named them as bus   |           | new nets no brackets.                        | on the ECO'd top (run r19).        |
+|        | bits: 155 nets had no parasitics in the      |           |                                              |                                    |
+|        | sign-off and its power and drop could not be |           |                                              |                                    |
+|        | read.                                        |           |                                              |                                    |
++--------+----------------------------------------------+-----------+----------------------------------------------+------------------------------------+
+| DR-48  | The copied cones loaded start nets beyond    | serious   | Each repair round repairs slew before        | Sign-off electrical (run r19).     |
+|        | their drivers: 73 pins over the 0.32 ns slew |           | timing; start cells stay untouched, so new   |                                    |
+|        | limit at SS.                                 |           | buffers take the load.                       |                                    |
++--------+----------------------------------------------+-----------+----------------------------------------------+------------------------------------+
+| DR-49  | A changed register whose clock gate enable   | serious   | eco_patch.py stops when a changed register's | make eco-patch-bad (two one-flop   |
+|        | also changed would get only its new data     |           | gate enable or cell differs, since it        | netlists), in CI.                  |
+|        | cone; the script reported success with the   |           | patches data cones only. Not met in ECO 1:   |                                    |
+|        | old enable left in place.                    |           | the 34 changed registers keep their enables. |                                    |
++--------+----------------------------------------------+-----------+----------------------------------------------+------------------------------------+
+| DR-50  | Release 1.2 stated 1,861 to 1,862 flops for  | medium    | Section 13 gives 1,928 for chain 0, 1,863 to | make eco-checks (check-scan,       |
+|        | chains 0 to 2 and 555 to 556 for the         |           | 1,864 for chains 1 and 2 and 561 in the      | check-views) on the ECO'd top.     |
+|        | partition's; the stitched netlist had 1,863  |           | partition, and a load of 1,928 cycles.       |                                    |
+|        | to 1,864 and 561, and ECO 1 adds 65 to chain |           |                                              |                                    |
+|        | 0. A tester shifting 1,862 cycles leaves 66  |           |                                              |                                    |
+|        | flops unloaded.                              |           |                                              |                                    |
++--------+----------------------------------------------+-----------+----------------------------------------------+------------------------------------+
+| DR-51  | Only the counters' own bench checks counter  | medium    | None in the sign-off's benches: that bench   | make bench-counter and its bad     |
+|        | 7 exactly; the port bench bounds it and the  |           | forces registers inside the design. It runs  | case, in CI. Listed as a weakness. |
+|        | locked bench does not read it. A snapshot    |           | in CI, and it catches this mutant.           |                                    |
+|        | that CNT_CLEAR leaves standing passes the    |           |                                              |                                    |
+|        | port bench.                                  |           |                                              |                                    |
++--------+----------------------------------------------+-----------+----------------------------------------------+------------------------------------+
+| DR-52  | The [frozen] table keeps no logic, netlist   | medium    | Goals: cells_resized at most 0, and          | Sign-off frozen and goals (run     |
+|        | or layers: a resized start cell, a rerouted  |           | nets_rerouted recorded. Logic changes of     | r19); make eco-checks.             |
+|        | untouched net and the fillers are not        |           | start cells are left to equiv and rtl, scan  |                                    |
+|        | compared there.                              |           | wiring to check-scan.                        |                                    |
++--------+----------------------------------------------+-----------+----------------------------------------------+------------------------------------+
+| DR-53  | Section 11.2 said an event in the CNT_CLEAR  | doc       | Section 11.2 names the event of the cycle    | make bench-counter, clears with a  |
+|        | write's cycle is not counted. Events are     |           | before the write's as the one lost.          | held cycle before, in and after    |
+|        | registered first, so the one lost is that of |           |                                              | the write's cycle.                 |
+|        | the cycle before, for every counter.         |           |                                              |                                    |
++--------+----------------------------------------------+-----------+----------------------------------------------+------------------------------------+
+| DR-54  | Section 11.5 left open whether a CNT_7_LO    | doc       | The rows now say which held cycles a read    | make bench-counter, all eight held |
+|        | read includes the held cycle just before     |           | includes, that the partition takes SWEEP_EN  | patterns of the read's last three  |
+|        | it, and the SWEEP_EN row did not give the    |           | a cycle late, and from which cycle the count | cycles; make bench-hold, case      |
+|        | partition's one-cycle lag.                   |           | stands.                                      | sweepoff.                          |
++--------+----------------------------------------------+-----------+----------------------------------------------+------------------------------------+
+| DR-55  | Plan section 8.1 said the counters' group    | doc       | Reworded: it also opens for verdicts,        | Document only.                     |
+|        | opens only in held cycles and for accesses.  |           | malformed updates and accesses.              |                                    |
++--------+----------------------------------------------+-----------+----------------------------------------------+------------------------------------+
