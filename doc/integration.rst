@@ -18,9 +18,13 @@ the floorplan and budgets in the Rigel-FVT design plan.
 This datasheet gives what the chip needs to place, connect, power, time and
 test the block. The files it describes are built by ``make views`` into
 ``build/views/fvt_top/`` and ``build/views/fvt_part/`` from the final routed
-layouts. Figures marked as generated come from the views built at commit
-|views_commit|, the views of release 1.2 (run r18). Power and drop
-figures come from the whole sign-off and the power check of run r18.
+layouts, and those of the top after ECO 1 by ``make eco-checks`` into
+``build/eco/views/``. Figures marked as generated come from the views built at commit
+|views_commit|, the views of release 1.3 (run r19), whose top carries
+ECO 1 (counter 7) on release 1.2's layout and whose partition is release
+1.2's. Power and drop figures come from the whole sign-off and the power
+check of run r19. Release 1.3 misses the 50 ps top-to-partition port
+register skew at SS by 0.5 ps.
 
 2. Outline
 ==========
@@ -216,8 +220,8 @@ both        M1, M2        rails every 0.54 um                           standard
 7.2 Current and drop
 --------------------
 
-The full-load power of run r18 (Run r18: sweep look and release 1.2,
-section 4), at TT
+The full-load power of run r19 (Run r19: ECO 1 and release 1.3,
+section 3), at TT
 and 0.70 V on the bench's sustained workload, is below with the current it
 draws. The SRAMs and queue memories count at the power that the design plan
 states for them (section 6.1), so these figures are estimates.
@@ -227,18 +231,18 @@ Item                                Power        Current
 ==================================  ===========  ===========
 ``fvt_part``, one copy              9.10 mW      13.0 mA
 of which its four SRAMs             6.56 mW      9.4 mA
-``fvt_top`` with its partitions     43.80 mW     62.6 mA
+``fvt_top`` with its partitions     43.82 mW     62.6 mA
 ==================================  ===========  ===========
 
 The specification allows 3% static drop at 1.25 times full load, which is
 2.4% at full load. The levels share it along the path from a bump to a cell,
-as below, and the drops of run r18 lie within their shares.
+as below, and the drops of run r19 lie within their shares.
 
 =========  =====  =====================================  ==========================
-Level      Share  Path                                   Run r18, worst rail
+Level      Share  Path                                   Run r19, worst rail
 =========  =====  =====================================  ==========================
 partition  0.6%   M6 pins, M5 straps, M2 and M1 rails    0.32%
-top        1.8%   bumps, M9, M8 and M7 straps            1.03% on VSS, 0.96% on VDD
+top        1.8%   bumps, M9, M8 and M7 straps            1.03%
 =========  =====  =====================================  ==========================
 
 The package and the chip's own grid lie outside this budget.
@@ -246,7 +250,7 @@ The package and the chip's own grid lie outside this budget.
 7.3 Power at each load
 ----------------------
 
-The power check of run r18 gives the standard cells' power at TT from the
+The power check of run r19 gives the standard cells' power at TT from the
 gate-level activity of the bench's runs on the final netlists. The memories
 are priced apart, at 4 mW a table SRAM and 1.5 mW a queue regfile at one
 access a cycle, scaled by the enable duty that each run gives them, so
@@ -258,14 +262,14 @@ integration and is not judged.
 Load                                Top cells   Partition   Share of    SRAMs (16)  Regfiles
                                                 cells (4)   full load               (2)
 ==================================  ==========  ==========  ==========  ==========  ==========
-full (workload)                     4.81 mW     10.76 mW    100%        19.39 mW    1.50 mW
-quarter                             2.13 mW     3.84 mW     38.3%       6.22 mW     0.38 mW
-quarter, updates at the full rate   3.09 mW     6.89 mW     64.1%       12.37 mW    1.50 mW
+full (workload)                     4.84 mW     10.76 mW    100%        19.40 mW    1.50 mW
+quarter                             2.14 mW     3.84 mW     38.4%       6.22 mW     0.38 mW
+quarter, updates at the full rate   3.12 mW     6.89 mW     64.2%       12.37 mW    1.50 mW
 idle                                0.70 mW     1.50 mW     14.1%       2.01 mW     0.00 mW
 ==================================  ==========  ==========  ==========  ==========  ==========
 
 The specification allows 15% at idle and 40% at quarter load, for the
-standard cells; both are met (run r18).
+standard cells; both are met (run r19).
 
 8. Scan
 =======
