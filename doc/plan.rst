@@ -1061,17 +1061,18 @@ SRAM and regfile models are estimates.
 Figure                                  Plan                 Built or measured               Source
 ======================================  ===================  ==============================  ===================
 partition cells                         21,000               20,910                          synthesis, run r18
-top cells, own logic                    12,000               13,531, 13% over                synthesis, run r18
+top cells, own logic                    12,000               13,848, 15% over                synthesis, run r19
 average cell area, partition            0.146 um2            0.169 um2                       floorplan
 average cell area, top                  0.175 um2            0.180 um2                       synthesis, run r15
-registers, partition and top            5,000 and 4,000      4,488 and 5,703                 synthesis, run r18
+registers, partition and top            5,000 and 4,000      4,488 and 5,768                 synthesis, run r19
 flops behind clock gates                at least 90%         99.3% and 97.9%                 routed, run r18
-SLVT share of cells, partition and top  at most 28%          2.2% and 2.0%                   routed, run r18
+SLVT share of cells, partition and top  at most 28%          2.2% and 2.1%                   routed, run r19
 partition utilization                   53%                  53.3%                           floorplan, run r18
 top aspect ratio                        about 1.20           1.221                           floorplan
 partition clock insertion delay, SS     150 ps               308 to 333 ps                   run r18, port registers
 port register skew, partition and top   at most 50 ps        24.6 and 15.7 ps                run r18
-top to partition port register skew     at most 50 ps        47.2 ps at SS, 34.1 ps at FF    run r18
+top to partition port register skew     at most 50 ps        50.5 ps at SS, 36.9 ps at FF,   run r19
+                                                             missed (47.2 ps in run r18)
 spine wire, longest route               156 ps               190 ps, with repeaters          top timing, run r15
 partition setup slack                   68 ps (P1)           +51.2 ps                        run r18
 window ready threshold                  11 or 3 entries      4 entries (sweep 3)             RTL
@@ -1082,8 +1083,10 @@ latency without contention              8 cycles             8 cycles           
 descriptors and updates per 1,000       1,000 and 500        1,000 and 500                   bench workload run
 cycles
 partition full-load power               ..                   9.10 mW                         run r18
-top full-load power                     ..                   43.80 mW                        run r18
-top static IR drop, share of the limit  1.8%                 1.03% on VSS                    run r18
+top full-load power                     ..                   43.82 mW                        run r19
+top static IR drop, share of the limit  1.8%                 1.03%                           run r19
+ECO 1 cells added                       760                  751                             frozen check, run r19
+ECO 1 start cells removed               at most 489          310                             frozen check, run r19
 ======================================  ===================  ==============================  ===================
 
 8. ECO 1: tick hold counter

@@ -50,7 +50,7 @@ r18    fvt_top    release 1.2 sign-off (PASS)   +58.0    0       +13.3   0      
 r19    fvt_top    ECO 1 stage, first placement  -15.8    -15.8   +15.8   0           0      75,285
 r19    fvt_top    ECO 1, first sign-off (FAIL)  +49.6    0       +9.9    0           0      n/a
 r19    fvt_part   release 1.3 sign-off (PASS)   +51.2    0       +16.2   0           0      9,973
-r19    fvt_top    release 1.3 sign-off (PASS)   +28.4    0       +13.3   0           0      75,290
+r19    fvt_top    release 1.3 sign-off (PASS)   +28.4    0       +13.3   0           0      75,282
 =====  =========  ============================  =======  ======  ======  ==========  =====  ==========
 
 The records:
