@@ -49,6 +49,14 @@ foreach net [$block getNets] {
   dict set start_pins [$net getName] [net_pins $net]
 }
 
+# The partitions' clock branch keeps three spacings clear of the ECO's
+# wires. Routed beside it, they added 1.7 fF to clock_blocks and put the
+# south partitions' clock 3.6 ps later, past the 50 ps port register skew.
+create_ndr -name eco_clock_space -spacing {M4:M7 *3}
+foreach net {clock_trunk clock_blocks clock_blocks_row0 clock_blocks_row1} {
+  assign_ndr -ndr eco_clock_space -net $net
+}
+
 global_route -start_incremental
 
 # ----------------------------------------------------------------------------
