@@ -573,3 +573,10 @@ the ECO'd top gave the other findings below.
 | DR-55  | Plan section 8.1 said the counters' group    | doc       | Reworded: it also opens for verdicts,        | Document only.                     |
 |        | opens only in held cycles and for accesses.  |           | malformed updates and accesses.              |                                    |
 +--------+----------------------------------------------+-----------+----------------------------------------------+------------------------------------+
+| DR-56  | ECO 1's new and rerouted wires ran beside    | serious   | The ECO gives the branch's four nets a       | make eco-checks, check-port-clock  |
+|        | the partitions' clock branch, whose net took |           | spacing rule of three times the layer's on   | (run r20: 49.6 ps at SS).          |
+|        | 19.5 to 21.2 fF, so the south partitions'    |           | M4 to M7 while it routes (20.9 fF).          |                                    |
+|        | clock pins came 3.6 ps later at SS and the   |           |                                              |                                    |
+|        | top-to-partition port register skew reached  |           |                                              |                                    |
+|        | 50.5 ps against 50 ps (run r19).             |           |                                              |                                    |
++--------+----------------------------------------------+-----------+----------------------------------------------+------------------------------------+

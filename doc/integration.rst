@@ -20,11 +20,10 @@ test the block. The files it describes are built by ``make views`` into
 ``build/views/fvt_top/`` and ``build/views/fvt_part/`` from the final routed
 layouts, and those of the top after ECO 1 by ``make eco-checks`` into
 ``build/eco/views/``. Figures marked as generated come from the views built at commit
-|views_commit|, the views of release 1.3 (run r19), whose top carries
+|views_commit|, the views of release 1.3 (run r20), whose top carries
 ECO 1 (counter 7) on release 1.2's layout and whose partition is release
 1.2's. Power and drop figures come from the whole sign-off and the power
-check of run r19. Release 1.3 misses the 50 ps top-to-partition port
-register skew at SS by 0.5 ps.
+check of run r20.
 
 2. Outline
 ==========
@@ -220,8 +219,8 @@ both        M1, M2        rails every 0.54 um                           standard
 7.2 Current and drop
 --------------------
 
-The full-load power of run r19 (Run r19: ECO 1 and release 1.3,
-section 3), at TT
+The full-load power of run r20 (Run r20: release 1.3,
+section 2), at TT
 and 0.70 V on the bench's sustained workload, is below with the current it
 draws. The SRAMs and queue memories count at the power that the design plan
 states for them (section 6.1), so these figures are estimates.
@@ -236,10 +235,10 @@ of which its four SRAMs             6.56 mW      9.4 mA
 
 The specification allows 3% static drop at 1.25 times full load, which is
 2.4% at full load. The levels share it along the path from a bump to a cell,
-as below, and the drops of run r19 lie within their shares.
+as below, and the drops of run r20 lie within their shares.
 
 =========  =====  =====================================  ==========================
-Level      Share  Path                                   Run r19, worst rail
+Level      Share  Path                                   Run r20, worst rail
 =========  =====  =====================================  ==========================
 partition  0.6%   M6 pins, M5 straps, M2 and M1 rails    0.32%
 top        1.8%   bumps, M9, M8 and M7 straps            1.03%
@@ -250,7 +249,7 @@ The package and the chip's own grid lie outside this budget.
 7.3 Power at each load
 ----------------------
 
-The power check of run r19 gives the standard cells' power at TT from the
+The power check of run r20 gives the standard cells' power at TT from the
 gate-level activity of the bench's runs on the final netlists. The memories
 are priced apart, at 4 mW a table SRAM and 1.5 mW a queue regfile at one
 access a cycle, scaled by the enable duty that each run gives them, so
@@ -269,7 +268,7 @@ idle                                0.70 mW     1.50 mW     14.1%       2.01 mW 
 ==================================  ==========  ==========  ==========  ==========  ==========
 
 The specification allows 15% at idle and 40% at quarter load, for the
-standard cells; both are met (run r19).
+standard cells; both are met (run r20).
 
 8. Scan
 =======

@@ -1061,18 +1061,17 @@ SRAM and regfile models are estimates.
 Figure                                  Plan                 Built or measured               Source
 ======================================  ===================  ==============================  ===================
 partition cells                         21,000               20,910                          synthesis, run r18
-top cells, own logic                    12,000               13,848, 15% over                synthesis, run r19
+top cells, own logic                    12,000               13,848, 15% over                synthesis, run r20
 average cell area, partition            0.146 um2            0.169 um2                       floorplan
 average cell area, top                  0.175 um2            0.180 um2                       synthesis, run r15
-registers, partition and top            5,000 and 4,000      4,488 and 5,768                 synthesis, run r19
+registers, partition and top            5,000 and 4,000      4,488 and 5,768                 synthesis, run r20
 flops behind clock gates                at least 90%         99.3% and 97.9%                 routed, run r18
-SLVT share of cells, partition and top  at most 28%          2.2% and 2.1%                   routed, run r19
+SLVT share of cells, partition and top  at most 28%          2.2% and 2.2%                   routed, run r20
 partition utilization                   53%                  53.3%                           floorplan, run r18
 top aspect ratio                        about 1.20           1.221                           floorplan
 partition clock insertion delay, SS     150 ps               308 to 333 ps                   run r18, port registers
 port register skew, partition and top   at most 50 ps        24.6 and 15.7 ps                run r18
-top to partition port register skew     at most 50 ps        50.5 ps at SS, 36.9 ps at FF,   run r19
-                                                             missed (47.2 ps in run r18)
+top to partition port register skew     at most 50 ps        49.6 ps at SS, 36.2 ps at FF    run r20
 spine wire, longest route               156 ps               190 ps, with repeaters          top timing, run r15
 partition setup slack                   68 ps (P1)           +51.2 ps                        run r18
 window ready threshold                  11 or 3 entries      4 entries (sweep 3)             RTL
@@ -1083,10 +1082,10 @@ latency without contention              8 cycles             8 cycles           
 descriptors and updates per 1,000       1,000 and 500        1,000 and 500                   bench workload run
 cycles
 partition full-load power               ..                   9.10 mW                         run r18
-top full-load power                     ..                   43.82 mW                        run r19
-top static IR drop, share of the limit  1.8%                 1.03%                           run r19
-ECO 1 cells added                       760                  751                             frozen check, run r19
-ECO 1 start cells removed               at most 489          310                             frozen check, run r19
+top full-load power                     ..                   43.82 mW                        run r20
+top static IR drop, share of the limit  1.8%                 1.03%                           run r20
+ECO 1 cells added                       760                  751                             frozen check, run r20
+ECO 1 start cells removed               at most 489          310                             frozen check, run r20
 ======================================  ===================  ==============================  ===================
 
 8. ECO 1: tick hold counter
@@ -1160,6 +1159,10 @@ resized. The event register of counter 7 takes the clock net of counter 6's.
 
 Nets whose pins changed lose their wires and are routed again by the
 incremental global and detailed router, as in the release's ECO stage. The
+top-to-partition port register skew had 2.8 ps to spare in release 1.2, so
+the partitions' clock branch (its trunk, tap and two row nets) takes a
+spacing rule of three times the layer's on M4 to M7, which keeps the ECO's
+wires from loading it. The
 repair then works on the extracted routes with every start cell locked and
 held from resizing, so it adds buffers and sizes new cells only, and repeats
 while setup or hold misses, at most three times.

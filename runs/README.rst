@@ -49,8 +49,10 @@ r18    fvt_part   release 1.2 sign-off (PASS)   +51.2    0       +16.2   0      
 r18    fvt_top    release 1.2 sign-off (PASS)   +58.0    0       +13.3   0           0      75,223
 r19    fvt_top    ECO 1 stage, first placement  -15.8    -15.8   +15.8   0           0      75,285
 r19    fvt_top    ECO 1, first sign-off (FAIL)  +49.6    0       +9.9    0           0      n/a
-r19    fvt_part   release 1.3 sign-off (PASS)   +51.2    0       +16.2   0           0      9,973
-r19    fvt_top    release 1.3 sign-off (PASS)   +28.4    0       +13.3   0           0      75,282
+r19    fvt_part   first 1.3 sign-off (PASS)     +51.2    0       +16.2   0           0      9,973
+r19    fvt_top    first 1.3 sign-off (PASS)     +28.4    0       +13.3   0           0      75,282
+r20    fvt_part   release 1.3 sign-off (PASS)   +51.2    0       +16.2   0           0      9,973
+r20    fvt_top    release 1.3 sign-off (PASS)   +31.8    0       +13.3   0           0      75,282
 =====  =========  ============================  =======  ======  ======  ==========  =====  ==========
 
 The records:
@@ -73,8 +75,9 @@ The records:
 * r16_release.rst: release 1.0, with hold repaired in both modes
 * r17_clock_plan.rst: the top's planned clock, the trials for the power ratios, and release 1.1
 * r18_sweep_look.rst: power by clock-gate group, the sweep look, the layouts tried, and release 1.2
-* r19_eco1.rst: ECO 1, counter 7 on release 1.2's routed top, and release 1.3
+* r19_eco1.rst: ECO 1, counter 7 on release 1.2's routed top, and its first clean build (port clock missed)
+* r20_release.rst: the partitions' clock branch kept clear of the ECO's wires, and release 1.3
 
 ``signoff.csv`` holds the figures that the sign-off command writes with
-``--record``; it is not edited by hand. Its rows are those of run r19: the
+``--record``; it is not edited by hand. Its rows are those of run r20: the
 partition, and the top after ECO 1 under the top's own name.

@@ -29,7 +29,7 @@ fvt_top,bench_quarter_to_ns,8782
 fvt_top,bench_upd_per_kcycle,500
 fvt_top,bench_workload_from_ns,3130
 fvt_top,bench_workload_to_ns,8782
-fvt_top,cell_area_um2,3976.48
+fvt_top,cell_area_um2,3976.32
 fvt_top,core_area_um2,92590.6
 fvt_top,die_area_um2,92590.6
 fvt_top,excepted_endpoints,360
@@ -37,8 +37,8 @@ fvt_top,exceptions,18
 fvt_top,hold_slack_ns,0.013321
 fvt_top,max_delays_ns,2.941
 fvt_top,period_ns,0.941
-fvt_top,power_mw,43.8233
-fvt_top,setup_slack_ns,0.02838
+fvt_top,power_mw,43.823
+fvt_top,setup_slack_ns,0.031844
 fvt_top,synth_cells,13856
 fvt_top,timed_endpoints,25548
-fvt_top,wire_length_um,220788
+fvt_top,wire_length_um,220798
