@@ -42,8 +42,7 @@ unmapped address example is now 0x140. The frozen design's RTL, bench,
 constraints and flow scripts are unchanged; the RTL and bench changes are
 patches in [eco/](eco) that make applies to a copy, and the ECO is a
 scripted stage on release 1.2's routed top (plan, section 8; runs r19
-and r20). It
-added 751 cells (target at most 1,520) and swept 310 cells of the replaced
+and r20). It added 751 cells (target at most 1,520) and swept 310 cells of the replaced
 cones (at most 489), with no start cell moved or resized. Its sign-off
 configuration, [signoff/fvt_top_eco1.toml](signoff/fvt_top_eco1.toml), has
 the top's own limits and a frozen table against release 1.2's routed top.
