@@ -69,12 +69,36 @@ The top's worst setup path is counter 7's increment, as in run r19. Every
 own check passed (scan shift, reset, flat timing, port clock, shares, power
 ratios, views), and ``make signoff`` ended with status 0.
 
+Lines from the sign-off's reports of the top (the verdict is the release run's) and the port clock
+check (``build/signoff/fvt_top_eco1``, ``build/eco/checks/port_clock.rpt``):
+
+::
+
+  PASS  frozen       7 of 7 items passed, 129 s
+          note: placement: frozen.except allows 310 changes
+          note: clock_tree: frozen.except allows 75 changes
+  PASS  goals        8 of 8 items passed, 0 s
+          note: nets_rerouted = 1856, with no bound
+  SIGNOFF PASS fvt_top: 31 passed; not applicable: antenna, rebuilt, faults
+  PASS flat slow u_part_sw, top to partition    skew 47.6 ps in, 49.6 ps out, limit 50 ps;
+       pin at 158.3 ps, insertion 297.6 to 322.2 ps, view 313.2 ps
+
+The first clean build's line for the same interface (run r19) was::
+
+  FAIL flat slow u_part_sw, top to partition    skew 48.4 ps in, 50.5 ps out, limit 50 ps;
+       pin at 159.4 ps, insertion 297.6 to 322.2 ps, view 313.2 ps
+
 3. Not run or not checked
 =========================
 
 - The port register skew keeps 0.4 ps of its budget at SS.
 - The spacing rule holds the ECO's wires, not the router's moves of other
   start nets, which the frozen table does not bound.
+- ``eco/eco1_repair.tcl`` repeats the mode set-up and the cell and net
+  bookkeeping of the release's ``flow/eco.tcl`` rather than sharing them,
+  since the release's scripts stay unedited; the port bench repeats the
+  AHB and port tasks of the release's benches. Neither was folded into a
+  shared file in this release.
 - DRC on the ECO'd top: the default draw only, 191 of its 952 windows,
   all clean. The seeds were run on run r19's layout (288 windows with seed
   6) and stopped when the layout changed; the 90% aim is not met.
