@@ -1,11 +1,11 @@
 // ============================================================================
-// fvt_counters.sv : verdict class and malformed update counters
+// fvt_counters.sv : verdict class, malformed update and tick hold counters
 // ============================================================================
 
 module fvt_counters
   import fvt_pkg::*;
 #(
-  parameter int COUNTERS = 7
+  parameter int COUNTERS = 8
 ) (
   input  logic                       clk,
   input  logic                       group_clk,
@@ -16,6 +16,7 @@ module fvt_counters
   input  logic [VERDICT_W-1:0]       vrd_verdict,
   input  logic                       vrd_hit,
   input  logic                       malformed_drop,
+  input  logic                       tick_hold,
 
   // Register access
   input  logic                       clear,
@@ -30,6 +31,7 @@ module fvt_counters
 
   localparam int MISS      = 5;
   localparam int MALFORMED = 6;
+  localparam int HOLD      = 7;
 
   logic [COUNTERS-1:0]  event_now;
   logic [COUNTERS-1:0]  event_q;
@@ -44,6 +46,7 @@ module fvt_counters
     end
     event_now[MISS]      = vrd_fire && !vrd_hit;
     event_now[MALFORMED] = malformed_drop;
+    event_now[HOLD]      = tick_hold;
   end
 
   // Events are registered first, since the verdict handshake arrives late

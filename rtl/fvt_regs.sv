@@ -5,7 +5,7 @@
 module fvt_regs
   import fvt_pkg::*;
 #(
-  parameter int COUNTERS = 7
+  parameter int COUNTERS = 8
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
@@ -119,7 +119,7 @@ module fvt_regs
 
   // Decode
   assign word              = command_address[11:2];
-  assign counter_range     = (word[9:4] == A_COUNTER_BASE[9:4]) && (word[3:1] != 3'd7);
+  assign counter_range     = (word[9:4] == A_COUNTER_BASE[9:4]);
   assign counter_index     = word[3:1];
   assign counter_high_word = word[0];
 

@@ -301,9 +301,10 @@ module fvt_top
   // ==========================================================================
 
   logic              counter_clear;
-  logic [6:0]        counter_snapshot;
-  logic [6:0][31:0]  count_low;
-  logic [6:0][15:0]  count_high;
+  logic [7:0]        counter_snapshot;
+  logic [7:0][31:0]  count_low;
+  logic [7:0][15:0]  count_high;
+  logic              tick_hold;
   logic [7:0]        tick_now;
   logic              cfg_sweep_en;
   logic [31:0]       cfg_tick_prescale;
@@ -323,6 +324,9 @@ module fvt_top
     .gclk        (counter_clk)
   );
 
+  // The tick waits while any sweep holds an event it cannot pass on
+  assign tick_hold = |sweep_blocked_q;
+
   fvt_counters u_counters (
     .clk           (core_clk),
     .group_clk     (counter_clk),
@@ -331,6 +335,7 @@ module fvt_top
     .vrd_verdict   (vrd_data[VRD_VERDICT_LSB +: VERDICT_W]),
     .vrd_hit       (vrd_data[VRD_HIT_BIT]),
     .malformed_drop(malformed_drop),
+    .tick_hold     (tick_hold),
     .clear         (counter_clear),
     .snapshot      (counter_snapshot),
     .count_low     (count_low),
@@ -339,12 +344,11 @@ module fvt_top
     .group_active_next(counter_active_next)
   );
 
-  // The tick waits while any sweep holds an event it cannot pass on
   fvt_tick u_tick (
     .clk     (core_clk),
     .rst_n   (core_reset_n),
     .prescale(cfg_tick_prescale),
-    .pause   (|sweep_blocked_q),
+    .pause   (tick_hold),
     .tick_now(tick_now)
   );
 
