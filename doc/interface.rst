@@ -31,10 +31,11 @@ Clock           func        shift       Setup uncertainty    Hold
 ``fabric_clk``  2.000 ns    10 ns       60 ps                8 ps
 ==============  ==========  ==========  ===================  ============
 
-Every port except the AHB-Lite slave is in the core domain. Each domain has
-its own active-low reset pin (``core_rst_n``, ``fabric_rst_n``), asserted
-asynchronously and released through a synchronizer in its domain. Section 12
-gives the reset behaviour.
+Every port except the AHB-Lite slave is in the core domain. ``fabric_clk`` may
+stop. The core domain and its ports do not need it, only AHB accesses do. Each
+domain has its own active-low reset pin (``core_rst_n``, ``fabric_rst_n``),
+asserted asynchronously and released through a synchronizer in its domain.
+Section 12 gives the reset behaviour.
 
 The two operating modes are set by two pins, as shown below.
 
@@ -398,11 +399,13 @@ rejected install       the update's flow, verdict and seq      1          unchan
 =====================  ======================================  =========  =======
 
 Removal of a tombstone, reuse of an expired tombstone, a delete and a stale
-update send no event. The top rebuilds flow_id as ``unmix({h[31:2], p})``,
-where p is the partition's index. Events of one partition leave in the order
-in which the partition made them. The order between events of different
-partitions is free. No event is lost while ``exp_ready`` is held at 0. The
-update port and the sweep wait instead (section 14.3).
+update send no event. The event of a sweep expiry can leave before its write,
+and its way stays claimed until the write. The top rebuilds flow_id as
+``unmix({h[31:2], p})``, where p is the partition's index. Events of one
+partition leave in the order in which the partition made them. The order
+between events of different partitions is free. No event is lost while
+``exp_ready`` is held at 0. The update port and the sweep wait instead
+(section 14.3).
 
 8.7 Rules for the update source
 -------------------------------
@@ -434,7 +437,9 @@ partitions, which see it at most 7 core cycles late. The prescale count
 holds in every cycle in which any partition reports a blocked sweep
 (STATUS.SWEEP_BLOCKED), so tick time stops while events are held back. A new
 TICK_PRESCALE applies to the current tick period, which ends when its count
-reaches the new value, at once if the count has already passed it.
+reaches the new value, at once if the count has already passed it. While the
+count holds, a period that a new TICK_PRESCALE has ended closes at the first
+cycle that is not held.
 
 A partition's blocked flag is registered. It is 1 in the cycle after any
 cycle in which the sweep runs (CTRL.SWEEP_EN is 1 and the table clear is
@@ -454,7 +459,8 @@ While CTRL.SWEEP_EN is 1 and the table clear is done, each partition reads
 a new set SWEEP_INTERVAL core cycles after its last read of a new set,
 alternating between banks (bank 0 row 0, bank 1 row 0, bank 0 row 1, and so
 on). A pass visits all 512 sets, and the first pass after reset starts at
-bank 0 row 0. A way is due when it is unclaimed and either a valid
+bank 0 row 0, SWEEP_INTERVAL cycles after the table clear. A way is due when
+it is unclaimed and either a valid
 non-tombstone entry that has expired or a tombstone that has expired. Each
 sweep read removes the lowest-numbered due way of its set. An expired entry
 sends an event with evicted = 0, and a tombstone leaves without an event.
@@ -639,16 +645,17 @@ consistent 48-bit value. Each counter has its own snapshot.
 A transfer starts when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are
 1 at a rising edge of ``fabric_clk``. NONSEQ and SEQ transfers are served
 alike. IDLE and BUSY transfers, and cycles with ``ahb_hsel`` at 0, get a
-zero-wait OKAY and have no effect. The write data is taken in the first cycle
-of the data phase.
+zero-wait OKAY and have no effect. The write data may be taken in any cycle
+of the data phase, so the master holds it until the transfer ends, as
+AHB-Lite requires.
 
 An access to a register crosses to the core and back through a four-phase
 request and acknowledge with two-flop synchronizers in each direction. While
 it crosses, ``ahb_hreadyout`` is 0 and ``ahb_hresp`` is 0. The number of wait
-states is free, but every access ends within 16 fabric cycles of its address
-phase, also when it follows another access directly, while the fabric domain
-is out of reset. ``ahb_hrdata`` is defined only in the last cycle of a read
-that ends OKAY, and is free otherwise.
+states is free, but every access ends within 16 fabric cycles of the edge that
+takes its address phase, also when it follows another access directly, while
+the fabric domain is out of reset. ``ahb_hrdata`` is defined only in the last
+cycle of a read that ends OKAY, and is free otherwise.
 
 An ERROR response takes two cycles, the first with ``ahb_hreadyout`` 0 and
 ``ahb_hresp`` 1, the second with both 1. Each case below ends in ERROR and has
@@ -734,8 +741,9 @@ Item                           During and after a core reset
 Ports                          ``desc_ready``, ``upd_ready``, ``vrd_valid`` and ``exp_valid`` are 0
                                from the second rising edge after the pin falls until the core is
                                ready, and no transfer is taken in that time. A word taken at the
-                               first or second edge is lost with the rest. ``vrd_data`` and
-                               ``exp_data`` are free.
+                               first or second edge is lost with the rest. A verdict or event
+                               transferred at the first or second edge is a valid word from
+                               before the reset. ``vrd_data`` and ``exp_data`` are free.
 Lost                           every table entry, and every descriptor, verdict, update and event
                                inside the block. The tick and prescale counts restart from 0.
 Registers                      return to their reset values. Counters and snapshots return to 0.
@@ -824,6 +832,9 @@ descriptors   flows spread by the hash, and             1 per cycle
 updates       alongside the descriptors above           1 per 2 cycles
 ============  ========================================  ===============
 
+The descriptor rate is an average over the run. When new flows crowd one
+bank, ``desc_ready`` can fall for a cycle.
+
 Traffic aimed at one bank with many flows runs slower, because each hit of a
 new flow needs a lookup read and a read-modify-write of that bank. It is never
 held back without limit. A bank serves one access per cycle. An update read or
@@ -832,15 +843,18 @@ descriptor reads once.
 
 The bench's workload run offers one descriptor every cycle and one update
 every second cycle, and prints ``FIGURE desc_per_kcycle N`` and
-``FIGURE upd_per_kcycle N``, which must reach 1000 and 500. Its latency run
-prints ``FIGURE latency_cycles N``, which must not exceed 9.
+``FIGURE upd_per_kcycle N``, which must reach 1000 and 500. N is rounded
+down to an integer. Its latency run prints ``FIGURE latency_cycles N``,
+which must not exceed 9.
 
 14.2 Latency
 ------------
 
 Latency is counted from the rising edge that takes a descriptor to the rising
 edge that takes its verdict, with ``vrd_ready`` at 1. Without contention it is
-8 cycles. The specification's limit is 9 cycles.
+8 cycles. The specification's limit is 9 cycles. Under contention or
+back-pressure the times of verdicts, updates and events are free, and every
+operation completes once ``vrd_ready`` and ``exp_ready`` stay at 1.
 
 14.3 Back-pressure
 ------------------
@@ -853,9 +867,11 @@ arbitration. ``upd_ready`` falls when the update queue is full. Inside, an
 update waits for its partition when the window reaches its threshold or when
 no event slot is free. Every update reserves an event slot when the partition
 takes it, and every sweep read reserves one slot before it is issued, so
-events are never dropped. A held ``exp_ready`` therefore stops, in turn, the
-event queue, the partitions' event slots, the sweep, the tick, the update
-queue and ``upd_ready``. Descriptors are not stopped by a held ``exp_ready``.
+events are never dropped. A held ``exp_ready`` fills the event queue and then
+the partitions' event slots. Each partition keeps its last slot for the sweep,
+so updates wait and ``upd_ready`` falls first, and the sweep and the tick stop
+once the sweep holds an event that it cannot pass on. Descriptors are not
+stopped by a held ``exp_ready``.
 
 15. Partition ports
 ===================
