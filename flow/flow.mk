@@ -175,14 +175,32 @@ check-floorplan: place check-floorplan-bad
 	$(CHECK_FLOORPLAN) --level fvt_top --settings $(FLOW_DIR)/fvt_top/settings.tcl \
 	  --lef $(PNR_DIR)/fvt_part/fvt_part.lef --def $(PNR_DIR)/fvt_top/$(PNR_LAST).def
 
-# The bad case must fail on its targets, not on an error of the script
+# The bad layout must fail on its targets, not on an error of the script,
+# both with the committed settings and with a copy edited to the layout's
+# values, which must fail each edited target in the settings and the layout
+FLOORPLAN_BAD         := tests/cases/floorplan_bad
+FLOORPLAN_BAD_TARGETS := utilization aspect "SRAM orientations" "pin channels" "port side" "routing layers" "scan chain"
+
 check-floorplan-bad:
 	@mkdir -p $(BUILD)
-	@if $(CHECK_FLOORPLAN) --level fvt_part --settings $(FLOW_DIR)/fvt_part/settings.tcl \
-	    --def tests/cases/floorplan_bad/fvt_part.def > $(BUILD)/check_floorplan_bad.log 2>&1; then \
-	  echo "check_floorplan passed a bad floorplan"; exit 1; \
-	elif ! grep -q "targets missed" $(BUILD)/check_floorplan_bad.log; then \
-	  echo "check_floorplan stopped on the bad floorplan:"; tail -5 $(BUILD)/check_floorplan_bad.log; exit 1; \
-	else \
-	  echo "check_floorplan failed the bad floorplan, as it must:"; grep FAIL $(BUILD)/check_floorplan_bad.log; \
-	fi
+	@status=0; \
+	for case in committed edited; do \
+	  settings=$(FLOW_DIR)/fvt_part/settings.tcl; \
+	  if [ $$case = edited ]; then settings=$(FLOORPLAN_BAD)/settings.tcl; fi; \
+	  log=$(BUILD)/check_floorplan_bad_$$case.log; \
+	  if $(CHECK_FLOORPLAN) --level fvt_part --settings $$settings --def $(FLOORPLAN_BAD)/fvt_part.def \
+	      --floorplan-def $(FLOORPLAN_BAD)/fvt_part.def > $$log 2>&1; then \
+	    echo "check_floorplan passed the bad layout with the $$case settings"; status=1; \
+	  elif ! grep -q "targets missed" $$log; then \
+	    echo "check_floorplan stopped on the bad layout with the $$case settings:"; tail -5 $$log; status=1; \
+	  else \
+	    echo "check_floorplan failed the bad layout with the $$case settings, as it must:"; grep FAIL $$log; \
+	  fi; \
+	done; \
+	for target in $(FLOORPLAN_BAD_TARGETS); do \
+	  for where in "settings " ""; do \
+	    grep -q "^FAIL $$where$$target" $(BUILD)/check_floorplan_bad_edited.log \
+	      || { echo "check_floorplan did not fail $$where$$target with the edited settings"; status=1; }; \
+	  done; \
+	done; \
+	exit $$status
