@@ -135,7 +135,9 @@ check-port-clock-bad: port-clock-session-slow
 # ----------------------------------------------------------------------------
 # Vt and clock gating shares, partition utilization
 # ----------------------------------------------------------------------------
-PART_UTILIZATION := $(shell awk '$$1 == "set" && $$2 == "utilization" {print $$3}' $(FLOW_DIR)/fvt_part/settings.tcl)
+# The requirements' starting utilization is typed here, so that a change of
+# the flow's setting cannot move the target with it
+PART_UTILIZATION   := 0.53
 FLOORPLAN_PART_DEF ?= $(PNR_DIR)/fvt_part/6_scan_swap.def
 FINAL_PART_DEF     ?= $(PNR_DIR)/fvt_part/final.def
 
