@@ -92,7 +92,8 @@ module fvt_part
 
   // The tick holds from the look that finds a due way up to the full read's
   // P1, so that every operation ordered before that read sees the look's
-  // tick, and a flow due at the look is removed before it can read as live
+  // tick. It holds until the set is done when a way that the look found due
+  // would read as live at the next tick.
   always_ff @(posedge core_clk) begin
     if (!reset_n) begin
       tick <= '0;
@@ -373,6 +374,8 @@ module fvt_part
   logic               full_wait_next;
   logic [SET_W-1:0]   full_wait_set;
   logic               look_found;
+  logic               look_found_late;
+  logic               look_found_last;
   logic               look_done;
   logic               look_more;
   logic [SET_W-1:0]   look_done_set;
@@ -678,10 +681,17 @@ module fvt_part
     .full_wait      (full_wait),
     .full_wait_next (full_wait_next),
     .full_set       (full_wait_set),
-    .found          (look_found)
+    .found          (look_found),
+    .found_late     (look_found_late),
+    .found_last     (look_found_last)
   );
 
-  assign tick_hold = look_found | full_wait;
+  // Full reads of the update lane, from a waiting set or a set read again
+  logic full_start;
+  logic sweep_tick_hold;
+
+  assign full_start = sweep_issue & lane_sweep_full;
+  assign tick_hold  = look_found | full_wait | sweep_tick_hold;
 
   // A look and a full read end in the same cycle after their issue, and one
   // sweep read issues in a cycle, so they never end together
@@ -699,15 +709,20 @@ module fvt_part
     .sweep_en_next     (cfg_sweep_en),
     .clear_done        (clear_done),
     .issue             (new_issue),
-    .full_held         (full_wait & ~full_issue),
     .done              (sweep_done),
     .more              (sweep_more),
     .done_set          (sweep_done_set),
+    .found_late        (look_found_late),
+    .found_last        (look_found_last),
+    .full_wait         (full_wait),
+    .full_issue        (full_start),
+    .full_done         (full_done),
     .pending           (sweep_pending),
     .aged              (sweep_aged),
     .aging             (sweep_aging),
     .set               (sweep_set),
     .blocked           (stat_sweep_blocked),
+    .tick_hold         (sweep_tick_hold),
     .full              (sweep_full),
     .read_next         (sweep_read_next),
     .group_active_next (sweep_group_active_next),

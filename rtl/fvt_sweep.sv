@@ -16,16 +16,24 @@ module fvt_sweep
 
   // Read issue and result
   input  logic              issue,
-  input  logic              full_held,
   input  logic              done,
   input  logic              more,
   input  logic [SET_W-1:0]  done_set,
+
+  // Sets with due ways: the look's find, the wait for the full read, and the
+  // full reads' issue and result
+  input  logic              found_late,
+  input  logic              found_last,
+  input  logic              full_wait,
+  input  logic              full_issue,
+  input  logic              full_done,
 
   output logic              pending,
   output logic              aged,
   output logic              aging,
   output logic [SET_W-1:0]  set,
   output logic              blocked,
+  output logic              tick_hold,
   output logic              full,
   output logic              read_next,
   output logic              group_active_next,
@@ -51,6 +59,19 @@ module fvt_sweep
   logic       advance;
 
   assign running = cfg_sweep_en & clear_done;
+
+  // The reads of bank 0 rows 0, 64, 128 and 192 are promoted two cycles
+  // early. Every pass holds all four, and the cycles that they take off a
+  // pass cover the blocked flag's two registers on the way to the prescaler
+  // and a look that takes a held tick.
+  logic [SET_W-1:0] front;
+  logic [SET_W-1:0] front_next;
+  logic [8:0]       promote_at;
+  logic             early;
+
+  assign front_next = advance ? front + 9'd1 : front;
+  assign early      = front_next[6:0] == '0;
+  assign promote_at = {cfg_interval, 1'b0} - (early ? 9'd2 : 9'd0);
 
   // The cycle of a read counts as the first of the next interval, so that
   // reads can follow one interval apart
@@ -79,8 +100,8 @@ module fvt_sweep
     end else begin
       count   <= count_next;
       due     <= due_next;
-      overdue <= count_next >= {cfg_interval, 1'b0};
-      aging   <= running & (count_next == {cfg_interval, 1'b0} - 9'd1);
+      overdue <= count_next >= promote_at;
+      aging   <= running & (promote_at != 9'd0) & (count_next == promote_at - 9'd1);
     end
   end
 
@@ -98,7 +119,6 @@ module fvt_sweep
   logic [SET_W-1:0] done_set_q;
   logic [SET_W-1:0] pointer;
   logic [SET_W-1:0] pointer_next;
-  logic [SET_W-1:0] front;
   logic [SET_W-1:0] behind;
   logic [2:0]       in_flight;
   logic [2:0]       in_flight_next;
@@ -135,9 +155,7 @@ module fvt_sweep
       again     <= again_next;
       pointer   <= pointer_next;
       in_flight <= in_flight_next;
-      if (advance) begin
-        front <= front + 9'd1;
-      end
+      front     <= front_next;
     end
   end
 
@@ -147,7 +165,45 @@ module fvt_sweep
     end
   end
 
-  assign pending = running & (due | again);
+  // ---------------------------------------------------------------------------
+  // Sets with late due ways
+  // ---------------------------------------------------------------------------
+  // A set is busy from the look that finds a due way until the last full read
+  // of the set has returned with no more due ways. Its reads leave about 21
+  // cycles unblocked, which is at most 4 ticks at the smallest prescale, so
+  // only ways found late can read as live again before they are removed.
+  // With such a way the whole set counts as blocked, the prescaler stops two
+  // cycles into the set, and at most one tick reaches the partition meanwhile.
+  // That tick is held back while a way was in the last tick of its expiry
+  // range, and no new set is read then, so that no look takes a held tick.
+  logic [1:0] full_flight;
+  logic       more_due;
+  logic       busy_after;
+  logic       late_held;
+  logic       last_held;
+  logic       late_busy;
+  logic       looks_wait;
+
+  assign more_due   = done_q & more_q;
+  assign busy_after = full_wait | (full_flight != 2'd0) | (running & (again | more_due));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      full_flight <= '0;
+      late_held   <= 1'b0;
+      last_held   <= 1'b0;
+    end else begin
+      full_flight <= full_flight + 2'(full_issue) - 2'(full_done);
+      late_held   <= found_late | (late_held & busy_after);
+      last_held   <= found_last | (last_held & busy_after);
+    end
+  end
+
+  assign late_busy  = found_late | (late_held & busy_after);
+  assign tick_hold  = last_held & busy_after;
+  assign looks_wait = last_held & busy_after;
+
+  assign pending = running & ((due & ~looks_wait) | again);
   assign aged    = again | overdue;
   assign set     = pointer;
   assign full    = again;
@@ -165,14 +221,10 @@ module fvt_sweep
   // Status
   // ---------------------------------------------------------------------------
   // Blocked while a promoted read is not issued, whatever holds it, while a
-  // set waits to be read again, and while the pointer is back on sets that
-  // this pass has already read. The count restarts only at a read of a new
-  // set, so at most 2 x cfg_interval unblocked cycles separate two such
-  // reads, and a pass of 512 sets takes at most 1024 x cfg_interval. With
-  // the tick prescale at 8 x cfg_interval or more and held while blocked,
-  // that is 128 ticks. A set whose look found a due way and that waits for
-  // its full read counts too, so that the way leaves in no tick time after
-  // the look.
+  // set waits to be read again or for its full read, while the pointer is
+  // back on sets that this pass has already read, and while a set with a
+  // late due way is busy. The count restarts only at a read of a new set, so
+  // at most 2 x cfg_interval unblocked cycles separate two such reads.
   logic revisit;
 
   assign revisit = pointer != front;
@@ -181,7 +233,7 @@ module fvt_sweep
     if (!rst_n) begin
       blocked <= 1'b0;
     end else begin
-      blocked <= running & ((overdue & ~issue) | again | revisit | full_held);
+      blocked <= running & ((overdue & ~issue) | again | revisit | (full_wait & ~full_issue) | late_busy);
     end
   end
 

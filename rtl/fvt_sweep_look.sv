@@ -26,7 +26,9 @@ module fvt_sweep_look
   output logic                 full_wait,
   output logic                 full_wait_next,
   output logic [SET_W-1:0]     full_set,
-  output logic                 found
+  output logic                 found,
+  output logic                 found_late,
+  output logic                 found_last
 );
 
   // P1: the row is on the bank's outputs
@@ -51,13 +53,19 @@ module fvt_sweep_look
   // the full read, which may still find nothing to remove.
   logic [4*ENTRY_W-1:0] row;
   logic [3:0]           expired;
+  logic [7:0]           age [4];
+  logic [3:0]           late;
+  logic [3:0]           last_tick;
   logic                 due;
 
   assign row = p1_set[KEY_BANK] ? bank_row[1] : bank_row[0];
 
   always_comb begin
     for (int w = 0; w < 4; w++) begin
-      expired[w] = row[w*ENTRY_W + ENT_VALID_BIT] & is_expired(tick, row[w*ENTRY_W + ENT_EXPIRY_LSB +: TICK_W]);
+      expired[w]   = row[w*ENTRY_W + ENT_VALID_BIT] & is_expired(tick, row[w*ENTRY_W + ENT_EXPIRY_LSB +: TICK_W]);
+      age[w]       = tick - row[w*ENTRY_W + ENT_EXPIRY_LSB +: TICK_W];
+      late[w]      = expired[w] & (age[w][6:4] == 3'b111);
+      last_tick[w] = expired[w] & (age[w][6:0] == 7'h7F);
     end
   end
 
@@ -134,5 +142,10 @@ module fvt_sweep_look
   assign full_wait_next = wait_valid_next[0];
   assign full_set       = wait_set[0];
   assign found          = push;
+
+  // Due ways found 112 or more ticks after their expiry, and in the last
+  // tick of their expiry range
+  assign found_late      = push & (|late);
+  assign found_last      = push & (|last_tick);
 
 endmodule
