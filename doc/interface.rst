@@ -433,9 +433,12 @@ three rules below; the block cannot detect a breach.
 
 The 8-bit tick count increments once every TICK_PRESCALE core cycles and
 wraps at 256. It reads as TICK_NOW and is broadcast through registers to the
-partitions, which see it at most 7 core cycles late. The prescale count
-holds in every cycle in which any partition reports a blocked sweep
-(STATUS.SWEEP_BLOCKED), so tick time stops while events are held back. A new
+partitions, which see it at most 7 core cycles late. The one exception is a
+set in which the sweep finds a way in the last tick of its expiry range
+(section 9.2): the partition then keeps the tick of the set's first read
+until the set's last read has returned. The prescale count holds in every
+cycle in which any partition reports a blocked sweep (STATUS.SWEEP_BLOCKED),
+so tick time stops while the sweep is held back. A new
 TICK_PRESCALE applies to the current tick period, which ends when its count
 reaches the new value, at once if the count has already passed it. While the
 count holds, a period that a new TICK_PRESCALE has ended closes at the first
@@ -451,6 +454,8 @@ done) and one of the cases below holds.
 * The sweep is reading again sets that it has already read in this pass.
 * A set in which the first read of the set found an expired way waits for
   its full read (section 9.2).
+* The first read of a set found a way that expired 112 or more ticks before,
+  from that read until the set's last read has returned.
 
 9.2 Sweep
 ---------
@@ -483,18 +488,36 @@ back to that set, up to 8 sets behind its position, and reads it again ahead
 of every other access. The sets between that set and the position are read
 again on the way, and each read again removes at most one more due way.
 
+The partition's tick holds from the first read of a set with a due way until
+the full read has taken it, so that the full read judges the ways as the
+first read did. When the first read finds a way in the last tick of its
+expiry range (expired 127 ticks before), the tick holds until the set's last
+read has returned, and no new set is read until then, because the next tick
+would make that way read as live.
+
 The read of a new set is promoted once 2 x SWEEP_INTERVAL or more cycles have
 passed since the last read of a new set, and then goes ahead of every other
-access. In the cycle before the promotion, write-back reads that are neither
-aged nor at the window threshold keep off the sweep's bank. The interval
-count restarts only at the read of a new set. Every cycle in which a
-promoted read waits, a set waits to be read again or sets are read again
-holds the tick (section 9.1). Two reads of new sets are therefore at most
-2 x SWEEP_INTERVAL cycles of tick time apart, and a pass takes at most
-1024 x SWEEP_INTERVAL. With TICK_PRESCALE >= 8 x SWEEP_INTERVAL (enforced by
-the registers, section 11) a pass takes at most 128 ticks. An expired,
-unclaimed flow is therefore removed and reported within 128 ticks of its
-expiry and before its expiry value can read as live again. At reset values
+access. The reads of bank 0 rows 0, 64, 128 and 192 are promoted two cycles
+earlier, at 2 x SWEEP_INTERVAL - 2 cycles. In the cycle before the
+promotion, write-back reads that are neither aged nor at the window
+threshold keep off the sweep's bank. The interval count restarts only at the
+read of a new set. Every cycle in which a promoted read waits, a set waits to
+be read again or sets are read again holds the tick (section 9.1). Two reads
+of new sets are therefore at most 2 x SWEEP_INTERVAL cycles of tick time
+apart, and the four early reads take at least four cycles off a pass, which
+then takes at most 1024 x SWEEP_INTERVAL - 4 cycles of tick time. The four
+cycles cover the three by which the tick that a read sees can trail its
+blocked flag: the flag's own register and the top's status register, through
+which it reaches the prescaler, and one cycle in which a read of a new set
+can see a held tick. With
+TICK_PRESCALE >= 8 x SWEEP_INTERVAL (enforced by the registers, section 11)
+the tick seen by a set's reads moves by at most 128 from one pass to the
+next. A set's reads leave at most about 21 cycles of tick time unblocked,
+which is at most 4 ticks, so a way that the first read found due less than
+112 ticks after its expiry is still expired when its read comes, and a later
+one keeps the tick stopped (section 9.1). An expired, unclaimed flow is
+therefore removed and reported within 128 ticks of its expiry and before its
+expiry value can read as live again. At reset values
 (SWEEP_INTERVAL 16, TICK_PRESCALE 1024) an unhindered pass takes 8,192
 cycles, which is 8 ticks.
 
