@@ -20,7 +20,7 @@ set top_layer       M6
 set place_density   0.60
 
 # Clock tree and repair
-set root_gates      {u_desc_lane_gate u_upd_lane_gate u_window_gate u_writeback_gate u_sweep_gate}
+set root_gates      {u_desc_lane_gate u_upd_lane_gate u_window_gate u_writeback_gate u_sweep_gate u_bank_gate u_event_gate}
 set clock_macros    fakeram_256x128
 set clock_buffers   {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 # At 30 ps or less the tree puts a further level below the window's entry
