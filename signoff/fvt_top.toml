@@ -116,11 +116,12 @@ reason = "scan flops are swapped in and the chains stitched after placement, and
 # ----------------------------------------------------------------------------
 # Further testbenches
 # ----------------------------------------------------------------------------
-# The sweep's expiry bound at the smallest tick prescale, for both intervals
+# The sweep's expiry bound at the smallest tick prescale, for both intervals,
+# and with three due ways in every set of one partition at interval 1
 [[extra_bench]]
 top       = "fvt_sweep_tb"
 files     = ["tb/macros/fakeram_256x128.v", "tb/macros/fakeregfile_64x64.v", "tb/fvt_sweep_tb.sv"]
-plusargs  = ["+interval=1", "+interval=2"]
+plusargs  = ["+interval=1", "+interval=2", "+interval=1 +case=due3"]
 timescale = "1ns/1ps"
 
 # ----------------------------------------------------------------------------

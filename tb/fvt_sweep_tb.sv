@@ -25,6 +25,11 @@ module fvt_sweep_tb;
   localparam longint    CYCLE_LIMIT    = 60000;
   localparam int        ORDER_PAIRS    = 4;
   localparam int        ORDER_CYCLES   = 4096;
+  localparam int        DUE_PART       = 3;
+  localparam int        DUE_PHASES     = 24;
+  localparam int        DUE_SETS       = 16;
+  localparam int        DUE_LOOK_TICKS = 126;
+  localparam int        DUE_ERRORS     = 100;
 
   // Ways of a set: an offset added to the set's base timeout, -1 for a
   // control with a long timeout, -2 for a way left empty
@@ -183,6 +188,14 @@ module fvt_sweep_tb;
   int          load_gap;
   int          load_next;
 
+  // Due-way case
+  string       case_name;
+  int          due_way[bit [31:0]];
+  bit          due_hit[bit [31:0]];
+  int          due_hits;
+  int          error_limit;
+  longint      watchdog_from;
+
   // TICK_NOW samples: the core read the value between start and finish
   longint      sample_start[$];
   longint      sample_finish[$];
@@ -211,7 +224,7 @@ module fvt_sweep_tb;
   function automatic void fail(string text);
     errors++;
     $display("BENCH FAIL [cycle %0d] %s", cycle, text);
-    if (errors >= MAX_ERRORS) begin
+    if (errors >= error_limit) begin
       $display("BENCH FAIL: stopping after %0d errors", errors);
       $finish;
     end
@@ -302,7 +315,7 @@ module fvt_sweep_tb;
       verdict_in(vrd_data);
     if (exp_fire)
       event_in(exp_data);
-    if (cycle > CYCLE_LIMIT) begin
+    if (cycle - watchdog_from > CYCLE_LIMIT) begin
       fail($sformatf("watchdog: no result after %0d cycles", CYCLE_LIMIT));
       $finish;
     end
@@ -318,9 +331,25 @@ module fvt_sweep_tb;
     flow = verdict_flow.pop_front();
     if (word[47:24] != verdict_tag.pop_front())
       fail($sformatf("verdict %h out of order", word));
+    else if (due_way.exists(flow))
+      due_verdict(flow, word);
     else if (!word[20] || word[23:21] != verdict_of[flow] || word[19:16] != seq_of[flow])
       fail($sformatf("control flow %h: verdict %h, expected a hit with verdict %0d seq %0d",
                      flow, word, verdict_of[flow], seq_of[flow]));
+  endfunction
+
+  // Flows of the due-way case are expired, so every descriptor must miss.
+  // A hit refreshes the entry, so only the first of a flow is reported.
+  function automatic void due_verdict(bit [31:0] flow, bit [47:0] word);
+    if (!word[20])
+      return;
+    due_hits++;
+    if (due_hit.exists(flow))
+      return;
+    due_hit[flow] = 1'b1;
+    fail($sformatf("flow %h, way %0d of set %0d of partition %0d, expired at tick %0d: verdict %h near tick %0d is a hit with verdict %0d seq %0d, expected a miss",
+                   flow, due_way[flow], place_of[flow] % 1000, place_of[flow] / 1000, expiry_of[flow] % 256, word,
+                   tick_low() % 256, word[23:21], word[19:16]));
   endfunction
 
   function automatic void event_in(bit [39:0] word);
@@ -402,7 +431,15 @@ module fvt_sweep_tb;
       if (high < expiry_of[flow])
         fail($sformatf("flow %h reported at tick %0d..%0d, before its expiry at %0d",
                        flow, low % 256, high % 256, expiry_of[flow] % 256));
-      else if (late > bound_ticks)
+      // A due-way pass ends at the bound, where the upper end of a bracket
+      // runs up to two ticks past the tick of the event. Those flows are
+      // therefore held to the lower end, the last value read before it.
+      else if (due_way.exists(flow)) begin
+        if (low - expiry_of[flow] > bound_ticks)
+          fail($sformatf("flow %h, way %0d of set %0d of partition %0d, reported at tick %0d..%0d, more than %0d ticks after its expiry at %0d",
+                         flow, due_way[flow], place_of[flow] % 1000, place_of[flow] / 1000, low % 256, high % 256,
+                         bound_ticks, expiry_of[flow] % 256));
+      end else if (late > bound_ticks)
         fail($sformatf("flow %h reported at tick %0d..%0d, up to %0d ticks after its expiry at %0d (bound %0d)",
                        flow, low % 256, high % 256, late, expiry_of[flow] % 256, bound_ticks));
     end
@@ -547,6 +584,34 @@ module fvt_sweep_tb;
   task automatic wait_updates();
     while (upd_source.size() != 0 || upd_valid)
       @(posedge core_clk);
+  endtask
+
+  // The core is ready at the first STATUS read that ends OKAY
+  task automatic wait_ready();
+    bit [31:0] status;
+    bit        error;
+    longint    start;
+    start = cycle;
+    do begin
+      reg_access(1'b0, A_STATUS, '0, status, error);
+      if (cycle - start > 3000) begin
+        fail("core not ready 3000 cycles after reset");
+        $finish;
+      end
+    end while (error);
+    if (status[8] !== 1'b1 || status[3:0] !== 4'hF)
+      fail($sformatf("STATUS %h after the first OKAY read", status));
+    wait (desc_ready === 1'b1 && upd_ready === 1'b1);
+    ready_seen = 1'b1;
+  endtask
+
+  // Sweep settings, then TICK_NOW polled from here on
+  task automatic start_sweep();
+    reg_write(A_SWEEP, interval);
+    reg_write(A_IDLE, CONTROL_IDLE);
+    reg_write(A_PRESCALE, prescale);
+    polling = 1'b1;
+    wait_cycles(100);
   endtask
 
   // Until every flow of the round is reported, or the last of them is
@@ -908,18 +973,154 @@ module fvt_sweep_tb;
   endtask
 
   // ==========================================================================
+  // Due-way case
+  // ==========================================================================
+  // A core reset empties the table between phases. The bus is left idle
+  // first, because every access during the reset and the clear ends in
+  // ERROR, and the TICK_NOW samples start again from the reset tick.
+  task automatic restart_core();
+    bit [31:0] value;
+    polling = 1'b0;
+    reg_read(A_TICK, value);
+    ready_seen = 1'b0;
+    core_rst_n = 1'b0;
+    wait_cycles(20);
+    #(period_ns * 0.4);
+    core_rst_n = 1'b1;
+
+    sample_start.delete();
+    sample_finish.delete();
+    sample_tick.delete();
+    rate_from = longint'(1) << 40;
+    wait_ready();
+    start_sweep();
+  endtask
+
+  // Three flows with timeout 1 in ways 0 to 2 of every set of one
+  // partition, expired together by the prescale write. The sets read just
+  // before the write end the pass, up to 127 ticks after the expiry, and
+  // their flows are looked up until each event has come. The lookups share
+  // the banks with the sweep, so their start and gap move the end of the
+  // pass against the tick period.
+  task automatic due_phase(int phase, int idle, int offset, int gap);
+    longint    frozen;
+    longint    expiry;
+    longint    deadline;
+    int        first_set;
+    int        waiting;
+    int        next;
+    bit [31:0] targets[$];
+
+    watchdog_from = cycle;
+    round_shorts.delete();
+    freeze(frozen);
+    expiry = 0;
+    for (int position = 0; position < 512; position++)
+      install_set(DUE_PART, position, '{0, 0, 0, -2}, 1, frozen, expiry);
+    foreach (round_shorts[k])
+      due_way[round_shorts[k]] = k % 3;
+    settle_round();
+    wait_cycles(idle);
+
+    order_seen.delete();
+    order_on = 1'b1;
+    reg_write(A_PRESCALE, prescale);
+    deadline = expiry + bound_ticks + 8;
+
+    // The first event marks the start of the pass
+    while (order_seen.size() == 0 && tick_low() <= deadline)
+      wait_cycles(1);
+    first_set = order_seen.size() ? order_seen[0] % 1000 : 0;
+    foreach (round_shorts[k]) begin
+      int behind;
+      behind = (first_set - place_of[round_shorts[k]] % 1000 + 512) % 512;
+      if (behind >= 1 && behind <= DUE_SETS)
+        targets.push_back(round_shorts[k]);
+    end
+
+    while (tick_low() < expiry + DUE_LOOK_TICKS)
+      wait_cycles(1);
+    wait_cycles(offset);
+    waiting = 0;
+    foreach (round_shorts[k])
+      if (reports_of[round_shorts[k]] == 0)
+        waiting++;
+    note($sformatf("due phase %0d: %0d idle cycles, %0d flows expired at tick %0d, pass from set %0d, %0d flows left at tick %0d, lookups of the %0d sets before it every %0d cycles",
+                   phase, idle, round_shorts.size(), expiry % 256, first_set, waiting, tick_low() % 256, DUE_SETS, gap));
+
+    // Lookups of the last sets, each flow until its event
+    next = 0;
+    forever begin
+      int left;
+      left = 0;
+      foreach (targets[k])
+        if (reports_of[targets[k]] == 0)
+          left++;
+      if (left == 0 || tick_low() > deadline)
+        break;
+      while (reports_of[targets[next]] != 0)
+        next = (next + 1) % targets.size();
+      if (desc_source.size() < 4) begin
+        desc_tag++;
+        desc_source.push_back({targets[next], 16'd64, desc_tag});
+        verdict_flow.push_back(targets[next]);
+        verdict_tag.push_back(desc_tag);
+        next = (next + 1) % targets.size();
+      end
+      wait_cycles(gap);
+    end
+
+    wait_round(expiry);
+    order_on = 1'b0;
+    while (desc_source.size() != 0 || verdict_tag.size() != 0)
+      wait_cycles(1);
+    wait_cycles(4 * prescale);
+    while (open_cycle.size() != 0)
+      wait_cycles(1);
+  endtask
+
+  // Lookups start 0 to 21 cycles after TICK_NOW reads expiry + 126, 3
+  // cycles apart, so that eight phases meet every cycle of a tick period,
+  // with gaps of 2, 3 and 4 cycles. The idle time before the prescale write
+  // moves the pass to other sets.
+  task automatic case_due3();
+    int    phases;
+    int    seed;
+    string failed;
+    if (!$value$plusargs("phases=%d", phases))
+      phases = DUE_PHASES;
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    error_limit = DUE_ERRORS;
+    failed      = "";
+    for (int phase = 0; phase < phases; phase++) begin
+      int errors_before;
+      if (phase > 0)
+        restart_core();
+      errors_before = errors;
+      due_phase(phase, seed * 7 + phase * 37, (phase % 8) * 3, 2 + (phase / 8) % 3);
+      if (errors != errors_before)
+        failed = {failed, $sformatf(" %0d", phase)};
+    end
+    note($sformatf("due case: %0d flows, %0d events, %0d hits of expired flows, worst event tick %0d..%0d after the expiry",
+                   due_way.size(), events_checked, due_hits, worst_low, worst_high));
+    if (failed != "")
+      fail($sformatf("due case: phases%s of 0 to %0d failed", failed, phases - 1));
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
   initial begin : main
-    bit [31:0] status;
-    bit        error;
-    longint    start;
-    longint    tail;
-    int        unreported;
-    int        duplicated;
-    int        short_flows;
+    longint tail;
+    int     unreported;
+    int     duplicated;
+    int     short_flows;
 
     errors         = 0;
+    error_limit    = MAX_ERRORS;
+    watchdog_from  = 0;
+    due_hits       = 0;
     next_tag       = 0;
     desc_tag       = '0;
     events_checked = 0;
@@ -967,9 +1168,15 @@ module fvt_sweep_tb;
       bound_ticks = 128;
     if (!$value$plusargs("load_gap=%d", load_gap))
       load_gap = 1;
+    if (!$value$plusargs("case=%s", case_name))
+      case_name = "";
     verbose = $test$plusargs("verbose");
     if (interval < 1 || interval > 31) begin
       fail($sformatf("bench: +interval=%0d outside 1 to 31", interval));
+      $finish;
+    end
+    if (case_name != "" && case_name != "due3") begin
+      fail($sformatf("bench: unknown case %s", case_name));
       $finish;
     end
     prescale = 8 * interval;
@@ -983,27 +1190,20 @@ module fvt_sweep_tb;
     #(period_ns * 0.4);
     core_rst_n = 1'b1;
 
-    // The core is ready at the first STATUS read that ends OKAY
-    start = cycle;
-    do begin
-      reg_access(1'b0, A_STATUS, '0, status, error);
-      if (cycle - start > 3000) begin
-        fail("core not ready 3000 cycles after reset");
-        $finish;
-      end
-    end while (error);
-    if (status[8] !== 1'b1 || status[3:0] !== 4'hF)
-      fail($sformatf("STATUS %h after the first OKAY read", status));
-    wait (desc_ready === 1'b1 && upd_ready === 1'b1);
-    ready_seen = 1'b1;
+    wait_ready();
     note($sformatf("ready, SWEEP_INTERVAL %0d, TICK_PRESCALE %0d, bound %0d ticks, core period %0.3f ns",
                    interval, prescale, bound_ticks, period_ns));
+    start_sweep();
 
-    reg_write(A_SWEEP, interval);
-    reg_write(A_IDLE, CONTROL_IDLE);
-    reg_write(A_PRESCALE, prescale);
-    polling = 1'b1;
-    wait_cycles(100);
+    if (case_name == "due3") begin
+      case_due3();
+      if (errors == 0)
+        $display("BENCH PASS");
+      else
+        $display("BENCH FAIL: %0d errors", errors);
+      $finish;
+    end
+
     refresh_on = 1'b1;
 
     round_spread(0);
