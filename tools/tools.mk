@@ -242,12 +242,13 @@ bench-faults:
 # Sweep expiry bound at the smallest tick prescale
 # ----------------------------------------------------------------------------
 # One build, kept in the simulator's cache, serves a run at each sweep
-# interval. The bad case sets the bound below the worst delay of the normal
-# run at interval 2 (87 ticks, the smallest bound that passes), so it must
-# fail on a late event.
+# interval and the case of three due ways in every set of one partition.
+# Runs are one word each, with @ between the plusargs of a run. The bad case
+# sets the bound below the worst delay of the normal run at interval 2 (87
+# ticks, the smallest bound that passes), so it must fail on a late event.
 SWEEP_DIR       := $(SIM_DIR)/sweep
 SWEEP_TB        := tb/fvt_sweep_tb.sv
-SWEEP_RUNS      := +interval=1 +interval=2
+SWEEP_RUNS      := +interval=1 +interval=2 +interval=1@+case=due3
 SWEEP_BAD_ARGS  := +interval=2 +bound_ticks=80
 SWEEP_FILES      = $(RTL_fvt_top) $(SIM_CELLS) $(filter tb/macros/%,$(call design_key,fvt_top,["bench"]["files"])) $(SWEEP_TB)
 SWEEP_COMMAND    = $(SIM) sim -f $(SWEEP_DIR)/bench.f --top fvt_sweep_tb --cache $(SWEEP_DIR)/cache \
@@ -259,8 +260,9 @@ bench-sweep:
 	@mkdir -p $(SWEEP_DIR)
 	@printf '%s\n' $(SWEEP_FILES) > $(SWEEP_DIR)/bench.f
 	@status=0; \
-	for args in $(SWEEP_RUNS); do \
-	  name=$$(echo $$args | tr -d +); \
+	for run in $(SWEEP_RUNS); do \
+	  args=$$(echo $$run | tr @ ' '); \
+	  name=$$(echo $$run | tr -d + | tr @ ,); \
 	  start=$$(date +%s); \
 	  $(SWEEP_COMMAND) $$args +period_ns=$(SIM_PERIOD) > $(SWEEP_DIR)/$$name.log 2>&1 || true; \
 	  seconds=$$(( $$(date +%s) - start )); \
