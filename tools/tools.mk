@@ -267,7 +267,7 @@ bench-sweep:
 	  $(SWEEP_COMMAND) $$args +period_ns=$(SIM_PERIOD) > $(SWEEP_DIR)/$$name.log 2>&1 || true; \
 	  seconds=$$(( $$(date +%s) - start )); \
 	  if [ "$$(grep -v '^- ' $(SWEEP_DIR)/$$name.log | tail -1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(SWEEP_DIR)/$$name.log; then \
-	    echo "bench sweep $$name: pass ($$seconds s)"; grep '^FIGURE' $(SWEEP_DIR)/$$name.log | sed 's/^/  /'; \
+	    echo "bench sweep $$name: pass ($$seconds s)"; { grep '^FIGURE' $(SWEEP_DIR)/$$name.log || true; } | sed 's/^/  /'; \
 	  else \
 	    echo "bench sweep $$name: FAIL"; grep -v '^- ' $(SWEEP_DIR)/$$name.log | tail -5; status=1; \
 	  fi; \

@@ -1,23 +1,18 @@
 # ============================================================================
-# eco_counter.mk : tick hold counter bench on the ECO's patched copy
+# bench_counter.mk : counters and registers bench with its bad case
 # ============================================================================
 
 # ----------------------------------------------------------------------------
 # Counter bench and its bad case
 # ----------------------------------------------------------------------------
-# The bench holds the patched copy's registers, counters and counter clock
-# gate alone, so that it sets every held cycle itself and forces counter 7
-# near its wrap. The bad case lets an increment win over CNT_CLEAR, so the
+# The bench holds the registers, counters and counter clock gate alone, so
+# that it sets every held cycle itself and forces counter 7 near its wrap. The bad case lets an increment win over CNT_CLEAR, so the
 # clear in a held run must then leave a wrong count.
 
-# Set here as well, since make expands a rule's prerequisites as it reads the
-# rule, and this file may be included ahead of tools/eco.mk
-ECO_SRC ?= $(BUILD)/eco/src
-
-COUNTER_DIR       := $(BUILD)/eco/bench_counter
-COUNTER_TB        := eco/tb/fvt_counters_tb.sv
+COUNTER_DIR       := $(BUILD)/sim/counter
+COUNTER_TB        := tb/fvt_counters_tb.sv
 COUNTER_RTL       := fvt_pkg.sv fvt_clock_gate.sv fvt_root_gate.sv fvt_sync.sv fvt_counters.sv fvt_regs.sv
-COUNTER_BAD_PATCH := tests/cases/eco_counter_bad/rtl.patch
+COUNTER_BAD_PATCH := tests/cases/counter_bad/rtl.patch
 COUNTER_BAD_TEXT  := BENCH FAIL clear in a held run: CNT_7_LO read
 
 # One run: folder with bench.f, which also keeps the cache and run.log
@@ -27,11 +22,11 @@ COUNTER_COMMAND = $(SIM) sim -f $(1)/bench.f --top fvt_counters_tb --cache $(1)/
 COUNTER_PASSED = [ "$$(grep -v '^- ' $(1)/run.log | tail -1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(1)/run.log
 
 .PHONY: bench-counter
-bench-counter: $(ECO_SRC)/stamp
+bench-counter:
 	@rm -rf $(COUNTER_DIR)
 	@mkdir -p $(COUNTER_DIR)/good $(COUNTER_DIR)/bad/src
-	@printf '%s\n' $(addprefix $(ECO_SRC)/rtl/,$(COUNTER_RTL)) $(SIM_CELLS) $(COUNTER_TB) > $(COUNTER_DIR)/good/bench.f
-	@cp -r $(ECO_SRC)/rtl $(COUNTER_DIR)/bad/src/
+	@printf '%s\n' $(addprefix rtl/,$(COUNTER_RTL)) $(SIM_CELLS) $(COUNTER_TB) > $(COUNTER_DIR)/good/bench.f
+	@cp -r rtl $(COUNTER_DIR)/bad/src/
 	@patch -d $(COUNTER_DIR)/bad/src -p1 --no-backup-if-mismatch --forward --quiet < $(COUNTER_BAD_PATCH) \
 	  || { echo "bench counter bad case: FAIL, $(COUNTER_BAD_PATCH) does not apply"; exit 1; }
 	@printf '%s\n' $(addprefix $(COUNTER_DIR)/bad/src/rtl/,$(COUNTER_RTL)) $(SIM_CELLS) $(COUNTER_TB) > $(COUNTER_DIR)/bad/bench.f

@@ -1,27 +1,24 @@
 # ============================================================================
-# eco_hold.mk : counter 7, the tick hold counter of release 1.3 (ECO 1)
+# bench_hold.mk : counter 7 held between the tick's bounds
 # ============================================================================
 
-# Included after tools/tools.mk. The bench eco/tb/fvt_hold_tb.sv runs on the
-# patched copy of the RTL that eco/eco.mk makes in $(ECO_SRC). Each case
-# bounds counter 7 between the limits that TICK_NOW's progress gives. One build, kept in the simulator's cache,
-# serves every case. The bad case then patches a copy of $(ECO_SRC) so that
-# counter 7 counts only partition 0's blocked flag: the hold case, whose
+# Included after tools/tools.mk. Each case bounds counter 7 between the
+# limits that TICK_NOW's progress gives. One build, kept in the simulator's
+# cache, serves every case. The bad case then patches a copy of the RTL so
+# that counter 7 counts only partition 0's blocked flag: the hold case, whose
 # events back up in partitions 1 to 3 alone, must fail on its lower bound.
 
-ECO_SRC        ?= $(BUILD)/eco/src
-
-HOLD_DIR       := $(BUILD)/eco/bench_hold
-HOLD_TB        := eco/tb/fvt_hold_tb.sv
+HOLD_DIR       := $(BUILD)/sim/hold
+HOLD_TB        := tb/fvt_hold_tb.sv
 HOLD_MACROS    := tb/macros/fakeram_256x128.v tb/macros/fakeregfile_64x64.v
 HOLD_CASES     := dr43 hold idle sweepoff clear reset
 HOLD_PERIOD    := 0.941
 HOLD_THREADS   ?= $(THREADS)
-HOLD_BAD_PATCH := tests/cases/eco_hold_bad/rtl.patch
+HOLD_BAD_PATCH := tests/cases/hold_bad/rtl.patch
 HOLD_BAD_CASE  := hold
 HOLD_BAD_WORDS := BENCH FAIL hold: counter 7 moved by [0-9]*, below its lower bound
 HOLD_BAD_SRC   := $(HOLD_DIR)/bad_src
-HOLD_FILES      = $(addprefix $(ECO_SRC)/,$(RTL_fvt_top)) $(SIM_CELLS) $(HOLD_MACROS) $(HOLD_TB)
+HOLD_FILES      = $(RTL_fvt_top) $(SIM_CELLS) $(HOLD_MACROS) $(HOLD_TB)
 HOLD_BAD_FILES  = $(addprefix $(HOLD_BAD_SRC)/,$(RTL_fvt_top)) $(SIM_CELLS) $(HOLD_MACROS) $(HOLD_TB)
 HOLD_COMMAND    = $(SIM) sim --top fvt_hold_tb --timescale 1ns/1ps \
                   --threads $(HOLD_THREADS) --build-threads $(HOLD_THREADS)
@@ -31,7 +28,7 @@ HOLD_COMMAND    = $(SIM) sim --top fvt_hold_tb --timescale 1ns/1ps \
 hold_passed = [ "$$(grep -v '^- ' $(1) | tail -1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(1)
 
 .PHONY: bench-hold
-bench-hold: $(ECO_SRC)/stamp
+bench-hold:
 	@rm -rf $(HOLD_DIR)
 	@mkdir -p $(HOLD_DIR)
 	@printf '%s\n' $(HOLD_FILES) > $(HOLD_DIR)/bench.f
@@ -48,7 +45,7 @@ bench-hold: $(ECO_SRC)/stamp
 	  fi; \
 	done; \
 	mkdir -p $(HOLD_BAD_SRC); \
-	cp -r $(ECO_SRC)/rtl $(HOLD_BAD_SRC)/; \
+	cp -r rtl $(HOLD_BAD_SRC)/; \
 	if ! patch -d $(HOLD_BAD_SRC) -p1 --no-backup-if-mismatch --forward --quiet < $(HOLD_BAD_PATCH); then \
 	  echo "bench hold bad case: FAIL, $(HOLD_BAD_PATCH) does not apply"; exit 1; \
 	fi; \
