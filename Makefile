@@ -60,11 +60,9 @@ include tools/checks_power.mk
 # Hand-off views of both levels, which trace the chains with the checks' cell models
 include flow/views.mk
 
-# ECO 1: the patched copy's synthesis, and its layout and checks
-include tools/eco.mk
-include eco/eco.mk
-include tools/eco_hold.mk
-include tools/eco_counter.mk
+# Counter 7's benches
+include tools/bench_hold.mk
+include tools/bench_counter.mk
 
 # Protocol models
 -include model/model.mk
@@ -75,13 +73,11 @@ help:
 	@echo "make synth      netlists of both levels"
 	@echo "make place      both levels through global placement"
 	@echo "make model      protocol models (outside CI)"
-	@echo "make checks     the project's own checks on release 1.2's layouts"
-	@echo "make eco        ECO 1 on release 1.2's routed top, to GDS"
-	@echo "make eco-checks the project's own checks and views on the ECO'd top"
+	@echo "make checks     the project's own checks on the layouts"
 	@echo "make views      hand-off views of both levels in build/views/"
 	@echo "make check-views  the views held to one another"
 	@echo "make integration-tables  the datasheet tables from the views"
-	@echo "make signoff    every level to GDS with ECO 1, then the whole sign-off and the checks"
+	@echo "make signoff    every level to GDS, then the whole sign-off, the checks and the views"
 	@echo "make release    the sign-off's release bars at both levels"
 
 # ----------------------------------------------------------------------------
@@ -104,16 +100,11 @@ $(MACRO_VIEW_DIR)/%.lib: $(call content,$(FLOW_HOME)/platforms/asap7/lib/NLDM/%.
 SIGNOFF_FUNCTION ?= lock,design,bench,mutants,coverage
 
 # One target a level, so that make -j runs the levels side by side
-.PHONY: check-function $(addprefix check-function-,$(LEVELS)) check-function-eco1
+.PHONY: check-function $(addprefix check-function-,$(LEVELS))
 check-function: $(addprefix check-function-,$(LEVELS))
 
 $(addprefix check-function-,$(LEVELS)): check-function-%: $(MACRO_VIEWS)
 	signoff run signoff/$*.toml -j $(THREADS) --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/$*.function
-
-# The ECO's configuration on the patched copy; its mutants and coverage run
-# in the whole sign-off
-check-function-eco1: $(ECO_SRC)/stamp $(MACRO_VIEWS)
-	signoff run signoff/fvt_top_eco1.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/fvt_top_eco1.function
 
 # ----------------------------------------------------------------------------
 # Constraints and taps of each placed level, before routing
@@ -162,7 +153,7 @@ ci: check-function ci-flow
 
 .PHONY: ci-flow
 ci-flow: eq-placed early check-floorplan check-undriven bench-faults bench-lockstep-bad bench-sweep bench-look check-views-bad \
-         check-function-eco1 bench-hold bench-counter eco-patch-bad
+         bench-hold bench-counter
 
 # ----------------------------------------------------------------------------
 # The project's own checks, each also run on its bad case
@@ -180,22 +171,21 @@ checks: layout
 # ----------------------------------------------------------------------------
 # Whole sign-off, partition first, since the top needs its verdict
 # ----------------------------------------------------------------------------
-# Release 1.3 is the partition of release 1.2 and the top after ECO 1. The
-# project's checks and the hand-off views run on the ECO'd top.
-SIGNOFF_CONFIGS := fvt_part fvt_top_eco1
+SIGNOFF_CONFIGS := fvt_part fvt_top
 
 .PHONY: signoff
-signoff: layout eco $(MACRO_VIEWS)
+signoff: layout $(MACRO_VIEWS)
 	@status=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  signoff run signoff/$$config.toml -j $(THREADS) --record --out $(BUILD)/signoff/$$config || status=1; \
 	done; \
-	$(MAKE) --no-print-directory eco-checks || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory check-views || status=1; \
 	exit $$status
 
 # The release bars, each level into a folder of its own
 .PHONY: release
-release: layout eco $(MACRO_VIEWS)
+release: layout $(MACRO_VIEWS)
 	@status=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  signoff run signoff/$$config.toml -j $(THREADS) --release --out $(BUILD)/signoff/$$config.release || status=1; \

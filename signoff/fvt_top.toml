@@ -124,6 +124,13 @@ files     = ["tb/macros/fakeram_256x128.v", "tb/macros/fakeregfile_64x64.v", "tb
 plusargs  = ["+interval=1", "+interval=2", "+interval=1 +case=due3"]
 timescale = "1ns/1ps"
 
+# Counter 7 held between the bounds that the tick's progress gives
+[[extra_bench]]
+top       = "fvt_hold_tb"
+files     = ["tb/macros/fakeram_256x128.v", "tb/macros/fakeregfile_64x64.v", "tb/fvt_hold_tb.sv"]
+plusargs  = ["+case=dr43", "+case=hold", "+case=idle", "+case=sweepoff", "+case=clear", "+case=reset"]
+timescale = "1ns/1ps"
+
 # ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
