@@ -37,6 +37,76 @@ proc centre_gate_tree {gate} {
   list $sum_x $sum_y $count
 }
 
+# A macro's sink is its clock pin, a cell's its centre
+proc sink_point {iterm} {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      return [list $x $y]
+    }
+  }
+  center $inst
+}
+
+# The macro that covers a point, or NULL
+proc macro_at {x y} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+        return $box
+      }
+    }
+  }
+  return NULL
+}
+
+# A point over macros moves west, east, south or north past every macro in
+# its way, whichever is the shortest move that stays in the core. Of two
+# moves alike, the one nearer the core's centre is taken, so that the free
+# clock has less far to go.
+proc off_macros {x y} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
+  set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
+  set step [[[lindex [$block getRows] 0] getSite] getHeight]
+  if {[macro_at $x $y] eq "NULL"} {
+    return [list $x $y]
+  }
+  set best {}
+  foreach direction {west east south north} {
+    set new_x $x
+    set new_y $y
+    while {[set box [macro_at $new_x $new_y]] ne "NULL"} {
+      switch $direction {
+        west  { set new_x [expr {[$box xMin] - $step}] }
+        east  { set new_x [expr {[$box xMax] + $step}] }
+        south { set new_y [expr {[$box yMin] - $step}] }
+        north { set new_y [expr {[$box yMax] + $step}] }
+      }
+    }
+    if {$new_x > [$core xMin] && $new_x < [$core xMax] && $new_y > [$core yMin] && $new_y < [$core yMax]} {
+      set distance [expr {abs($new_x - $x) + abs($new_y - $y)}]
+      set inward [expr {abs($new_x - $centre_x) + abs($new_y - $centre_y)}]
+      if {$best eq {} || $distance < [lindex $best 0]
+          || ($distance == [lindex $best 0] && $inward < [lindex $best 3])} {
+        set best [list $distance $new_x $new_y $inward]
+      }
+    }
+  }
+  if {$best eq {}} {
+    error "no place off the macros near $x $y"
+  }
+  lrange $best 1 2
+}
+
+proc over_macro {x y} {
+  lassign [off_macros $x $y] free_x free_y
+  expr {$free_x != $x || $free_y != $y}
+}
+
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -53,7 +123,10 @@ proc driver_of {net} {
 # group's tree starts there, and the register that holds its enable stands
 # beside it. Placement pulls the gates to the clock port and their enable
 # registers to the pipeline valids, which lengthens the gated trees and the
-# enable paths, whose check is against the gate's earlier clock.
+# enable paths, whose check is against the gate's earlier clock. A macro's
+# sink is its clock pin. A centre over a macro moves to the nearest free row
+# past the macro's edge, and the enable goes on the side of the gate that is
+# free.
 set moved {}
 foreach group $root_gates {
   set gate [$block findInst $group.u_gate.u_icg]
@@ -77,11 +150,12 @@ foreach group $root_gates {
   set sum_y 0
   set count 0
   foreach iterm [net_loads [[$gate findITerm GCLK] getNet]] {
-    lassign [center [$iterm getInst]] x y
+    lassign [sink_point $iterm] x y
     incr sum_x $x
     incr sum_y $y
     incr count
   }
+  set target [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
 
   # The tree builder moves each clock gate below a root gate to the sinks
   # below it, which leaves the root gate's trunk with lengths it did not
@@ -92,14 +166,27 @@ foreach group $root_gates {
       centre_gate_tree [$iterm getInst]
     }
   }
-  set x [expr {$sum_x / $count - [[$gate getMaster] getWidth] / 2}]
-  set y [expr {$sum_y / $count}]
+  lassign [off_macros {*}$target] x y
+  set gate_width [[$gate getMaster] getWidth]
+  set x [expr {$x - $gate_width / 2}]
   $gate setLocation $x $y
+  set chain_width 0
   foreach inst $chain {
-    set x [expr {$x - [[$inst getMaster] getWidth]}]
-    $inst setLocation $x $y
+    incr chain_width [[$inst getMaster] getWidth]
   }
-  lappend moved $group $gate $chain [list [expr {$sum_x / $count}] $y]
+  if {[over_macro [expr {$x - $chain_width}] $y]} {
+    set x [expr {$x + $gate_width}]
+    foreach inst $chain {
+      $inst setLocation $x $y
+      incr x [[$inst getMaster] getWidth]
+    }
+  } else {
+    foreach inst $chain {
+      set x [expr {$x - [[$inst getMaster] getWidth]}]
+      $inst setLocation $x $y
+    }
+  }
+  lappend moved $group $gate $chain $target
 }
 detailed_placement
 
