@@ -88,7 +88,7 @@ files     = ["rtl/fvt_regfile_64x64.sv", "rtl/fvt_sync.sv", "rtl/fvt_reset_sync.
              "rtl/fvt_upd_queue.sv", "rtl/fvt_exp_queue.sv", "rtl/fvt_counters.sv", "rtl/fvt_tick.sv",
              "rtl/fvt_regs.sv", "rtl/fvt_ahb_slave.sv", "rtl/fvt_top.sv",
              "tb/macros/fakeram_256x128.v", "tb/macros/fakeregfile_64x64.v", "tb/fvt_sweep_tb.sv"]
-plusargs  = ["+interval=1", "+interval=2"]
+plusargs  = ["+interval=1", "+interval=2", "+interval=1 +case=due3"]
 timescale = "1ns/1ps"
 
 # ----------------------------------------------------------------------------
