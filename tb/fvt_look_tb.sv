@@ -32,6 +32,7 @@ module fvt_look_tb;
   localparam logic [7:0]  EXPIRY         = 8'd10;
   localparam logic [20:0] TAG_FIRST      = 21'h001234;
   localparam logic [20:0] TAG_SECOND     = 21'h001334;
+  localparam logic [20:0] TAG_THIRD      = 21'h001434;
   localparam int          CYCLE_LIMIT    = 40000;
   localparam int          PASS_CYCLES    = 16 * 512 + 200;
   localparam int          SWEEP_OFF_GATE = 3;
@@ -40,6 +41,9 @@ module fvt_look_tb;
   localparam logic [2:0]  MISS_VERDICT   = V_INSPECT;
   localparam int          TICK_LAG_LIMIT = 7;
   localparam int          TICK_FOLLOW    = 2;
+  localparam int          LAST_FOLLOW    = 2;
+  localparam int          LATE_AGE       = 112;
+  localparam int          LAST_AGE       = 127;
 
   // ==========================================================================
   // Clock, ports and the design
@@ -187,11 +191,34 @@ module fvt_look_tb;
   int         desc_cycles   [$];
   logic [7:0] desc_ticks    [$];
   int         update_cycles [$];
+  int         look_oldest   [$];
+  int         done_cycles   [$];
+  int         done_sets     [$];
+  bit         done_more     [$];
   bit         full_p1;
 
+  // Age of the set's oldest expired way, or -1 when none has expired
+  function automatic int oldest_due(int set, logic [7:0] tick);
+    int oldest = -1;
+    for (int way = 0; way < 4; way++) begin
+      logic [63:0] value = get_way(set, way);
+      logic [7:0]  age   = tick - value[34:27];
+      if (value[63] === 1'b1 && age[7] === 1'b0 && int'(age) > oldest)
+        oldest = int'(age);
+    end
+    return oldest;
+  endfunction
+
   always @(posedge core_clk) begin
-    if (dut.u_sweep_look.p1_valid === 1'b1)
+    if (dut.u_sweep_look.p1_valid === 1'b1) begin
       look_ticks.push_back(dut.tick);
+      look_oldest.push_back(oldest_due(look_sets[$], dut.tick));
+    end
+    if (dut.full_done === 1'b1) begin
+      done_cycles.push_back(cycle);
+      done_sets.push_back(int'(dut.full_done_set));
+      done_more.push_back(dut.full_more);
+    end
     if (full_p1) begin
       full_ticks.push_back(dut.tick);
       full_ports.push_back(tick_now);
@@ -213,13 +240,11 @@ module fvt_look_tb;
       update_cycles.push_back(cycle);
   end
 
-  // The partition's tick against the port, cycle by cycle. The lag counts
-  // the cycles in a row that end with the two apart.
+  // The partition's tick against the port, and the blocked flag, cycle by
+  // cycle
   logic [7:0] part_tick_at [int];
   logic [7:0] port_tick_at [int];
-  int         tick_lag;
-  int         tick_lag_worst;
-  int         tick_lag_cycle;
+  logic       blocked_at   [int];
   int         hold_run;
   int         hold_run_worst;
   int         hold_run_cycle;
@@ -228,14 +253,7 @@ module fvt_look_tb;
     if (rst_n === 1'b1) begin
       part_tick_at[cycle] = dut.tick;
       port_tick_at[cycle] = tick_now;
-      if (dut.tick !== tick_now)
-        tick_lag++;
-      else
-        tick_lag = 0;
-      if (tick_lag > tick_lag_worst) begin
-        tick_lag_worst = tick_lag;
-        tick_lag_cycle = cycle;
-      end
+      blocked_at[cycle]   = blocked;
       if (dut.tick_hold === 1'b1)
         hold_run++;
       else
@@ -352,38 +370,164 @@ module fvt_look_tb;
       fail($sformatf("set %0d looked at %0d times, the run must reach it on the next pass", set, visits));
   endtask
 
-  // From the look's P1 to the full read's P1 the partition keeps the look's
-  // tick, and then takes the port's within TICK_FOLLOW cycles
-  task automatic expect_tick_held();
-    int look_p1 = look_cycles[0] + 1;
-    int full_p1 = full_cycles[0] + 1;
-    int held_wrong = 0;
-    int follow_at = -1;
+  // The cycle in which the last read of a look's set returns with no more
+  // due ways, or -1
+  function automatic int last_return(int look);
+    for (int i = 0; i < done_cycles.size(); i++)
+      if (done_cycles[i] > look_cycles[look] && done_sets[i] == look_sets[look] && !done_more[i])
+        return done_cycles[i];
+    return -1;
+  endfunction
 
-    for (int c = look_p1; c <= full_p1; c++)
+  // Looks whose hold a case has judged
+  bit hold_checked [int];
+
+  // From the look's P1 the partition keeps the look's tick up to the full
+  // read's P1, or up to the set's last result when the look found a way in
+  // the last tick of its expiry range. It then takes the port's within
+  // TICK_FOLLOW or LAST_FOLLOW cycles.
+  task automatic expect_tick_held();
+    bit    last       = look_oldest[0] == LAST_AGE;
+    int    look_p1    = look_cycles[0] + 1;
+    int    hold_end   = last ? last_return(0) : full_cycles[0] + 1;
+    int    bound      = last ? LAST_FOLLOW : TICK_FOLLOW;
+    string end_name   = last ? "the set's last result" : "the full read's P1";
+    int    held_wrong = 0;
+    int    follow_at  = -1;
+
+    hold_checked[0] = 1'b1;
+    if (hold_end < 0) begin
+      fail($sformatf("no last result for set %0d after its look at cycle %0d", look_sets[0], look_cycles[0]));
+      return;
+    end
+
+    for (int c = look_p1; c <= hold_end; c++)
       if (part_tick_at[c] !== look_ticks[0]) begin
         held_wrong++;
         if (held_wrong == 1)
-          fail($sformatf("partition tick %0d at cycle %0d, must hold the look's tick %0d up to the full read's P1 at %0d",
-                         part_tick_at[c], c, look_ticks[0], full_p1));
+          fail($sformatf("partition tick %0d at cycle %0d, must hold the look's tick %0d up to %s at %0d",
+                         part_tick_at[c], c, look_ticks[0], end_name, hold_end));
       end
-    for (int c = full_p1; c <= full_p1 + 16 && part_tick_at.exists(c); c++)
+    for (int c = hold_end; c <= hold_end + 16 && part_tick_at.exists(c); c++)
       if (part_tick_at[c] === port_tick_at[c]) begin
         follow_at = c;
         break;
       end
 
     if (held_wrong == 0)
-      $display("partition tick held at %0d from the look's P1 at cycle %0d to the full read's P1 at %0d",
-               look_ticks[0], look_p1, full_p1);
+      $display("partition tick held at %0d from the look's P1 at cycle %0d to %s at %0d",
+               look_ticks[0], look_p1, end_name, hold_end);
     if (follow_at < 0) begin
-      fail($sformatf("partition tick not back on the port within 16 cycles of the full read's P1 at %0d", full_p1));
+      fail($sformatf("partition tick not back on the port within 16 cycles of %s at %0d", end_name, hold_end));
     end else begin
-      $display("partition tick on the port (%0d) at cycle %0d, %0d cycles after the full read's P1",
-               port_tick_at[follow_at], follow_at, follow_at - full_p1);
-      if (follow_at - full_p1 > TICK_FOLLOW)
-        fail($sformatf("partition tick on the port %0d cycles after the full read's P1, bound %0d",
-                       follow_at - full_p1, TICK_FOLLOW));
+      $display("partition tick on the port (%0d) at cycle %0d, %0d cycles after %s",
+               port_tick_at[follow_at], follow_at, follow_at - hold_end, end_name);
+      if (follow_at - hold_end > bound)
+        fail($sformatf("partition tick on the port %0d cycles after %s, bound %0d",
+                       follow_at - hold_end, end_name, bound));
+    end
+  endtask
+
+  // Every look that found a way 112 or more ticks after its expiry raises the
+  // blocked flag in the cycle after its P1 and keeps it up to the cycle after
+  // its set's last result. The flag is registered and the look's row is only
+  // on the bank's outputs at P1, so the cycle after the issue cannot show it.
+  // A look that found a way in the last tick also keeps its tick, and no new
+  // set is read, up to that result.
+  int window_from [$];
+  int window_to   [$];
+  int late_looks;
+  int last_looks;
+
+  task automatic expect_late_looks();
+    for (int i = 0; i < look_oldest.size(); i++) begin
+      int look = look_cycles[i];
+      int last;
+      int low_count = 0;
+      int low_first = -1;
+      int new_count = 0;
+      int held_wrong = 0;
+
+      if (look_oldest[i] < LATE_AGE)
+        continue;
+      late_looks++;
+      last = last_return(i);
+      if (last < 0) begin
+        fail($sformatf("no last result for set %0d after its look at cycle %0d with age %0d",
+                       look_sets[i], look, look_oldest[i]));
+        continue;
+      end
+
+      for (int c = look + 2; c <= last + 1; c++)
+        if (blocked_at[c] !== 1'b1) begin
+          low_count++;
+          if (low_first < 0)
+            low_first = c;
+        end
+      if (low_count != 0)
+        fail($sformatf("blocked flag 0 in %0d cycles from %0d, set %0d looked at %0d with age %0d must keep it up from %0d to %0d",
+                       low_count, low_first, look_sets[i], look, look_oldest[i], look + 2, last + 1));
+      if (late_looks <= 4)
+        $display("look of set %0d at cycle %0d found age %0d, last result at %0d, blocked flag %s from %0d to %0d, %s at %0d",
+                 look_sets[i], look, look_oldest[i], last, (low_count == 0) ? "up" : "not up", look + 2, last + 1,
+                 blocked_at[last + 2] ? "still up" : "down", last + 2);
+
+      if (look_oldest[i] != LAST_AGE)
+        continue;
+      last_looks++;
+      window_from.push_back(look + 1);
+      window_to.push_back(last + LAST_FOLLOW);
+
+      foreach (look_cycles[j])
+        if (look_cycles[j] > look && look_cycles[j] <= last) begin
+          new_count++;
+          if (new_count == 1)
+            fail($sformatf("read of new set %0d at cycle %0d, while set %0d looked at %0d in the last tick waits for its last result at %0d",
+                           look_sets[j], look_cycles[j], look_sets[i], look, last));
+        end
+
+      if (!hold_checked.exists(i))
+        for (int c = look + 1; c <= last; c++)
+          if (part_tick_at[c] !== look_ticks[i]) begin
+            held_wrong++;
+            if (held_wrong == 1)
+              fail($sformatf("partition tick %0d at cycle %0d, must hold the look's tick %0d up to the set's last result at %0d",
+                             part_tick_at[c], c, look_ticks[i], last));
+          end
+    end
+    $display("late looks: %0d at age %0d or more, %0d of them at age %0d", late_looks, LATE_AGE, last_looks, LAST_AGE);
+  endtask
+
+  // The longest run of cycles with the partition's tick off the port, outside
+  // the windows of last-tick sets and, as a whole run, meeting one
+  int tick_lag_worst;
+  int tick_lag_cycle;
+  int last_lag_worst;
+  int last_lag_cycle;
+
+  task automatic measure_tick_lag();
+    int outside = 0;
+    int run     = 0;
+    bit meets   = 1'b0;
+
+    foreach (part_tick_at[c]) begin
+      bit in_window = 1'b0;
+      bit apart     = part_tick_at[c] !== port_tick_at[c];
+      foreach (window_from[w])
+        in_window |= c >= window_from[w] && c <= window_to[w];
+
+      outside = (apart && !in_window) ? outside + 1 : 0;
+      if (outside > tick_lag_worst) begin
+        tick_lag_worst = outside;
+        tick_lag_cycle = c;
+      end
+
+      run   = apart ? run + 1 : 0;
+      meets = apart && (meets || in_window);
+      if (meets && run > last_lag_worst) begin
+        last_lag_worst = run;
+        last_lag_cycle = c;
+      end
     end
   endtask
 
@@ -737,6 +881,85 @@ module fvt_look_tb;
     expect_next_pass(0);
   endtask
 
+  // The look sees age 120 and the port moves on at once. The flag stays up
+  // to the cycle after the set's last result, and the tick follows the port
+  // as after any look.
+  task automatic case_late();
+    put_way(0, 0, entry(TAG_FIRST, V_ALLOW, 4'd1, EXPIRY));
+    tick_now = EXPIRY + 8'd120;
+    cycles(10);
+    @(negedge core_clk);
+    sweep_en = 1'b1;
+
+    fork
+      begin
+        wait (look_cycles.size() != 0);
+        @(negedge core_clk);
+        tick_now = EXPIRY + 8'd121;
+      end
+    join_none
+    cycles(PASS_CYCLES);
+
+    if (look_oldest.size() == 0 || look_oldest[0] != 120)
+      fail("the first look did not see age 120");
+    expect_events('{event_word(TAG_FIRST, 0, V_ALLOW, 4'd1, 1'b0)});
+    expect_gone(0, 0);
+    if (full_cycles.size() == 0) begin
+      fail("no full read followed the look");
+    end else begin
+      $display("look of set %0d at cycle %0d with tick %0d, full read at cycle %0d with tick_now %0d, decided by tick %0d",
+               look_sets[0], look_cycles[0], look_ticks[0], full_cycles[0], full_ports[0], full_ticks[0]);
+      expect_tick_held();
+    end
+    expect_next_pass(0);
+  endtask
+
+  // Three due ways in set 0, way 1 at age 127, and the port at 128 once the
+  // look is done. SWEEP_INTERVAL 2 lets new sets fall due while the set is
+  // read again, so that they must wait for its last result.
+  task automatic case_ways();
+    int reads = 0;
+
+    put_way(0, 0, entry(TAG_FIRST, V_ALLOW, 4'd1, EXPIRY + 8'd97));
+    put_way(0, 1, entry(TAG_SECOND, V_DROP, 4'd3, EXPIRY));
+    put_way(0, 2, entry(TAG_THIRD, V_BYPASS, 4'd5, EXPIRY + 8'd67));
+    tick_now       = EXPIRY + 8'd127;
+    sweep_interval = 8'd2;
+    cycles(10);
+    @(negedge core_clk);
+    sweep_en = 1'b1;
+
+    fork
+      begin
+        wait (look_cycles.size() != 0);
+        @(negedge core_clk);
+        tick_now = EXPIRY + 8'd128;
+      end
+    join_none
+    cycles(PASS_CYCLES);
+
+    if (look_oldest.size() == 0 || look_oldest[0] != LAST_AGE)
+      fail("the first look did not see age 127");
+    expect_events('{event_word(TAG_FIRST, 0, V_ALLOW, 4'd1, 1'b0),
+                    event_word(TAG_SECOND, 0, V_DROP, 4'd3, 1'b0),
+                    event_word(TAG_THIRD, 0, V_BYPASS, 4'd5, 1'b0)});
+    for (int way = 0; way < 3; way++)
+      expect_gone(0, way);
+    foreach (done_sets[i])
+      if (done_sets[i] == 0 && (look_cycles.size() < 2 || done_cycles[i] < look_cycles[1]))
+        reads++;
+    if (full_cycles.size() == 0) begin
+      fail("no full read followed the look");
+    end else begin
+      $display("look of set 0 at cycle %0d with tick %0d, %0d full reads of the set, the next look at cycle %0d",
+               look_cycles[0], look_ticks[0], reads, (look_cycles.size() > 1) ? look_cycles[1] : -1);
+      if (reads != 3)
+        fail($sformatf("%0d full reads of set 0 before the next look, expected 3", reads));
+      expect_tick_held();
+    end
+    expect_next_pass(0);
+  endtask
+
   // ==========================================================================
   // Run
   // ==========================================================================
@@ -754,6 +977,29 @@ module fvt_look_tb;
     if (fault == "tick_held") begin
       $display("fault: tick hold of the partition at 0");
       force dut.tick_hold = 1'b0;
+    end else if (fault == "hold_to_full") begin
+      $display("fault: tick hold of the partition ends at the full read's P1");
+      force dut.sweep_tick_hold = 1'b0;
+    end else if (fault == "hold_late") begin
+      $display("fault: tick hold of the partition ends a cycle after the set's last result");
+      force dut.sweep_tick_hold = dut.u_sweep.last_held;
+    end else if (fault == "hold_after_set") begin
+      $display("fault: tick hold of the partition at 1 for 12 cycles after a set's last result");
+      fork
+        begin
+          wait (dut.full_done === 1'b1 && dut.full_more === 1'b0);
+          @(negedge core_clk);
+          force dut.tick_hold = 1'b1;
+          cycles(12);
+          release dut.tick_hold;
+        end
+      join_none
+    end else if (fault == "looks_in_hold") begin
+      $display("fault: new sets read while a last-tick set holds the tick");
+      force dut.u_sweep.looks_wait = 1'b0;
+    end else if (fault == "late_unblocked") begin
+      $display("fault: no blocked flag for a way found late");
+      force dut.u_sweep.late_busy = 1'b0;
     end else if (fault != "") begin
       fail($sformatf("unknown fault %s", fault));
     end
@@ -766,12 +1012,18 @@ module fvt_look_tb;
       "tombs":   case_tombs();
       "claimed": case_claimed();
       "hit":     case_hit();
+      "late":    case_late();
+      "ways":    case_ways();
       default:   fail($sformatf("unknown case %s", test_case));
     endcase
 
     cycles(4);
-    $display("tick lag: worst %0d cycles behind tick_now, at cycle %0d, bound %0d",
+    expect_late_looks();
+    measure_tick_lag();
+    $display("tick lag: worst %0d cycles behind tick_now outside last-tick sets, at cycle %0d, bound %0d",
              tick_lag_worst, tick_lag_cycle, TICK_LAG_LIMIT);
+    $display("tick lag in last-tick sets: worst %0d cycles, at cycle %0d", last_lag_worst, last_lag_cycle);
+    $display("FIGURE look_last_tick_lag %0d", last_lag_worst);
     $display("tick hold: longest %0d cycles, ending at cycle %0d", hold_run_worst, hold_run_cycle);
     if (tick_lag_worst > TICK_LAG_LIMIT)
       fail($sformatf("partition tick %0d cycles behind tick_now, bound %0d", tick_lag_worst, TICK_LAG_LIMIT));
