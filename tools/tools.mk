@@ -284,15 +284,26 @@ bench-sweep:
 # ----------------------------------------------------------------------------
 # Sweep look on one partition
 # ----------------------------------------------------------------------------
-# Every case of the partition bench must pass. The bad case takes the look's
-# tick away from the full read, so the tick case must then miss its event.
+# Every case of the partition bench must pass. Each bad case forces one fault
+# on one case, and its run must fail with the words given for it. The first
+# takes the look's tick away from the full read, so the tick case misses its
+# event. The others break the hold of a last-tick set, the wait of new sets
+# behind it, the blocked flag of a late way and the lag after a set.
 LOOK_DIR      := $(SIM_DIR)/look
 LOOK_TB       := tb/fvt_look_tb.sv
-LOOK_CASES    := tick off again idle tombs claimed hit
-LOOK_BAD_ARGS := +case=tick +fault=tick_held
+LOOK_CASES    := tick off again idle tombs claimed hit late ways
+LOOK_BAD      := tick_held hold_to_full hold_late looks_in_hold late_unblocked hold_after_set
 LOOK_FILES     = $(RTL_fvt_part) $(SIM_CELLS) tb/macros/fakeram_256x128.v $(BENCH_CHECKS) $(LOOK_TB)
 LOOK_COMMAND   = $(SIM) sim -f $(LOOK_DIR)/bench.f --top fvt_look_tb --cache $(LOOK_DIR)/cache \
                  $(if $(SIM_SCALE),--timescale $(SIM_SCALE))
+
+# Each fault's case, and the words of the BENCH FAIL line that it must print
+LOOK_BAD_tick_held      := tick  | BENCH FAIL look tick: 0 events, expected 1
+LOOK_BAD_hold_to_full   := tick  | BENCH FAIL look tick: partition tick 138 at cycle 320, must hold the look's tick 137 up to the set's last result at 320
+LOOK_BAD_hold_late      := tick  | BENCH FAIL look tick: partition tick on the port 3 cycles after the set's last result, bound 2
+LOOK_BAD_looks_in_hold  := ways  | BENCH FAIL look ways: read of new set 1 at cycle 305, while set 0 looked at 302 in the last tick
+LOOK_BAD_late_unblocked := late  | BENCH FAIL look late: blocked flag 0 in 4 cycles from 318, set 0 looked at 316 with age 120
+LOOK_BAD_hold_after_set := tick  | BENCH FAIL look tick: partition tick 9 cycles behind tick_now, bound 7
 
 .PHONY: bench-look
 bench-look:
@@ -305,20 +316,24 @@ bench-look:
 	  $(LOOK_COMMAND) +case=$$name +period_ns=$(SIM_PERIOD) > $(LOOK_DIR)/$$name.log 2>&1 || true; \
 	  seconds=$$(( $$(date +%s) - start )); \
 	  if [ "$$(grep -v '^- ' $(LOOK_DIR)/$$name.log | tail -1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(LOOK_DIR)/$$name.log; then \
-	    echo "bench look $$name: pass ($$seconds s)"; \
+	    echo "bench look $$name: pass ($$seconds s)"; grep '^FIGURE' $(LOOK_DIR)/$$name.log | sed 's/^/  /'; \
 	  else \
 	    echo "bench look $$name: FAIL"; grep -v '^- ' $(LOOK_DIR)/$$name.log | tail -5; status=1; \
 	  fi; \
 	done; \
-	$(LOOK_COMMAND) $(LOOK_BAD_ARGS) +period_ns=$(SIM_PERIOD) > $(LOOK_DIR)/bad.log 2>&1 || true; \
-	if [ "$$(grep -v '^- ' $(LOOK_DIR)/bad.log | tail -1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(LOOK_DIR)/bad.log; then \
-	  echo "bench look bad case: FAIL, passed with $(LOOK_BAD_ARGS)"; status=1; \
-	elif grep -q 'BENCH FAIL look tick: 0 events, expected 1' $(LOOK_DIR)/bad.log; then \
-	  echo "bench look bad case: caught with $(LOOK_BAD_ARGS), as it must be:"; \
-	  grep -m1 'BENCH FAIL' $(LOOK_DIR)/bad.log | sed 's/^/  /'; \
-	else \
-	  echo "bench look bad case: FAIL, the run failed for another reason:"; grep -v '^- ' $(LOOK_DIR)/bad.log | tail -5; status=1; \
-	fi; \
+	while IFS='|' read -r fault name words; do \
+	  fault=$$(echo $$fault); name=$$(echo $$name); words=$$(echo $$words); \
+	  args="+case=$$name +fault=$$fault"; log=$(LOOK_DIR)/bad_$$fault.log; \
+	  $(LOOK_COMMAND) $$args +period_ns=$(SIM_PERIOD) > $$log 2>&1 || true; \
+	  if [ "$$(grep -v '^- ' $$log | tail -1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	    echo "bench look bad case $$fault: FAIL, passed with $$args"; status=1; \
+	  elif grep -qF "$$words" $$log; then \
+	    echo "bench look bad case $$fault: caught with $$args, as it must be:"; \
+	    grep -m1 -F "$$words" $$log | sed 's/^/  /'; \
+	  else \
+	    echo "bench look bad case $$fault: FAIL, the run failed for another reason:"; grep -v '^- ' $$log | tail -5; status=1; \
+	  fi; \
+	done < <(printf '%s\n' $(foreach fault,$(LOOK_BAD),"$(fault) | $(LOOK_BAD_$(fault))")); \
 	exit $$status
 
 # ----------------------------------------------------------------------------
