@@ -126,7 +126,9 @@ proc driver_of {net} {
 # enable paths, whose check is against the gate's earlier clock. A macro's
 # sink is its clock pin. A centre over a macro moves to the nearest free row
 # past the macro's edge, and the enable goes on the side of the gate that is
-# free.
+# free. The enables in placed_enables stay where placement put them: the
+# enable register is a sink of the free-running tree, and far from the
+# clock pin it makes the builder balance every free sink to it.
 set moved {}
 foreach group $root_gates {
   set gate [$block findInst $group.u_gate.u_icg]
@@ -174,7 +176,9 @@ foreach group $root_gates {
   foreach inst $chain {
     incr chain_width [[$inst getMaster] getWidth]
   }
-  if {[over_macro [expr {$x - $chain_width}] $y]} {
+  if {[lsearch -exact $placed_enables $group] >= 0} {
+    # Enable left where placement put it
+  } elseif {[over_macro [expr {$x - $chain_width}] $y]} {
     set x [expr {$x + $gate_width}]
     foreach inst $chain {
       $inst setLocation $x $y
@@ -193,10 +197,11 @@ detailed_placement
 foreach {group gate chain target} $moved {
   lassign [center $gate] gate_x gate_y
   lassign [center [lindex $chain end]] enable_x enable_y
-  puts [format "root gate %-18s %4d sinks, at %7.2f %7.2f (centre %7.2f %7.2f), enable %s %.2f um away" \
+  puts [format "root gate %-18s %4d sinks, at %7.2f %7.2f (centre %7.2f %7.2f), enable %s %.2f um away%s" \
     $group [expr {[llength [[[$gate findITerm GCLK] getNet] getITerms]] - 1}] \
     [microns $gate_x] [microns $gate_y] [microns [lindex $target 0]] [microns [lindex $target 1]] \
-    [[lindex $chain end] getName] [microns [expr {abs($gate_x - $enable_x) + abs($gate_y - $enable_y)}]]]
+    [[lindex $chain end] getName] [microns [expr {abs($gate_x - $enable_x) + abs($gate_y - $enable_y)}]] \
+    [expr {[lsearch -exact $placed_enables $group] >= 0 ? ", where placement put it" : ""}]]
   foreach inst [concat $gate $chain] {
     $inst setPlacementStatus FIRM
   }

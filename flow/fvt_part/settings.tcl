@@ -21,6 +21,9 @@ set place_density   0.60
 
 # Clock tree and repair
 set root_gates      {u_desc_lane_gate u_upd_lane_gate u_window_gate u_writeback_gate u_sweep_gate u_bank_gate u_event_gate}
+# The bank gate's enable register, a free-running sink, stays with the logic
+# that sets it rather than beside the gate at the SRAM row's far corner
+set placed_enables  {u_bank_gate}
 set clock_macros    fakeram_256x128
 set clock_buffers   {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 # At 30 ps or less the tree puts a further level below the window's entry

@@ -20,6 +20,7 @@ set place_density     0.60
 
 # Clock tree and repair
 set root_gates        {u_descriptor_gate u_order_gate u_return_gate u_update_gate u_event_gate u_counter_gate}
+set placed_enables    {}
 set clock_macros      {fakeregfile_64x64 fvt_part}
 set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 # A 40 ps limit saved a fifth of the free-running tree's power, but put the
