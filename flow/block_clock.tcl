@@ -83,12 +83,37 @@ proc block_clock_attach {} {
   }
 
   # The tap stands midway between the two rows, so that it drives both row
-  # relays over wires of one length
+  # relays over wires of one length. A placement blockage across the way to
+  # one relay (the monitor keep-out, on the spine) would make that wire go
+  # round it, so the tap then moves beside the blockage's nearer side, and
+  # both wires turn once at the same length.
   if {[llength $rows] != 2} {
     error "block clock: the partition clock pins lie in [llength $rows] rows, not two"
   }
-  $tap setLocation {*}[block_clock_centre [list \
-    [block_clock_centre [lindex $rows 0]] [block_clock_centre [lindex $rows 1]]]]
+  lassign [block_clock_centre [list \
+    [block_clock_centre [lindex $rows 0]] [block_clock_centre [lindex $rows 1]]]] tap_x tap_y
+  set row_ys [lmap row $rows {lindex [block_clock_centre $row] 1}]
+  set tap_width [[$tap getMaster] getWidth]
+  foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} {
+      continue
+    }
+    set box [$blockage getBBox]
+    set across 0
+    foreach row_y $row_ys {
+      if {[$box yMax] > min($tap_y, $row_y) && [$box yMin] < max($tap_y, $row_y)} {
+        set across 1
+      }
+    }
+    if {$across && $tap_x + $tap_width > [$box xMin] && $tap_x < [$box xMax]} {
+      set west [expr {[$box xMin] - [dbu $::tap_clearance] - $tap_width}]
+      set east [expr {[$box xMax] + [dbu $::tap_clearance]}]
+      set tap_x [expr {$tap_x - $west <= $east - $tap_x ? $west : $east}]
+      puts [format "block clock: tap moved beside the blockage at %.2f %.2f, to x %.2f" \
+        [microns [$box xMin]] [microns [$box yMin]] [microns $tap_x]]
+    }
+  }
+  $tap setLocation $tap_x $tap_y
 
   # A relay at the centre of each row
   set index 0

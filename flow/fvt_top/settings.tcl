@@ -76,13 +76,15 @@ set scan_chains {
 # corners close to the partitions' own, so that the top-to-partition port
 # skew stays under 50 ps at both. Runs of balancing buffers on the
 # free-running clock become BUFx2 stages (flow/lean_clock.tcl).
-# Lead at which the port skew is equal at SS and FF, about 31 ps at both
-set block_lead      322
+# Lead at which the larger port skew term of SS and FF is least, about 38 ps
+set block_lead      314
 set trunk_buffer    BUFx12_ASAP7_75t_L
 set chain_buffer    BUFx8_ASAP7_75t_L
 set tap_buffer      BUFx16f_ASAP7_75t_L
 set block_relay     BUFx12_ASAP7_75t_L
 set block_row       20
+# Room between the tap and the keep-out's edge
+set tap_clearance   3.0
 set lean_buffer     BUFx2_ASAP7_75t_L
 set lean_step       20
 
