@@ -436,7 +436,8 @@ wraps at 256. It reads as TICK_NOW and is broadcast through registers to the
 partitions, which see it at most 7 core cycles late. The one exception is a
 set in which the sweep finds a way in the last tick of its expiry range
 (section 9.2): the partition then keeps the tick of the set's first read
-until the set's last read has returned. The prescale count holds in every
+until the set's last read has returned, about 5 cycles for each due way of
+the set when nothing holds its reads back. The prescale count holds in every
 cycle in which any partition reports a blocked sweep (STATUS.SWEEP_BLOCKED),
 so tick time stops while the sweep is held back. A new
 TICK_PRESCALE applies to the current tick period, which ends when its count
@@ -827,15 +828,14 @@ use, as below.
 ===============  =========================================================  ==============
 Bits             Chains                                                     Flops each
 ===============  =========================================================  ==============
-0                top core domain, with counter 7's 65 flops                 1,928
-1 to 2           top core domain                                            1,863 to 1,864
+0 to 2           top core domain                                            1,885
 3                top fabric domain                                          109
-4 + 8p + c       chain c (0 to 7) of partition p (0 nw, 1 ne, 2 sw, 3 se)   561
+4 + 8p + c       chain c (0 to 7) of partition p (0 nw, 1 ne, 2 sw, 3 se)   561 to 562
 ===============  =========================================================  ==============
 
 The chains are stitched after placement. The RTL ties ``scan_out`` to 0 and
 leaves ``scan_in`` unread, and the lengths above are those of the stitched
-netlist, so a full load takes 1,928 shift cycles. In func mode ``scan_out``
+netlist, so a full load takes 1,885 shift cycles. In func mode ``scan_out``
 is free.
 
 14. Throughput and latency
@@ -953,14 +953,16 @@ Registers behind the root clock gates take it from the third such edge, so
 ``rst_n`` must be low for at least 2 cycles. The top holds it low for at
 least 8.
 
-16. Changes in release 1.3
+16. Changes in release 1.4
 ==========================
 
-Release 1.3 adds counter 7, the tick hold counter, at 0x138 and 0x13C
-(sections 11.1 and 11.5). The two addresses were unmapped in release 1.2,
-so the error table's example of an unmapped address is now 0x140. The rule
-of section 11.2 for an event that meets a CNT_CLEAR write now names the
-event that is lost, the one registered in the cycle before the write's, as
-counters 0 to 6 always behaved. Scan chain 0 carries the counter's 65 flops
-(section 13). Nothing else seen at the ports changed, and the partition is
-that of release 1.2.
+Release 1.4 changes the sweep so that an expired flow is removed before it
+can read as live again at the smallest legal TICK_PRESCALE (sections 9.1
+and 9.2). A partition's blocked flag is also 1 while a set in which the
+first read found a way expired 112 or more ticks before is being read, and
+a partition keeps the tick of such a read until the set is done when the way
+was in the last tick of its expiry range. The reads of bank 0 rows 0, 64,
+128 and 192 are promoted two cycles earlier than the others. Counter 7
+counts these further held cycles like the others. The scan chains are
+stitched again, with the lengths of section 13. The registers, the counters
+and everything else seen at the ports are those of release 1.3.
