@@ -580,3 +580,76 @@ the ECO'd top gave the other findings below.
 |        | top-to-partition port register skew reached  |           |                                              |                                    |
 |        | 50.5 ps against 50 ps (run r19).             |           |                                              |                                    |
 +--------+----------------------------------------------+-----------+----------------------------------------------+------------------------------------+
+
+11. Review of the sweep's tick hold
+===================================
+
+The change of release 1.4 to the sweep's blocked flag, its tick hold and its
+early reads (plan, section 5.5) was reviewed by a reviewer who had no part
+in it, from the requirements, the plan, the interface specification and the
+RTL. The reviewer recomputed the pass bound with the flag's two registers
+and a look beside a held tick, the 112-tick threshold and the unblocked
+cycles of a set's reads, the continuity of the busy terms from the look to
+the last read, the gated clocks of the new registers, counter 7 and the
+workload's rates, and found them sound at fixed settings and found no
+deadlock. The bench writers, the trial layouts and the first checks of the
+new layout gave the other findings below.
+
++--------+----------------------------------------------+-----------+----------------------------------------------+------------------------------------+
+| Id     | Failing case                                 | Severity  | Fix                                          | Covering test or run               |
++========+==============================================+===========+==============================================+====================================+
+| DR-57  | A look found three ways of a set due at the  | high      | A look that finds a way 112 or more ticks    | make bench-sweep, case due3 (24    |
+|        | last tick of their range; the partition took |           | after its expiry blocks the sweep until no   | phases, fails 5 of them on release |
+|        | the next tick between two full reads of the  |           | full read waits or is in flight; a way at    | 1.3's RTL); make bench-look, cases |
+|        | set (nothing held tick time from a full      |           | 127 also holds the partition's tick and new  | tick, hit, late and ways, with     |
+|        | read's issue until its result reached the    |           | looks; four reads a pass are promoted two    | five faults.                       |
+|        | prescaler), so the third way read as live    |           | cycles early to cover the flag's latency.    |                                    |
+|        | and lookups hit it. Seen at SWEEP_INTERVAL 1 |           |                                              |                                    |
+|        | and TICK_PRESCALE 8.                         |           |                                              |                                    |
++--------+----------------------------------------------+-----------+----------------------------------------------+------------------------------------+
+| DR-58  | Lowering SWEEP_INTERVAL from 255 and then    | medium    | None. The fix, restarting the period count   | None; listed as a weakness.        |
+|        | TICK_PRESCALE from 2,040 within one pass,    |           | at every TICK_PRESCALE write, changes the    |                                    |
+|        | with every sweep read held to its promotion, |           | tick's register behaviour. The specification |                                    |
+|        | moves the tick seen by a set's reads by 129  |           | states the case (section 9.2) and the plan   |                                    |
+|        | between two visits (a cycle model found it   |           | gives the reason (section 5.5).              |                                    |
+|        | in about 18% of phases).                     |           |                                              |                                    |
++--------+----------------------------------------------+-----------+----------------------------------------------+------------------------------------+
+| DR-59  | The late flag and the last-tick hold are the | low       | The specification and the plan now end them  | make bench-look, case late         |
+|        | partition's, not the set's: with due ways in |           | when no full read waits or is in flight and  | (blocked at least up to the set's  |
+|        | a run of sets they stay up to the run's end  |           | no set waits to be read again.               | last result).                      |
+|        | (about 60 cycles for 20 sets at              |           |                                              |                                    |
+|        | SWEEP_INTERVAL 1), against a specification   |           |                                              |                                    |
+|        | that ended them at the set's last read.      |           |                                              |                                    |
++--------+----------------------------------------------+-----------+----------------------------------------------+------------------------------------+
+| DR-60  | At SWEEP_INTERVAL 1 an early read is         | low       | The specification states the exception; the  | make bench-sweep at SWEEP_INTERVAL |
+|        | promoted at once, so it has no cycle before  |           | held cycle is blocked, so the bound holds.   | 1 and case due3.                   |
+|        | its promotion, and a write-back read granted |           |                                              |                                    |
+|        | beside it holds its bank for one cycle.      |           |                                              |                                    |
++--------+----------------------------------------------+-----------+----------------------------------------------+------------------------------------+
+| DR-61  | SWEEP_EN cleared while a set found in the    | low       | The specification states that clearing       | None; the rule for SWEEP_EN at 0   |
+|        | last tick of a way's range is read ends the  |           | SWEEP_EN ends the hold and that an entry     | stands.                            |
+|        | hold; one tick later the way reads as live,  |           | left for 128 or more ticks reads as live.    |                                    |
+|        | 128 ticks after its expiry, which the text   |           |                                              |                                    |
+|        | allowed only after more than 128.            |           |                                              |                                    |
++--------+----------------------------------------------+-----------+----------------------------------------------+------------------------------------+
+| DR-62  | No event may come 127 or more ticks after    | low       | The sweep bench fails an event only when a   | make bench-sweep, case due3, seen  |
+|        | its expiry, but TICK_NOW runs up to 7 cycles |           | TICK_NOW read that ended before it showed    | to fail with +bound_ticks=124.     |
+|        | ahead of the partition's tick, so the ports  |           | more than e + 128, and the lookups cover the |                                    |
+|        | bound the tick at an event only to a range   |           | live reading.                                |                                    |
+|        | (e + 127 to e + 130 on correct events).      |           |                                              |                                    |
++--------+----------------------------------------------+-----------+----------------------------------------------+------------------------------------+
+| DR-63  | With the bank gate placed at its sinks, its  | serious   | The bank gate stands at its sinks; its       | make check-power on each trial     |
+|        | enable register (a free-running sink) stood  |           | enable register stays where placement puts   | layout (run r21).                  |
+|        | at the SRAM row's far corner, and the        |           | it.                                          |                                    |
+|        | builder balanced every free sink to it: 0.51 |           |                                              |                                    |
+|        | mW of balancing buffers at idle against 0.17 |           |                                              |                                    |
+|        | mW, and idle and quarter ratios of 16.6% and |           |                                              |                                    |
+|        | 40.5%.                                       |           |                                              |                                    |
++--------+----------------------------------------------+-----------+----------------------------------------------+------------------------------------+
+| DR-64  | With the new partition's earlier insertion   | serious   | The partitions' tap stands beside the        | make check-port-clock (41.0 ps at  |
+|        | (284 to 315 ps at SS) and the lead target of |           | keep-out, so both relay wires have one       | SS, 35.5 ps at FF, run r21).       |
+|        | 322 ps, the top's port registers were the    |           | length, and the lead target is 314 ps (one   |                                    |
+|        | later side at both corners, and the south    |           | chain stage).                                |                                    |
+|        | row's pins 14.3 ps after the north row's:    |           |                                              |                                    |
+|        | 58.2 ps of top to partition skew at SS.      |           |                                              |                                    |
++--------+----------------------------------------------+-----------+----------------------------------------------+------------------------------------+

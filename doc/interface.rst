@@ -436,8 +436,9 @@ wraps at 256. It reads as TICK_NOW and is broadcast through registers to the
 partitions, which see it at most 7 core cycles late. The one exception is a
 set in which the sweep finds a way in the last tick of its expiry range
 (section 9.2): the partition then keeps the tick of the set's first read
-until the set's last read has returned, about 5 cycles for each due way of
-the set when nothing holds its reads back. The prescale count holds in every
+until no full read waits or is in flight and no set waits to be read again,
+about 5 cycles for each due way of the set when nothing holds its reads
+back. The prescale count holds in every
 cycle in which any partition reports a blocked sweep (STATUS.SWEEP_BLOCKED),
 so tick time stops while the sweep is held back. A new
 TICK_PRESCALE applies to the current tick period, which ends when its count
@@ -456,7 +457,8 @@ done) and one of the cases below holds.
 * A set in which the first read of the set found an expired way waits for
   its full read (section 9.2).
 * The first read of a set found a way that expired 112 or more ticks before,
-  from that read until the set's last read has returned.
+  from the cycle in which that read examines the set until no full read
+  waits or is in flight and no set waits to be read again.
 
 9.2 Sweep
 ---------
@@ -492,21 +494,26 @@ again on the way, and each read again removes at most one more due way.
 The partition's tick holds from the first read of a set with a due way until
 the full read has taken it, so that the full read judges the ways as the
 first read did. When the first read finds a way in the last tick of its
-expiry range (expired 127 ticks before), the tick holds until the set's last
-read has returned, and no new set is read until then, because the next tick
-would make that way read as live.
+expiry range (expired 127 ticks before), the tick holds until no full read
+waits or is in flight and no set waits to be read again, and no new set is
+read until then, because the next tick would make that way read as live.
+Clearing CTRL.SWEEP_EN ends that hold, and the set's remaining ways wait
+for the sweep to resume.
 
 The read of a new set is promoted once 2 x SWEEP_INTERVAL or more cycles have
 passed since the last read of a new set, and then goes ahead of every other
 access. The reads of bank 0 rows 0, 64, 128 and 192 are promoted two cycles
-earlier, at 2 x SWEEP_INTERVAL - 2 cycles. In the cycle before the
-promotion, write-back reads that are neither aged nor at the window
-threshold keep off the sweep's bank. The interval count restarts only at the
+earlier, at 2 x SWEEP_INTERVAL - 2 cycles, and at SWEEP_INTERVAL 1 one cycle
+earlier, at once. In the cycle before the promotion, write-back reads that
+are neither aged nor at the window threshold keep off the sweep's bank. An
+early read at SWEEP_INTERVAL 1 has no such cycle, so a write-back read can
+hold its bank for one cycle, which then holds the tick. The interval count restarts only at the
 read of a new set. Every cycle in which a promoted read waits, a set waits to
 be read again or sets are read again holds the tick (section 9.1). Two reads
 of new sets are therefore at most 2 x SWEEP_INTERVAL cycles of tick time
 apart, and the four early reads take at least four cycles off a pass, which
-then takes at most 1024 x SWEEP_INTERVAL - 4 cycles of tick time. The four
+then takes at most 1024 x SWEEP_INTERVAL - 4 cycles of tick time while
+SWEEP_INTERVAL and TICK_PRESCALE keep their values. The four
 cycles cover the three by which the tick that a read sees can trail its
 blocked flag: the flag's own register and the top's status register, through
 which it reaches the prescaler, and one cycle in which a read of a new set
@@ -518,14 +525,17 @@ which is at most 4 ticks, so a way that the first read found due less than
 112 ticks after its expiry is still expired when its read comes, and a later
 one keeps the tick stopped (section 9.1). An expired, unclaimed flow is
 therefore removed and reported within 128 ticks of its expiry and before its
-expiry value can read as live again. At reset values
+expiry value can read as live again. Lowering both SWEEP_INTERVAL and
+TICK_PRESCALE within one pass can make that pass one tick longer, since the
+cycles counted under the old values are then ended in ticks of the new
+period. At reset values
 (SWEEP_INTERVAL 16, TICK_PRESCALE 1024) an unhindered pass takes 8,192
 cycles, which is 8 ticks.
 
 With CTRL.SWEEP_EN = 0 no new sweep read is issued, and reads already in
 flight complete. The sweep keeps its position and resumes there when
 SWEEP_EN is set again. Expired entries stay in the table and miss, but an
-entry left for more than 128 ticks after its expiry reads as live again.
+entry left for 128 or more ticks after its expiry reads as live again.
 Software should clear SWEEP_EN only for short periods.
 
 10. Ordering and collisions

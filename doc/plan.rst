@@ -170,8 +170,10 @@ in which the sweep runs (CTRL.SWEEP_EN = 1 and the clear done) and a
 promoted read of a new set is not issued, whatever holds it (event slot,
 window entry or bank), or a set waits to be read again, or the sweep is
 reading again sets that it already read in this pass, or a set that its look
-found due waits for its full read. The top holds the tick prescaler while
-any partition raises it. A full read after a look issues in the cycle in
+found due waits for its full read, or a set whose look found a way expired
+112 or more ticks before is followed by a full read that waits or is in
+flight or a set that waits to be read again (section 5.5). The top holds the tick prescaler while any partition raises
+it. A full read after a look issues in the cycle in
 which the look ends unless a write holds its bank, and then no cycle is
 blocked for it. At SWEEP_INTERVAL 1 a set with an expired way takes two
 reads, so a pass over sets that all hold one is blocked for about half its
@@ -316,20 +318,20 @@ Utilization is the synthesized cells, with scan flops, plus the macros, over
 the core area, and starts at 53.3%. The plan estimated 21,000 cells at 0.146
 um2 each (25% of them SDFHx1 flops at 0.365 um2, the rest at 0.073 um2).
 Synthesis at WINDOW_DEPTH = 32 gave 20,843 cells at the RTL freeze, and
-gives 21,107 in release 1.2, of which 4,488 are registers. The sweep look
+gives 21,151 in release 1.4, of which 4,492 are registers. The sweep look
 added 59 um2 of cells, which at 53% would have given a 17,781 um2 die
 against the 17,700 um2 goal, so the starting utilization is 53.3%. The
-outline of release 1.2 is below.
+outline of release 1.4 is below.
 
 =======================================================  ==================
 Item                                                     Value
 =======================================================  ==================
 SRAMs, 4 x fakeram_256x128 at 16.72 x 84.0 um            5,617.9 um2
-Standard cells with scan flops, 21,107                   3,499.6 um2
-Total placed area                                        9,117.5 um2
-Core, 130.95 x 130.68 um                                 17,112.5 um2
+Standard cells with scan flops, 21,151                   3,508.1 um2
+Total placed area                                        9,126.0 um2
+Core, 130.79 x 130.95 um                                 17,126.7 um2
 Utilization at the floorplan                             53.3%
-Die, with the core margin                                133.110 x 132.840 um
+Die, with the core margin                                132.948 x 133.128 um
 =======================================================  ==================
 
 The window depth was chosen from the synthesized size, as below. Every
@@ -393,12 +395,12 @@ partition size, the spine and the channel, as below.
 =================================================  ===========================================
 Item                                               Value
 =================================================  ===========================================
-Width, 133.110 + 69.984 + 133.110 um               336.204 um
-Height, 132.840 + 9.720 + 132.840 um               275.400 um
-Aspect ratio                                       1.221 (6:5 is 1.20)
+Width, 132.948 + 69.984 + 132.948 um               335.880 um
+Height, 133.128 + 9.144 + 133.128 um               275.400 um
+Aspect ratio                                       1.220 (6:5 is 1.20)
 Spine, between the partition columns               69.984 um
-Channel, between the partition rows                9.720 um (12 um allowed)
-Monitor keep-out                                   40 x 40 um, x 148.1 to 188.1, y 84.7 to 124.7
+Channel, between the partition rows                9.144 um (12 um allowed)
+Monitor keep-out                                   40 x 40 um, x 147.9 to 187.9, y 84.7 to 124.7
 =================================================  ===========================================
 
 Coordinates are from the die's south-west corner. The spine is 70 um rounded
@@ -406,7 +408,7 @@ to whole placement sites. The die height is a whole number of rows for which
 the north partitions' origins fall on the M4 pitch, so that the pins of all
 four copies lie on the top's tracks, and of those heights the one with the
 channel nearest 10 um is taken. The keep-out is centered on the spine and 33
-um south of the die center (168.5, 138.8), with placement and routing
+um south of the die center (167.94, 137.70), with placement and routing
 blockages on M1 to M7. The spine is set by the keep-out and the wiring beside
 it, not by cell area. It is the keep-out's 40 um plus a 15 um corridor on each
 side. The SW and SE partitions' ports face these corridors, and each partition
@@ -520,6 +522,15 @@ the port registers of both levels stays within the 50 ps allowed.
 Each partition root gate stands at the centre of the sinks that it drives,
 with its enable flop beside it, so that its group's tree starts among its
 sinks and the free-running clock, not the gated one, crosses the die to it.
+A macro counts at its clock pin. The bank gate drives the four SRAMs, whose
+clock pins lie at the north edge of the two pin channels, so their centre
+falls on the SRAM row, and the gate moves past the nearest macro edge to the
+top of the eastern channel. Its enable flop alone stays where placement puts
+it, by the logic that sets it. That flop is a sink of the free-running tree,
+and beside the gate at the SRAM row's corner it made the tree builder balance
+every free sink to it: the partitions' balancing buffers took 0.51 mW at idle
+against 0.17 mW, and the idle ratio rose to 16.6% (run r21). The clock tree
+stage prints each gate's place against its centre.
 
 3.4 Clock distribution
 ----------------------
@@ -542,9 +553,10 @@ feeds two branches, which the clock tree stage builds as below.
 ==================  ========================================================
 Branch              Cells and placement
 ==================  ========================================================
-partition pins      a BUFx16f tap midway between the two rows of
-                    partitions, and a BUFx12 relay at each row, which drives
-                    the two pins of that row over equal wires
+partition pins      a BUFx16f tap midway in height between the two rows of
+                    partitions, beside the monitor keep-out's east edge,
+                    and a BUFx12 relay at each row, which drives the two
+                    pins of that row over equal wires
 top's own sinks     a chain of BUFx8 stages at the entry, then the builder's
                     tree for the six root gates, 39 leaf gates and 59
                     registers on the free-running clock, built with the
@@ -557,24 +569,23 @@ must still lead the top's registers by that insertion delay, and the chain
 supplies the lead. The lead is measured at placement between the
 partitions' pins and the top's port registers (the 1147 registers that
 launch into the partitions' data pins or capture from them), and the chain
-takes the stage count whose lead lies nearest a target of 322 ps. A stage
+takes the stage count whose lead lies nearest a target of 314 ps. A stage
 adds 24.0 ps.
 
 At each corner the top-to-partition port register skew is the larger of
 two terms: the top's latest port register against the partitions'
 earliest, and the reverse. A stage moves the top's registers against the
 partitions' by about 24 ps at SS and 13 ps at FF, which raises one term
-and lowers the other. On the release 1.1 layout (3 stages, lead
-328.3 ps) the top is the later side at SS (37.5 ps, against 20.2 ps the
-other way) and the partitions at FF (27.9 ps, against 13.1 ps). The target
-is the lead at which the larger terms at the two corners are equal, so
-that both keep the same margin below the 50 ps allowed. With 0.99 ps of
-skew at SS and 0.53 ps at FF for each picosecond of lead, that is
-328.3 - (37.5 - 27.9) / (0.99 + 0.53) = 322 ps, where the skew is 31 ps at
-both corners. The nearest stage count leaves the lead within 12 ps of the
-target, where the skew stays below 44 ps at SS and 39 ps at FF. The
-sensitivities come from the routed layouts with one stage fewer and one
-more, below.
+and lowers the other. The target is the lead at which the larger of the
+two corners' worst terms is least, so that both keep a margin below the
+50 ps allowed. On release 1.4's layout with two stages (lead 333.8 ps) the
+top was the later side at both corners, by 58.2 ps at SS and 31.0 ps at
+FF, against 18.0 and 21.7 ps the other way. With 0.99 ps of skew at SS and
+0.53 ps at FF for each picosecond of lead, the least is at 20 ps less lead,
+314 ps, where the skew would be 38 ps at SS and 32 ps at FF. The nearest
+stage count, one stage at 309.8 ps, gave 41.0 ps at SS and 35.5 ps at FF
+(run r21). The sensitivities come from release 1.1's routed layouts with
+one stage fewer and one more, below.
 
 ======  ===============  =========  =========  ============
 Stages  Lead, placement  Skew, SS   Skew, FF   Flat hold FF
@@ -593,10 +604,13 @@ balancing give way to BUFx2 stages placed at the run's start. The stage
 count is the one at which the run's last buffer sees its input within half
 a stage of the builder's arrival (-8.9 to +5.3 ps in release 1.1).
 
-The tap stands midway between the two rows of partitions. The monitor
-keep-out lies between it and the south row's relay, so that wire goes
-around it, and the south row's pins arrive 8.3 ps after the north row's at
-SS and 7.9 ps at FF. The keep-out also cuts the rail of the row along its
+The tap stands midway in height between the two rows of partitions. The
+monitor keep-out lies between that point and the south row's relay, so the
+tap stands beside the keep-out's east edge, and both relay wires turn once
+at one length. Midway on the spine, the south row's wire went round the
+keep-out and its pins arrived 14.3 ps after the north row's at SS; beside
+the keep-out they arrive 8.9 ps after them at SS and 7.0 ps at FF
+(run r21). The keep-out also cuts the rail of the row along its
 north edge, whose cells draw from the rail's ends, so clock buffers that
 the builder places on a row along a placement blockage's edge move one row
 away before the branch and the chain are built.
@@ -895,7 +909,8 @@ holds one more descriptor.
 A descriptor read loses its bank only to a promoted access. An update read
 or write-back is promoted only after losing to descriptor reads on its bank
 for AGE_LIMIT = 8 cycles, which hash-spread traffic makes rare, and a sweep
-read 2 x SWEEP_INTERVAL cycles after the last read of a new set. Each lost
+read 2 x SWEEP_INTERVAL cycles after the last read of a new set (two cycles
+sooner for four reads of a pass, section 5.5). Each lost
 cycle delays every later verdict by one cycle, and the spare return slots
 and request queues absorb it. The workload's rate of 1,000 descriptors per
 1,000 cycles allows only as many such cycles over a run as there are spare
@@ -915,30 +930,70 @@ a new set, and every cycle in which a promoted read is not issued, whatever
 holds it, is a blocked cycle. So are the cycles in which a set waits to be
 read again for more due ways and those in which the sweep reads again sets
 that it already read in this pass. At most 2 x SWEEP_INTERVAL unblocked
-cycles therefore separate two reads of new sets, and a pass of 512 sets
-takes at most 1024 x SWEEP_INTERVAL unblocked cycles.
+cycles therefore separate two reads of new sets.
+
+The reads of bank 0 rows 0, 64, 128 and 192 (sets 0, 128, 256 and 384) are
+promoted at 2 x SWEEP_INTERVAL - 2 cycles. Every run of 512 reads of new sets
+holds each set once, so these four take at least four unblocked cycles off
+the pass of every set (two each above SWEEP_INTERVAL 1, one each at 1), and
+a pass takes at most 1024 x SWEEP_INTERVAL - 4 unblocked cycles. The
+margin is needed because the tick that a read sees does not count the same
+cycles as its blocked flag. The flag is a register, and the top registers it
+again before the prescaler, so the prescaler counts each cycle two cycles
+after the partition decided it. A read of a new set that issues beside a
+look that found a due way sees the tick that the look holds, one cycle
+older. From one read of a set to the next, the tick that the reads see
+therefore counts at most 1024 x SWEEP_INTERVAL - 4 + 3 cycles.
+
+Blocked cycles do not count, because the tick prescaler holds while any
+partition reports a blocked sweep. The tick advances at most once every
+TICK_PRESCALE counted cycles, also when a smaller TICK_PRESCALE ends a period
+at once, since a period then ends only past the new value. Between two reads
+of a set the tick moves by at most 128 when TICK_PRESCALE >= 8 x
+SWEEP_INTERVAL, so a way that was live at one read is due at the next, at
+most 127 ticks after its expiry. The registers refuse any write that breaks
+the rule. At the reset values (16 and 1024) an unhindered pass is 8 ticks and
+a fully delayed one 16 ticks.
 
 A look that finds a due way does not end the read of its set: the full read
 follows on the look's window entry and event slot, ahead of every other
 access, every cycle in which it waits is blocked, and it decides by the
-look's tick. A way found due at the look is therefore removed as if at the
-look, and the bound below holds with the full reads counted. A look ignores
-claims, so a way claimed or refreshed between the look and the full read is
-left by the full read, as any sweep read leaves a claimed way, and is checked
-again on the next pass.
+look's tick, since the partition holds its tick from the look up to the full
+read's P1. A look ignores claims, so a way claimed or refreshed between the
+look and the full read is left by the full read, as any sweep read leaves a
+claimed way, and is checked again on the next pass.
 
-Blocked cycles do not count, because the tick prescaler holds while any
-partition reports a blocked sweep. The tick advances once every
-TICK_PRESCALE unblocked cycles, so a pass takes at most
-1024 x SWEEP_INTERVAL / TICK_PRESCALE ticks, which is at most 128 when
-TICK_PRESCALE >= 8 x SWEEP_INTERVAL. The registers refuse any write that
-breaks this. At the reset values (16 and 1024) an unhindered pass is 8 ticks
-and a fully delayed one 16 ticks. The partitions see the tick up to 7 cycles
-late, which is less than one tick at any legal prescale: 4 through the top's
-broadcast and their port register, and up to 3 more while a look that found
-a due way waits for its full read (section 1.5), which holds the partition's
-tick so that the full read and every operation ordered before it see the
-look's tick. A longer wait blocks the sweep, which holds the prescaler.
+A set with several due ways takes a full read for each, and the reads after
+the first judge the ways by the tick of their own P1. The cycles of those
+reads that no other rule blocks (each read's issue, P1 to P3 and the cycle
+that takes its result) come to about 21 for four ways, at most 4 ticks at the
+smallest prescale. A way found due less than 112 ticks after its expiry is
+therefore still expired at its read. A look that finds a way 112 or more
+ticks after its expiry blocks the sweep until no full read waits or is in
+flight and no set waits to be read again, so the prescaler holds two cycles
+after the look and at most one tick reaches the partition in the meantime,
+which leaves such a way expired too. The flag is the partition's, not the
+set's, so a run of sets that each hold a due way keeps it up to the run's
+end. A way found in the last tick of its range (127 ticks after its expiry)
+would read as live after that one tick, so the partition then keeps the
+look's tick for as long, and no new set is read until then, so that no look
+judges by the held tick. Clearing SWEEP_EN ends the hold, and the ways left
+wait for the sweep to resume, as any expired entry does while the sweep is
+off. The partitions see the tick up to 7 cycles late, which is less than one
+tick at any legal prescale: one cycle through their port register and up to
+5 more while looks that found due ways wait for their full reads. Only a set
+found in the last tick of a way's range keeps the partition's tick longer
+(section 9.1 of the interface specification).
+
+The bound holds while SWEEP_INTERVAL and TICK_PRESCALE keep their values, and
+when either is raised. Lowering both within one pass can make that pass one
+tick longer: cycles counted in the old long intervals are ended in ticks of
+the new, shorter period, and a period that the new TICK_PRESCALE ends at once
+adds a tick for a part of a period. An entry can then read as live for up to
+a tick before its next read. This is left open (design review, RV-01),
+since the fix, restarting the period count at every TICK_PRESCALE write,
+changes the tick's register behaviour (section 9.1 of the interface
+specification).
 
 Several sweep reads can be in flight, each with its own event slot and
 window entry, so the sweep keeps its schedule at SWEEP_INTERVAL = 1. A read
@@ -953,14 +1008,17 @@ worst passes measured in unblocked cycles are below.
 ==============  ====================  ==================
 SWEEP_INTERVAL  Worst pass, measured  Bound
 ==============  ====================  ==================
-1               1,015 cycles          1,024 cycles
-16              12,508 cycles         16,384 cycles
+1               1,015 cycles          1,020 cycles
+16              12,508 cycles         16,376 cycles
 ==============  ====================  ==================
 
 These passes were measured before the sweep look and not again after it.
 With the look, a pass over 512 sets that all hold an expired tombstone at
 SWEEP_INTERVAL 1 took 647 unblocked cycles and 638 blocked ones (make
-bench-look, case tombs).
+bench-look, case tombs). The sweep bench's case of three flows due in every
+set of one partition at SWEEP_INTERVAL 1 and TICK_PRESCALE 8 (make
+bench-sweep, case due3, 24 starting phases) reports every flow at most 114
+ticks after its expiry, and no lookup of an expired flow hits.
 
 6. Power
 ========
@@ -1084,113 +1142,30 @@ cycles
 partition full-load power               ..                   9.10 mW                         run r18
 top full-load power                     ..                   43.82 mW                        run r20
 top static IR drop, share of the limit  1.8%                 1.03%                           run r20
-ECO 1 cells added                       760                  751                             frozen check, run r20
-ECO 1 start cells removed               at most 489          310                             frozen check, run r20
 ======================================  ===================  ==============================  ===================
 
-8. ECO 1: tick hold counter
-===========================
+8. Tick hold counter
+====================
 
-Release 1.3 adds counter 7, which counts the core cycles in which the tick's
-prescale count holds (interface specification, section 11.5). It is made as
-a functional ECO on release 1.2's routed top. The RTL, bench, constraints and
-flow scripts of release 1.2 stay as they are, so make still rebuilds release
-1.2's layouts, and the change is a patch that make applies to a copy
-(``eco/rtl.patch``, ``eco/tb.patch``). The partitions are not touched.
-
-8.1 Logic
----------
-
-The counters module takes one more event, ``tick_hold``, the OR of the four
-registered SWEEP_BLOCKED flags that already holds the prescale count. It
-gets the same treatment as the other seven events: a registered event bit,
-a 48-bit count and a 16-bit snapshot, cleared by CNT_CLEAR and reset by the
-core reset. The register decode takes word addresses 0x138 and 0x13C into
-the counter range, and the read multiplexer gets an eighth input. The
-counters' root gate enable takes the new event like the others, so the
-group opens in held cycles as it does for verdicts, malformed updates and
-register accesses.
-
-The patch is found by comparing release 1.2's synthesized netlist with the
-patched RTL's, synthesized with the same script and constraints
-(``eco/eco_patch.py``). Every register's next state, its data and its clock
-gates' enables together, is compared on random values and then proved with
-an SMT solver where the values agree and the structures differ. The change
-reaches 34 registers of the release (the 32 read data bits, the error flag
-and the counters' gate enable register) and adds 65. The patch copies the
-patched netlist's fan-in cones of these 99 registers and of the two new
-clock gates' enables, down to registers, ports and block pins, under new
-names. The estimate below is the size of that copy.
-
-=====================================  ==========  ==================================
-Item                                   Cells       Note
-=====================================  ==========  ==================================
-new registers                          65          48 count, 16 snapshot, 1 event
-leaf clock gates                       2           count and snapshot enables
-clock buffers                          8           at most 8 sinks each
-copied gates                           614         increment, clear, read mux, decode
-repair buffers, allowance              70          about a tenth of the above
-total added, estimate                  760
-release cells in the replaced cones    489         swept where no load is left
-=====================================  ==========  ==================================
-
-The ECO's own targets are cells added at most twice the estimate (1,520),
-cells removed at most the 489 cells of the replaced cones, and no start cell
-moved outside the frozen table's exceptions.
-
-8.2 Placement and routing
--------------------------
-
-The start is release 1.2's routed and filled top, checked against the DEF
-checksum of run r18. Fillers are taken out and put back afterwards by the
-release's fill stage, so only the sites under new cells lose theirs. Every
-start cell is locked. The new cells start at the mean of the pins that they
-connect to, the placer spreads them into the free sites around those places
-with the start cells held, and the detailed placer legalizes them. They land
-among the counters and the register block, west of the spine's south end,
-where the top's utilization left 14,500 um2 free.
-
-Counter 7's count and snapshot take the leaf clock gates that synthesis
-gives their enables. Each gate is tapped from the clock net that feeds the
-gate of the same register group of counter 6, so it sits at that gate's
-depth below the counters' root gate, and drives its sinks through BUFx4
-buffers, one for each 8 sinks. No clock cell of the start is moved or
-resized. The event register of counter 7 takes the clock net of counter 6's.
-
-Nets whose pins changed lose their wires and are routed again by the
-incremental global and detailed router, as in the release's ECO stage. The
-top-to-partition port register skew had 2.8 ps to spare in release 1.2, so
-the partitions' clock branch (its trunk, tap and two row nets) takes a
-spacing rule of three times the layer's on M4 to M7, which keeps the ECO's
-wires from loading it. The
-repair then works on the extracted routes with every start cell locked and
-held from resizing, so it adds buffers and sizes new cells only, and repeats
-while setup or hold misses, at most three times.
-
-8.3 Clock and timing
---------------------
-
-The new gates' branches are one gate and one buffer deeper than counter 6's,
-so counter 7's registers are clocked about 45 ps later at SS. The increment
-path runs from counter 7 back into counter 7, on one branch, so the offset
-does not enter it. Paths from counter 7 to the read data registers lose
-that much setup, and paths into counter 7 from registers on other branches
-gain that much setup and lose that much hold, which the repair pads where
-it misses. At 941 ps the 48-bit increment is the longest
-new path, with about 23 gates of the carry chain, as in counters 0 to 6.
-
-8.4 Scan
---------
-
-The 65 new registers are scan flops like the rest. They join one core-domain
-chain as one run, ordered by location, between the two neighbouring flops
-of that chain that leave the shortest detour. The fabric chain is not used.
-The chain lengths are given in the interface specification, section 13.
-
-8.5 Power
----------
+Counter 7 counts the core cycles in which the tick's prescale count holds
+(interface specification, section 11.5). The counters module takes it as
+one more event, ``tick_hold``, the OR of the four registered SWEEP_BLOCKED
+flags that also holds the prescale count, and treats it like the other
+seven events: a registered event bit, a 48-bit count and a 16-bit snapshot,
+cleared by CNT_CLEAR and reset by the core reset. The register decode takes
+word addresses 0x138 and 0x13C into the counter range, and the read
+multiplexer has an eighth input. The counters' root gate enable takes the
+new event like the others, so the group opens in held cycles as it does for
+verdicts, malformed updates and register accesses.
 
 At idle no partition holds the tick, so the counters' root gate stays shut
 and counter 7 is not clocked. At quarter load held cycles are rare too. The
-new clock gates' sinks sit behind the counters' root gate, so the tree that
-never stops is not changed.
+48-bit increment, about 23 gates of carry chain as in counters 0 to 6, is
+the longest path of the counters.
+
+Release 1.3 added the counter as a functional ECO on release 1.2's routed
+top, from a patch of the RTL. Release 1.4 takes it into the RTL and lays out
+both levels again. The ECO's patch, patch finder, stages and sign-off
+configuration stay in ``eco/``, ``tools/eco.mk`` and
+``signoff/fvt_top_eco1*.toml`` for the record, and run at commit ``19cd5d1``
+(runs r19 and r20).
