@@ -124,11 +124,12 @@ files     = ["tb/macros/fakeram_256x128.v", "tb/macros/fakeregfile_64x64.v", "tb
 plusargs  = ["+interval=1", "+interval=2", "+interval=1 +case=due3"]
 timescale = "1ns/1ps"
 
-# Counter 7 held between the bounds that the tick's progress gives
+# Counter 7 held between the bounds that the tick's progress gives, and left
+# at 0 under write-back traffic on the sweep's bank
 [[extra_bench]]
 top       = "fvt_hold_tb"
 files     = ["tb/macros/fakeram_256x128.v", "tb/macros/fakeregfile_64x64.v", "tb/fvt_hold_tb.sv"]
-plusargs  = ["+case=dr43", "+case=hold", "+case=idle", "+case=sweepoff", "+case=clear", "+case=reset"]
+plusargs  = ["+case=dr43", "+case=hold", "+case=idle", "+case=sweepoff", "+case=clear", "+case=reset", "+case=aging"]
 timescale = "1ns/1ps"
 
 # ----------------------------------------------------------------------------

@@ -28,6 +28,10 @@ module fvt_hold_tb;
   localparam int        HOLD_CYCLES   = 6000;
   localparam int        IDLE_CYCLES   = 6000;
   localparam int        OFF_CYCLES    = 3000;
+  localparam int        LOAD_CYCLES   = 3000;
+  localparam int        LOAD_SETTLE   = 200;
+  localparam int        REFRESH_EVERY = 32;
+  localparam int        MISS_EVERY    = 7;
 
   // ==========================================================================
   // Clocks, resets and the design
@@ -140,6 +144,18 @@ module fvt_hold_tb;
   bit          exp_stalled;
   bit [39:0]   exp_last;
   bit          ready_seen;
+  bit [71:0]   desc_source[$];
+  bit          desc_fire;
+  bit [47:0]   vrd_expected[$];
+  longint      verdicts_seen;
+
+  // Hit load: one inspect flow in bank 0 of each partition
+  bit [31:0]   load_flow[4];
+  bit          load_hit[bit [31:0]];
+  bit          loading;
+  int          load_part;
+  int          load_count;
+  int          refresh_next;
 
   // TICK_NOW followed past its wrap: every read that ends OKAY moves it on
   longint      tick_now;
@@ -211,6 +227,24 @@ module fvt_hold_tb;
     return unmix({tag, 8'(position >> 1), 1'(position), 2'(part)});
   endfunction
 
+  // Hits of the loaded partition's flow. Every MISS_EVERY-th descriptor is a
+  // miss of a new absent flow in the same bank, and every REFRESH_EVERY-th
+  // hits the four partitions' flows in turn, so that none of them expires
+  // while another partition is loaded.
+  function automatic bit [71:0] load_descriptor();
+    bit [31:0] flow;
+    load_count++;
+    if (load_count % REFRESH_EVERY == 0) begin
+      flow         = load_flow[refresh_next];
+      refresh_next = (refresh_next + 1) % 4;
+    end else if (load_count % MISS_EVERY == 0) begin
+      flow = flow_at(load_part, 2 * (next_tag % 256));
+    end else begin
+      flow = load_flow[load_part];
+    end
+    return {flow, 16'd1, 24'(load_count)};
+  endfunction
+
   // ==========================================================================
   // Core-clock driver and monitor
   // ==========================================================================
@@ -231,19 +265,29 @@ module fvt_hold_tb;
   function automatic void drive_core();
     if (upd_fire)
       void'(upd_source.pop_front());
+    if (desc_fire)
+      void'(desc_source.pop_front());
+    if (loading && desc_source.size() < 2)
+      desc_source.push_back(load_descriptor());
+    desc_valid = desc_source.size() != 0;
+    desc_data  = desc_valid ? desc_source[0] : '0;
     upd_valid = upd_source.size() != 0;
     upd_data  = upd_valid ? upd_source[0] : '0;
     exp_ready = !exp_hold;
   endfunction
 
   function automatic void sample_core();
-    upd_fire = upd_valid && upd_ready === 1'b1;
-    exp_fire = exp_valid === 1'b1 && exp_ready;
+    upd_fire  = upd_valid && upd_ready === 1'b1;
+    desc_fire = desc_valid && desc_ready === 1'b1;
+    exp_fire  = exp_valid === 1'b1 && exp_ready;
 
     if (ready_seen && core_rst_n && $isunknown({exp_valid, vrd_valid, upd_ready}))
       fail("exp_valid, vrd_valid or upd_ready unknown");
-    if (ready_seen && core_rst_n && vrd_valid === 1'b1)
-      fail("verdict with no descriptor sent");
+    if (ready_seen && core_rst_n && vrd_valid === 1'b1 && vrd_ready)
+      verdict_in(vrd_data);
+    if (desc_fire)
+      vrd_expected.push_back(load_hit.exists(desc_data[71:40]) ? {desc_data[23:0], 3'd4, 1'b1, 4'd1, 16'd1}
+                                                               : {desc_data[23:0], 3'd4, 1'b0, 4'd0, 16'd1});
     if (exp_stalled && core_rst_n && (exp_valid !== 1'b1 || exp_data !== exp_last))
       fail($sformatf("event word changed while held: %h to %h", exp_last, exp_data));
     exp_stalled = exp_valid === 1'b1 && !exp_ready;
@@ -273,6 +317,20 @@ module fvt_hold_tb;
     if (word[0] || word[7:5] != verdict_of[flow] || word[4:1] != seq_of[flow])
       fail($sformatf("event %h: expected an expiry with verdict %0d seq %0d",
                      word, verdict_of[flow], seq_of[flow]));
+  endfunction
+
+  // Verdicts leave in descriptor order. A load descriptor carries one byte,
+  // and is either a hit of an inspect flow at seq 1 with budget to spare or
+  // a miss with MISS_VERDICT at its reset value.
+  function automatic void verdict_in(bit [47:0] word);
+    verdicts_seen++;
+    if (vrd_expected.size() == 0) begin
+      fail("verdict with no descriptor sent");
+      return;
+    end
+    if (word != vrd_expected[0])
+      fail($sformatf("verdict %h, expected %h", word, vrd_expected[0]));
+    void'(vrd_expected.pop_front());
   endfunction
 
   // ==========================================================================
@@ -899,6 +957,68 @@ module fvt_hold_tb;
     void'(check_stretch("reset_idle", m0, m1, 0, 1'b1));
   endtask
 
+  // One descriptor per cycle, nearly all hits of one inspect flow in bank 0
+  // of the loaded partition. Each hit leaves the flow's window entry dirty,
+  // so the write-back reads and writes bank 0 in turn and the sweep's reads
+  // of that bank wait for their promotion. The write-back never waits long
+  // enough to age and the window stays below its threshold, so every
+  // promoted read finds its bank free and no cycle may be held.
+  //
+  // The misses take one bank cycle each for their lookup and so shift the
+  // write-back's alternation. Without them it locks to the sweep's schedule
+  // and can meet the cycle before a promotion with its write every time.
+  task automatic case_aging();
+    string names [4] = '{"nw", "ne", "sw", "se"};
+    mark_t m0;
+    mark_t m1;
+    int    events_before;
+
+    interval = 16;
+    prescale = 128;
+    reg_write(A_PRESCALE, prescale);
+    reg_write(A_SWEEP, interval);
+
+    for (int part = 0; part < 4; part++) begin
+      load_flow[part]           = flow_at(part, 2 * (40 + 7 * part));
+      load_hit[load_flow[part]] = 1'b1;
+      upd_source.push_back({load_flow[part], 3'd4, 4'd1, 1'b0, 8'd127, 16'hFFFF});
+    end
+    wait_updates();
+    wait_cycles(100);
+    events_before = events_seen;
+
+    // Each partition in turn at SWEEP_INTERVAL 16
+    loading = 1'b1;
+    for (int part = 0; part < 4; part++) begin
+      load_part = part;
+      wait_cycles(LOAD_SETTLE);
+      mark_begin(m0);
+      wait_cycles(LOAD_CYCLES);
+      mark_end(m1);
+      void'(check_stretch($sformatf("aging_%s", names[part]), m0, m1, 0, 1'b1));
+    end
+
+    // Partition sw again at SWEEP_INTERVAL 2
+    load_part = 2;
+    interval  = 2;
+    prescale  = 16;
+    reg_write(A_SWEEP, interval);
+    reg_write(A_PRESCALE, prescale);
+    wait_cycles(LOAD_SETTLE);
+    mark_begin(m0);
+    wait_cycles(LOAD_CYCLES);
+    mark_end(m1);
+    void'(check_stretch("aging_sw_interval2", m0, m1, 0, 1'b1));
+
+    loading = 1'b0;
+    wait_cycles(100);
+    if (vrd_expected.size() != 0)
+      fail($sformatf("%0d of %0d verdicts missing", vrd_expected.size(), load_count));
+    if (events_seen != events_before)
+      fail($sformatf("%0d events, but every flow is hit throughout", events_seen - events_before));
+    note($sformatf("aging: %0d descriptors, %0d verdicts", load_count, verdicts_seen));
+  endtask
+
   // ==========================================================================
   // Main
   // ==========================================================================
@@ -922,9 +1042,15 @@ module fvt_hold_tb;
     exp_hold        = 1'b0;
     exp_stalled     = 1'b0;
     upd_fire        = 1'b0;
+    verdicts_seen   = 0;
+    loading         = 1'b0;
+    load_part       = 0;
+    load_count      = 0;
+    refresh_next    = 0;
 
     desc_valid   = 1'b0;
     desc_data    = '0;
+    desc_fire    = 1'b0;
     upd_valid    = 1'b0;
     upd_data     = '0;
     vrd_ready    = 1'b1;
@@ -992,6 +1118,7 @@ module fvt_hold_tb;
       "sweepoff": case_sweepoff();
       "clear":    case_clear();
       "reset":    case_reset();
+      "aging":    case_aging();
       default:    fail($sformatf("bench: unknown +case=%s", case_name));
     endcase
 
