@@ -18,12 +18,9 @@ the floorplan and budgets in the Rigel-FVT design plan.
 This datasheet gives what the chip needs to place, connect, power, time and
 test the block. The files it describes are built by ``make views`` into
 ``build/views/fvt_top/`` and ``build/views/fvt_part/`` from the final routed
-layouts, and those of the top after ECO 1 by ``make eco-checks`` into
-``build/eco/views/``. Figures marked as generated come from the views built at commit
-|views_commit|, the views of release 1.3 (run r20), whose top carries
-ECO 1 (counter 7) on release 1.2's layout and whose partition is release
-1.2's. Power and drop figures come from the whole sign-off and the power
-check of run r20.
+layouts. Figures marked as generated come from the views built at commit
+|views_commit|, the views of release 1.4 (run r21). Power and drop figures
+come from the whole sign-off and the power check of run r21.
 
 2. Outline
 ==========
@@ -37,8 +34,8 @@ the die. Their sizes, from the LEF abstracts, are below.
 =============  ==============  ==============  ============  ===================
 Level          Width           Height          Area          Signal layers
 =============  ==============  ==============  ============  ===================
-``fvt_top``    336.204 um      275.400 um      92,590.6 um2  M1 to M7
-``fvt_part``   133.110 um      132.840 um      17,682.3 um2  M1 to M6
+``fvt_top``    335.880 um      275.400 um      92,501.4 um2  M1 to M7
+``fvt_part``   132.948 um      133.128 um      17,699.1 um2  M1 to M6
 =============  ==============  ==============  ============  ===================
 
 The partitions fill the four corners of the top, each turned so that its
@@ -219,8 +216,8 @@ both        M1, M2        rails every 0.54 um                           standard
 7.2 Current and drop
 --------------------
 
-The full-load power of run r20 (Run r20: release 1.3,
-section 2), at TT
+The full-load power of run r21 (Run r21: the sweep's tick hold, and release
+1.4, section 3), at TT
 and 0.70 V on the bench's sustained workload, is below with the current it
 draws. The SRAMs and queue memories count at the power that the design plan
 states for them (section 6.1), so these figures are estimates.
@@ -228,20 +225,20 @@ states for them (section 6.1), so these figures are estimates.
 ==================================  ===========  ===========
 Item                                Power        Current
 ==================================  ===========  ===========
-``fvt_part``, one copy              9.10 mW      13.0 mA
+``fvt_part``, one copy              9.11 mW      13.0 mA
 of which its four SRAMs             6.56 mW      9.4 mA
-``fvt_top`` with its partitions     43.82 mW     62.6 mA
+``fvt_top`` with its partitions     44.05 mW     62.9 mA
 ==================================  ===========  ===========
 
 The specification allows 3% static drop at 1.25 times full load, which is
 2.4% at full load. The levels share it along the path from a bump to a cell,
-as below, and the drops of run r20 lie within their shares.
+as below, and the drops of run r21 lie within their shares.
 
 =========  =====  =====================================  ==========================
-Level      Share  Path                                   Run r20, worst rail
+Level      Share  Path                                   Run r21, worst rail
 =========  =====  =====================================  ==========================
-partition  0.6%   M6 pins, M5 straps, M2 and M1 rails    0.32%
-top        1.8%   bumps, M9, M8 and M7 straps            1.03%
+partition  0.6%   M6 pins, M5 straps, M2 and M1 rails    0.40%
+top        1.8%   bumps, M9, M8 and M7 straps            1.19%
 =========  =====  =====================================  ==========================
 
 The package and the chip's own grid lie outside this budget.
@@ -249,7 +246,7 @@ The package and the chip's own grid lie outside this budget.
 7.3 Power at each load
 ----------------------
 
-The power check of run r20 gives the standard cells' power at TT from the
+The power check of run r21 gives the standard cells' power at TT from the
 gate-level activity of the bench's runs on the final netlists. The memories
 are priced apart, at 4 mW a table SRAM and 1.5 mW a queue regfile at one
 access a cycle, scaled by the enable duty that each run gives them, so
@@ -261,14 +258,14 @@ integration and is not judged.
 Load                                Top cells   Partition   Share of    SRAMs (16)  Regfiles
                                                 cells (4)   full load               (2)
 ==================================  ==========  ==========  ==========  ==========  ==========
-full (workload)                     4.84 mW     10.76 mW    100%        19.40 mW    1.50 mW
-quarter                             2.14 mW     3.84 mW     38.4%       6.22 mW     0.38 mW
-quarter, updates at the full rate   3.12 mW     6.89 mW     64.2%       12.37 mW    1.50 mW
-idle                                0.70 mW     1.50 mW     14.1%       2.01 mW     0.00 mW
+full (workload)                     5.00 mW     10.81 mW    100%        19.40 mW    1.50 mW
+quarter                             2.24 mW     3.85 mW     38.5%       6.22 mW     0.38 mW
+quarter, updates at the full rate   3.28 mW     6.93 mW     64.6%       12.37 mW    1.50 mW
+idle                                0.74 mW     1.50 mW     14.2%       2.01 mW     0.00 mW
 ==================================  ==========  ==========  ==========  ==========  ==========
 
 The specification allows 15% at idle and 40% at quarter load, for the
-standard cells; both are met (run r20).
+standard cells; both are met (run r21).
 
 8. Scan
 =======

@@ -631,22 +631,22 @@ neither sign-off nor the hand-off views. Scan shift uses the same branches,
 since no gate stands on them. No clock gate was added or removed, and none
 changed its group, so the gating checks and the lockstep bench still apply.
 
-The figures that the distribution aims at and those of the release 1.1
-layouts (run r17) are below.
+The figures that the distribution aims at, and those of the release 1.1
+layouts (run r17) and of release 1.4 (run r21), are below.
 
-============================================  ===============  ======================
-Figure                                        Aim              Release 1.1
-============================================  ===============  ======================
-partition insertion delay, SS, port regs      as release 1.0   279.3 to 308.2 ps
-gate levels, partition window and others      3 and 2          3 and 2
-partition free-running tree, four copies      as release 1.0   0.589 mW
-partition clock pins at the top, SS           rows together    146.2 and 154.5 ps
-top free-running tree                         below 0.490 mW   0.444 mW
-top to partition port register skew, SS, FF   below 48.1 ps    37.5 and 27.9 ps
-port register skew inside the partition       below 50 ps      28.9 ps
-flat hold in both modes, FF                   +15.1 ps         +15.3 ps
-flat hold in both modes, SS                   at least 0       +37.0 ps
-============================================  ===============  ======================
+============================================  ===============  ======================  ======================
+Figure                                        Aim              Release 1.1             Release 1.4
+============================================  ===============  ======================  ======================
+partition insertion delay, SS, port regs      as release 1.0   279.3 to 308.2 ps       284.2 to 315.1 ps
+gate levels, partition window and others      3 and 2          3 and 2                 3 and 2
+partition free-running tree, four copies      as release 1.0   0.589 mW                0.787 mW
+partition clock pins at the top, SS           rows together    146.2 and 154.5 ps      135.4 and 144.3 ps
+top free-running tree                         below 0.490 mW   0.444 mW                0.517 mW
+top to partition port register skew, SS, FF   below 50 ps      37.5 and 27.9 ps        41.0 and 35.5 ps
+port register skew inside the partition       below 50 ps      28.9 ps                 30.9 ps
+flat hold in both modes, FF                   +15.1 ps         +15.3 ps                +15.1 ps
+flat hold in both modes, SS                   at least 0       +37.0 ps                +27.4 ps
+============================================  ===============  ======================  ======================
 
 The free-running trees are the power check's figures (the clock tree above
 the gates and its balancing buffers).
@@ -1118,20 +1118,20 @@ SRAM and regfile models are estimates.
 ======================================  ===================  ==============================  ===================
 Figure                                  Plan                 Built or measured               Source
 ======================================  ===================  ==============================  ===================
-partition cells                         21,000               20,910                          synthesis, run r18
-top cells, own logic                    12,000               13,848, 15% over                synthesis, run r20
+partition cells                         21,000               21,147                          synthesis, run r21
+top cells, own logic                    12,000               13,880, 16% over                synthesis, run r21
 average cell area, partition            0.146 um2            0.169 um2                       floorplan
 average cell area, top                  0.175 um2            0.180 um2                       synthesis, run r15
-registers, partition and top            5,000 and 4,000      4,488 and 5,768                 synthesis, run r20
-flops behind clock gates                at least 90%         99.3% and 97.9%                 routed, run r18
-SLVT share of cells, partition and top  at most 28%          2.2% and 2.2%                   routed, run r20
-partition utilization                   53%                  53.3%                           floorplan, run r18
-top aspect ratio                        about 1.20           1.221                           floorplan
-partition clock insertion delay, SS     150 ps               308 to 333 ps                   run r18, port registers
-port register skew, partition and top   at most 50 ps        24.6 and 15.7 ps                run r18
-top to partition port register skew     at most 50 ps        49.6 ps at SS, 36.2 ps at FF    run r20
+registers, partition and top            5,000 and 4,000      4,492 and 5,768                 synthesis, run r21
+flops behind clock gates                at least 90%         99.2% and 97.9%                 routed, run r21
+SLVT share of cells, partition and top  at most 28%          3.0% and 1.9%                   routed, run r21
+partition utilization                   53%                  53.3%                           floorplan, run r21
+top aspect ratio                        about 1.20           1.220                           floorplan
+partition clock insertion delay, SS     150 ps               284 to 315 ps                   run r21, port registers
+port register skew, partition           at most 50 ps        30.9 ps                         run r21
+top to partition port register skew     at most 50 ps        41.0 ps at SS, 35.5 ps at FF    run r21
 spine wire, longest route               156 ps               190 ps, with repeaters          top timing, run r15
-partition setup slack                   68 ps (P1)           +51.2 ps                        run r18
+partition setup slack                   68 ps (P1)           +17.5 ps                        run r21
 window ready threshold                  11 or 3 entries      4 entries (sweep 3)             RTL
 EVENT_DEPTH                             9 or 6               9                               RTL
 sweep pass at SWEEP_INTERVAL = 1        1,024 cycles         1,015 cycles                    simulation
@@ -1139,9 +1139,9 @@ request queue and return buffer         4 and 8              4 and 8            
 latency without contention              8 cycles             8 cycles                        bench latency run
 descriptors and updates per 1,000       1,000 and 500        1,000 and 500                   bench workload run
 cycles
-partition full-load power               ..                   9.10 mW                         run r18
-top full-load power                     ..                   43.82 mW                        run r20
-top static IR drop, share of the limit  1.8%                 1.03%                           run r20
+partition full-load power               ..                   9.11 mW                         run r21
+top full-load power                     ..                   44.05 mW                        run r21
+top static IR drop, share of the limit  1.8%                 1.19%                           run r21
 ======================================  ===================  ==============================  ===================
 
 8. Tick hold counter
