@@ -39,7 +39,7 @@ r15    fvt_part   whole sign-off (PASS)         +37.7    0       +16.3   0      
 r15    fvt_top    whole sign-off (PASS)         +42.8    0       +5.5    0           0      75,055
 r16    fvt_part   release 1.0 sign-off (PASS)   +37.7    0       +16.3   0           0      9,889
 r16    fvt_top    release 1.0 sign-off (PASS)   +43.5    0       +13.9   0           0      75,164
-r17    both       placed and routed (14 trials) n/a      n/a     n/a     n/a         n/a    n/a
+r17    both       placed, routed (14 trials)    n/a      n/a     n/a     n/a         n/a    n/a
 r17    fvt_part   sign-off of layout L (PASS)   +37.7    0       +16.3   0           0      9,889
 r17    fvt_top    sign-off of L (drop 1.56%)    +53.0    0       +14.1   0           0      n/a
 r17    fvt_part   release 1.1 sign-off (PASS)   +37.7    0       +16.3   0           0      9,889
@@ -53,6 +53,11 @@ r19    fvt_part   first 1.3 sign-off (PASS)     +51.2    0       +16.2   0      
 r19    fvt_top    first 1.3 sign-off (PASS)     +28.4    0       +13.3   0           0      75,282
 r20    fvt_part   release 1.3 sign-off (PASS)   +51.2    0       +16.2   0           0      9,973
 r20    fvt_top    release 1.3 sign-off (PASS)   +31.8    0       +13.3   0           0      75,282
+r21    both       routed, power (6 trials)      n/a      n/a     n/a     n/a         n/a    n/a
+r21    fvt_top    routed, port clock (3 tries)  n/a      n/a     n/a     n/a         n/a    n/a
+r21    fvt_part   release 1.4 sign-off (PASS)   +17.5    0       +16.2   0           0      9,878
+r21    fvt_top    first 1.4 sign-off (FAIL)     +39.2    0       +14.5   0           0      75,257
+r21    fvt_top    release 1.4 sign-off (PASS)   +39.2    0       +14.5   0           0      75,257
 =====  =========  ============================  =======  ======  ======  ==========  =====  ==========
 
 The records:
@@ -77,6 +82,7 @@ The records:
 * r18_sweep_look.rst: power by clock-gate group, the sweep look, the layouts tried, and release 1.2
 * r19_eco1.rst: ECO 1, counter 7 on release 1.2's routed top, and its first clean build (port clock missed)
 * r20_release.rst: the partitions' clock branch kept clear of the ECO's wires, and release 1.3
+* r21_release.rst: the sweep's tick hold mended in the RTL, counter 7 in the RTL, the layouts tried, and release 1.4
 
 ``signoff.csv`` holds the figures that the sign-off command writes with
 ``--record``; it is not edited by hand. Its rows are those of run r20: the

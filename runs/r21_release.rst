@@ -62,21 +62,21 @@ judged at the flow's routed timing, and the last four by the whole power
 check. The bank gate drives the four SRAMs, whose clock pins lie at the
 north edge of the two pin channels.
 
-=======  ==============================================  ==================  ============  ==========================
-Layout   Bank gate and its enable register              Partition setup,    Idle,         Idle, quarter, full, mW
-                                                        flow                quarter
-=======  ==============================================  ==================  ============  ==========================
-L1       centre of the macros, mid-channel; enable       +42.2 ps            not run       not run
-         38.9 um away
-L2       top of the western channel, enable beside it    +11.1 ps            not run       not run
-L3       top of the eastern channel, enable beside it    +26.3 ps            16.6%, 40.5%  2.780, 6.774, 16.734
-A        not moved by the stage (the tree builder put    +20.8 ps            13.7%, 38.2%  2.187, 6.096, 15.967
-         it at the top of the western channel), enable
-         by the logic
-B        SRAM row's south edge, enable beside it         +29.7 ps            15.5%, 39.5%  2.537, 6.453, 16.322
-C        top of the eastern channel, enable by the       +22.4 ps            14.2%, 38.6%  2.247, 6.111, 15.844
-         logic, 155 um away
-=======  ==============================================  ==================  ============  ==========================
+======  ==============================================  ============  =============  =====================
+Layout  Bank gate and its enable register               Partition     Idle, quarter  Idle, quarter, full,
+                                                        setup, flow                  mW
+======  ==============================================  ============  =============  =====================
+L1      centre of the macros, mid-channel; enable 38.9  +42.2 ps      not run        not run
+        um away
+L2      top of the western channel, enable beside it    +11.1 ps      not run        not run
+L3      top of the eastern channel, enable beside it    +26.3 ps      16.6%, 40.5%   2.780, 6.774, 16.734
+A       not moved by the stage (the tree builder put    +20.8 ps      13.7%, 38.2%   2.187, 6.096, 15.967
+        it at the top of the western channel), enable
+        by the logic
+B       SRAM row's south edge, enable beside it         +29.7 ps      15.5%, 39.5%   2.537, 6.453, 16.322
+C       top of the eastern channel, enable by the       +22.4 ps      14.2%, 38.6%   2.247, 6.111, 15.844
+        logic, 155 um away
+======  ==============================================  ============  =============  =====================
 
 In L2 the western channel put the partition's tree 20 ps later throughout,
 hence the tie-break towards the core's centre. In L3 the enable register, a
@@ -110,9 +110,83 @@ top to partition skew, FF           24.5 / 31.5     31.0 / 23.2     26.7 / 35.5
 3. Sign-off
 ===========
 
-|signoff_paragraph|
+Release 1.4's layouts are built from commit ``1f544ea``; a clean clone of a
+later commit rebuilt them with ``make layout`` to byte-identical final DEFs
+(md5 ``6de516fa`` partition, ``4fcceaca`` top). The whole sign-off ran on
+them with ``--record`` (figures in ``runs/signoff.csv``), then every own
+check and the hand-off views with their checks, then ``signoff run
+--release`` at each level into its own folder.
+
+The top's first whole sign-off failed on mutants alone (25 of 30, against
+85%): a mutant of the new code, bit 4 of the interval count inverted in
+the aging flag of partition sw (survivor 8), changes only which cycle
+keeps write-back reads off the sweep's bank. The counter 7 port bench's new
+case aging loads every partition's bank with hits that need write-backs
+and misses that break their rhythm, and holds counter 7 to 0; it catches
+the mutant (53 held cycles in partition sw) and the flag never set, both
+also as the bench's second bad case. The second whole sign-off of the top
+passed.
+
+=============================================  ===================  ===================
+Figure                                         Release 1.3 (r20)    Release 1.4 (r21)
+=============================================  ===================  ===================
+partition verdict                              PASS (28 checks)     PASS (28 checks)
+top verdict                                    PASS (30 checks)     PASS (29 checks)
+release bars, partition and top                PASS, PASS           PASS (29), FAIL on
+                                                                    mutants (25/30)
+partition setup, hold                          +51.2, +16.2 ps      +17.5, +16.2 ps
+top setup, hold                                +31.8, +13.3 ps      +39.2, +14.5 ps
+flat setup, SS                                 +15.7 ps             +22.4 ps
+flat hold, FF and SS                           +15.4 and +28.3 ps   +15.1 and +27.4 ps
+top to partition port register skew, SS, FF    49.6 and 36.2 ps     41.0 and 35.5 ps
+partition port register skew, SS               24.6 ps              30.9 ps
+static drop, partition and top                 0.32%, 1.03%         0.40%, 1.19%
+power, idle, quarter, full (cells, TT)         2.199, 5.983,        2.240, 6.096,
+                                               15.596 mW            15.815 mW
+power ratios, idle and quarter                 14.1%, 38.4%         14.2%, 38.5%
+cells, all levels                              97,488               97,728
+mutants, partition and top                     26/30, 26/30         27/30, 26/30
+control mutants, partition and top             14/20, 18/20         14/20, 18/20
+coverage, top lines and branches               99.7%, 99.8%         99.7%, 99.8%
+=============================================  ===================  ===================
+
+Report lines of the sign-off runs:
+
+::
+
+   SIGNOFF PASS fvt_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF FAIL fvt_top (not signed off): 28 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, faults, record
+     fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 1 set aside)
+     note: survivor 8 (all): rtl/fvt_sweep.sv:104: u_part_sw.u_sweep.count_next[4] inverted in 'count_next == promote_at - 9'd1', in the logic of u_part_sw.u_sweep.aging
+   SIGNOFF PASS fvt_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+     note: all: 83.3% by the design's own bench alone, which is what binds at a release
+   SIGNOFF PASS fvt_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults     (--release)
+   SIGNOFF FAIL fvt_top (not signed off): 29 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, faults     (--release)
+     fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 1 set aside)
+
+The project's own checks gave:
+
+::
+
+   check-scan fvt_top: PASS, 36 chains, lengths 109 to 1885, 2141 core and 365 fabric shift cycles, 51568 bits checked
+   flat timing PASS: func slow setup +22.4 ps (crossing +91.5, inside +22.4); func slow hold +27.4 ps; func fast hold +15.1 ps; shift ... +15.1 ps
+   port clock PASS: ... slow flat: top to partition skew 41.0 ps at worst; fast flat: top to partition skew 35.5 ps at worst
+   shares PASS: fvt_top SLVT 1.9% gated 97.9%; fvt_part SLVT 3.0% gated 99.2%; chip SLVT 2.8% gated 98.9%
+   power: idle 2.240 mW, quarter 6.096 mW, full 15.815 mW; targets met
+   fvt_top: views agree
 
 4. Not run or not checked
 =========================
 
-|not_run|
+* DRC ran on the windows that the command drew: partition 71 of 196 over
+  the default draw and seeds 2 and 3, top 191 of 952 in the default draw.
+  The other windows were not checked, and the 90% aim was not reached.
+* Lowering SWEEP_INTERVAL and TICK_PRESCALE within one pass can still make
+  the pass one tick longer (design review, DR-58); no test reaches it.
+* The survivors of the draws are judged by reasoning, not proved (README).
+  The counter 7 port bench's aging case counts for the whole sign-off but
+  not at a release, so the top's release bar on mutants reads 25 of 30.
+* The last-tick hold is reached only by the look bench, which reaches
+  inside a partition; the sweep bench's worst event came 114 ticks after
+  its expiry, before the hold's range.
+* CI was run on a clean clone as recorded in the README.
