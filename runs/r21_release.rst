@@ -178,8 +178,9 @@ The project's own checks gave:
 4. Not run or not checked
 =========================
 
-* DRC ran on the windows that the command drew: partition 71 of 196 over
-  the default draw and seeds 2 and 3, top 191 of 952 in the default draw.
+* DRC ran on the windows that the command drew, all clean: partition 87 of
+  196 over the default draw and seeds 2 to 5, top 357 of 952 over the
+  default draw and seeds 2 and 3 (counted by ``scripts/drc_windows.py``).
   The other windows were not checked, and the 90% aim was not reached.
 * Lowering SWEEP_INTERVAL and TICK_PRESCALE within one pass can still make
   the pass one tick longer (design review, DR-58); no test reaches it.

@@ -79,7 +79,7 @@ Slacks are at SS with 5% OCV and extracted parasitics (setup) and at FF
 | Static IR drop | 3% per rail: partition <= 0.6%, top <= 1.8% | partition 0.40% (0.32%), top 1.19% (1.03%) | r21 |
 | Partition clock | port budgets of 50 ps | insertion 284 to 315 ps at SS, port register skew 30.9 ps (24.6); top to partition 41.0 ps flat at SS (49.6), 35.5 ps at FF (36.2) | r21, own check |
 | Idle and quarter-load power | <= 15% and <= 40% of full load | idle 14.2%, quarter 38.5% (2.240, 6.096 and 15.815 mW, standard cells, TT; 2.199, 5.983 and 15.596) | r21, own check |
-| DRC, LVS | clean | LVS clean at both levels; DRC clean on every window drawn: partition 71 of 196 over three seeds, top 191 of 952 in the default draw | r21 |
+| DRC, LVS | clean | LVS clean at both levels; DRC clean on every window drawn: partition 87 of 196 over five draws, top 357 of 952 over three | r21 |
 | Mutants caught | 85% of 30, 70% of 20 | partition 27 of 30, 14 of 20 by its own bench; top 26 of 30, 18 of 20 with the further benches; 25 of 30 by the design's own bench alone, which binds at a release (85%) | r21 |
 | RTL coverage | 90% lines and branches | partition 100% and 100%, top 99.7% and 99.8% | r21 |
 
@@ -140,7 +140,7 @@ Later commits change documents and records only.
 Known weaknesses:
 
 - The DRC deck ran on the windows that the command drew, a fifth of each
-  level's windows a seed, all clean: partition 71 of its 196 windows over the default draw and seeds 2 and 3, top 191 of its 952 in the default draw (run r21). Release 1.2's top had 693 of 952 over eleven seeds. The windows never drawn
+  level's windows a seed, all clean: partition 87 of its 196 windows over the default draw and seeds 2 to 5, top 357 of its 952 over the default draw and seeds 2 and 3 (run r21). Release 1.2's top had 693 of 952 over eleven seeds. The windows never drawn
   of the partition lie mostly over the four table SRAMs, which are empty
   cells in the GDS (run r19, section 6). The 90% aim was not reached at
   either level, and the other windows were not checked.
