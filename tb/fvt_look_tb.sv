@@ -546,10 +546,10 @@ module fvt_look_tb;
   // ==========================================================================
   // Cases
   // ==========================================================================
-  // The look sees age 127, and the tick reaches 128 before the full read
-  task automatic case_tick();
+  // One expired way at the age given; the port's tick moves on after the look
+  task automatic sweep_one_way(bit [7:0] age);
     put_way(0, 0, entry(TAG_FIRST, V_ALLOW, 4'd1, EXPIRY));
-    tick_now = EXPIRY + 8'd127;
+    tick_now = EXPIRY + age;
     cycles(10);
     @(negedge core_clk);
     sweep_en = 1'b1;
@@ -558,10 +558,15 @@ module fvt_look_tb;
       begin
         wait (look_cycles.size() != 0);
         @(negedge core_clk);
-        tick_now = EXPIRY + 8'd128;
+        tick_now = EXPIRY + age + 8'd1;
       end
     join_none
     cycles(PASS_CYCLES);
+  endtask
+
+  // The look sees age 127, and the tick reaches 128 before the full read
+  task automatic case_tick();
+    sweep_one_way(8'd127);
 
     if (look_ticks.size() == 0 || look_ticks[0] !== EXPIRY + 8'd127)
       fail("the first look did not see age 127");
@@ -885,20 +890,7 @@ module fvt_look_tb;
   // to the cycle after the set's last result, and the tick follows the port
   // as after any look.
   task automatic case_late();
-    put_way(0, 0, entry(TAG_FIRST, V_ALLOW, 4'd1, EXPIRY));
-    tick_now = EXPIRY + 8'd120;
-    cycles(10);
-    @(negedge core_clk);
-    sweep_en = 1'b1;
-
-    fork
-      begin
-        wait (look_cycles.size() != 0);
-        @(negedge core_clk);
-        tick_now = EXPIRY + 8'd121;
-      end
-    join_none
-    cycles(PASS_CYCLES);
+    sweep_one_way(8'd120);
 
     if (look_oldest.size() == 0 || look_oldest[0] != 120)
       fail("the first look did not see age 120");
