@@ -69,7 +69,7 @@ bench-hold:
 	    +case=$$name +period_ns=$(HOLD_PERIOD) > $(HOLD_DIR)/$$name.log 2>&1 || true; \
 	  seconds=$$(( $$(date +%s) - start )); \
 	  if $(call hold_passed,$(HOLD_DIR)/$$name.log); then \
-	    echo "bench hold $$name: pass ($$seconds s)"; grep '^FIGURE' $(HOLD_DIR)/$$name.log | sed 's/^/  /'; \
+	    echo "bench hold $$name: pass ($$seconds s)"; $(call bench_figures,$(HOLD_DIR)/$$name.log); \
 	  else \
 	    echo "bench hold $$name: FAIL ($$seconds s)"; grep -v '^- ' $(HOLD_DIR)/$$name.log | tail -5; status=1; \
 	  fi; \

@@ -220,6 +220,9 @@ while IFS='|' read -r name args words; do \
 done < <(sed -e '/^#/d' -e '/^ *$$/d' $(FAULT_CASES))
 endef
 
+# A run's figure lines, indented; a run may print none
+bench_figures = { grep '^FIGURE' $(1) || true; } | sed 's/^/  /'
+
 SIM_COMMAND = $(SIM) sim -f $(SIM_DIR)/bench.f --top $(BENCH_TOP) $(if $(SIM_SCALE),--timescale $(SIM_SCALE))
 
 .PHONY: bench bench-faults
@@ -267,7 +270,7 @@ bench-sweep:
 	  $(SWEEP_COMMAND) $$args +period_ns=$(SIM_PERIOD) > $(SWEEP_DIR)/$$name.log 2>&1 || true; \
 	  seconds=$$(( $$(date +%s) - start )); \
 	  if [ "$$(grep -v '^- ' $(SWEEP_DIR)/$$name.log | tail -1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(SWEEP_DIR)/$$name.log; then \
-	    echo "bench sweep $$name: pass ($$seconds s)"; { grep '^FIGURE' $(SWEEP_DIR)/$$name.log || true; } | sed 's/^/  /'; \
+	    echo "bench sweep $$name: pass ($$seconds s)"; $(call bench_figures,$(SWEEP_DIR)/$$name.log); \
 	  else \
 	    echo "bench sweep $$name: FAIL"; grep -v '^- ' $(SWEEP_DIR)/$$name.log | tail -5; status=1; \
 	  fi; \
@@ -318,7 +321,7 @@ bench-look:
 	  $(LOOK_COMMAND) +case=$$name +period_ns=$(SIM_PERIOD) > $(LOOK_DIR)/$$name.log 2>&1 || true; \
 	  seconds=$$(( $$(date +%s) - start )); \
 	  if [ "$$(grep -v '^- ' $(LOOK_DIR)/$$name.log | tail -1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(LOOK_DIR)/$$name.log; then \
-	    echo "bench look $$name: pass ($$seconds s)"; grep '^FIGURE' $(LOOK_DIR)/$$name.log | sed 's/^/  /'; \
+	    echo "bench look $$name: pass ($$seconds s)"; $(call bench_figures,$(LOOK_DIR)/$$name.log); \
 	  else \
 	    echo "bench look $$name: FAIL"; grep -v '^- ' $(LOOK_DIR)/$$name.log | tail -5; status=1; \
 	  fi; \
