@@ -592,7 +592,8 @@ and a look beside a held tick, the 112-tick threshold and the unblocked
 cycles of a set's reads, the continuity of the busy terms from the look to
 the last read, the gated clocks of the new registers, counter 7 and the
 workload's rates, and found them sound at fixed settings and found no
-deadlock. The bench writers, the trial layouts and the first checks of the
+deadlock. DR-58 and DR-61 are not yet covered by a test, and DR-59 only in
+part. The bench writers, the trial layouts and the first checks of the
 new layout gave the other findings below.
 
 +--------+----------------------------------------------+-----------+----------------------------------------------+------------------------------------+
@@ -607,8 +608,8 @@ new layout gave the other findings below.
 |        | and lookups hit it. Seen at SWEEP_INTERVAL 1 |           |                                              |                                    |
 |        | and TICK_PRESCALE 8.                         |           |                                              |                                    |
 +--------+----------------------------------------------+-----------+----------------------------------------------+------------------------------------+
-| DR-58  | Lowering SWEEP_INTERVAL from 255 and then    | medium    | None. The fix, restarting the period count   | None; listed as a weakness.        |
-|        | TICK_PRESCALE from 2,040 within one pass,    |           | at every TICK_PRESCALE write, changes the    |                                    |
+| DR-58  | Lowering SWEEP_INTERVAL from 255 and then    | medium    | None. The fix, restarting the period count   | Not yet covered: no test reaches   |
+|        | TICK_PRESCALE from 2,040 within one pass,    |           | at every TICK_PRESCALE write, changes the    | it; listed as a weakness.          |
 |        | with every sweep read held to its promotion, |           | tick's register behaviour. The specification |                                    |
 |        | moves the tick seen by a set's reads by 129  |           | states the case (section 9.2) and the plan   |                                    |
 |        | between two visits (a cycle model found it   |           | gives the reason (section 5.5).              |                                    |
@@ -617,8 +618,8 @@ new layout gave the other findings below.
 | DR-59  | The late flag and the last-tick hold are the | low       | The specification and the plan now end them  | make bench-look, case late         |
 |        | partition's, not the set's: with due ways in |           | when no full read waits or is in flight and  | (blocked at least up to the set's  |
 |        | a run of sets they stay up to the run's end  |           | no set waits to be read again.               | last result).                      |
-|        | (about 60 cycles for 20 sets at              |           |                                              |                                    |
-|        | SWEEP_INTERVAL 1), against a specification   |           |                                              |                                    |
+|        | (about 60 cycles for 20 sets at              |           |                                              | A run of late sets is not          |
+|        | SWEEP_INTERVAL 1), against a specification   |           |                                              | covered.                           |
 |        | that ended them at the set's last read.      |           |                                              |                                    |
 +--------+----------------------------------------------+-----------+----------------------------------------------+------------------------------------+
 | DR-60  | At SWEEP_INTERVAL 1 an early read is         | low       | The specification states the exception; the  | make bench-sweep at SWEEP_INTERVAL |
@@ -626,8 +627,8 @@ new layout gave the other findings below.
 |        | its promotion, and a write-back read granted |           |                                              |                                    |
 |        | beside it holds its bank for one cycle.      |           |                                              |                                    |
 +--------+----------------------------------------------+-----------+----------------------------------------------+------------------------------------+
-| DR-61  | SWEEP_EN cleared while a set found in the    | low       | The specification states that clearing       | None; the rule for SWEEP_EN at 0   |
-|        | last tick of a way's range is read ends the  |           | SWEEP_EN ends the hold and that an entry     | stands.                            |
+| DR-61  | SWEEP_EN cleared while a set found in the    | low       | The specification states that clearing       | Not yet covered: no test clears    |
+|        | last tick of a way's range is read ends the  |           | SWEEP_EN ends the hold and that an entry     | SWEEP_EN in a held set.            |
 |        | hold; one tick later the way reads as live,  |           | left for 128 or more ticks reads as live.    |                                    |
 |        | 128 ticks after its expiry, which the text   |           |                                              |                                    |
 |        | allowed only after more than 128.            |           |                                              |                                    |

@@ -190,4 +190,8 @@ The project's own checks gave:
 * The last-tick hold is reached only by the look bench, which reaches
   inside a partition; the sweep bench's worst event came 114 ticks after
   its expiry, before the hold's range.
+* The counter 7 port bench repeats the top's harness (ports, the design's
+  instance, clocks and bus tasks) of the sweep bench and of the locked
+  bench; it is not shared, because the locked bench cannot change and an
+  include file would need include paths in the sign-off's bench lists.
 * CI was run on a clean clone as recorded in the README.
