@@ -190,6 +190,11 @@ The project's own checks gave:
 * The last-tick hold is reached only by the look bench, which reaches
   inside a partition; the sweep bench's worst event came 114 ticks after
   its expiry, before the hold's range.
+* The top's release bar on mutants is not in ``signoff/pending``: with a
+  row ``fvt_top:mutants`` the command's mutants check in the whole sign-off
+  fails with "nothing fails under the pending row fvt_top:mutants: remove
+  the row" (seen in a run of the mutants check alone), since the miss shows
+  only at a release.
 * The counter 7 port bench repeats the top's harness (ports, the design's
   instance, clocks and bus tasks) of the sweep bench and of the locked
   bench; it is not shared, because the locked bench cannot change and an

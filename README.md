@@ -131,7 +131,11 @@ partition's release bars.
 Open: the top's release bar on mutants (above); one finding of the sweep
 mend's review (design review, DR-58); three findings of the clock plan's
 review with the checks that stand for them (DR-30, DR-31 and DR-33).
-Nothing is in [signoff/pending](signoff/pending).
+[signoff/pending](signoff/pending) holds no row: a row for the top's
+mutants was tried, and the whole sign-off then fails it, since nothing fails
+under it there ("nothing fails under the pending row fvt_top:mutants: remove
+the row"), so the release bar's miss stands in this README and run r21
+instead.
 
 CI (`.ci/run`) passed on a clean clone of commit `74216c2` with an empty
 HOME in 729 s, against the aim of 20 minutes, with nothing else running.
