@@ -102,11 +102,6 @@ proc off_macros {x y} {
   lrange $best 1 2
 }
 
-proc over_macro {x y} {
-  lassign [off_macros $x $y] free_x free_y
-  expr {$free_x != $x || $free_y != $y}
-}
-
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -178,7 +173,7 @@ foreach group $root_gates {
   }
   if {[lsearch -exact $placed_enables $group] >= 0} {
     # Enable left where placement put it
-  } elseif {[over_macro [expr {$x - $chain_width}] $y]} {
+  } elseif {[macro_at [expr {$x - $chain_width}] $y] ne "NULL"} {
     set x [expr {$x + $gate_width}]
     foreach inst $chain {
       $inst setLocation $x $y
