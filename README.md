@@ -58,7 +58,9 @@ for the record; they are outside the build and CI and run at commit
 an unmapped address is 0x140, unmapped in releases 1.2 to 1.4 alike.
 
 The figures below come from run r21 on the layouts built from commit
-`1f544ea`; later commits change benches, documents and records only. The
+`1f544ea`; later commits change benches, documents and records, and a
+simplification of the clock tree stage after which a clean clone rebuilt
+both levels to the same final DEFs. The
 partition's picture is [doc/images/fvt_part.png](doc/images/fvt_part.png).
 Slacks are at SS with 5% OCV and extracted parasitics (setup) and at FF
 (hold). Release 1.3's figure (run r20) follows where it moved.
@@ -137,9 +139,10 @@ under it there ("nothing fails under the pending row fvt_top:mutants: remove
 the row"), so the release bar's miss stands in this README and run r21
 instead.
 
-CI (`.ci/run`) passed on a clean clone of commit `74216c2` with an empty
-HOME in 729 s, against the aim of 20 minutes, with nothing else running.
-Later commits change documents and records only.
+CI (`.ci/run`) passed on a clean clone of commit `f13ada8` with an empty
+HOME in 757 s, against the aim of 20 minutes (729 s on `74216c2`). The
+later commit `a8cb027` changes the clock tree stage only, which CI does not
+run, and rebuilds the same final DEFs.
 
 Known weaknesses:
 
