@@ -68,6 +68,9 @@ module fvt_lanes
   input  logic                    read_owner    [2],
   output logic [WINDOW_DEPTH-1:0] claim_set_eq  [2],
   input  logic [3:0]              claim_mask    [2],
+  input  logic [3:0]              claim_due,
+  input  logic [SET_W-1:0]        look_set_p1,
+  output logic                    resolving_due,
   output logic [IDX_W-1:0]        dirty_idx     [2],
   input  logic                    dirty_bit     [2],
   output logic                    resolve_en    [2],
@@ -441,6 +444,7 @@ module fvt_lanes
   logic [1:0]              p2_upd_row_way;
   flow_state_t             p2_upd_row_state;
   logic [3:0]              p2_upd_claims;
+  logic [3:0]              p2_upd_claim_due;
   logic                    p2_upd_same_set_last_desc;
   logic                    p2_upd_same_set_last_upd;
   logic                    p2_upd_same_set_desc;
@@ -513,6 +517,7 @@ module fvt_lanes
       p2_upd_row_way            <= way_encode(upd_found);
       p2_upd_row_state          <= upd_found_state;
       p2_upd_claims             <= claim_mask[1];
+      p2_upd_claim_due          <= claim_due;
       p2_upd_same_set_last_desc <= p2_desc_valid & (p2_desc_key[SET_W-1:0] == p1_upd_key[SET_W-1:0]);
       p2_upd_same_set_last_upd  <= p2_upd_valid & (p2_upd_key[SET_W-1:0] == p1_upd_key[SET_W-1:0]);
       p2_upd_same_set_desc      <= p1_desc_valid & (p1_desc_key[SET_W-1:0] == p1_upd_key[SET_W-1:0]);
@@ -753,7 +758,22 @@ module fvt_lanes
   assign event_data     = upd_event_word;
   assign event_release  = p2_upd_valid & ~upd_event_valid;
   assign sweep_done     = p2_upd_valid & ~p2_upd_keyed;
-  assign sweep_more     = upd_sweep_more;
+  // A sweep read also goes again while a claimed way holds an expired state,
+  // because the sweep must not pass over a way that expired before its write
+  // lands. Results that reached the window after P1 are judged here.
+  logic late_claim_due;
+
+  assign late_claim_due = (p2_upd_same_set_last_desc & last_desc_owner & last_desc_state.valid & is_expired(tick, last_desc_state.expiry))
+                        | (p2_upd_same_set_last_upd & last_upd_owner & last_upd_state.valid & is_expired(tick, last_upd_state.expiry))
+                        | (p2_upd_same_set_desc & p2_desc_valid & desc_owner_out & desc_result.valid & is_expired(tick, desc_result.expiry));
+
+  assign sweep_more     = upd_sweep_more | (|p2_upd_claim_due) | late_claim_due;
+
+  // Results of this cycle's P3 reach the window after a look's P1 has read
+  // it. Their expiry was set one cycle before, so only a tick in between can
+  // leave them expired for the look.
+  assign resolving_due = (p2_upd_valid & p2_upd_keyed & (p2_upd_key[SET_W-1:0] == look_set_p1) & is_expired(tick, p2_upd_install_expiry))
+                       | (p2_desc_valid & (p2_desc_key[SET_W-1:0] == look_set_p1) & is_expired(tick, p2_desc_refresh));
   assign sweep_done_set = p2_upd_key[SET_W-1:0];
 
   // ---------------------------------------------------------------------------

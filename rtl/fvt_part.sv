@@ -289,6 +289,16 @@ module fvt_part
   logic                    any_busy;
   logic                    any_dirty;
 
+  logic [3:0]              claim_due;
+  logic [SET_W-1:0]        look_p1_set;
+  logic                    window_due;
+  logic                    resolving_due;
+  logic                    owned_due;
+  logic                    owned_late;
+  logic                    owned_last;
+
+  assign owned_due = window_due | resolving_due;
+
   fvt_window #(
     .WINDOW_DEPTH (WINDOW_DEPTH),
     .IDX_W        (IDX_W)
@@ -312,6 +322,12 @@ module fvt_part
     .read_owner    (read_owner),
     .claim_set_eq  (claim_set_eq),
     .claim_mask    (claim_mask),
+    .tick          (tick),
+    .claim_due     (claim_due),
+    .sweep_set     (look_p1_set),
+    .sweep_due     (window_due),
+    .sweep_late    (owned_late),
+    .sweep_last    (owned_last),
     .dirty_idx     (dirty_idx),
     .dirty_bit     (dirty_bit),
     .resolve_en    (resolve_en),
@@ -471,6 +487,9 @@ module fvt_part
     .read_owner          (read_owner),
     .claim_set_eq        (claim_set_eq),
     .claim_mask          (claim_mask),
+    .claim_due           (claim_due),
+    .look_set_p1         (look_p1_set),
+    .resolving_due       (resolving_due),
     .dirty_idx           (dirty_idx),
     .dirty_bit           (dirty_bit),
     .resolve_en          (resolve_en),
@@ -674,6 +693,10 @@ module fvt_part
     .bank_row       (bank_row),
     .tick           (tick),
     .sweep_on       (sweep_on),
+    .look_set       (look_p1_set),
+    .owned_due      (owned_due),
+    .owned_late     (owned_late),
+    .owned_last     (owned_last),
     .done           (look_done),
     .more           (look_more),
     .done_set       (look_done_set),

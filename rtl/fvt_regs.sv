@@ -31,6 +31,7 @@ module fvt_regs
   // Configuration
   output logic                       sweep_en,
   output logic [31:0]                tick_prescale,
+  output logic                       tick_restart,
   output logic [7:0]                 sweep_interval,
   output logic [7:0]                 idle_timeout,
   output logic [15:0]                reinspect_bytes,
@@ -255,6 +256,7 @@ module fvt_regs
 
   assign sweep_en        = sweep_en_q;
   assign tick_prescale   = tick_prescale_q;
+  assign tick_restart    = write_now && (word == A_TICK_PRESCALE);
   assign sweep_interval  = sweep_interval_q;
   assign idle_timeout    = idle_timeout_q;
   assign reinspect_bytes = reinspect_bytes_q;

@@ -15,6 +15,13 @@ module fvt_sweep_look
   input  logic [TICK_W-1:0]    tick,
   input  logic                 sweep_on,
 
+  // Owners of the set in the window whose state has expired, or operations
+  // of the set not yet resolved
+  output logic [SET_W-1:0]     look_set,
+  input  logic                 owned_due,
+  input  logic                 owned_late,
+  input  logic                 owned_last,
+
   // A look that ends without a full read; with a due way found while the
   // sweep is off, the set is to be read again when it resumes
   output logic                 done,
@@ -49,8 +56,9 @@ module fvt_sweep_look
     end
   end
 
-  // Valid ways that have expired, tombstones included. Claims are left to
-  // the full read, which may still find nothing to remove.
+  // Valid ways that have expired, tombstones included, in the row or owned
+  // in the window. Claims are left to the full read, which may still find
+  // nothing to remove.
   logic [4*ENTRY_W-1:0] row;
   logic [3:0]           expired;
   logic [7:0]           age [4];
@@ -69,7 +77,8 @@ module fvt_sweep_look
     end
   end
 
-  assign due = |expired;
+  assign look_set = p1_set;
+  assign due      = (|expired) | owned_due;
 
   // A look that needs no full read ends in the cycle in which a full read
   // issued with it would end
@@ -145,7 +154,7 @@ module fvt_sweep_look
 
   // Due ways found 112 or more ticks after their expiry, and in the last
   // tick of their expiry range
-  assign found_late      = push & (|late);
-  assign found_last      = push & (|last_tick);
+  assign found_late      = push & ((|late) | owned_late);
+  assign found_last      = push & ((|last_tick) | owned_last);
 
 endmodule

@@ -7,6 +7,7 @@ module fvt_tick (
   input  logic        rst_n,
   input  logic [31:0] prescale,
   input  logic        pause,
+  input  logic        restart,
   output logic [7:0]  tick_now
 );
 
@@ -14,7 +15,8 @@ module fvt_tick (
   logic        last_cycle;
   logic [7:0]  tick_q;
 
-  // A smaller prescale written mid-period ends the period at once
+  // A prescale write starts a new period, so that cycles counted at the old
+  // sweep interval never end a period of the new prescale
   assign last_cycle = ((cycle_count + 32'd1) >= prescale);
 
   // The upper bits load only at a carry out of the low four or at the end
@@ -26,6 +28,8 @@ module fvt_tick (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cycle_count[3:0] <= '0;
+    end else if (restart) begin
+      cycle_count[3:0] <= '0;
     end else if (!pause) begin
       cycle_count[3:0] <= last_cycle ? '0 : cycle_count[3:0] + 4'd1;
     end
@@ -34,8 +38,8 @@ module fvt_tick (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cycle_count[31:4] <= '0;
-    end else if (!pause && (last_cycle || carry)) begin
-      cycle_count[31:4] <= last_cycle ? '0 : cycle_count[31:4] + 28'd1;
+    end else if (restart || (!pause && (last_cycle || carry))) begin
+      cycle_count[31:4] <= (restart || last_cycle) ? '0 : cycle_count[31:4] + 28'd1;
     end
   end
 

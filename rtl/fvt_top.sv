@@ -308,6 +308,7 @@ module fvt_top
   logic [7:0]        tick_now;
   logic              cfg_sweep_en;
   logic [31:0]       cfg_tick_prescale;
+  logic              tick_restart;
   logic [7:0]        cfg_sweep_interval;
   logic [7:0]        cfg_idle_timeout;
   logic [15:0]       cfg_reinspect_bytes;
@@ -349,6 +350,7 @@ module fvt_top
     .rst_n   (core_reset_n),
     .prescale(cfg_tick_prescale),
     .pause   (tick_hold),
+    .restart (tick_restart),
     .tick_now(tick_now)
   );
 
@@ -380,6 +382,7 @@ module fvt_top
     .count_high        (count_high),
     .sweep_en          (cfg_sweep_en),
     .tick_prescale     (cfg_tick_prescale),
+    .tick_restart      (tick_restart),
     .sweep_interval    (cfg_sweep_interval),
     .idle_timeout      (cfg_idle_timeout),
     .reinspect_bytes   (cfg_reinspect_bytes),
