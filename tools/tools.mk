@@ -481,3 +481,6 @@ bench-lockstep-bad: $(addprefix $(LOCKSTEP_DIR)/bad/,$(addsuffix /obj/lockstep,$
 	  done; \
 	done; \
 	exit $$status
+
+# Expiry bound across a lowered sweep interval and prescale
+include tools/bench_lower.mk
