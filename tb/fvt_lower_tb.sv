@@ -127,6 +127,7 @@ module fvt_lower_tb;
   // ==========================================================================
   int          new_interval;
   int          new_prescale;
+  int          bound_ticks;
   int          errors;
   int          error_limit;
   longint      cycle;
@@ -304,7 +305,7 @@ module fvt_lower_tb;
   endfunction
 
   // Every event must be the expiry of a target flow, once, by its expiry
-  // plus 127. The event leaves after the sweep's read of the set, at which
+  // plus the bound (127). The event leaves after the sweep's read of the set, at which
   // the partition's tick was at least one below the last value read.
   function automatic void event_in(bit [39:0] word);
     bit [31:0] flow;
@@ -324,9 +325,9 @@ module fvt_lower_tb;
                      word, verdict_of[flow], seq_of[flow]));
     if (low - expiry_of[flow] > phase_worst)
       phase_worst = low - expiry_of[flow];
-    if (low - 1 > expiry_of[flow] + 127)
-      fail($sformatf("flow %h of set %0d reported at tick %0d or later, %0d ticks after its expiry at %0d (bound 127)",
-                     flow, place_of[flow], low % 256, low - expiry_of[flow], expiry_of[flow] % 256));
+    if (low - 1 > expiry_of[flow] + bound_ticks)
+      fail($sformatf("flow %h of set %0d reported at tick %0d or later, %0d ticks after its expiry at %0d (bound %0d)",
+                     flow, place_of[flow], low % 256, low - expiry_of[flow], expiry_of[flow] % 256, bound_ticks));
   endfunction
 
   function automatic longint tick_low();
@@ -542,6 +543,7 @@ module fvt_lower_tb;
     longint interval_cycle;
     longint prescale_cycle;
     longint lower_tick;
+    longint first_expiry;
     longint last_expiry;
     longint deadline;
     longint installs_done;
@@ -581,6 +583,7 @@ module fvt_lower_tb;
     wait_cycles(16);
 
     enable_cycle = edge_cycle + 400;
+    first_expiry = longint'(1) << 40;
     last_expiry  = 0;
     for (int set = 0; set < TARGET_SETS; set++) begin
       longint estimate;
@@ -601,6 +604,8 @@ module fvt_lower_tb;
         seq_of[flow]     = 4'(1 + next_tag % 15);
         reports_of[flow] = 0;
         expiry_of[flow]  = tick_base + timeout;
+        if (expiry_of[flow] < first_expiry)
+          first_expiry = expiry_of[flow];
         if (expiry_of[flow] > last_expiry)
           last_expiry = expiry_of[flow];
         upd_source.push_back({flow, verdict_of[flow], seq_of[flow], 1'b0, 8'(timeout), 16'd100});
@@ -637,7 +642,7 @@ module fvt_lower_tb;
     lower_tick     = tick_low();
 
     // Until every target has left, or the last is past its bound
-    deadline = last_expiry + 132;
+    deadline = last_expiry + bound_ticks + 5;
     do begin
       wait_cycles(64);
       missing = 0;
@@ -665,7 +670,7 @@ module fvt_lower_tb;
     passed = errors == errors_before;
     result = $sformatf("lower phase %0d: %s, offset %0d, interval and prescale written %0d and %0d cycles after the last target read (TICK_NOW %0d), %0d flows expiring at ticks %0d to %0d, %0d events, %0d unreported, %0d hits in %0d lookups, latest event %0d ticks after its expiry, %0d deletes a kcycle",
                        phase, passed ? "pass" : "FAIL", offset, interval_cycle - read_cycle,
-                       prescale_cycle - read_cycle, lower_tick % 256, targets.size(), (tick_base + 1) % 256,
+                       prescale_cycle - read_cycle, lower_tick % 256, targets.size(), first_expiry % 256,
                        last_expiry % 256, phase_events, missing, phase_hits, phase_lookups, phase_worst,
                        deletes * 1000 / (cycle - stream_from));
   endtask
@@ -720,6 +725,8 @@ module fvt_lower_tb;
     // tick that an ended period can add, so the default is 16.
     if (!$value$plusargs("new_interval=%d", new_interval))
       new_interval = 16;
+    if (!$value$plusargs("bound_ticks=%d", bound_ticks))
+      bound_ticks = 127;
     if (!$value$plusargs("phases=%d", phases))
       phases = 32;
     if (!$value$plusargs("first_phase=%d", first))
