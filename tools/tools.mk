@@ -481,3 +481,6 @@ bench-lockstep-bad: $(addprefix $(LOCKSTEP_DIR)/bad/,$(addsuffix /obj/lockstep,$
 	  done; \
 	done; \
 	exit $$status
+
+# Sweep expiry under late update writes
+include tools/bench_pending.mk
