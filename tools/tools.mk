@@ -484,3 +484,6 @@ bench-lockstep-bad: $(addprefix $(LOCKSTEP_DIR)/bad/,$(addsuffix /obj/lockstep,$
 
 # Expiry bound across a lowered sweep interval and prescale
 include tools/bench_lower.mk
+
+# Sweep expiry under late update writes
+include tools/bench_pending.mk
