@@ -91,6 +91,29 @@ files     = ["rtl/fvt_regfile_64x64.sv", "rtl/fvt_sync.sv", "rtl/fvt_reset_sync.
 plusargs  = ["+interval=1", "+interval=2", "+interval=1 +case=due3"]
 timescale = "1ns/1ps"
 
+# Expiry of entries whose update or hit is written after their set's read,
+# under traffic aimed at one partition, and across a sweep interval and
+# prescale lowered within one pass
+[[extra_bench]]
+top       = "fvt_pending_tb"
+files     = ["rtl/fvt_regfile_64x64.sv", "rtl/fvt_sync.sv", "rtl/fvt_reset_sync.sv", "rtl/fvt_fifo.sv",
+             "rtl/fvt_skid.sv", "rtl/fvt_rf_fifo.sv", "rtl/fvt_desc_in.sv", "rtl/fvt_vrd_return.sv",
+             "rtl/fvt_upd_queue.sv", "rtl/fvt_exp_queue.sv", "rtl/fvt_counters.sv", "rtl/fvt_tick.sv",
+             "rtl/fvt_regs.sv", "rtl/fvt_ahb_slave.sv", "rtl/fvt_top.sv",
+             "tb/macros/fakeram_256x128.v", "tb/macros/fakeregfile_64x64.v", "tb/fvt_pending_tb.sv"]
+plusargs  = ["+seed=1", "+seed=2", "+seed=3"]
+timescale = "1ns/1ps"
+
+[[extra_bench]]
+top       = "fvt_lower_tb"
+files     = ["rtl/fvt_regfile_64x64.sv", "rtl/fvt_sync.sv", "rtl/fvt_reset_sync.sv", "rtl/fvt_fifo.sv",
+             "rtl/fvt_skid.sv", "rtl/fvt_rf_fifo.sv", "rtl/fvt_desc_in.sv", "rtl/fvt_vrd_return.sv",
+             "rtl/fvt_upd_queue.sv", "rtl/fvt_exp_queue.sv", "rtl/fvt_counters.sv", "rtl/fvt_tick.sv",
+             "rtl/fvt_regs.sv", "rtl/fvt_ahb_slave.sv", "rtl/fvt_top.sv",
+             "tb/macros/fakeram_256x128.v", "tb/macros/fakeregfile_64x64.v", "tb/fvt_lower_tb.sv"]
+plusargs  = ["+new_interval=16", "+new_interval=32"]
+timescale = "1ns/1ps"
+
 # ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------

@@ -132,6 +132,21 @@ files     = ["tb/macros/fakeram_256x128.v", "tb/macros/fakeregfile_64x64.v", "tb
 plusargs  = ["+case=dr43", "+case=hold", "+case=idle", "+case=sweepoff", "+case=clear", "+case=reset", "+case=aging"]
 timescale = "1ns/1ps"
 
+# Expiry of entries whose update or hit is written after their set's read,
+# under traffic aimed at one partition, and across a sweep interval and
+# prescale lowered within one pass
+[[extra_bench]]
+top       = "fvt_pending_tb"
+files     = ["tb/macros/fakeram_256x128.v", "tb/macros/fakeregfile_64x64.v", "tb/fvt_pending_tb.sv"]
+plusargs  = ["+seed=1", "+seed=2", "+seed=3"]
+timescale = "1ns/1ps"
+
+[[extra_bench]]
+top       = "fvt_lower_tb"
+files     = ["tb/macros/fakeram_256x128.v", "tb/macros/fakeregfile_64x64.v", "tb/fvt_lower_tb.sv"]
+plusargs  = ["+new_interval=16", "+new_interval=32"]
+timescale = "1ns/1ps"
+
 # ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
