@@ -758,21 +758,30 @@ module fvt_lanes
   assign event_data     = upd_event_word;
   assign event_release  = p2_upd_valid & ~upd_event_valid;
   assign sweep_done     = p2_upd_valid & ~p2_upd_keyed;
-  // A sweep read also goes again while a claimed way holds an expired state,
-  // because the sweep must not pass over a way that expired before its write
-  // lands. Results that reached the window after P1 are judged here.
+  // A sweep read also goes again while a claimed way holds an expired flow
+  // state, because the sweep must not pass over a way that expired before its
+  // write lands. The window was read a cycle before the results of the last
+  // P3 and of the descriptor beside this one reached it, so those are judged
+  // here, the descriptor by either expiry that its result can carry.
+  function automatic logic flow_expired(input flow_state_t state, input logic [TICK_W-1:0] now);
+    return state.valid & (state.verdict != V_TOMBSTONE) & is_expired(now, state.expiry);
+  endfunction
+
   logic late_claim_due;
 
-  assign late_claim_due = (p2_upd_same_set_last_desc & last_desc_owner & last_desc_state.valid & is_expired(tick, last_desc_state.expiry))
-                        | (p2_upd_same_set_last_upd & last_upd_owner & last_upd_state.valid & is_expired(tick, last_upd_state.expiry))
-                        | (p2_upd_same_set_desc & p2_desc_valid & desc_owner_out & desc_result.valid & is_expired(tick, desc_result.expiry));
+  assign late_claim_due = (p2_upd_same_set_last_desc & last_desc_owner & flow_expired(last_desc_state, tick))
+                        | (p2_upd_same_set_last_upd & last_upd_owner & flow_expired(last_upd_state, tick))
+                        | (p2_upd_same_set_desc & p2_desc_valid
+                           & ((desc_in_holder & flow_expired(desc_in_state, tick)) | is_expired(tick, p2_desc_refresh)));
 
   assign sweep_more     = upd_sweep_more | (|p2_upd_claim_due) | late_claim_due;
 
-  // Results of this cycle's P3 reach the window after a look's P1 has read
-  // it. Their expiry was set one cycle before, so only a tick in between can
-  // leave them expired for the look.
-  assign resolving_due = (p2_upd_valid & p2_upd_keyed & (p2_upd_key[SET_W-1:0] == look_set_p1) & is_expired(tick, p2_upd_install_expiry))
+  // Results of this cycle's P3 reach the window after a look has read it. A
+  // new expiry was set one cycle before, so only a tick in between can leave
+  // it expired for the look. A state carried over unchanged is still in the
+  // window under its source entry, which the look counts.
+  assign resolving_due = (p2_upd_valid & p2_upd_keyed & ~p2_upd_delete & (p2_upd_key[SET_W-1:0] == look_set_p1)
+                          & is_expired(tick, p2_upd_install_expiry))
                        | (p2_desc_valid & (p2_desc_key[SET_W-1:0] == look_set_p1) & is_expired(tick, p2_desc_refresh));
   assign sweep_done_set = p2_upd_key[SET_W-1:0];
 

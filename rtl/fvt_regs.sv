@@ -256,7 +256,7 @@ module fvt_regs
 
   assign sweep_en        = sweep_en_q;
   assign tick_prescale   = tick_prescale_q;
-  assign tick_restart    = write_now && (word == A_TICK_PRESCALE);
+  assign tick_restart    = write_now && (word == A_TICK_PRESCALE) && (command_data < tick_prescale_q);
   assign sweep_interval  = sweep_interval_q;
   assign idle_timeout    = idle_timeout_q;
   assign reinspect_bytes = reinspect_bytes_q;

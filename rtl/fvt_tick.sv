@@ -15,7 +15,7 @@ module fvt_tick (
   logic        last_cycle;
   logic [7:0]  tick_q;
 
-  // A prescale write starts a new period, so that cycles counted at the old
+  // A lower prescale starts a new period, so that cycles counted at the old
   // sweep interval never end a period of the new prescale
   assign last_cycle = ((cycle_count + 32'd1) >= prescale);
 

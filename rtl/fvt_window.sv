@@ -35,14 +35,13 @@ module fvt_window
   input  logic [WINDOW_DEPTH-1:0] claim_set_eq [2],
   output logic [3:0]              claim_mask   [2],
 
-  // Owned states already expired, for the sweep's full read in P2 and its
-  // look in P1
+  // Owned flow states already expired, for the sweep's full read and look
   input  logic [TICK_W-1:0]       tick,
   output logic [3:0]              claim_due,
-  input  logic [SET_W-1:0]        sweep_set,
-  output logic                    sweep_due,
-  output logic                    sweep_late,
-  output logic                    sweep_last,
+  input  logic [SET_W-1:0]        look_set_p1,
+  output logic                    look_owned_due,
+  output logic                    look_owned_late,
+  output logic                    look_owned_last,
 
   // Source dirty bit in P3
   input  logic [IDX_W-1:0]        dirty_idx    [2],
@@ -119,15 +118,52 @@ module fvt_window
   logic [WINDOW_DEPTH-1:0] taken;
 
   // ---------------------------------------------------------------------------
+  // Expired owned states
+  // ---------------------------------------------------------------------------
+  // A way whose newest state is expired but not yet written reads as live in
+  // the SRAM, and its claim keeps the sweep off it. The sweep therefore also
+  // counts the owners of its set whose flow state has expired. Tombstones are
+  // left out: one that stays claimed only stays a tombstone for longer.
+  logic [TICK_W-1:0]       state_age [WINDOW_DEPTH];
+  logic [WINDOW_DEPTH-1:0] state_expired;
+  logic [WINDOW_DEPTH-1:0] state_due;
+  logic [WINDOW_DEPTH-1:0] state_late;
+  logic [WINDOW_DEPTH-1:0] state_last;
+  logic [WINDOW_DEPTH-1:0] sweep_set_eq;
+
+  always_comb begin
+    claim_due = 4'b0000;
+    for (int i = 0; i < WINDOW_DEPTH; i++) begin
+      state_age[i]    = tick - entry_state[i].expiry;
+      state_expired[i] = entry_state[i].valid & ~state_age[i][TICK_W-1];
+      state_due[i]    = owner[i] & state_expired[i] & (entry_state[i].verdict != V_TOMBSTONE);
+      state_late[i]   = state_due[i] & (state_age[i][6:4] == 3'b111);
+      state_last[i]   = state_due[i] & (state_age[i][6:0] == 7'h7F);
+      sweep_set_eq[i] = entry_key[i][SET_W-1:0] == look_set_p1;
+      if (state_due[i] && claim_set_eq[1][i]) begin
+        claim_due = claim_due | way_onehot(entry_way[i]);
+      end
+    end
+  end
+
+  assign look_owned_due  = |(sweep_set_eq & state_due);
+  assign look_owned_late = |(sweep_set_eq & state_late);
+  assign look_owned_last = |(sweep_set_eq & state_last);
+
+  // ---------------------------------------------------------------------------
   // Lookup ports
   // ---------------------------------------------------------------------------
   // Only owners that are flows match, and an entry that retires in this cycle
-  // is left out, because its state is already in the SRAM.
+  // is left out, because its state is already in the SRAM. A descriptor also
+  // passes over an owner whose state has expired and misses on the claimed
+  // way instead, so that a stream of its descriptors neither takes the way
+  // over nor keeps the owner from retiring.
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
       for (int i = 0; i < WINDOW_DEPTH; i++) begin
         look_set_eq[lane][i] = entry_key[i][SET_W-1:0] == look_set[lane];
-        look_match[lane][i]  = look_keyed[lane] & owner[i] & keyed[i] & ~retire_now[i] & (entry_key[i] == look_key[lane]);
+        look_match[lane][i]  = look_keyed[lane] & owner[i] & keyed[i] & ~retire_now[i] & (entry_key[i] == look_key[lane])
+                             & ~(lane == 0 && state_expired[i]);
       end
     end
   end
@@ -179,36 +215,6 @@ module fvt_window
       end
     end
   end
-
-  // ---------------------------------------------------------------------------
-  // Expired owned states
-  // ---------------------------------------------------------------------------
-  // A way whose newest state is expired but not yet written reads as live in
-  // the SRAM, and its claim keeps the sweep off it. The sweep therefore also
-  // counts the owners of its set whose state has expired.
-  logic [TICK_W-1:0]       state_age [WINDOW_DEPTH];
-  logic [WINDOW_DEPTH-1:0] state_due;
-  logic [WINDOW_DEPTH-1:0] state_late;
-  logic [WINDOW_DEPTH-1:0] state_last;
-  logic [WINDOW_DEPTH-1:0] sweep_set_eq;
-
-  always_comb begin
-    claim_due = 4'b0000;
-    for (int i = 0; i < WINDOW_DEPTH; i++) begin
-      state_age[i]    = tick - entry_state[i].expiry;
-      state_due[i]    = owner[i] & entry_state[i].valid & ~state_age[i][TICK_W-1];
-      state_late[i]   = state_due[i] & (state_age[i][6:4] == 3'b111);
-      state_last[i]   = state_due[i] & (state_age[i][6:0] == 7'h7F);
-      sweep_set_eq[i] = entry_key[i][SET_W-1:0] == sweep_set;
-      if (state_due[i] && claim_set_eq[1][i]) begin
-        claim_due = claim_due | way_onehot(entry_way[i]);
-      end
-    end
-  end
-
-  assign sweep_due  = |(sweep_set_eq & state_due);
-  assign sweep_late = |(sweep_set_eq & state_late);
-  assign sweep_last = |(sweep_set_eq & state_last);
 
   // ---------------------------------------------------------------------------
   // Write-back candidate
