@@ -487,3 +487,6 @@ include tools/bench_lower.mk
 
 # Sweep expiry under late update writes
 include tools/bench_pending.mk
+
+# Descriptor streams on an expired or deleted flow
+include tools/bench_stream.mk
