@@ -152,7 +152,7 @@ drc-seeds: layout
 ci: check-function ci-flow
 
 .PHONY: ci-flow
-ci-flow: eq-placed early check-floorplan check-undriven bench-faults bench-lockstep-bad bench-sweep bench-look bench-pending bench-lower check-views-bad \
+ci-flow: eq-placed early check-floorplan check-undriven bench-faults bench-lockstep-bad bench-sweep bench-look bench-pending bench-lower bench-stream check-views-bad \
          bench-hold bench-counter
 
 # ----------------------------------------------------------------------------

@@ -114,6 +114,18 @@ files     = ["rtl/fvt_regfile_64x64.sv", "rtl/fvt_sync.sv", "rtl/fvt_reset_sync.
 plusargs  = ["+new_interval=16", "+new_interval=32"]
 timescale = "1ns/1ps"
 
+# Descriptors of one expired flow and of a deleted one, streamed while the
+# tick and the partition's updates must keep moving
+[[extra_bench]]
+top       = "fvt_stream_tb"
+files     = ["rtl/fvt_regfile_64x64.sv", "rtl/fvt_sync.sv", "rtl/fvt_reset_sync.sv", "rtl/fvt_fifo.sv",
+             "rtl/fvt_skid.sv", "rtl/fvt_rf_fifo.sv", "rtl/fvt_desc_in.sv", "rtl/fvt_vrd_return.sv",
+             "rtl/fvt_upd_queue.sv", "rtl/fvt_exp_queue.sv", "rtl/fvt_counters.sv", "rtl/fvt_tick.sv",
+             "rtl/fvt_regs.sv", "rtl/fvt_ahb_slave.sv", "rtl/fvt_top.sv",
+             "tb/macros/fakeram_256x128.v", "tb/macros/fakeregfile_64x64.v", "tb/fvt_stream_tb.sv"]
+plusargs  = ["+case=tombstone +gap=2 +seed=2", "+case=idle1 +gap=3 +seed=2"]
+timescale = "1ns/1ps"
+
 # ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------

@@ -147,6 +147,14 @@ files     = ["tb/macros/fakeram_256x128.v", "tb/macros/fakeregfile_64x64.v", "tb
 plusargs  = ["+new_interval=16", "+new_interval=32"]
 timescale = "1ns/1ps"
 
+# Descriptors of one expired flow and of a deleted one, streamed while the
+# tick and the partition's updates must keep moving
+[[extra_bench]]
+top       = "fvt_stream_tb"
+files     = ["tb/macros/fakeram_256x128.v", "tb/macros/fakeregfile_64x64.v", "tb/fvt_stream_tb.sv"]
+plusargs  = ["+case=tombstone +gap=2 +seed=2", "+case=idle1 +gap=3 +seed=2"]
+timescale = "1ns/1ps"
+
 # ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
