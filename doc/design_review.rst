@@ -592,8 +592,7 @@ and a look beside a held tick, the 112-tick threshold and the unblocked
 cycles of a set's reads, the continuity of the busy terms from the look to
 the last read, the gated clocks of the new registers, counter 7 and the
 workload's rates, and found them sound at fixed settings and found no
-deadlock. DR-58 and DR-61 are not yet covered by a test, and DR-59 only in
-part. The bench writers, the trial layouts and the first checks of the
+deadlock. DR-61 is not yet covered by a test, and DR-59 only in part. The bench writers, the trial layouts and the first checks of the
 new layout gave the other findings below.
 
 +--------+----------------------------------------------+-----------+----------------------------------------------+------------------------------------+
@@ -608,12 +607,12 @@ new layout gave the other findings below.
 |        | and lookups hit it. Seen at SWEEP_INTERVAL 1 |           |                                              |                                    |
 |        | and TICK_PRESCALE 8.                         |           |                                              |                                    |
 +--------+----------------------------------------------+-----------+----------------------------------------------+------------------------------------+
-| DR-58  | Lowering SWEEP_INTERVAL from 255 and then    | medium    | None. The fix, restarting the period count   | Not yet covered: no test reaches   |
-|        | TICK_PRESCALE from 2,040 within one pass,    |           | at every TICK_PRESCALE write, changes the    | it; listed as a weakness.          |
-|        | with every sweep read held to its promotion, |           | tick's register behaviour. The specification |                                    |
-|        | moves the tick seen by a set's reads by 129  |           | states the case (section 9.2) and the plan   |                                    |
-|        | between two visits (a cycle model found it   |           | gives the reason (section 5.5).              |                                    |
-|        | in about 18% of phases).                     |           |                                              |                                    |
+| DR-58  | Lowering SWEEP_INTERVAL from 255 and then    | medium    | A write that lowers TICK_PRESCALE restarts   | make bench-lower: SWEEP_INTERVAL   |
+|        | TICK_PRESCALE from 2,040 within one pass,    |           | the period count (interface, section 9.1),   | 255 lowered to 16 and 32 and       |
+|        | with every sweep read held to its promotion, |           | so cycles counted at the old interval never  | TICK_PRESCALE 2,040 to 128 and     |
+|        | moves the tick seen by a set's reads by 129  |           | end a period of the new value.               | 256, 32 phases each; its bad case  |
+|        | between two visits (a cycle model found it   |           |                                              | (the old prescaler) fails 5 of the |
+|        | in about 18% of phases).                     |           |                                              | phases at 16.                      |
 +--------+----------------------------------------------+-----------+----------------------------------------------+------------------------------------+
 | DR-59  | The late flag and the last-tick hold are the | low       | The specification and the plan now end them  | make bench-look, case late         |
 |        | partition's, not the set's: with due ways in |           | when no full read waits or is in flight and  | (blocked at least up to the set's  |

@@ -440,11 +440,13 @@ until no full read waits or is in flight and no set waits to be read again,
 about 5 cycles for each due way of the set when nothing holds its reads
 back. The prescale count holds in every
 cycle in which any partition reports a blocked sweep (STATUS.SWEEP_BLOCKED),
-so tick time stops while the sweep is held back. A new
-TICK_PRESCALE applies to the current tick period, which ends when its count
-reaches the new value, at once if the count has already passed it. While the
-count holds, a period that a new TICK_PRESCALE has ended closes at the first
-cycle that is not held.
+so tick time stops while the sweep is held back. A write that lowers
+TICK_PRESCALE restarts the prescale count, so the next tick comes
+TICK_PRESCALE counted cycles after the write, and lowering writes repeated
+at shorter intervals hold the tick. A period that ends in the cycle of the
+write still gives its tick. A write that raises TICK_PRESCALE or keeps its
+value applies to the current period, which ends when its count reaches the
+value.
 
 A partition's blocked flag is registered. It is 1 in the cycle after any
 cycle in which the sweep runs (CTRL.SWEEP_EN is 1 and the table clear is
@@ -452,7 +454,8 @@ done) and one of the cases below holds.
 
 * The read of a new set is promoted (section 9.2) and is not issued in that
   cycle, whatever holds it: an event slot, a window entry or the bank.
-* A set waits to be read again because its last read found more due ways.
+* A set waits to be read again because its last read found more due ways,
+  or a claimed way whose newest state is an expired flow.
 * The sweep is reading again sets that it has already read in this pass.
 * A set in which the first read of the set found an expired way waits for
   its full read (section 9.2).
@@ -472,15 +475,28 @@ it is unclaimed and either a valid
 non-tombstone entry that has expired or a tombstone that has expired. Each
 sweep read removes the lowest-numbered due way of its set. An expired entry
 sends an event with evicted = 0, and a tombstone leaves without an event.
-Ways that are not due are left as they are, and a claimed way is checked
-again on the next pass.
+Ways that are not due are left as they are.
+
+A claimed way is judged by its newest state, the one that its pending write
+will store. When that state is an expired flow, the read cannot remove the
+way while the claim lasts, so the set is read again, ahead of every other
+access and with the tick held (section 9.1), until the write has landed and
+the claim has ended. The way is then removed like any due way. Any other
+claimed way is checked again on the next pass, so a tombstone whose write
+lands after its set's read, or whose way descriptors of its flow keep
+claimed one a cycle, can stay a tombstone, and its flow present (section
+8.4), up to 128 ticks longer than that.
+With IDLE_TIMEOUT 1 a hit's expiry is the next tick, and descriptors of one
+flow that follow one another within two cycles keep its way claimed, so
+such a stream holds the tick for as long as it lasts.
 
 A sweep read first examines only the valid bit and the expiry of each way,
-except when it goes back to a set for more due ways. When it finds no valid
-way that has expired, it ends there. When it finds one, the set is read again
+in the row and in the newest states of the set's claimed ways, except when
+it goes back to a set for more due ways. When it finds no valid way that
+has expired, it ends there. When it finds one, the set is read again
 at once, ahead of every other access, and that read removes the
 lowest-numbered way that was due at the first read and is still unclaimed,
-or none when the way has been claimed or refreshed in between. Both reads
+or none when the way has been refreshed in between. Both reads
 are one sweep read of the set: they hold one event slot and one window
 entry. When CTRL.SWEEP_EN is 0 at the first read, the set is read again when
 the sweep resumes.
@@ -520,15 +536,17 @@ which it reaches the prescaler, and one cycle in which a read of a new set
 can see a held tick. With
 TICK_PRESCALE >= 8 x SWEEP_INTERVAL (enforced by the registers, section 11)
 the tick seen by a set's reads moves by at most 128 from one pass to the
-next. A set's reads leave at most about 21 cycles of tick time unblocked,
+next. This also holds when either value is changed within a pass, because
+each interval then takes at most a quarter of a tick of the period in which
+it is counted, and a TICK_PRESCALE write restarts the period (section 9.1),
+so cycles counted at an earlier, longer interval never end a period of the
+new value. A raised or unchanged TICK_PRESCALE only lengthens the period
+in progress. A set's reads leave at most about 21 cycles of tick time unblocked,
 which is at most 4 ticks, so a way that the first read found due less than
 112 ticks after its expiry is still expired when its read comes, and a later
 one keeps the tick stopped (section 9.1). An expired, unclaimed flow is
 therefore removed and reported within 128 ticks of its expiry and before its
-expiry value can read as live again. Lowering both SWEEP_INTERVAL and
-TICK_PRESCALE within one pass can make that pass one tick longer, since the
-cycles counted under the old values are then ended in ticks of the new
-period. At reset values
+expiry value can read as live again. At reset values
 (SWEEP_INTERVAL 16, TICK_PRESCALE 1024) an unhindered pass takes 8,192
 cycles, which is 8 ticks.
 
@@ -963,16 +981,15 @@ Registers behind the root clock gates take it from the third such edge, so
 ``rst_n`` must be low for at least 2 cycles. The top holds it low for at
 least 8.
 
-16. Changes in release 1.4
+16. Changes in release 1.5
 ==========================
 
-Release 1.4 changes the sweep so that an expired flow is removed before it
-can read as live again at the smallest legal TICK_PRESCALE (sections 9.1
-and 9.2). A partition's blocked flag is also 1 while a set in which the
-first read found a way expired 112 or more ticks before is being read, and
-a partition keeps the tick of such a read until the set is done when the way
-was in the last tick of its expiry range. The reads of bank 0 rows 0, 64,
-128 and 192 are promoted two cycles earlier than the others. Counter 7
-counts these further held cycles like the others. The scan chains are
-stitched again, with the lengths of section 13. The registers, the counters
-and everything else seen at the ports are those of release 1.3.
+Release 1.5 changes the sweep so that a way whose newest state has expired
+before its write reaches the table is removed within the bound of section
+9.2. A sweep read judges claimed ways by their newest state, and reads the
+set again, with the tick held, while a way whose newest state is an expired
+flow stays claimed (sections 9.1 and 9.2). A write that lowers TICK_PRESCALE
+now restarts the prescale count instead of applying to the current period,
+so the bound also holds when SWEEP_INTERVAL and TICK_PRESCALE are lowered
+within one pass. The registers, the counters
+and everything else seen at the ports are those of release 1.4.

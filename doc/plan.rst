@@ -87,19 +87,22 @@ way. The window rules are these:
   other, and the descriptor is the older. Window order is then P3 order.
 * An operation takes its flow's state from the youngest older live entry of
   the same flow, else from the SRAM row. A descriptor that hits in the
-  window issues no SRAM read. P3 forwards its own previous result for
-  back-to-back operations of one flow.
+  window issues no SRAM read. A descriptor passes over an entry whose state
+  has expired, reads the row and misses there, since the way is claimed, so
+  that it neither takes the way over nor keeps the entry from retiring. P3
+  forwards its own previous result for back-to-back operations of one flow.
 * An update always reads its set, even on a window hit, because it needs the
   free and victim ways. In the row, a way claimed by a live entry of another
   flow does not match and is never a victim. An eviction or a sweep expiry
   claims the freed way from its decision until its write lands.
 * Write-back is a read-modify-write of one 128-bit word. The write unit
-  reads the word when it writes, overlays the newest state of each way that
-  has a live entry, and writes, with no other write to that bank in between.
-  Every SRAM write is also forwarded by bank and row into the operations in
-  P1 to P3 that hold that row. An entry retires only when no younger
-  operation in flight still refers to it. An entry with nothing to write
-  retires at P3.
+  reads the word in the cycle before it writes and replaces only its own
+  way, with no other write to that bank in between. No write is forwarded
+  into the pipeline: a way stays claimed until its owner retires, two
+  cycles after its write at the earliest, so an operation that read the row
+  before the write takes that way's state from the window. An entry retires
+  only when no younger operation in flight still refers to it. An entry with
+  nothing to write retires at P3.
 
 1.4 Bank arbitration
 --------------------
@@ -145,7 +148,9 @@ Every sweep read starts as a look, except the read of a set that goes back
 for more due ways, which is a full read from the start. The look reads the
 set's row like any other access, but only the valid bits and the expiry
 fields of the four ways are examined, in the sweep group, at P1. Claims are
-not checked. A look that finds no valid expired way ends in the cycle in
+not checked, but the window also reports the owners of the set whose state
+is an expired flow, and the lanes the results of the set in P3 whose new
+expiry has already passed, and either counts as an expired way. A look that finds no valid expired way ends in the cycle in
 which a full read would leave P3, and gives back its window entry and event
 slot. The window entry is counted in the ready decisions but never loaded,
 and the update lane, the window, the write-back and the events take no part.
@@ -154,7 +159,9 @@ for a full read through the update lane, which goes at rank 1 on the same
 entry and slot and takes the look's tick with it. That read decides as every
 sweep read does, by the look's tick, so it removes the lowest-numbered way
 that was due at the look and is unclaimed at its own P3, or nothing when the
-way has been claimed or refreshed since the look. No look issues while a set
+way has been claimed or refreshed since the look. A full read whose claimed
+ways include one whose newest state is an expired flow reports more due
+ways, so the set is read again (section 5.5). No look issues while a set
 waits, so at most two sets wait: the first that its look found due and the
 look behind it. With the sweep switched off at the look's P1, the look ends
 as if it had found more due ways, and its set is read again in full when the
@@ -959,9 +966,42 @@ A look that finds a due way does not end the read of its set: the full read
 follows on the look's window entry and event slot, ahead of every other
 access, every cycle in which it waits is blocked, and it decides by the
 look's tick, since the partition holds its tick from the look up to the full
-read's P1. A look ignores claims, so a way claimed or refreshed between the
-look and the full read is left by the full read, as any sweep read leaves a
-claimed way, and is checked again on the next pass.
+read's P1.
+
+An update or a hit takes its expiry from the tick two cycles before its P3,
+but its write lands only when the write-back reaches it, which under a full
+window can be many ticks later. Until then the SRAM holds the way's older
+state and the way is claimed, so neither the row nor the full read's choice
+would see it expire. A sweep read therefore judges a claimed way by its
+newest state. The look counts the window's owners of its set whose state is
+an expired flow, and the results of the set in P3, which reach the window
+one cycle after the look has read it. A new expiry was set one cycle
+earlier, so it has passed only when a tick falls in between, and a state
+carried over unchanged is still in the window under its source entry. A
+full read reads the window at P1 and judges the results that reached it
+later (the last P3 results of both lanes, and the descriptor beside its own
+P3 by its source and its refresh). A claimed
+way whose newest state has expired cannot be removed while the claim lasts,
+so the full read reports more due ways and the set is read again, blocked,
+until the write has landed and the claim has ended. Any state that reaches
+the window after a read takes its expiry from a tick at or after the
+read's, so a way that was live at one read of its set by its newest state
+is due at the next read by the bound above.
+
+A claim ends when the owner's write has landed and no operation in flight
+refers to the entry, so the reads again last about as long as the write
+waits. Descriptors pass over an owner whose state has expired, so a stream
+of them to an expired flow does not keep its claim. Descriptors of one flow
+that follow one another within two cycles take their state from one
+another in the pipeline instead, and each takes the way over. A flow whose
+hit refreshes only to the next tick (IDLE_TIMEOUT 1) and whose descriptors
+come that close keeps its way claimed, and the tick held, for as long as
+such a stream lasts. Tombstones are left out of the rule: a claimed
+tombstone whose write lands after its set's read, or one whose way
+descriptors of its flow keep claimed one a cycle, can read as live again at
+the next read and then stays a tombstone up to 128 ticks longer, which delays
+the reuse of its way and keeps the flow present for the sequence rule for
+as long.
 
 A set with several due ways takes a full read for each, and the reads after
 the first judge the ways by the tick of their own P1. The cycles of those
@@ -985,15 +1025,22 @@ tick at any legal prescale: one cycle through their port register and up to
 found in the last tick of a way's range keeps the partition's tick longer
 (section 9.1 of the interface specification).
 
-The bound holds while SWEEP_INTERVAL and TICK_PRESCALE keep their values, and
-when either is raised. Lowering both within one pass can make that pass one
-tick longer: cycles counted in the old long intervals are ended in ticks of
-the new, shorter period, and a period that the new TICK_PRESCALE ends at once
-adds a tick for a part of a period. An entry can then read as live for up to
-a tick before its next read. This is left open (design review, RV-01),
-since the fix, restarting the period count at every TICK_PRESCALE write,
-changes the tick's register behaviour (section 9.1 of the interface
-specification).
+The bound also holds when SWEEP_INTERVAL or TICK_PRESCALE changes within a
+pass. Each interval between reads of new sets takes at most 2 x
+SWEEP_INTERVAL unblocked cycles of the value that counted them, which is at
+most a quarter of a period of the TICK_PRESCALE in force, because the
+registers keep TICK_PRESCALE >= 8 x SWEEP_INTERVAL at every write. A lowered
+SWEEP_INTERVAL ends the current interval at once, since its count already
+stands past the new promotion point and every further cycle is blocked. A
+TICK_PRESCALE write that lowers the value restarts the period count (section
+9.1 of the interface specification), so cycles counted at an earlier, longer
+interval are dropped rather than ending a period of the new value, and only
+the period that runs at a set's read adds a part of a tick, as at fixed
+values. A raised or unchanged TICK_PRESCALE applies to the period in
+progress, which can only lengthen it. The sweep's
+lowered-settings bench (make bench-lower) lowers SWEEP_INTERVAL from 255 and
+then TICK_PRESCALE from 2,040 within one pass with every read held to its
+promotion.
 
 Several sweep reads can be in flight, each with its own event slot and
 window entry, so the sweep keeps its schedule at SWEEP_INTERVAL = 1. A read
