@@ -653,3 +653,66 @@ new layout gave the other findings below.
 |        | row's pins 14.3 ps after the north row's:    |           |                                              |                                    |
 |        | 58.2 ps of top to partition skew at SS.      |           |                                              |                                    |
 +--------+----------------------------------------------+-----------+----------------------------------------------+------------------------------------+
+
+12. Review of the claimed-way rule and the prescaler restart
+=============================================================
+
+Release 1.5 makes the sweep judge a claimed way by its newest state and
+read the set again while a way whose newest state is an expired flow stays
+claimed, and a write that lowers TICK_PRESCALE restarts the period count
+(plan, sections 1.5 and 5.5). The first form of the change was reviewed by
+a reviewer who had no part in it, from the plan, the interface
+specification and the RTL, with a partition bench of the reviewer's own.
+The reviewer found no way left for the sweep to pass over an expired newest
+state before it reads as live, and found the restart sound for the pass
+bound under any sequence of legal writes. The findings below changed the
+RTL before layout (DR-65, DR-66, DR-69, DR-70) or the wording (DR-67,
+DR-68). The bench writers gave DR-71 and DR-72.
+
++--------+----------------------------------------------+-----------+----------------------------------------------+------------------------------------+
+| Id     | Failing case                                 | Severity  | Fix                                          | Covering test or run               |
++========+==============================================+===========+==============================================+====================================+
+| DR-65  | A descriptor that found its flow in the      | high      | A descriptor passes over a window owner      | make bench-stream: tombstone at    |
+|        | window took the way over even when it        |           | whose state has expired and misses on the    | gaps 1 to 4, IDLE_TIMEOUT 1 at     |
+|        | missed, so descriptors of one expired flow   |           | claimed way. Tombstones are left out of the  | gaps 3, 4 and 6, tick and update   |
+|        | one every 1 to 3 cycles kept its way claimed |           | rule. Open: with IDLE_TIMEOUT 1, descriptors |  rates held to half their nominal  |
+|        | for good. With IDLE_TIMEOUT 1, or a deleted  |           | of one flow every cycle take their state     | rates; its bad case (the first     |
+|        | flow whose tombstone expired, the sweep's    |           | from one another in the pipeline and still   | form) fails. The open case runs    |
+|        | reads again then held the tick and took the  |           | hold the tick (interface, section 9.2).      | there, not judged.                 |
+|        | partition's update lane for as long as the   |           |                                              |                                    |
+|        | stream lasted (2 updates in 20,000 cycles).  |           |                                              |                                    |
++--------+----------------------------------------------+-----------+----------------------------------------------+------------------------------------+
+| DR-66  | A delete counted as a result beside a look   | low       | Deletes are left out of that term.           | Not covered by a test of its own;  |
+|        | whose expiry had passed, by the timeout      |           |                                              | the pending-write bench sends 3%   |
+|        | field that a delete ignores, which called    |           |                                              | deletes.                           |
+|        | needless full reads.                         |           |                                              |                                    |
++--------+----------------------------------------------+-----------+----------------------------------------------+------------------------------------+
+| DR-67  | Comments and the plan no longer matched: the | low       | The wording was corrected; plan 1.3 now      | None needed.                       |
+|        | plan described SRAM write forwarding that    |           | states that a way stays claimed until its    |                                    |
+|        | the RTL does not have, and a lanes comment   |           | owner retires instead.                       |                                    |
+|        | missed carried states and deletes.           |           |                                              |                                    |
++--------+----------------------------------------------+-----------+----------------------------------------------+------------------------------------+
+| DR-68  | The window's new ports shared names with the | low       | Renamed for the look (look_set_p1,           | None needed.                       |
+|        | sweep's pointer set and the lane lookups.    |           | look_owned_due and the like).                |                                    |
++--------+----------------------------------------------+-----------+----------------------------------------------+------------------------------------+
+| DR-69  | TICK_PRESCALE writes repeated at intervals   | low       | Only a write that lowers the value restarts  | Not covered by a test: the         |
+|        | shorter than a period, of the same value     |           | the period. Lowering writes repeated that    | lowered-settings bench only lowers |
+|        | too, stopped the tick.                       |           | fast still hold it (interface, section 9.1). | the value.                         |
++--------+----------------------------------------------+-----------+----------------------------------------------+------------------------------------+
+| DR-70  | New paths: the descriptor beside a full read | low       | That term is built from the descriptor's     | The sign-off's timing of run r22.  |
+|        | was judged from the end of its P3 result,    |           | source and its refresh expiry.               |                                    |
+|        | and the look's P1 gained a 32-entry compare  |           |                                              |                                    |
+|        | tree into the tick hold.                     |           |                                              |                                    |
++--------+----------------------------------------------+-----------+----------------------------------------------+------------------------------------+
+| DR-71  | The two register writes reach the core about | low       | The lowered-settings bench lowers            | make bench-lower, at 16 and 32.    |
+|        | 34 cycles apart, so at the ports             |           | SWEEP_INTERVAL from 255 to 16 and to 32,     |                                    |
+|        | SWEEP_INTERVAL lowered to 1 to 8 never moved |           | where the first form of the prescaler moved  |                                    |
+|        | the tick by 129; the case of the cycle model |           | the tick by 129 in 5 and 15 of 32 phases.    |                                    |
+|        | (255 to 1) is not reached at the ports.      |           |                                              |                                    |
++--------+----------------------------------------------+-----------+----------------------------------------------+------------------------------------+
+| DR-72  | A tombstone whose way descriptors of its     | low       | None. The specification states it (section   | make bench-stream, tombstone at    |
+|        | flow keep claimed one a cycle is not removed |           | 9.2): it keeps the flow present for the      | gap 1, shown as a known weakness   |
+|        | within the bound: an older update was still  |           | sequence rule and its way from reuse.        | (not judged).                      |
+|        | dropped as stale 148 ticks after the         |           |                                              |                                    |
+|        | tombstone's expiry.                          |           |                                              |                                    |
++--------+----------------------------------------------+-----------+----------------------------------------------+------------------------------------+
