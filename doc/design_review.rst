@@ -674,11 +674,11 @@ DR-68). The bench writers gave DR-71 and DR-72.
 +========+==============================================+===========+==============================================+====================================+
 | DR-65  | A descriptor that found its flow in the      | high      | A descriptor passes over a window owner      | make bench-stream: tombstone at    |
 |        | window took the way over even when it        |           | whose state has expired and misses on the    | gaps 1 to 4, IDLE_TIMEOUT 1 at     |
-|        | missed, so descriptors of one expired flow   |           | claimed way. Tombstones are left out of the  | gaps 3, 4 and 6, tick and update   |
-|        | one every 1 to 3 cycles kept its way claimed |           | rule. Open: with IDLE_TIMEOUT 1, descriptors |  rates held to half their nominal  |
-|        | for good. With IDLE_TIMEOUT 1, or a deleted  |           | of one flow every cycle take their state     | rates; its bad case (the first     |
-|        | flow whose tombstone expired, the sweep's    |           | from one another in the pipeline and still   | form) fails. The open case runs    |
-|        | reads again then held the tick and took the  |           | hold the tick (interface, section 9.2).      | there, not judged.                 |
+|        | missed, so descriptors of one expired flow   |           | claimed way. Tombstones are left out of the  | gaps 3, 4 and 6, with tick and     |
+|        | one every 1 to 3 cycles kept its way claimed |           | rule. Open: with IDLE_TIMEOUT 1, descriptors | update rates held to half their    |
+|        | for good. With IDLE_TIMEOUT 1, or a deleted  |           | of one flow every cycle take their state     | nominal rates; its bad case (the   |
+|        | flow whose tombstone expired, the sweep's    |           | from one another in the pipeline and still   | first form) fails. The open case   |
+|        | reads again then held the tick and took the  |           | hold the tick (interface, section 9.2).      | runs there, not judged.            |
 |        | partition's update lane for as long as the   |           |                                              |                                    |
 |        | stream lasted (2 updates in 20,000 cycles).  |           |                                              |                                    |
 +--------+----------------------------------------------+-----------+----------------------------------------------+------------------------------------+
