@@ -34,13 +34,13 @@ the die. Their sizes, from the LEF abstracts, are below.
 =============  ==============  ==============  ============  ===================
 Level          Width           Height          Area          Signal layers
 =============  ==============  ==============  ============  ===================
-``fvt_top``    335.880 um      275.400 um      92,501.4 um2  M1 to M7
-``fvt_part``   132.948 um      133.128 um      17,699.1 um2  M1 to M6
+``fvt_top``    339.120 um      279.720 um      94,858.6 um2  M1 to M7
+``fvt_part``   134.568 um      134.472 um      18,095.6 um2  M1 to M6
 =============  ==============  ==============  ============  ===================
 
 The partitions fill the four corners of the top, each turned so that its
 pins face the die center, as below. The spine between the partition columns
-is 69.984 um wide and the channel between the rows 9.720 um high.
+is 69.984 um wide and the channel between the rows 10.776 um high.
 
 ==============  ============  ===========
 Instance        Orientation   Corner
@@ -55,8 +55,8 @@ Instance        Orientation   Corner
 --------------------
 
 The top holds a keep-out of 40 x 40 um for the chip's monitor, centered on
-the spine and 33 um south of the die center. It spans x 148.102 to
-188.102 um and y 84.700 to 124.700 um. No row, cell, tap or rail lies in
+the spine and 33 um south of the die center. It spans x 149.560 to
+189.560 um and y 86.860 to 126.860 um. No row, cell, tap or rail lies in
 it, and placement and routing blockages cover M1 to M7. The top's M8 and M9
 supply straps pass over it.
 

@@ -858,7 +858,7 @@ Bits             Chains                                                     Flop
 ===============  =========================================================  ==============
 0 to 2           top core domain                                            1,885
 3                top fabric domain                                          109
-4 + 8p + c       chain c (0 to 7) of partition p (0 nw, 1 ne, 2 sw, 3 se)   561 to 562
+4 + 8p + c       chain c (0 to 7) of partition p (0 nw, 1 ne, 2 sw, 3 se)   562       
 ===============  =========================================================  ==============
 
 The chains are stitched after placement. The RTL ties ``scan_out`` to 0 and

@@ -325,20 +325,24 @@ Utilization is the synthesized cells, with scan flops, plus the macros, over
 the core area, and starts at 53.3%. The plan estimated 21,000 cells at 0.146
 um2 each (25% of them SDFHx1 flops at 0.365 um2, the rest at 0.073 um2).
 Synthesis at WINDOW_DEPTH = 32 gave 20,843 cells at the RTL freeze, and
-gives 21,151 in release 1.4, of which 4,492 are registers. The sweep look
+gives 23,088 in release 1.5, of which 4,496 are registers. The sweep look
 added 59 um2 of cells, which at 53% would have given a 17,781 um2 die
 against the 17,700 um2 goal, so the starting utilization is 53.3%. The
-outline of release 1.4 is below.
+claimed-way rule of release 1.5 adds 210 um2 more (a set compare and an
+expiry compare for each window entry), so at 53.3% the die is 18,096 um2,
+2.2% over the goal. Holding the goal would take 54.4% at the start, against
+the required 53%, so the outline grows and the goal is missed.
+The outline of release 1.5 is below.
 
 =======================================================  ==================
 Item                                                     Value
 =======================================================  ==================
 SRAMs, 4 x fakeram_256x128 at 16.72 x 84.0 um            5,617.9 um2
-Standard cells with scan flops, 21,151                   3,508.1 um2
-Total placed area                                        9,126.0 um2
-Core, 130.79 x 130.95 um                                 17,126.7 um2
+Standard cells with scan flops, 23,088                   3,717.7 um2
+Total placed area                                        9,335.6 um2
+Core, 132.41 x 132.30 um                                 17,517.6 um2
 Utilization at the floorplan                             53.3%
-Die, with the core margin                                132.948 x 133.128 um
+Die, with the core margin                                134.568 x 134.472 um
 =======================================================  ==================
 
 The window depth was chosen from the synthesized size, as below. Every
@@ -397,17 +401,18 @@ the data buses over the macros on M5.
 
 The partitions fill the four corners at the orientations of section 1.1, so
 every copy's ports face the die center. The outline follows from the
-partition size, the spine and the channel, as below.
+partition size, the spine and the channel, as below. With release 1.5's
+partitions the top is 94,859 um2, 2.4% over its goal of 92,600 um2.
 
 =================================================  ===========================================
 Item                                               Value
 =================================================  ===========================================
-Width, 132.948 + 69.984 + 132.948 um               335.880 um
-Height, 133.128 + 9.144 + 133.128 um               275.400 um
-Aspect ratio                                       1.220 (6:5 is 1.20)
+Width, 134.568 + 69.984 + 134.568 um               339.120 um
+Height, 134.472 + 10.776 + 134.472 um              279.720 um
+Aspect ratio                                       1.212 (6:5 is 1.20)
 Spine, between the partition columns               69.984 um
-Channel, between the partition rows                9.144 um (12 um allowed)
-Monitor keep-out                                   40 x 40 um, x 147.9 to 187.9, y 84.7 to 124.7
+Channel, between the partition rows                10.776 um (12 um allowed)
+Monitor keep-out                                   40 x 40 um, x 149.6 to 189.6, y 86.9 to 126.9
 =================================================  ===========================================
 
 Coordinates are from the die's south-west corner. The spine is 70 um rounded
@@ -415,7 +420,7 @@ to whole placement sites. The die height is a whole number of rows for which
 the north partitions' origins fall on the M4 pitch, so that the pins of all
 four copies lie on the top's tracks, and of those heights the one with the
 channel nearest 10 um is taken. The keep-out is centered on the spine and 33
-um south of the die center (167.94, 137.70), with placement and routing
+um south of the die center (169.56, 139.86), with placement and routing
 blockages on M1 to M7. The spine is set by the keep-out and the wiring beside
 it, not by cell area. It is the keep-out's 40 um plus a 15 um corridor on each
 side. The SW and SE partitions' ports face these corridors, and each partition
@@ -639,20 +644,20 @@ since no gate stands on them. No clock gate was added or removed, and none
 changed its group, so the gating checks and the lockstep bench still apply.
 
 The figures that the distribution aims at, and those of the release 1.1
-layouts (run r17) and of release 1.4 (run r21), are below.
+layouts (run r17) and of release 1.5 (run r22), are below.
 
 ============================================  ===============  ======================  ======================
-Figure                                        Aim              Release 1.1             Release 1.4
+Figure                                        Aim              Release 1.1             Release 1.5
 ============================================  ===============  ======================  ======================
-partition insertion delay, SS, port regs      as release 1.0   279.3 to 308.2 ps       284.2 to 315.1 ps
-gate levels, partition window and others      3 and 2          3 and 2                 3 and 2
-partition free-running tree, four copies      as release 1.0   0.589 mW                0.787 mW
-partition clock pins at the top, SS           rows together    146.2 and 154.5 ps      135.4 and 144.3 ps
-top free-running tree                         below 0.490 mW   0.444 mW                0.517 mW
-top to partition port register skew, SS, FF   below 50 ps      37.5 and 27.9 ps        41.0 and 35.5 ps
-port register skew inside the partition       below 50 ps      28.9 ps                 30.9 ps
-flat hold in both modes, FF                   +15.1 ps         +15.3 ps                +15.1 ps
-flat hold in both modes, SS                   at least 0       +37.0 ps                +27.4 ps
+partition insertion delay, SS, port regs      as release 1.0   279.3 to 308.2 ps       304.9 to 329.7 ps
+gate levels, partition window and others      3 and 2          3 and 2                 not measured
+partition free-running tree, four copies      as release 1.0   0.589 mW                1.076 mW
+partition clock pins at the top, SS           rows together    146.2 and 154.5 ps      142.6 and 150.8 ps
+top free-running tree                         below 0.490 mW   0.444 mW                0.450 mW
+top to partition port register skew, SS, FF   below 50 ps      37.5 and 27.9 ps        36.3 and 31.2 ps
+port register skew inside the partition       below 50 ps      28.9 ps                 24.7 ps
+flat hold in both modes, FF                   +15.1 ps         +15.3 ps                +15.3 ps
+flat hold in both modes, SS                   at least 0       +37.0 ps                +23.5 ps
 ============================================  ===============  ======================  ======================
 
 The free-running trees are the power check's figures (the clock tree above
@@ -1155,6 +1160,15 @@ at idle. Its clock took 0.24 mW more than release 1.1's, because the tree
 builder's result moves with small changes of the netlist (run r18 gives the
 layouts tried).
 
+Release 1.5's layout (run r22) misses the idle limit: 2.611 of 16.660 mW,
+15.7%, with 39.6% at quarter load. The partitions' balancing buffers take
+0.381 mW at idle. A tree skew limit of 39 ps or more gave another tree, with
+0.017 mW of balancing buffers and an idle share of 12.3%, but its partition
+port registers spread over 35.9 ps and the south row's clock pins came 14 ps
+after the north's, so the top to partition skew was 60.1 ps at SS against
+50 ps. The tree builder gave one of these two trees at every limit tried
+from 35 to 45 ps, and the layout keeps the limit of 35 ps.
+
 7. Estimates and results
 ========================
 
@@ -1165,20 +1179,20 @@ SRAM and regfile models are estimates.
 ======================================  ===================  ==============================  ===================
 Figure                                  Plan                 Built or measured               Source
 ======================================  ===================  ==============================  ===================
-partition cells                         21,000               21,147                          synthesis, run r21
-top cells, own logic                    12,000               13,880, 16% over                synthesis, run r21
-average cell area, partition            0.146 um2            0.169 um2                       floorplan
+partition cells                         21,000               23,084                          synthesis, run r22
+top cells, own logic                    12,000               13,859, 15% over                synthesis, run r22
+average cell area, partition            0.146 um2            0.161 um2                       floorplan
 average cell area, top                  0.175 um2            0.180 um2                       synthesis, run r15
-registers, partition and top            5,000 and 4,000      4,492 and 5,768                 synthesis, run r21
-flops behind clock gates                at least 90%         99.2% and 97.9%                 routed, run r21
-SLVT share of cells, partition and top  at most 28%          3.0% and 1.9%                   routed, run r21
-partition utilization                   53%                  53.3%                           floorplan, run r21
-top aspect ratio                        about 1.20           1.220                           floorplan
-partition clock insertion delay, SS     150 ps               284 to 315 ps                   run r21, port registers
-port register skew, partition           at most 50 ps        30.9 ps                         run r21
-top to partition port register skew     at most 50 ps        41.0 ps at SS, 35.5 ps at FF    run r21
+registers, partition and top            5,000 and 4,000      4,496 and 5,768                 synthesis, run r22
+flops behind clock gates                at least 90%         99.2% and 97.3%                 routed, run r22
+SLVT share of cells, partition and top  at most 28%          5.8% and 1.7%                   routed, run r22
+partition utilization                   53%                  53.3%                           floorplan, run r22
+top aspect ratio                        about 1.20           1.212                           floorplan
+partition clock insertion delay, SS     150 ps               305 to 330 ps                   run r22, port registers
+port register skew, partition           at most 50 ps        24.7 ps                         run r22
+top to partition port register skew     at most 50 ps        36.3 ps at SS, 31.2 ps at FF    run r22
 spine wire, longest route               156 ps               190 ps, with repeaters          top timing, run r15
-partition setup slack                   68 ps (P1)           +17.5 ps                        run r21
+partition setup slack                   68 ps (P1)           +30.6 ps                        run r22
 window ready threshold                  11 or 3 entries      4 entries (sweep 3)             RTL
 EVENT_DEPTH                             9 or 6               9                               RTL
 sweep pass at SWEEP_INTERVAL = 1        1,024 cycles         1,015 cycles                    simulation
@@ -1186,9 +1200,9 @@ request queue and return buffer         4 and 8              4 and 8            
 latency without contention              8 cycles             8 cycles                        bench latency run
 descriptors and updates per 1,000       1,000 and 500        1,000 and 500                   bench workload run
 cycles
-partition full-load power               ..                   9.11 mW                         run r21
-top full-load power                     ..                   44.05 mW                        run r21
-top static IR drop, share of the limit  1.8%                 1.19%                           run r21
+partition full-load power               ..                   9.29 mW                         run r22
+top full-load power                     ..                   44.83 mW                        run r22
+top static IR drop, share of the limit  1.8%                 1.05%                           run r22
 ======================================  ===================  ==============================  ===================
 
 8. Tick hold counter
