@@ -58,6 +58,9 @@ r21    fvt_top    routed, port clock (3 tries)  n/a      n/a     n/a     n/a    
 r21    fvt_part   release 1.4 sign-off (PASS)   +17.5    0       +16.2   0           0      9,878
 r21    fvt_top    first 1.4 sign-off (FAIL)     +39.2    0       +14.5   0           0      75,257
 r21    fvt_top    release 1.4 sign-off (PASS)   +39.2    0       +14.5   0           0      75,257
+r22    both       routed, power (4 tree limits) n/a      n/a     n/a     n/a         n/a    n/a
+r22    fvt_part   release 1.5 sign-off (FAIL)   +30.6    0       +17.1   0           0      10,177
+r22    fvt_top    release 1.5 sign-off (FAIL)   +69.8    0       +15.5   0           0      76,969
 =====  =========  ============================  =======  ======  ======  ==========  =====  ==========
 
 The records:
@@ -83,7 +86,7 @@ The records:
 * r19_eco1.rst: ECO 1, counter 7 on release 1.2's routed top, and its first clean build (port clock missed)
 * r20_release.rst: the partitions' clock branch kept clear of the ECO's wires, and release 1.3
 * r21_release.rst: the sweep's tick hold mended in the RTL, counter 7 in the RTL, the layouts tried, and release 1.4
+* r22_release.rst: claimed ways judged by their newest state, the prescaler's restart, the outline and idle power misses, and release 1.5
 
 ``signoff.csv`` holds the figures that the sign-off command writes with
-``--record``; it is not edited by hand. Its rows are those of run r20: the
-partition, and the top after ECO 1 under the top's own name.
+``--record``; it is not edited by hand. Its rows are those of run r22.
