@@ -952,6 +952,91 @@ module fvt_look_tb;
     expect_next_pass(0);
   endtask
 
+  // An update refreshes the expired flow with timeout 1 in the lane just
+  // ahead of the full read, and the port's tick moves on after the look. The
+  // update's P3 is the cycle before the full read's, so the full read meets
+  // the new expiry only as the lane's last result, and the tick reaches that
+  // expiry at the full read's P3. The way is claimed and expired there, so
+  // the set must be read again until the write has landed.
+  task automatic case_claimlate();
+    logic [29:0] key        = {TAG_FIRST, 8'd0, 1'b0};
+    logic [7:0]  tick_then  = EXPIRY + 8'd20;
+    int          update_p3  = -1;
+    int          full_p3    = -1;
+    logic [7:0]  p3_tick;
+    logic [7:0]  p3_expiry;
+    bit          p3_claimed;
+    int          first_done = -1;
+    int          again      = -1;
+
+    put_way(0, 0, entry(TAG_FIRST, V_ALLOW, 4'd1, EXPIRY));
+    tick_now = tick_then;
+    cycles(10);
+    @(negedge core_clk);
+    sweep_en = 1'b1;
+
+    // P3 of the update and of the first full read
+    fork
+      forever begin
+        @(posedge core_clk);
+        if (dut.u_lanes.p2_upd_valid === 1'b1 && dut.u_lanes.p2_upd_keyed === 1'b1 && update_p3 < 0)
+          update_p3 = cycle;
+        if (dut.u_lanes.p2_upd_valid === 1'b1 && dut.u_lanes.p2_upd_keyed === 1'b0
+            && dut.u_lanes.sweep_done_set == 9'd0 && full_cycles.size() != 0 && full_p3 < 0) begin
+          full_p3    = cycle;
+          p3_tick    = dut.tick;
+          p3_expiry  = dut.u_lanes.last_upd_state.expiry;
+          p3_claimed = dut.u_lanes.p2_upd_same_set_last_upd & dut.u_lanes.last_upd_owner;
+        end
+      end
+    join_none
+
+    // Update taken at the look; tick moved after the look's P1
+    wait (dut.u_sweep.due === 1'b1);
+    @(negedge core_clk);
+    if (upd_ready !== 1'b1)
+      fail("update port not ready at the look");
+    upd_valid = 1'b1;
+    upd_data  = {key, V_DROP, 4'd2, 1'b0, 8'd1, 16'd0};
+    @(negedge core_clk);
+    upd_valid = 1'b0;
+    tick_now  = tick_then + 8'd1;
+    cycles(400);
+    disable fork;
+
+    if (look_cycles.size() == 0 || update_cycles.size() == 0 || full_cycles.size() == 0 || full_p3 < 0) begin
+      fail($sformatf("%0d looks, %0d updates and %0d full reads", look_cycles.size(),
+                     update_cycles.size(), full_cycles.size()));
+      return;
+    end
+    $display("look at cycle %0d with tick %0d, update P3 at %0d, full read at %0d and its P3 at %0d with tick %0d, last update result %s with expiry %0d",
+             look_cycles[0], look_ticks[0], update_p3, full_cycles[0], full_p3, p3_tick,
+             p3_claimed ? "claimed" : "not claimed", p3_expiry);
+    if (update_p3 + 1 != full_p3 || !p3_claimed || p3_expiry !== tick_then + 8'd1 || p3_tick !== p3_expiry)
+      fail("the update's P3 is not the cycle before the full read's with its new expiry at the tick there");
+
+    foreach (done_cycles[i])
+      if (done_sets[i] == 0) begin
+        if (first_done < 0)
+          first_done = i;
+        else if (again < 0)
+          again = i;
+      end
+    if (first_done < 0) begin
+      fail("no full read of set 0 returned");
+    end else if (again < 0) begin
+      fail($sformatf("full read of set 0 done at cycle %0d with no read again, expected set 0 read again for the claimed way expired at its P3 (expiry %0d, tick %0d)",
+                     done_cycles[first_done], p3_expiry, p3_tick));
+    end else begin
+      $display("full read of set 0 done at cycle %0d with more %0d, read again done at %0d",
+               done_cycles[first_done], done_more[first_done], done_cycles[again]);
+    end
+    expect_events('{event_word(TAG_FIRST, 0, V_DROP, 4'd2, 1'b0)});
+    expect_gone(0, 0);
+    if (event_cycles.size() != 0)
+      $display("way 0 of set 0 removed with its event at cycle %0d", event_cycles[0]);
+  endtask
+
   // ==========================================================================
   // Run
   // ==========================================================================
@@ -992,21 +1077,25 @@ module fvt_look_tb;
     end else if (fault == "late_unblocked") begin
       $display("fault: no blocked flag for a way found late");
       force dut.u_sweep.late_busy = 1'b0;
+    end else if (fault == "claim_late") begin
+      $display("fault: full reads judge no result that reached the window after their P1");
+      force dut.u_lanes.late_claim_due = 1'b0;
     end else if (fault != "") begin
       fail($sformatf("unknown fault %s", fault));
     end
 
     case (test_case)
-      "tick":    case_tick();
-      "off":     case_off();
-      "again":   case_again();
-      "idle":    case_idle();
-      "tombs":   case_tombs();
-      "claimed": case_claimed();
-      "hit":     case_hit();
-      "late":    case_late();
-      "ways":    case_ways();
-      default:   fail($sformatf("unknown case %s", test_case));
+      "tick":      case_tick();
+      "off":       case_off();
+      "again":     case_again();
+      "idle":      case_idle();
+      "tombs":     case_tombs();
+      "claimed":   case_claimed();
+      "hit":       case_hit();
+      "late":      case_late();
+      "ways":      case_ways();
+      "claimlate": case_claimlate();
+      default:     fail($sformatf("unknown case %s", test_case));
     endcase
 
     cycles(4);
