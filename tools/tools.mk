@@ -293,11 +293,12 @@ bench-sweep:
 # on one case, and its run must fail with the words given for it. The first
 # takes the look's tick away from the full read, so the tick case misses its
 # event. The others break the hold of a last-tick set, the wait of new sets
-# behind it, the blocked flag of a late way and the lag after a set.
+# behind it, the blocked flag of a late way, the lag after a set and the full
+# read's judgement of results that reached the window after its P1.
 LOOK_DIR      := $(SIM_DIR)/look
 LOOK_TB       := tb/fvt_look_tb.sv
-LOOK_CASES    := tick off again idle tombs claimed hit late ways
-LOOK_BAD      := tick_held hold_to_full hold_late looks_in_hold late_unblocked hold_after_set
+LOOK_CASES    := tick off again idle tombs claimed hit late ways claimlate
+LOOK_BAD      := tick_held hold_to_full hold_late looks_in_hold late_unblocked hold_after_set claim_late
 LOOK_FILES     = $(RTL_fvt_part) $(SIM_CELLS) tb/macros/fakeram_256x128.v $(BENCH_CHECKS) $(LOOK_TB)
 LOOK_COMMAND   = $(SIM) sim -f $(LOOK_DIR)/bench.f --top fvt_look_tb --cache $(LOOK_DIR)/cache \
                  $(if $(SIM_SCALE),--timescale $(SIM_SCALE))
@@ -309,6 +310,7 @@ LOOK_BAD_hold_late      := tick  | BENCH FAIL look tick: partition tick on the p
 LOOK_BAD_looks_in_hold  := ways  | BENCH FAIL look ways: read of new set 1 at cycle 305, while set 0 looked at 302 in the last tick
 LOOK_BAD_late_unblocked := late  | BENCH FAIL look late: blocked flag 0 in 4 cycles from 318, set 0 looked at 316 with age 120
 LOOK_BAD_hold_after_set := tick  | BENCH FAIL look tick: partition tick 9 cycles behind tick_now, bound 7
+LOOK_BAD_claim_late     := claimlate | BENCH FAIL look claimlate: full read of set 0 done at cycle 320 with no read again, expected set 0 read again for the claimed way expired at its P3 (expiry 31, tick 31)
 
 .PHONY: bench-look
 bench-look:
