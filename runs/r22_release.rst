@@ -187,14 +187,22 @@ The project's own checks gave:
 * The outline goals of both levels and the idle power share are missed
   (sections 2 and 3). No limit, target or check was changed for them.
 * ``signoff run --release`` was not run on these layouts.
-* DRC ran on the windows of the default draw at both levels, all clean, and
-  DRC_SEEDS_R22
+* DRC ran on the windows that the command drew, all clean: partition 89 of
+  196 over the default draw and seeds 2 to 5, top 288 of 952 over the
+  default draw and seed 2 (counted by ``scripts/drc_windows.py``). The other
+  windows were not checked, and the 90% aim was not reached.
 * The survivors of the draws are judged by reasoning, not proved (README).
-  MUT16_R22
+  One is of the new code: the expiry test of the results judged beside a
+  full read held false. The look bench's new case claimlate places such a
+  result (an update with timeout 1 whose P3 is the cycle before the full
+  read's, with a tick edge between) and fails when that term is held at 0,
+  but it reaches inside a partition and so does not count for the
+  sign-off.
 * With IDLE_TIMEOUT 1, a descriptor stream of one flow every cycle still
   holds the tick (design review, DR-65), and a tombstone kept claimed by a
   stream can outlive its bound (DR-72); the stream bench runs both as known
   weaknesses, not judged.
 * The lowered-settings bench reaches DR-58's case at new intervals of 16
   and 32, not 1 (DR-71).
-* The clean-clone rebuild of the layouts was CLEAN_R22.
+* A clean clone of commit ``957d148`` rebuilt both levels with ``make
+  layout`` to byte-identical final DEFs.

@@ -93,7 +93,7 @@ Slacks are at SS with 5% OCV and extracted parasitics (setup) and at FF
 | Static IR drop | 3% per rail: partition <= 0.6%, top <= 1.8% | partition 0.23% (0.40%), top 1.05% (1.19%) | r22 |
 | Partition clock | port budgets of 50 ps | insertion 305 to 330 ps at SS, port register skew 24.7 ps (30.9); top to partition 36.3 ps flat at SS (41.0), 31.2 ps at FF (35.5) | r22, own check |
 | Idle and quarter-load power | <= 15% and <= 40% of full load | **idle missed**: idle 15.7%, quarter 39.6% (2.611, 6.604 and 16.660 mW, standard cells, TT; 2.240, 6.096 and 15.815) | r22, own check |
-| DRC, LVS | clean | LVS clean at both levels; DRC clean on every window drawn by the default draw | r22 |
+| DRC, LVS | clean | LVS clean at both levels; DRC clean on every window drawn: partition 89 of 196 over five draws, top 288 of 952 over two | r22 |
 | Mutants caught | 85% of 30, 70% of 20 | partition 26 of 30, 14 of 20; top 26 of 30, 18 of 20, with the further benches; 25 of 30 at the top by the design's own bench alone, which binds at a release | r22 |
 | RTL coverage | 90% lines and branches | partition 100% and 100%, top 99.7% and 99.8% | r22 |
 
@@ -125,7 +125,7 @@ The project's own checks, run on the layouts of run r22, give these results.
 | Floorplan and scan targets (`make check-floorplan`) | pass at both levels, against the requirements' and the plan's figures typed into the check; its bad case fails with the committed settings and with settings edited to match it |
 | Hand-off views against one another | pass |
 | Counter 7 benches | pass: `make bench-hold` and `make bench-counter`, each failing its bad case |
-| Sweep benches | pass: `make bench-sweep` (intervals 1 and 2, case due3), `make bench-look` (nine cases, six bad cases), `make bench-pending`, `make bench-lower` and `make bench-stream`, each failing its bad case |
+| Sweep benches | pass: `make bench-sweep` (intervals 1 and 2, case due3), `make bench-look` (ten cases, seven bad cases), `make bench-pending`, `make bench-lower` and `make bench-stream`, each failing its bad case |
 | Placed netlists against the RTL | pass at both levels (CI, `make eq-placed`) |
 
 Closed in release 1.5 (run r22): the sweep's expiry bound for ways whose
@@ -146,13 +146,17 @@ release 1.4); the descriptor stream of one flow every cycle at IDLE_TIMEOUT
 review with the checks that stand for them (DR-30, DR-31 and DR-33).
 [signoff/pending](signoff/pending) holds no row.
 
-CI_LINE
+CI (`.ci/run`) passed on a clean clone of commit `957d148` with an empty
+HOME in 1,472 s (with layouts and DRC runs beside it), against the aim of
+20 minutes. The later commits add the look bench's case claimlate and
+change documents. A clean clone rebuilt both levels to the same final DEFs.
 
 Known weaknesses:
 
 - The DRC deck ran on the windows that the command drew, a fifth of each
-  level's windows a seed, all clean: in run r22 the default draw at both
-  levels DRC_SEEDS_TEXT. Release 1.4's layouts had 87 of 196 and 357 of 952
+  level's windows a seed, all clean: in run r22 the partition's default
+  draw and seeds 2 to 5 drew 89 of its 196 windows, and the top's default
+  draw and seed 2 drew 288 of its 952. Release 1.4's layouts had 87 of 196 and 357 of 952
   over several seeds (run r21). The windows never drawn of the partition lie
   mostly over the four table SRAMs, which are empty cells in the GDS (run
   r19, section 6). The 90% aim was not reached at either level, and the
@@ -242,7 +246,10 @@ Known weaknesses:
   tick and the lookups never notice at the ports (reasoned, not proved); and
   the expiry test of the results judged beside a full read held false loses
   the read again only when such a result expired at a tick edge between its
-  P2 and P3, which no bench at the ports places, so MUT16_TEXT. At the top
+  P2 and P3, which no bench at the ports places; the look bench's case
+  claimlate places it inside a partition and fails when that judgement is
+  taken away (`make bench-look`, bad case claim_late), but that bench may not
+  count for the sign-off, whose benches stay at the ports. At the top
   (26 of 30): the lost enable term of a dead update's base changes only
   counters that the new verdict does not use; the fabric reset's hold count
   runs the same eight steps with the stuck bit; a stuck bit in the hold path
