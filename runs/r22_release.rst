@@ -204,5 +204,5 @@ The project's own checks gave:
   weaknesses, not judged.
 * The lowered-settings bench reaches DR-58's case at new intervals of 16
   and 32, not 1 (DR-71).
-* A clean clone of commit ``957d148`` rebuilt both levels with ``make
+* A clean clone of commit ``55516a8`` rebuilt both levels with ``make
   layout`` to byte-identical final DEFs.
