@@ -59,9 +59,9 @@ bench-lower:
 	  $(LOWER_BAD_RUN) +period_ns=$(SIM_PERIOD) > $$log 2>&1 || true; \
 	if [ "$$(grep -v '^- ' $$log | tail -1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
 	  echo "bench lower bad case: FAIL, passed with $(LOWER_BAD_PATCH)"; status=1; \
-	elif grep 'BENCH FAIL' $$log | grep -q '$(LOWER_BAD_TEXT)'; then \
+	elif grep 'BENCH FAIL' $$log | grep '$(LOWER_BAD_TEXT)' > /dev/null; then \
 	  echo "bench lower bad case: caught with $(LOWER_BAD_PATCH), $(LOWER_BAD_RUN), as it must be:"; \
-	  { grep '^lower summary' $$log; grep 'BENCH FAIL' $$log | grep -m1 '$(LOWER_BAD_TEXT)'; } | sed 's/^/  /'; \
+	  { grep '^lower summary' $$log; grep 'BENCH FAIL' $$log | grep '$(LOWER_BAD_TEXT)' | sed -n 1p; } | sed 's/^/  /'; \
 	else \
 	  echo "bench lower bad case: FAIL, the run failed for another reason:"; grep -v '^- ' $$log | tail -3; status=1; \
 	fi; \

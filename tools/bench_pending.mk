@@ -71,9 +71,9 @@ bench-pending:
 	  $(PENDING_BAD_RUN) +cycles=$(PENDING_CYCLES) +period_ns=$(SIM_PERIOD) > $$log 2>&1 || true; \
 	if [ "$$(grep -v '^- ' $$log | tail -1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
 	  echo "bench pending bad case: FAIL, passed with $(PENDING_BAD_PATCH)"; status=1; \
-	elif grep 'BENCH FAIL \[' $$log | grep -q '$(PENDING_BAD_TEXT)'; then \
+	elif grep 'BENCH FAIL \[' $$log | grep '$(PENDING_BAD_TEXT)' > /dev/null; then \
 	  echo "bench pending bad case: caught with $(PENDING_BAD_PATCH), $(PENDING_BAD_RUN), as it must be:"; \
-	  grep 'BENCH FAIL \[' $$log | grep -m1 '$(PENDING_BAD_TEXT)' | sed 's/^/  /'; \
+	  grep 'BENCH FAIL \[' $$log | grep '$(PENDING_BAD_TEXT)' | sed -n 1p | sed 's/^/  /'; \
 	else \
 	  echo "bench pending bad case: FAIL, the run failed for another reason:"; grep -v '^- ' $$log | tail -3; status=1; \
 	fi; \

@@ -74,7 +74,7 @@ bench-stream:
 	  log=$(STREAM_DIR)/weak_$$name.log; \
 	  timeout $(STREAM_LIMIT) $(STREAM_COMMAND) $$args +period_ns=$(SIM_PERIOD) > $$log 2>&1 || true; \
 	  echo "bench stream known weakness $$name (not judged): $$(grep -v '^- ' $$log | tail -1)"; \
-	  { grep 'BENCH FAIL \[' $$log || true; } | head -2 | sed 's/^/  /'; \
+	  { grep 'BENCH FAIL \[' $$log || true; } | sed -n 1,2p | sed 's/^/  /'; \
 	  $(call bench_figures,$$log); \
 	done; \
 	mkdir -p $(STREAM_DIR)/bad; cp -r rtl $(STREAM_DIR)/bad/; \
@@ -88,9 +88,9 @@ bench-stream:
 	  $(STREAM_BAD_RUN) +period_ns=$(SIM_PERIOD) > $$log 2>&1 || true; \
 	if [ "$$(grep -v '^- ' $$log | tail -1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
 	  echo "bench stream bad case: FAIL, passed with $(STREAM_BAD_PATCH)"; status=1; \
-	elif grep 'BENCH FAIL \[' $$log | grep -q '$(STREAM_BAD_TEXT)'; then \
+	elif grep 'BENCH FAIL \[' $$log | grep '$(STREAM_BAD_TEXT)' > /dev/null; then \
 	  echo "bench stream bad case: caught with $(STREAM_BAD_PATCH), $(STREAM_BAD_RUN), as it must be:"; \
-	  grep 'BENCH FAIL \[' $$log | grep -m2 'tick: \|updates: ' | sed 's/^/  /'; \
+	  grep 'BENCH FAIL \[' $$log | grep 'tick: \|updates: ' | sed -n 1,2p | sed 's/^/  /'; \
 	else \
 	  echo "bench stream bad case: FAIL, the run failed for another reason:"; grep -v '^- ' $$log | tail -3; status=1; \
 	fi; \
