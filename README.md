@@ -144,7 +144,7 @@ top's release bar on mutants (25 of 30 by the design's own bench, as in
 release 1.4); the descriptor stream of one flow every cycle at IDLE_TIMEOUT
 1, which still holds the tick (DR-65); three findings of the clock plan's
 review with the checks that stand for them (DR-30, DR-31 and DR-33).
-[signoff/pending](signoff/pending) holds no row.
+[signoff/pending](signoff/pending) lists the two outline goals and the idle power share with their figures.
 
 CI (`.ci/run`) passed on a clean clone of commit `957d148` with an empty
 HOME in 1,472 s (with layouts and DRC runs beside it), against the aim of
