@@ -68,22 +68,18 @@ module fvt_lanes
   input  logic                    read_owner    [2],
   output logic [WINDOW_DEPTH-1:0] claim_set_eq  [2],
   input  logic [3:0]              claim_mask    [2],
+  input  logic [WINDOW_DEPTH-1:0] owned,
   input  logic [3:0]              claim_due,
   input  logic [SET_W-1:0]        look_set_p1,
   output logic                    resolving_due,
-  output logic [IDX_W-1:0]        dirty_idx     [2],
-  input  logic                    dirty_bit     [2],
   output logic                    resolve_en    [2],
   output logic [IDX_W-1:0]        resolve_idx   [2],
   output flow_state_t             resolve_state [2],
   output logic [1:0]              resolve_way   [2],
   output logic                    resolve_owner [2],
   output logic                    resolve_keyed [2],
-  output logic                    resolve_dirty [2],
   output logic                    supersede_en  [2],
   output logic [IDX_W-1:0]        supersede_idx [2],
-  output logic                    ref_en        [4],
-  output logic [IDX_W-1:0]        ref_idx       [4],
 
   // Rows read in P1, one per bank
   input  logic [4*ENTRY_W-1:0]    bank_row      [2],
@@ -116,6 +112,8 @@ module fvt_lanes
   logic [IDX_W-1:0]        p1_desc_src_idx;
   logic                    p1_desc_from_last_desc;
   logic                    p1_desc_from_last_upd;
+  logic                    p1_desc_from_p2_desc;
+  logic                    p1_desc_from_p2_upd;
   logic [WINDOW_DEPTH-1:0] p1_desc_set_eq;
 
   logic                    p1_upd_valid;
@@ -128,6 +126,8 @@ module fvt_lanes
   logic                    p1_upd_pair;
   logic                    p1_upd_from_last_desc;
   logic                    p1_upd_from_last_upd;
+  logic                    p1_upd_from_p2_desc;
+  logic                    p1_upd_from_p2_upd;
   logic [WINDOW_DEPTH-1:0] p1_upd_set_eq;
 
   logic                    p2_desc_valid;
@@ -137,6 +137,21 @@ module fvt_lanes
   logic                    p2_upd_keyed;
   logic [IDX_W-1:0]        p2_upd_idx;
   logic [KEY_W-1:0]        p2_upd_key;
+
+  // Results of the previous P3 cycle, one register set a lane. Their claims
+  // reach operations of the same set, which read the window one cycle too
+  // early to see them. holds: an owner still claims the flow's way, the
+  // result's own entry or the holder named by hold_idx.
+  logic             last_desc_owner;
+  logic             last_desc_holds;
+  logic [IDX_W-1:0] last_desc_hold_idx;
+  logic [1:0]       last_desc_way;
+  flow_state_t      last_desc_state;
+  logic             last_upd_owner;
+  logic             last_upd_holds;
+  logic [IDX_W-1:0] last_upd_hold_idx;
+  logic [1:0]       last_upd_way;
+  flow_state_t      last_upd_state;
 
   // Update lane choice: an aged sweep first, then a waiting update. A sweep
   // read that only looks at its set uses the lane's bank request alone.
@@ -311,6 +326,8 @@ module fvt_lanes
       p1_desc_src_idx        <= desc_src_idx;
       p1_desc_from_last_upd  <= desc_hit_p1_upd;
       p1_desc_from_last_desc <= desc_hit_p1_desc & ~desc_hit_p1_upd;
+      p1_desc_from_p2_upd    <= desc_hit_p2_upd & ~desc_hit_p1_desc & ~desc_hit_p1_upd;
+      p1_desc_from_p2_desc   <= desc_hit_p2_desc & ~desc_hit_p2_upd & ~desc_hit_p1_desc & ~desc_hit_p1_upd;
       p1_desc_set_eq         <= look_set_eq[0];
     end
   end
@@ -326,6 +343,8 @@ module fvt_lanes
       p1_upd_pair           <= upd_hit_pair;
       p1_upd_from_last_upd  <= upd_hit_p1_upd & ~upd_hit_pair;
       p1_upd_from_last_desc <= upd_hit_p1_desc & ~upd_hit_p1_upd & ~upd_hit_pair;
+      p1_upd_from_p2_upd    <= upd_hit_p2_upd & ~upd_hit_p1_desc & ~upd_hit_p1_upd & ~upd_hit_pair;
+      p1_upd_from_p2_desc   <= upd_hit_p2_desc & ~upd_hit_p2_upd & ~upd_hit_p1_desc & ~upd_hit_p1_upd & ~upd_hit_pair;
       p1_upd_set_eq         <= look_set_eq[1];
     end
   end
@@ -410,15 +429,81 @@ module fvt_lanes
     end
   end
 
+  // Source of each lane. One that left P3 in the last cycle is taken from
+  // the forwarded results, and one in the window from its entry. A holder
+  // that retired since has written its state and no longer claims the way.
+  function automatic logic owned_at(input logic [WINDOW_DEPTH-1:0] flags, input logic [IDX_W-1:0] index);
+    logic found;
+    found = 1'b0;
+    for (int i = 0; i < WINDOW_DEPTH; i++) begin
+      if (index == IDX_W'(i)) begin
+        found = flags[i];
+      end
+    end
+    return found;
+  endfunction
+
+  flow_state_t      desc_src_state;
+  logic [1:0]       desc_src_way;
+  logic             desc_src_holds;
+  logic [IDX_W-1:0] desc_src_hold_idx;
+  flow_state_t      upd_src_state;
+  logic [1:0]       upd_src_way;
+  logic             upd_src_holds;
+  logic [IDX_W-1:0] upd_src_hold_idx;
+  logic             last_desc_held;
+  logic             last_upd_held;
+
+  assign last_desc_held = last_desc_holds & owned_at(owned, last_desc_hold_idx);
+  assign last_upd_held  = last_upd_holds & owned_at(owned, last_upd_hold_idx);
+
+  always_comb begin
+    desc_src_state    = read_state[0];
+    desc_src_way      = read_way[0];
+    desc_src_holds    = read_owner[0];
+    desc_src_hold_idx = p1_desc_src_idx;
+    if (p1_desc_from_p2_desc) begin
+      desc_src_state    = last_desc_state;
+      desc_src_way      = last_desc_way;
+      desc_src_holds    = last_desc_held;
+      desc_src_hold_idx = last_desc_hold_idx;
+    end
+    if (p1_desc_from_p2_upd) begin
+      desc_src_state    = last_upd_state;
+      desc_src_way      = last_upd_way;
+      desc_src_holds    = last_upd_held;
+      desc_src_hold_idx = last_upd_hold_idx;
+    end
+  end
+
+  always_comb begin
+    upd_src_state    = read_state[1];
+    upd_src_way      = read_way[1];
+    upd_src_holds    = read_owner[1];
+    upd_src_hold_idx = p1_upd_src_idx;
+    if (p1_upd_from_p2_desc) begin
+      upd_src_state    = last_desc_state;
+      upd_src_way      = last_desc_way;
+      upd_src_holds    = last_desc_held;
+      upd_src_hold_idx = last_desc_hold_idx;
+    end
+    if (p1_upd_from_p2_upd) begin
+      upd_src_state    = last_upd_state;
+      upd_src_way      = last_upd_way;
+      upd_src_holds    = last_upd_held;
+      upd_src_hold_idx = last_upd_hold_idx;
+    end
+  end
+
   // P2 registers
   logic                    p2_desc_has_src;
-  logic [IDX_W-1:0]        p2_desc_src_idx;
+  logic [IDX_W-1:0]        p2_desc_hold_idx;
   logic                    p2_desc_from_last_desc;
   logic                    p2_desc_from_last_upd;
   desc_payload_t           p2_desc_payload;
   flow_state_t             p2_desc_src_state;
   logic [1:0]              p2_desc_src_way;
-  logic                    p2_desc_src_owner;
+  logic                    p2_desc_src_holds;
   logic                    p2_desc_row_found;
   logic [1:0]              p2_desc_row_way;
   flow_state_t             p2_desc_row_state;
@@ -433,13 +518,13 @@ module fvt_lanes
   logic                    p2_upd_delete;
   logic [BUDGET_W-1:0]     p2_upd_budget;
   logic                    p2_upd_has_src;
-  logic [IDX_W-1:0]        p2_upd_src_idx;
+  logic [IDX_W-1:0]        p2_upd_hold_idx;
   logic                    p2_upd_pair;
   logic                    p2_upd_from_last_desc;
   logic                    p2_upd_from_last_upd;
   flow_state_t             p2_upd_src_state;
   logic [1:0]              p2_upd_src_way;
-  logic                    p2_upd_src_owner;
+  logic                    p2_upd_src_holds;
   logic                    p2_upd_row_found;
   logic [1:0]              p2_upd_row_way;
   flow_state_t             p2_upd_row_state;
@@ -479,12 +564,12 @@ module fvt_lanes
       p2_desc_key                <= p1_desc_key;
       p2_desc_payload            <= p1_desc_payload;
       p2_desc_has_src            <= p1_desc_has_src;
-      p2_desc_src_idx            <= p1_desc_src_idx;
+      p2_desc_hold_idx           <= desc_src_hold_idx;
       p2_desc_from_last_desc     <= p1_desc_from_last_desc;
       p2_desc_from_last_upd      <= p1_desc_from_last_upd;
-      p2_desc_src_state          <= read_state[0];
-      p2_desc_src_way            <= read_way[0];
-      p2_desc_src_owner          <= read_owner[0];
+      p2_desc_src_state          <= desc_src_state;
+      p2_desc_src_way            <= desc_src_way;
+      p2_desc_src_holds          <= desc_src_holds;
       p2_desc_row_found          <= |desc_found;
       p2_desc_row_way            <= way_encode(desc_found);
       p2_desc_row_state          <= desc_found_state;
@@ -506,13 +591,13 @@ module fvt_lanes
       p2_upd_delete             <= p1_upd_payload.is_delete;
       p2_upd_budget             <= p1_upd_payload.budget;
       p2_upd_has_src            <= p1_upd_has_src;
-      p2_upd_src_idx            <= p1_upd_src_idx;
+      p2_upd_hold_idx           <= upd_src_hold_idx;
       p2_upd_pair               <= p1_upd_pair;
       p2_upd_from_last_desc     <= p1_upd_from_last_desc;
       p2_upd_from_last_upd      <= p1_upd_from_last_upd;
-      p2_upd_src_state          <= read_state[1];
-      p2_upd_src_way            <= read_way[1];
-      p2_upd_src_owner          <= read_owner[1];
+      p2_upd_src_state          <= upd_src_state;
+      p2_upd_src_way            <= upd_src_way;
+      p2_upd_src_holds          <= upd_src_holds;
       p2_upd_row_found          <= |upd_found;
       p2_upd_row_way            <= way_encode(upd_found);
       p2_upd_row_state          <= upd_found_state;
@@ -536,32 +621,19 @@ module fvt_lanes
   // P3: enforcement and update, one cycle; the descriptor commits first
   // ===========================================================================
 
-  // Results of the previous P3 cycle. Their claims reach operations of the
-  // same set, which read the window one cycle too early to see them.
-  logic        last_desc_owner;
-  logic        last_desc_dirty;
-  logic [1:0]  last_desc_way;
-  flow_state_t last_desc_state;
-  logic        last_upd_owner;
-  logic        last_upd_dirty;
-  logic [1:0]  last_upd_way;
-  flow_state_t last_upd_state;
-
   // Descriptor source selection
-  logic [3:0]  desc_claimed;
-  flow_state_t desc_in_state;
-  logic [1:0]  desc_in_way;
-  logic        desc_in_holder;
-  logic        desc_in_dirty;
-  flow_state_t desc_effective;
-  logic        desc_hit;
-  flow_state_t desc_result;
+  logic [3:0]       desc_claimed;
+  flow_state_t      desc_in_state;
+  logic [1:0]       desc_in_way;
+  logic             desc_in_holds;
+  logic [IDX_W-1:0] desc_in_hold_idx;
+  flow_state_t      desc_effective;
+  logic             desc_hit;
+  flow_state_t      desc_result;
   logic [VRD_W-1:0] desc_rsp_word;
-  logic        desc_dirty_out;
-  logic        desc_owner_out;
-
-  assign dirty_idx[0] = p2_desc_src_idx;
-  assign dirty_idx[1] = p2_upd_src_idx;
+  logic             desc_owner_out;
+  logic             desc_holds_out;
+  logic [IDX_W-1:0] desc_hold_idx_out;
 
   always_comb begin
     desc_claimed = p2_desc_claims;
@@ -574,37 +646,37 @@ module fvt_lanes
   end
 
   // The state comes from the previous P3 result for back-to-back operations
-  // of one flow, else from the window entry read in P2, else from the row
+  // of one flow, else from the source taken in P2, else from the row
   always_comb begin
     if (p2_desc_from_last_upd) begin
-      desc_in_state  = last_upd_state;
-      desc_in_way    = last_upd_way;
-      desc_in_holder = last_upd_owner;
-      desc_in_dirty  = last_upd_dirty;
+      desc_in_state    = last_upd_state;
+      desc_in_way      = last_upd_way;
+      desc_in_holds    = last_upd_holds;
+      desc_in_hold_idx = last_upd_hold_idx;
     end else if (p2_desc_from_last_desc) begin
-      desc_in_state  = last_desc_state;
-      desc_in_way    = last_desc_way;
-      desc_in_holder = last_desc_owner;
-      desc_in_dirty  = last_desc_dirty;
+      desc_in_state    = last_desc_state;
+      desc_in_way      = last_desc_way;
+      desc_in_holds    = last_desc_holds;
+      desc_in_hold_idx = last_desc_hold_idx;
     end else if (p2_desc_has_src) begin
-      desc_in_state  = p2_desc_src_state;
-      desc_in_way    = p2_desc_src_way;
-      desc_in_holder = p2_desc_src_owner;
-      desc_in_dirty  = dirty_bit[0];
+      desc_in_state    = p2_desc_src_state;
+      desc_in_way      = p2_desc_src_way;
+      desc_in_holds    = p2_desc_src_holds;
+      desc_in_hold_idx = p2_desc_hold_idx;
     end else begin
       desc_in_state       = p2_desc_row_state;
       desc_in_state.valid = p2_desc_row_found;
       desc_in_way         = p2_desc_row_way;
-      desc_in_holder      = 1'b0;
-      desc_in_dirty       = 1'b0;
+      desc_in_holds       = 1'b0;
+      desc_in_hold_idx    = p2_desc_hold_idx;
     end
   end
 
-  // A state that no owner holds is only as good as its way's claims: a way
-  // claimed by another operation no longer holds this flow.
+  // A state that no owner of the flow holds is only as good as its way's
+  // claims: a way claimed by another operation no longer holds this flow.
   always_comb begin
     desc_effective       = desc_in_state;
-    desc_effective.valid = desc_in_state.valid & (desc_in_holder | ~desc_claimed[desc_in_way]);
+    desc_effective.valid = desc_in_state.valid & (desc_in_holds | ~desc_claimed[desc_in_way]);
   end
 
   fvt_enforce u_enforce (
@@ -619,26 +691,29 @@ module fvt_lanes
     .rsp_word            (desc_rsp_word)
   );
 
-  // A result owns its way when it has something to write, or when its source
-  // owned the way, so that exactly one entry holds each claimed way.
-  assign desc_dirty_out = desc_hit | (desc_in_holder & desc_in_dirty);
-  assign desc_owner_out = desc_result.valid & (desc_dirty_out | desc_in_holder);
+  // Only a hit writes, so only a hit owns its way and takes it over from the
+  // holder. A miss passes the holder on to the operations behind it.
+  assign desc_owner_out    = desc_hit;
+  assign desc_holds_out    = desc_hit | (desc_in_holds & owned_at(owned, desc_in_hold_idx));
+  assign desc_hold_idx_out = desc_hit ? p2_desc_idx : desc_in_hold_idx;
 
   // Update source selection
-  logic [3:0]  upd_claimed;
-  flow_state_t upd_in_state;
-  logic [1:0]  upd_in_way;
-  logic        upd_in_holder;
-  logic        upd_in_dirty;
-  flow_state_t upd_effective;
+  logic [3:0]       upd_claimed;
+  flow_state_t      upd_in_state;
+  logic [1:0]       upd_in_way;
+  logic             upd_in_holds;
+  logic [IDX_W-1:0] upd_in_hold_idx;
+  logic             upd_in_held;
+  flow_state_t      upd_effective;
   logic        upd_changed;
   flow_state_t upd_result;
   logic [1:0]  upd_result_way;
   logic        upd_event_valid;
   logic [PEXP_W-1:0] upd_event_word;
   logic        upd_sweep_more;
-  logic        upd_dirty_out;
   logic        upd_owner_out;
+  logic        upd_holds_out;
+  logic [IDX_W-1:0] upd_hold_idx_out;
 
   always_comb begin
     upd_claimed = p2_upd_claims;
@@ -653,39 +728,43 @@ module fvt_lanes
     end
   end
 
+  // A descriptor beside this update that hits resolves in this cycle, so it
+  // holds the way although its entry is not yet an owner
   always_comb begin
+    upd_in_held = 1'b0;
     if (p2_upd_pair) begin
-      upd_in_state  = desc_result;
-      upd_in_way    = desc_in_way;
-      upd_in_holder = desc_owner_out;
-      upd_in_dirty  = desc_dirty_out;
+      upd_in_state     = desc_result;
+      upd_in_way       = desc_in_way;
+      upd_in_holds     = desc_hit | desc_in_holds;
+      upd_in_hold_idx  = desc_hold_idx_out;
+      upd_in_held      = desc_hit;
     end else if (p2_upd_from_last_upd) begin
-      upd_in_state  = last_upd_state;
-      upd_in_way    = last_upd_way;
-      upd_in_holder = last_upd_owner;
-      upd_in_dirty  = last_upd_dirty;
+      upd_in_state     = last_upd_state;
+      upd_in_way       = last_upd_way;
+      upd_in_holds     = last_upd_holds;
+      upd_in_hold_idx  = last_upd_hold_idx;
     end else if (p2_upd_from_last_desc) begin
-      upd_in_state  = last_desc_state;
-      upd_in_way    = last_desc_way;
-      upd_in_holder = last_desc_owner;
-      upd_in_dirty  = last_desc_dirty;
+      upd_in_state     = last_desc_state;
+      upd_in_way       = last_desc_way;
+      upd_in_holds     = last_desc_holds;
+      upd_in_hold_idx  = last_desc_hold_idx;
     end else if (p2_upd_has_src) begin
-      upd_in_state  = p2_upd_src_state;
-      upd_in_way    = p2_upd_src_way;
-      upd_in_holder = p2_upd_src_owner;
-      upd_in_dirty  = dirty_bit[1];
+      upd_in_state     = p2_upd_src_state;
+      upd_in_way       = p2_upd_src_way;
+      upd_in_holds     = p2_upd_src_holds;
+      upd_in_hold_idx  = p2_upd_hold_idx;
     end else begin
       upd_in_state       = p2_upd_row_state;
       upd_in_state.valid = p2_upd_row_found;
       upd_in_way         = p2_upd_row_way;
-      upd_in_holder      = 1'b0;
-      upd_in_dirty       = 1'b0;
+      upd_in_holds       = 1'b0;
+      upd_in_hold_idx    = p2_upd_hold_idx;
     end
   end
 
   always_comb begin
     upd_effective       = upd_in_state;
-    upd_effective.valid = upd_in_state.valid & (upd_in_holder | ~upd_claimed[upd_in_way]);
+    upd_effective.valid = upd_in_state.valid & (upd_in_holds | ~upd_claimed[upd_in_way]);
   end
 
   fvt_update_apply u_update_apply (
@@ -714,9 +793,11 @@ module fvt_lanes
     .sweep_more     (upd_sweep_more)
   );
 
-  // A sweep entry owns the freed way until its write lands
-  assign upd_dirty_out = upd_changed | (p2_upd_keyed & upd_in_holder & upd_in_dirty);
-  assign upd_owner_out = p2_upd_keyed ? (upd_result.valid & (upd_dirty_out | upd_in_holder)) : upd_changed;
+  // Only a change writes, so only a change owns its way. A sweep entry owns
+  // the freed way until its write lands.
+  assign upd_owner_out    = upd_changed;
+  assign upd_holds_out    = upd_changed | (upd_in_holds & (upd_in_held | owned_at(owned, upd_in_hold_idx)));
+  assign upd_hold_idx_out = upd_changed ? p2_upd_idx : upd_in_hold_idx;
 
   // ---------------------------------------------------------------------------
   // Window results
@@ -728,9 +809,8 @@ module fvt_lanes
   assign resolve_way[0]   = desc_in_way;
   assign resolve_owner[0] = desc_owner_out;
   assign resolve_keyed[0] = 1'b1;
-  assign resolve_dirty[0] = desc_dirty_out;
-  assign supersede_en[0]  = p2_desc_valid & desc_in_holder & desc_owner_out;
-  assign supersede_idx[0] = p2_desc_src_idx;
+  assign supersede_en[0]  = p2_desc_valid & desc_in_holds & desc_owner_out;
+  assign supersede_idx[0] = desc_in_hold_idx;
 
   assign resolve_en[1]    = p2_upd_valid;
   assign resolve_idx[1]   = p2_upd_idx;
@@ -738,18 +818,8 @@ module fvt_lanes
   assign resolve_way[1]   = upd_result_way;
   assign resolve_owner[1] = upd_owner_out;
   assign resolve_keyed[1] = p2_upd_keyed;
-  assign resolve_dirty[1] = upd_dirty_out;
-  assign supersede_en[1]  = p2_upd_valid & p2_upd_keyed & upd_in_holder & upd_owner_out;
-  assign supersede_idx[1] = p2_upd_src_idx;
-
-  assign ref_en[0]  = p1_desc_valid & p1_desc_has_src;
-  assign ref_idx[0] = p1_desc_src_idx;
-  assign ref_en[1]  = p1_upd_valid & p1_upd_has_src;
-  assign ref_idx[1] = p1_upd_src_idx;
-  assign ref_en[2]  = p2_desc_valid & p2_desc_has_src;
-  assign ref_idx[2] = p2_desc_src_idx;
-  assign ref_en[3]  = p2_upd_valid & p2_upd_has_src;
-  assign ref_idx[3] = p2_upd_src_idx;
+  assign supersede_en[1]  = p2_upd_valid & p2_upd_keyed & upd_in_holds & upd_owner_out;
+  assign supersede_idx[1] = upd_in_hold_idx;
 
   // ---------------------------------------------------------------------------
   // Events and sweep completion
@@ -758,28 +828,28 @@ module fvt_lanes
   assign event_data     = upd_event_word;
   assign event_release  = p2_upd_valid & ~upd_event_valid;
   assign sweep_done     = p2_upd_valid & ~p2_upd_keyed;
-  // A sweep read also goes again while a claimed way holds an expired flow
-  // state, because the sweep must not pass over a way that expired before its
-  // write lands. The window was read a cycle before the results of the last
-  // P3 and of the descriptor beside this one reached it, so those are judged
-  // here, the descriptor by either expiry that its result can carry.
-  function automatic logic flow_expired(input flow_state_t state, input logic [TICK_W-1:0] now);
-    return state.valid & (state.verdict != V_TOMBSTONE) & is_expired(now, state.expiry);
+  // A sweep read also goes again while a claimed way holds an expired state,
+  // because the sweep must not pass over a way that expired before its write
+  // lands. The window was read a cycle before the results of the last P3 and
+  // of the descriptor beside this one reached it, so those are judged here.
+  // The descriptor is judged by the expiry that a hit would write, which
+  // keeps its term off the hit decision.
+  function automatic logic state_expired(input flow_state_t state, input logic [TICK_W-1:0] now);
+    return state.valid & is_expired(now, state.expiry);
   endfunction
 
   logic late_claim_due;
 
-  assign late_claim_due = (p2_upd_same_set_last_desc & last_desc_owner & flow_expired(last_desc_state, tick))
-                        | (p2_upd_same_set_last_upd & last_upd_owner & flow_expired(last_upd_state, tick))
-                        | (p2_upd_same_set_desc & p2_desc_valid
-                           & ((desc_in_holder & flow_expired(desc_in_state, tick)) | is_expired(tick, p2_desc_refresh)));
+  assign late_claim_due = (p2_upd_same_set_last_desc & last_desc_owner & state_expired(last_desc_state, tick))
+                        | (p2_upd_same_set_last_upd & last_upd_owner & state_expired(last_upd_state, tick))
+                        | (p2_upd_same_set_desc & p2_desc_valid & is_expired(tick, p2_desc_refresh));
 
   assign sweep_more     = upd_sweep_more | (|p2_upd_claim_due) | late_claim_due;
 
   // Results of this cycle's P3 reach the window after a look has read it. A
   // new expiry was set one cycle before, so only a tick in between can leave
-  // it expired for the look. A state carried over unchanged is still in the
-  // window under its source entry, which the look counts.
+  // it expired for the look. An operation that writes nothing leaves the
+  // way with its holder, which the look counts.
   assign resolving_due = (p2_upd_valid & p2_upd_keyed & ~p2_upd_delete & (p2_upd_key[SET_W-1:0] == look_set_p1)
                           & is_expired(tick, p2_upd_install_expiry))
                        | (p2_desc_valid & (p2_desc_key[SET_W-1:0] == look_set_p1) & is_expired(tick, p2_desc_refresh));
@@ -792,34 +862,38 @@ module fvt_lanes
     if (!rst_n) begin
       rsp_valid       <= 1'b0;
       last_desc_owner <= 1'b0;
+      last_desc_holds <= 1'b0;
     end else begin
       rsp_valid       <= p2_desc_valid;
       last_desc_owner <= p2_desc_valid & desc_owner_out;
+      last_desc_holds <= p2_desc_valid & desc_holds_out;
     end
   end
 
   always_ff @(posedge upd_clk) begin
     if (!rst_n) begin
       last_upd_owner <= 1'b0;
+      last_upd_holds <= 1'b0;
     end else begin
       last_upd_owner <= p2_upd_valid & upd_owner_out;
+      last_upd_holds <= p2_upd_valid & upd_holds_out;
     end
   end
 
   always_ff @(posedge desc_clk) begin
     if (p2_desc_valid) begin
-      rsp_data        <= desc_rsp_word;
-      last_desc_state <= desc_result;
-      last_desc_way   <= desc_in_way;
-      last_desc_dirty <= desc_dirty_out;
+      rsp_data           <= desc_rsp_word;
+      last_desc_state    <= desc_result;
+      last_desc_way      <= desc_in_way;
+      last_desc_hold_idx <= desc_hold_idx_out;
     end
   end
 
   always_ff @(posedge upd_clk) begin
     if (p2_upd_valid) begin
-      last_upd_state <= upd_result;
-      last_upd_way   <= upd_result_way;
-      last_upd_dirty <= upd_dirty_out;
+      last_upd_state    <= upd_result;
+      last_upd_way      <= upd_result_way;
+      last_upd_hold_idx <= upd_hold_idx_out;
     end
   end
 

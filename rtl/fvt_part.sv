@@ -260,19 +260,15 @@ module fvt_part
   logic                    read_owner    [2];
   logic [WINDOW_DEPTH-1:0] claim_set_eq  [2];
   logic [3:0]              claim_mask    [2];
-  logic [IDX_W-1:0]        dirty_idx     [2];
-  logic                    dirty_bit     [2];
+  logic [WINDOW_DEPTH-1:0] owned;
   logic                    resolve_en    [2];
   logic [IDX_W-1:0]        resolve_idx   [2];
   flow_state_t             resolve_state [2];
   logic [1:0]              resolve_way   [2];
   logic                    resolve_owner [2];
   logic                    resolve_keyed [2];
-  logic                    resolve_dirty [2];
   logic                    supersede_en  [2];
   logic [IDX_W-1:0]        supersede_idx [2];
-  logic                    ref_en        [4];
-  logic [IDX_W-1:0]        ref_idx       [4];
   logic                    cand_found;
   logic [IDX_W-1:0]        cand_idx;
   logic [SET_W-1:0]        cand_set;
@@ -322,25 +318,21 @@ module fvt_part
     .read_owner    (read_owner),
     .claim_set_eq  (claim_set_eq),
     .claim_mask    (claim_mask),
+    .owned         (owned),
     .tick          (tick),
     .claim_due     (claim_due),
     .look_set_p1     (look_p1_set),
     .look_owned_due  (window_due),
     .look_owned_late (owned_late),
     .look_owned_last (owned_last),
-    .dirty_idx     (dirty_idx),
-    .dirty_bit     (dirty_bit),
     .resolve_en    (resolve_en),
     .resolve_idx   (resolve_idx),
     .resolve_state (resolve_state),
     .resolve_way   (resolve_way),
     .resolve_owner (resolve_owner),
     .resolve_keyed (resolve_keyed),
-    .resolve_dirty (resolve_dirty),
     .supersede_en  (supersede_en),
     .supersede_idx (supersede_idx),
-    .ref_en        (ref_en),
-    .ref_idx       (ref_idx),
     .cand_found    (cand_found),
     .cand_idx      (cand_idx),
     .cand_set      (cand_set),
@@ -487,22 +479,18 @@ module fvt_part
     .read_owner          (read_owner),
     .claim_set_eq        (claim_set_eq),
     .claim_mask          (claim_mask),
+    .owned               (owned),
     .claim_due           (claim_due),
     .look_set_p1         (look_p1_set),
     .resolving_due       (resolving_due),
-    .dirty_idx           (dirty_idx),
-    .dirty_bit           (dirty_bit),
     .resolve_en          (resolve_en),
     .resolve_idx         (resolve_idx),
     .resolve_state       (resolve_state),
     .resolve_way         (resolve_way),
     .resolve_owner       (resolve_owner),
     .resolve_keyed       (resolve_keyed),
-    .resolve_dirty       (resolve_dirty),
     .supersede_en        (supersede_en),
     .supersede_idx       (supersede_idx),
-    .ref_en              (ref_en),
-    .ref_idx             (ref_idx),
     .bank_row            (bank_row),
     .rsp_valid           (rsp_valid),
     .rsp_data            (rsp_data),

@@ -34,6 +34,7 @@ module fvt_window
   output logic                    read_owner   [2],
   input  logic [WINDOW_DEPTH-1:0] claim_set_eq [2],
   output logic [3:0]              claim_mask   [2],
+  output logic [WINDOW_DEPTH-1:0] owned,
 
   // Owned flow states already expired, for the sweep's full read and look
   input  logic [TICK_W-1:0]       tick,
@@ -43,10 +44,6 @@ module fvt_window
   output logic                    look_owned_late,
   output logic                    look_owned_last,
 
-  // Source dirty bit in P3
-  input  logic [IDX_W-1:0]        dirty_idx    [2],
-  output logic                    dirty_bit    [2],
-
   // Results written in P3
   input  logic                    resolve_en    [2],
   input  logic [IDX_W-1:0]        resolve_idx   [2],
@@ -54,13 +51,8 @@ module fvt_window
   input  logic [1:0]              resolve_way   [2],
   input  logic                    resolve_owner [2],
   input  logic                    resolve_keyed [2],
-  input  logic                    resolve_dirty [2],
   input  logic                    supersede_en  [2],
   input  logic [IDX_W-1:0]        supersede_idx [2],
-
-  // Sources held by operations in P2 and P3
-  input  logic                    ref_en  [4],
-  input  logic [IDX_W-1:0]        ref_idx [4],
 
   // Write-back
   output logic                    cand_found,
@@ -85,10 +77,11 @@ module fvt_window
   // ---------------------------------------------------------------------------
   // Entry storage
   // ---------------------------------------------------------------------------
-  // busy: allocated. resolved: P3 has written the result. owner: the entry
-  // holds the newest state of its way and claims it. keyed: the owner is a
-  // flow that lookups may find (a sweep entry is not). dirty: the state still
-  // has to reach the SRAM. wb_busy: the write-back unit holds the entry.
+  // busy: allocated. resolved: P3 has written the result. owner: the entry's
+  // operation wrote the newest state of its way, and the entry claims the way
+  // until it retires. keyed: the owner is a flow that lookups may find (a
+  // sweep entry is not). dirty: the state still has to reach the SRAM.
+  // wb_busy: the write-back unit holds the entry.
   logic [WINDOW_DEPTH-1:0] busy;
   logic [WINDOW_DEPTH-1:0] resolved;
   logic [WINDOW_DEPTH-1:0] owner;
@@ -111,7 +104,6 @@ module fvt_window
   logic [WINDOW_DEPTH-1:0] retire_next;
   logic [WINDOW_DEPTH-1:0] alloc_hit   [2];
   logic [WINDOW_DEPTH-1:0] resolve_hit [2];
-  logic [WINDOW_DEPTH-1:0] referenced;
   logic [WINDOW_DEPTH-1:0] superseded;
   logic [WINDOW_DEPTH-1:0] cleaned;
   logic [WINDOW_DEPTH-1:0] released;
@@ -122,10 +114,8 @@ module fvt_window
   // ---------------------------------------------------------------------------
   // A way whose newest state is expired but not yet written reads as live in
   // the SRAM, and its claim keeps the sweep off it. The sweep therefore also
-  // counts the owners of its set whose flow state has expired. Tombstones are
-  // left out: one that stays claimed only stays a tombstone for longer.
+  // counts the owners of its set whose state has expired, tombstones too.
   logic [TICK_W-1:0]       state_age [WINDOW_DEPTH];
-  logic [WINDOW_DEPTH-1:0] state_expired;
   logic [WINDOW_DEPTH-1:0] state_due;
   logic [WINDOW_DEPTH-1:0] state_late;
   logic [WINDOW_DEPTH-1:0] state_last;
@@ -135,8 +125,7 @@ module fvt_window
     claim_due = 4'b0000;
     for (int i = 0; i < WINDOW_DEPTH; i++) begin
       state_age[i]    = tick - entry_state[i].expiry;
-      state_expired[i] = entry_state[i].valid & ~state_age[i][TICK_W-1];
-      state_due[i]    = owner[i] & state_expired[i] & (entry_state[i].verdict != V_TOMBSTONE);
+      state_due[i]    = owner[i] & entry_state[i].valid & ~state_age[i][TICK_W-1];
       state_late[i]   = state_due[i] & (state_age[i][6:4] == 3'b111);
       state_last[i]   = state_due[i] & (state_age[i][6:0] == 7'h7F);
       sweep_set_eq[i] = entry_key[i][SET_W-1:0] == look_set_p1;
@@ -154,19 +143,17 @@ module fvt_window
   // Lookup ports
   // ---------------------------------------------------------------------------
   // Only owners that are flows match, and an entry that retires in this cycle
-  // is left out, because its state is already in the SRAM. A descriptor also
-  // passes over an owner whose state has expired and misses on the claimed
-  // way instead, so that a stream of its descriptors neither takes the way
-  // over nor keeps the owner from retiring.
+  // is left out, because its state is already in the SRAM
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
       for (int i = 0; i < WINDOW_DEPTH; i++) begin
         look_set_eq[lane][i] = entry_key[i][SET_W-1:0] == look_set[lane];
-        look_match[lane][i]  = look_keyed[lane] & owner[i] & keyed[i] & ~retire_now[i] & (entry_key[i] == look_key[lane])
-                             & ~(lane == 0 && state_expired[i]);
+        look_match[lane][i]  = look_keyed[lane] & owner[i] & keyed[i] & ~retire_now[i] & (entry_key[i] == look_key[lane]);
       end
     end
   end
+
+  assign owned = owner;
 
   // ---------------------------------------------------------------------------
   // Allocation
@@ -198,16 +185,12 @@ module fvt_window
       read_state[lane] = '0;
       read_way[lane]   = '0;
       read_owner[lane] = 1'b0;
-      dirty_bit[lane]  = 1'b0;
       claim_mask[lane] = 4'b0000;
       for (int i = 0; i < WINDOW_DEPTH; i++) begin
         if (read_idx[lane] == IDX_W'(i)) begin
           read_state[lane] = read_state[lane] | entry_state[i];
           read_way[lane]   = read_way[lane] | entry_way[i];
           read_owner[lane] = read_owner[lane] | owner[i];
-        end
-        if (dirty_idx[lane] == IDX_W'(i)) begin
-          dirty_bit[lane] = dirty_bit[lane] | dirty[i];
         end
         if (owner[i] && claim_set_eq[lane][i]) begin
           claim_mask[lane] = claim_mask[lane] | way_onehot(entry_way[i]);
@@ -279,10 +262,6 @@ module fvt_window
       cleaned[i]    = clean_en & (clean_idx == IDX_W'(i));
       released[i]   = release_en & (clean_idx == IDX_W'(i));
       taken[i]      = take_en & (cand_idx == IDX_W'(i));
-      referenced[i] = look_match[0][i] | look_match[1][i];
-      for (int r = 0; r < 4; r++) begin
-        referenced[i] = referenced[i] | (ref_en[r] & (ref_idx[r] == IDX_W'(i)));
-      end
     end
 
     busy_next     = busy;
@@ -319,11 +298,12 @@ module fvt_window
           resolved_next[i] = 1'b1;
           owner_next[i]    = resolve_owner[lane];
           keyed_next[i]    = resolve_keyed[lane];
-          dirty_next[i]    = resolve_dirty[lane];
+          dirty_next[i]    = resolve_owner[lane];
         end
       end
-      // A successor of the same flow takes over the way, and the dirty state
-      // with it. This wins over a resolve of the same entry in the same cycle.
+      // A successor of the same flow that writes takes over the way. Its
+      // state includes this one, so this write is no longer needed. This
+      // wins over a resolve of the same entry in the same cycle.
       if (superseded[i]) begin
         owner_next[i] = 1'b0;
         keyed_next[i] = 1'b0;
@@ -331,9 +311,11 @@ module fvt_window
       end
     end
 
-    // Retire one cycle after the entry is found clean and unreferenced
+    // Retire one cycle after the entry is found clean. An operation that
+    // read the entry as its source still finds it in that cycle, and one
+    // that later takes over from it finds it free and without flags.
     for (int i = 0; i < WINDOW_DEPTH; i++) begin
-      retire_next[i] = busy[i] & resolved[i] & ~dirty[i] & ~wb_busy[i] & ~retire_now[i] & ~referenced[i];
+      retire_next[i] = busy[i] & resolved[i] & ~dirty[i] & ~wb_busy[i] & ~retire_now[i];
     end
   end
 
