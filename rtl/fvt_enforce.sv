@@ -33,10 +33,10 @@ module fvt_enforce
   // ---------------------------------------------------------------------------
   // Budget and offload arithmetic
   // ---------------------------------------------------------------------------
-  assign exhausted    = desc.pkt_len >= state.budget;
-  assign budget_left  = state.budget - desc.pkt_len;
-  assign offload_low  = state.offload <= 11'd1;
-  assign offload_left = state.offload - 11'd1;
+  assign exhausted    = desc.pkt_len >= state.count;
+  assign budget_left  = state.count - desc.pkt_len;
+  assign offload_low  = state.count[OFFLOAD_W-1:0] <= 11'd1;
+  assign offload_left = state.count[OFFLOAD_W-1:0] - 11'd1;
 
   always_comb begin
     charged        = state;
@@ -44,29 +44,28 @@ module fvt_enforce
     inspect_len    = '0;
     case (state.verdict)
       V_INSPECT: begin
-        inspect_len = exhausted ? state.budget : desc.pkt_len;
+        inspect_len = exhausted ? state.count : desc.pkt_len;
         if (exhausted) begin
           charged.verdict = V_ALLOW;
-          charged.budget  = '0;
+          charged.count   = '0;
         end else begin
-          charged.budget = budget_left;
+          charged.count = budget_left;
         end
       end
       V_BYPASS: begin
         if (offload_low) begin
           charged.verdict = V_ALLOW;
-          charged.offload = '0;
+          charged.count   = '0;
         end else begin
-          charged.offload = offload_left;
+          charged.count = BUDGET_W'(offload_left);
         end
       end
       V_TRUSTED: begin
         if (offload_low) begin
           charged.verdict = V_INSPECT;
-          charged.budget  = cfg_reinspect_bytes;
-          charged.offload = '0;
+          charged.count   = cfg_reinspect_bytes;
         end else begin
-          charged.offload = offload_left;
+          charged.count = BUDGET_W'(offload_left);
         end
       end
       default: begin

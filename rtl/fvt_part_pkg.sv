@@ -21,17 +21,19 @@ package fvt_part_pkg;
   // Flow state held in the window
   // --------------------------------------------------------------------------
   // The tag is not stored, because every entry that holds a valid state also
-  // holds the flow's key.
+  // holds the flow's key. The byte budget of an inspected flow and the
+  // offload count of a bypassed or trusted one share one field, since no
+  // verdict uses both. The SRAM entry keeps both fields.
   typedef struct packed {
     logic                 valid;
     logic [VERDICT_W-1:0] verdict;
     logic [SEQ_W-1:0]     seq;
     logic [TICK_W-1:0]    expiry;
-    logic [BUDGET_W-1:0]  budget;
-    logic [OFFLOAD_W-1:0] offload;
+    logic [BUDGET_W-1:0]  count;
   } flow_state_t;
 
-  // An invalid state is written with a zero tag
+  // An invalid state is written with a zero tag, and the field that the
+  // verdict does not use with zero
   function automatic entry_t entry_of_state(input flow_state_t state, input logic [ETAG_W-1:0] tag);
     entry_t entry;
     entry.valid       = state.valid;
@@ -39,9 +41,19 @@ package fvt_part_pkg;
     entry.verdict     = state.verdict;
     entry.seq         = state.seq;
     entry.expiry      = state.expiry;
-    entry.byte_budget = state.budget;
-    entry.offload     = state.offload;
+    entry.byte_budget = (state.verdict == V_INSPECT) ? state.count : '0;
+    entry.offload     = (state.verdict == V_INSPECT) ? '0 : state.count[OFFLOAD_W-1:0];
     return entry;
+  endfunction
+
+  function automatic flow_state_t state_of_entry(input entry_t entry);
+    flow_state_t state;
+    state.valid   = entry.valid;
+    state.verdict = entry.verdict;
+    state.seq     = entry.seq;
+    state.expiry  = entry.expiry;
+    state.count   = (entry.verdict == V_INSPECT) ? entry.byte_budget : BUDGET_W'(entry.offload);
+    return state;
   endfunction
 
   // --------------------------------------------------------------------------

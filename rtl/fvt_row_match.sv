@@ -19,12 +19,7 @@ module fvt_row_match
     for (int w = 0; w < 4; w++) begin
       way_entry[w]         = row[w*ENTRY_W +: ENTRY_W];
       match[w]             = way_entry[w].valid & (way_entry[w].tag == tag);
-      way_state[w].valid   = way_entry[w].valid;
-      way_state[w].verdict = way_entry[w].verdict;
-      way_state[w].seq     = way_entry[w].seq;
-      way_state[w].expiry  = way_entry[w].expiry;
-      way_state[w].budget  = way_entry[w].byte_budget;
-      way_state[w].offload = way_entry[w].offload;
+      way_state[w]         = state_of_entry(way_entry[w]);
     end
   end
 

@@ -141,11 +141,12 @@ module fvt_update_apply
     loaded.verdict = verdict;
     loaded.seq     = seq;
     loaded.expiry  = install_expiry;
+    loaded.count   = '0;
     if (verdict == V_INSPECT) begin
-      loaded.budget = budget;
+      loaded.count = budget;
     end
     if (verdict == V_BYPASS || verdict == V_TRUSTED) begin
-      loaded.offload = (budget > BUDGET_W'(OFFLOAD_MAX)) ? OFFLOAD_MAX : budget[OFFLOAD_W-1:0];
+      loaded.count = (budget > BUDGET_W'(OFFLOAD_MAX)) ? BUDGET_W'(OFFLOAD_MAX) : budget;
     end
   end
 
