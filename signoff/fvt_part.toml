@@ -123,7 +123,8 @@ files     = ["rtl/fvt_regfile_64x64.sv", "rtl/fvt_sync.sv", "rtl/fvt_reset_sync.
              "rtl/fvt_upd_queue.sv", "rtl/fvt_exp_queue.sv", "rtl/fvt_counters.sv", "rtl/fvt_tick.sv",
              "rtl/fvt_regs.sv", "rtl/fvt_ahb_slave.sv", "rtl/fvt_top.sv",
              "tb/macros/fakeram_256x128.v", "tb/macros/fakeregfile_64x64.v", "tb/fvt_stream_tb.sv"]
-plusargs  = ["+case=tombstone +gap=2 +seed=2", "+case=idle1 +gap=3 +seed=2"]
+plusargs  = ["+case=tombstone +gap=2 +seed=2", "+case=idle1 +gap=3 +seed=2",
+             "+case=spread +gap=1 +seed=1", "+case=reuse_tombstone +seed=1"]
 timescale = "1ns/1ps"
 
 # ----------------------------------------------------------------------------

@@ -152,7 +152,8 @@ timescale = "1ns/1ps"
 [[extra_bench]]
 top       = "fvt_stream_tb"
 files     = ["tb/macros/fakeram_256x128.v", "tb/macros/fakeregfile_64x64.v", "tb/fvt_stream_tb.sv"]
-plusargs  = ["+case=tombstone +gap=2 +seed=2", "+case=idle1 +gap=3 +seed=2"]
+plusargs  = ["+case=tombstone +gap=2 +seed=2", "+case=idle1 +gap=3 +seed=2",
+             "+case=spread +gap=1 +seed=1", "+case=reuse_tombstone +seed=1"]
 timescale = "1ns/1ps"
 
 # ----------------------------------------------------------------------------

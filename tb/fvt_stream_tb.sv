@@ -10,20 +10,21 @@ module fvt_stream_tb;
   // ==========================================================================
   // Registers and settings
   // ==========================================================================
+  localparam bit [11:0] A_CTRL     = 12'h000;
   localparam bit [11:0] A_STATUS   = 12'h004;
   localparam bit [11:0] A_PRESCALE = 12'h008;
   localparam bit [11:0] A_SWEEP    = 12'h00C;
   localparam bit [11:0] A_IDLE     = 12'h010;
   localparam bit [11:0] A_TICK     = 12'h020;
+  localparam bit [11:0] A_HOLD_LO  = 12'h138;
 
   localparam realtime FABRIC_PERIOD = 2.0;
-  localparam int      INTERVAL      = 1;
   localparam int      LONG_TIMEOUT  = 127;
   localparam int      MISS_VERDICT  = 4;
 
   localparam int POOL_FLOWS   = 48;
   localparam int SETS         = 512;
-  localparam int UPD_PERIOD   = 8;
+  localparam int PARTS        = 4;
   localparam int BG_DESC_PCT  = 50;
   localparam int DELETE_AFTER = 32;
   localparam int PROBE_DESCS  = 16;
@@ -52,6 +53,39 @@ module fvt_stream_tb;
   localparam int     MAX_ERRORS   = 10;
   localparam int     QUIET_LIMIT  = 2000;
   localparam longint NEVER        = longint'(1) << 40;
+
+  // Spread load (spread). Over SPREAD_CYCLES the nominal figures are 6,000
+  // update slots and 187.5 ticks. The update queue is 64 deep, so upd_ready
+  // falls only after the partitions have fallen 64 updates behind, and
+  // SPREAD_LOW_CYCLES (1% of the run) allows a short stretch of that. The
+  // tick count can lose one tick at each end, where TICK_NOW reads bracket
+  // it, and the sweep holds the tick for some tens of cycles when it removes
+  // the streamed flow, so SPREAD_TICK_LOSS is 4 ticks.
+  localparam int SPREAD_FLOWS      = 1500;
+  localparam int SPREAD_CYCLES     = 12000;
+  localparam int SPREAD_PRESCALE   = 64;
+  localparam int SPREAD_INTERVAL   = 8;
+  localparam int SPREAD_UPD_PERIOD = 2;
+  localparam int SPREAD_UPD_PCT    = 95;
+  localparam int SPREAD_LOW_CYCLES = 120;
+  localparam int SPREAD_TICK_LOSS  = 4;
+  localparam int SPREAD_MIN_LIFE   = 100;
+
+  // Installs into one set (reuse_tombstone, evict_expired), with the sweep
+  // off so that the way choice is exact. The set is bank 1 row 126 of
+  // partition 0. The installs come once the partition's tick has passed the
+  // streamed flow's expiry by REUSE_TICKS or EVICT_TICKS.
+  localparam int INSTALLS        = 4;
+  localparam int INSTALL_SET     = 253;
+  localparam int INSTALL_VERDICT = 1;
+  localparam int INSTALL_TIMEOUT = 100;
+  localparam int INSTALL_GAP     = 2;
+  localparam int INSTALL_IDLE    = 64;
+  localparam int STREAM_LEAD     = 300;
+  localparam int DELETE_LEAD     = 200;
+  localparam int REUSE_TICKS     = 3;
+  localparam int EVICT_TICKS     = 8;
+  localparam int EVENT_SETTLE    = 256;
 
   // ==========================================================================
   // Clocks, resets and the design
@@ -144,10 +178,14 @@ module fvt_stream_tb;
   // ==========================================================================
   string       case_name;
   bit          tombstone;
+  bit          spread;
+  bit          install_case;
   bit          removal;
   int          gap;
   int          seed;
   int          prescale;
+  int          interval;
+  int          upd_period;
   int          idle_timeout;
   int          errors;
   longint      cycle;
@@ -158,8 +196,9 @@ module fvt_stream_tb;
   bit [31:0]   flow;
   int          flow_set;
   bit [3:0]    flow_seq;
-  bit [31:0]   pool_id [POOL_FLOWS];
-  bit [3:0]    pool_seq [POOL_FLOWS];
+  int          pool_flows;
+  bit [31:0]   pool_id [];
+  bit [3:0]    pool_seq [];
   int          pool_next;
   bit          known [bit [31:0]];
 
@@ -172,6 +211,7 @@ module fvt_stream_tb;
   longint      flow_last;
   bit          desc_offered;
   bit          desc_is_flow;
+  int          desc_check;
   bit [71:0]   desc_word;
   bit [23:0]   desc_tag;
   bit          special_pending;
@@ -190,6 +230,7 @@ module fvt_stream_tb;
 
   // Descriptors taken, in order
   bit          out_is_flow[$];
+  int          out_check[$];
   longint      out_taken[$];
   bit [23:0]   out_tag[$];
   int          out_epoch[$];
@@ -220,6 +261,20 @@ module fvt_stream_tb;
   longint      event_desc;
   longint      event_late;
 
+  // Installs into the streamed flow's set, the events of those cases, and
+  // one descriptor of each flow of the set afterwards
+  bit [31:0]   install_id [INSTALLS];
+  longint      install_taken [INSTALLS];
+  bit [39:0]   event_word[$];
+  longint      event_at[$];
+  bit [31:0]   check_flow[$];
+  bit          check_hit[$];
+  bit [2:0]    check_verdict[$];
+  bit [3:0]    check_seq[$];
+  int          check_next;
+  int          check_done;
+  int          check_bad;
+
   // TICK_NOW samples: the core read the value between start and finish
   longint      sample_start[$];
   longint      sample_finish[$];
@@ -241,6 +296,9 @@ module fvt_stream_tb;
   int          stream_updates;
   int          tick_rate;
   int          upd_rate;
+  int          upd_low_cycles;
+  longint      hold_first;
+  longint      hold_last;
 
   // ==========================================================================
   // Failure reporting and random numbers
@@ -292,9 +350,13 @@ module fvt_stream_tb;
         fail($sformatf("bench hash: %h gives %h, expected %h", flows[k], mix(flows[k]), hashes[k]));
   endfunction
 
-  // Set s is bank s[0] and row s[8:1] of the partition
+  // Set s is bank s[0] and row s[8:1] of a partition
+  function automatic bit [31:0] flow_at(int partition, int set, bit [20:0] tag);
+    return unmix({tag, 8'(set >> 1), 1'(set), 2'(partition)});
+  endfunction
+
   function automatic bit [31:0] flow_in_set(int set, bit [20:0] tag);
-    return unmix({tag, 8'(set >> 1), 1'(set), 2'(part)});
+    return flow_at(part, set, tag);
   endfunction
 
   // ==========================================================================
@@ -381,6 +443,8 @@ module fvt_stream_tb;
       fail("a valid or ready output is unknown");
     if (exp_valid !== 1'b1)
       exp_empty = cycle;
+    if (stream_on && core_rst_n && upd_ready !== 1'b1)
+      upd_low_cycles++;
     if (desc_fire)
       descriptor_taken();
     if (upd_fire)
@@ -408,16 +472,21 @@ module fvt_stream_tb;
   // The streamed flow is offered once its last descriptor is desc_gap cycles
   // old. Other cycles carry other flows' descriptors, drawn afresh in every
   // cycle, since the block does not need a word held while ready is 0.
+  // Check descriptors go first, PROBE_GAP cycles apart.
   function automatic void offer_descriptor();
     bit [31:0] other;
     desc_offered = 1'b0;
     desc_is_flow = 1'b0;
-    if ((stream_on || (probe_on && probe_left > 0)) && cycle - flow_last >= desc_gap) begin
+    desc_check   = -1;
+    if (check_next < check_flow.size() && cycle - flow_last >= PROBE_GAP) begin
+      desc_check = check_next;
+      other      = check_flow[check_next];
+    end else if ((stream_on || (probe_on && probe_left > 0)) && cycle - flow_last >= desc_gap) begin
       desc_is_flow = 1'b1;
       other        = flow;
-    end else if (background_on && draw(100) < BG_DESC_PCT) begin
+    end else if (background_on && !spread && draw(100) < BG_DESC_PCT) begin
       if (tombstone && draw(2) == 0)
-        other = pool_id[draw(POOL_FLOWS)];
+        other = pool_id[draw(pool_flows)];
       else
         do
           other = {16'(draw(1 << 16)), 16'(draw(1 << 16))};
@@ -431,10 +500,12 @@ module fvt_stream_tb;
   endfunction
 
   // The streamed flow's own updates go first. Pool updates come one every
-  // UPD_PERIOD cycles, round the pool, with timeout 127 and a newer seq, so
-  // no pool flow expires and none is stale.
+  // upd_period cycles, round the pool, with a newer seq, so none is stale.
+  // Timeouts are 127, or 100 to 127 for the spread load, whose pool takes
+  // about 47 ticks to come round, so no pool flow expires.
   function automatic void offer_update();
     int k;
+    int timeout;
     if (special_pending) begin
       upd_word       = special_word;
       upd_is_special = 1'b1;
@@ -444,20 +515,26 @@ module fvt_stream_tb;
     if (!background_on || cycle < next_slot)
       return;
     k = pool_next;
-    pool_next = (pool_next + 1) % POOL_FLOWS;
+    pool_next = (pool_next + 1) % pool_flows;
     pool_seq[k]++;
-    upd_word       = {pool_id[k], 3'(draw(5)), pool_seq[k], 1'b0, 8'(LONG_TIMEOUT), 16'(1 + draw(3000))};
+    timeout = spread ? SPREAD_MIN_LIFE + draw(LONG_TIMEOUT - SPREAD_MIN_LIFE + 1) : LONG_TIMEOUT;
+    upd_word       = {pool_id[k], 3'(draw(5)), pool_seq[k], 1'b0, 8'(timeout), 16'(1 + draw(3000))};
     upd_is_special = 1'b0;
     upd_offered    = 1'b1;
-    next_slot      = cycle + UPD_PERIOD;
+    next_slot      = cycle + upd_period;
   endfunction
 
   function automatic void descriptor_taken();
     out_is_flow.push_back(desc_is_flow);
+    out_check.push_back(desc_check);
     out_taken.push_back(cycle);
     out_tag.push_back(desc_word[23:0]);
     out_epoch.push_back(epoch);
     taken_total++;
+    if (desc_check >= 0) begin
+      check_next++;
+      flow_last = cycle;
+    end
     if (desc_is_flow) begin
       flow_last = cycle;
       flow_taken++;
@@ -481,6 +558,7 @@ module fvt_stream_tb;
   // ==========================================================================
   function automatic void verdict_in(bit [47:0] word);
     bit     is_flow;
+    int     check;
     longint taken;
     int     at_epoch;
     if (out_tag.size() == 0) begin
@@ -488,6 +566,7 @@ module fvt_stream_tb;
       return;
     end
     is_flow  = out_is_flow.pop_front();
+    check    = out_check.pop_front();
     taken    = out_taken.pop_front();
     at_epoch = out_epoch.pop_front();
     done_total++;
@@ -497,6 +576,20 @@ module fvt_stream_tb;
     end
     if (!word[20] && (word[23:21] != 3'(MISS_VERDICT) || word[19:16] != 0))
       fail($sformatf("miss %h without MISS_VERDICT and seq 0", word));
+    if (check >= 0) begin
+      check_done++;
+      if (check_hit[check] ? !word[20] || word[23:21] != check_verdict[check] || word[19:16] != check_seq[check]
+                           : word[20]) begin
+        check_bad++;
+        if (check_hit[check])
+          fail($sformatf("check: flow %h, descriptor taken at cycle %0d got %h, expected a hit with verdict %0d and seq %0d",
+                         check_flow[check], taken, word, check_verdict[check], check_seq[check]));
+        else
+          fail($sformatf("check: flow %h, descriptor taken at cycle %0d got %h, expected a miss",
+                         check_flow[check], taken, word));
+      end
+      return;
+    end
     if (!is_flow)
       return;
 
@@ -547,8 +640,14 @@ module fvt_stream_tb;
   // Events
   // ==========================================================================
   // Pool flows never expire and share no set, and a deleted flow leaves
-  // without an event, so the only event is the expiry of the idle1 flow
+  // without an event, so the only event is the expiry of the flow streamed
+  // at IDLE_TIMEOUT 1. The install cases judge their events at the end.
   function automatic void event_in(bit [39:0] word);
+    if (install_case) begin
+      event_word.push_back(word);
+      event_at.push_back(cycle);
+      return;
+    end
     if (word[39:8] != flow) begin
       fail($sformatf("event %h of flow %h, which can neither expire nor be evicted", word, word[39:8]));
       return;
@@ -605,7 +704,7 @@ module fvt_stream_tb;
     cycles  = cycle - window_start;
     ticks   = tick_low(cycle) - window_tick;
     tick_pm = per_mille(ticks * prescale, cycles);
-    upd_pm  = per_mille(longint'(window_updates) * UPD_PERIOD, cycles);
+    upd_pm  = per_mille(longint'(window_updates) * upd_period, cycles);
     window_count++;
     if (tick_pm < worst_tick_rate)
       worst_tick_rate = tick_pm;
@@ -624,7 +723,7 @@ module fvt_stream_tb;
       slow_upd_windows++;
       if (slow_upd_windows == 1)
         fail($sformatf("updates: %0d updates taken in the %0d cycles from cycle %0d, %0d per mille of one per %0d cycles, bound %0d",
-                       window_updates, cycles, window_start, upd_pm, UPD_PERIOD, UPD_WIN_BOUND));
+                       window_updates, cycles, window_start, upd_pm, upd_period, UPD_WIN_BOUND));
     end
     window_start   = cycle;
     window_tick    = tick_low(cycle);
@@ -725,6 +824,13 @@ module fvt_stream_tb;
     error = access_error;
   endtask
 
+  task automatic reg_read(bit [11:0] address, output bit [31:0] value);
+    bit error;
+    reg_access(1'b0, address, '0, value, error);
+    if (error)
+      fail($sformatf("read of %h gave ERROR", address));
+  endtask
+
   task automatic reg_write(bit [11:0] address, bit [31:0] value);
     bit [31:0] data;
     bit        error;
@@ -760,8 +866,12 @@ module fvt_stream_tb;
   // ==========================================================================
   // An update of the streamed flow, offered ahead of the pool's
   task automatic flow_update(bit [3:0] seq, bit delete);
+    send_update({flow, 3'd0, seq, delete, 8'(LONG_TIMEOUT), 16'd0});
+  endtask
+
+  task automatic send_update(bit [63:0] word);
     longint start;
-    special_word    = {flow, 3'd0, seq, delete, 8'(LONG_TIMEOUT), 16'd0};
+    special_word    = word;
     special_taken   = -1;
     special_pending = 1'b1;
     start           = cycle;
@@ -825,6 +935,7 @@ module fvt_stream_tb;
     stream_start   = cycle;
     stream_tick    = tick_low(cycle);
     stream_updates = 0;
+    upd_low_cycles = 0;
     window_start   = cycle;
     window_tick    = stream_tick;
     window_updates = 0;
@@ -832,17 +943,35 @@ module fvt_stream_tb;
   endtask
 
   task automatic stop_stream();
+    longint cycles;
+    longint ticks;
+    longint slots;
     stream_on   = 1'b0;
     window_on   = 1'b0;
     stream_stop = cycle;
-    tick_rate   = per_mille((tick_low(cycle) - stream_tick) * prescale, cycle - stream_start);
-    upd_rate    = per_mille(longint'(stream_updates) * UPD_PERIOD, cycle - stream_start);
+    cycles      = cycle - stream_start;
+    ticks       = tick_low(cycle) - stream_tick;
+    tick_rate   = per_mille(ticks * prescale, cycles);
+    upd_rate    = per_mille(longint'(stream_updates) * upd_period, cycles);
+    if (spread) begin
+      slots = (cycles + upd_period - 1) / upd_period;
+      if (ticks < cycles / prescale - SPREAD_TICK_LOSS)
+        fail($sformatf("tick: TICK_NOW moved %0d ticks in the %0d cycles of the stream, bound %0d (%0d nominal less %0d)",
+                       ticks, cycles, cycles / prescale - SPREAD_TICK_LOSS, cycles / prescale, SPREAD_TICK_LOSS));
+      if (longint'(stream_updates) * 100 < slots * SPREAD_UPD_PCT)
+        fail($sformatf("updates: %0d updates taken in the %0d cycles of the stream, bound %0d (%0d per cent of %0d offered slots)",
+                       stream_updates, cycles, slots * SPREAD_UPD_PCT / 100, SPREAD_UPD_PCT, slots));
+      if (upd_low_cycles > SPREAD_LOW_CYCLES)
+        fail($sformatf("updates: upd_ready low in %0d of the %0d cycles of the stream, bound %0d",
+                       upd_low_cycles, cycles, SPREAD_LOW_CYCLES));
+      return;
+    end
     if (tick_rate < TICK_BOUND)
       fail($sformatf("tick: TICK_NOW moved %0d ticks in the %0d cycles of the stream, %0d per mille of one per %0d cycles, bound %0d",
                      tick_low(cycle) - stream_tick, cycle - stream_start, tick_rate, prescale, TICK_BOUND));
     if (upd_rate < UPD_BOUND)
       fail($sformatf("updates: %0d updates taken in the %0d cycles of the stream, %0d per mille of one per %0d cycles, bound %0d",
-                     stream_updates, cycle - stream_start, upd_rate, UPD_PERIOD, UPD_BOUND));
+                     stream_updates, cycle - stream_start, upd_rate, upd_period, UPD_BOUND));
   endtask
 
   // The stream runs until the partition's tick passes a mark, or for twice
@@ -864,28 +993,152 @@ module fvt_stream_tb;
   // ==========================================================================
   // Flows
   // ==========================================================================
-  // One pool flow in each of POOL_FLOWS sets of the partition, none of them
-  // the streamed flow's set
+  // One pool flow in each of pool_flows sets, none of them the streamed
+  // flow's set. The spread pool covers all partitions, the others only the
+  // streamed flow's.
   function automatic void choose_flows();
-    bit used [SETS];
+    bit used [PARTS * SETS];
     foreach (used[s])
       used[s] = 1'b0;
     flow_set = draw(SETS);
     flow     = flow_in_set(flow_set, 21'(draw(1 << 21)));
     flow_seq = 4'(draw(16));
-    used[flow_set] = 1'b1;
-    known[flow]    = 1'b1;
-    for (int k = 0; k < POOL_FLOWS; k++) begin
+    used[part * SETS + flow_set] = 1'b1;
+    known[flow] = 1'b1;
+    pool_id  = new[pool_flows];
+    pool_seq = new[pool_flows];
+    for (int k = 0; k < pool_flows; k++) begin
+      int partition;
       int set;
-      do
-        set = draw(SETS);
-      while (used[set]);
-      used[set]        = 1'b1;
-      pool_id[k]       = flow_in_set(set, 21'(draw(1 << 21)));
-      pool_seq[k]      = 4'(draw(16));
+      do begin
+        partition = spread ? draw(PARTS) : part;
+        set       = draw(SETS);
+      end while (used[partition * SETS + set]);
+      used[partition * SETS + set] = 1'b1;
+      pool_id[k]        = flow_at(partition, set, 21'(draw(1 << 21)));
+      pool_seq[k]       = 4'(draw(16));
       known[pool_id[k]] = 1'b1;
     end
   endfunction
+
+  // The streamed flow and the installed flows share one set, each with a
+  // tag of its own
+  function automatic void choose_set_flows();
+    bit [20:0] tag;
+    bit        taken [bit [20:0]];
+    flow_set = INSTALL_SET;
+    flow_seq = 4'd1;
+    tag      = 21'(draw(1 << 21));
+    taken[tag] = 1'b1;
+    flow     = flow_in_set(flow_set, tag);
+    for (int k = 0; k < INSTALLS; k++) begin
+      do
+        tag = 21'(draw(1 << 21));
+      while (taken.exists(tag));
+      taken[tag]    = 1'b1;
+      install_id[k] = flow_in_set(flow_set, tag);
+    end
+    pool_flows = 0;
+  endfunction
+
+  // ==========================================================================
+  // Installs into one set
+  // ==========================================================================
+  // The streamed flow is deleted (reuse_tombstone) or left to expire
+  // (evict_expired) while its descriptors come every cycle and miss. Four
+  // installs into its set then fill the three free ways and take the
+  // fourth way from the flow: an expired tombstone is reused without an
+  // event, and an expired flow is evicted with one.
+  task automatic run_installs();
+    bit [39:0] expected;
+    bit        found;
+    longint    start;
+    string     want;
+
+    // The seed places the stream and the installs in the tick period
+    flow_update(flow_seq, 1'b0);
+    wait_cycles(STREAM_LEAD + draw(prescale));
+    start_stream();
+    window_on = 1'b0;
+    if (tombstone) begin
+      wait_cycles(DELETE_LEAD);
+      flow_update(flow_seq + 4'd1, 1'b1);
+      delete_taken = special_taken;
+      note($sformatf("delete of flow %h (seq %0d) taken", flow, flow_seq + 4'd1));
+    end
+
+    start = cycle;
+    while (!flow_missed) begin
+      if (cycle - start > 4 * prescale + QUIET_LIMIT) begin
+        fail($sformatf("flow %h: no descriptor missed in the %0d cycles from cycle %0d", flow, cycle - start, start));
+        return;
+      end
+      wait_cycles(1);
+    end
+    if (tombstone)
+      wait_tick(expiry_high + REUSE_TICKS, "the installs after the tombstone's expiry");
+    else
+      wait_tick(expiry_high + EVICT_TICKS, "the installs after the flow's expiry");
+    wait_cycles(draw(prescale));
+
+    // Drop installs with seq 1, INSTALL_GAP cycles apart
+    for (int k = 0; k < INSTALLS; k++) begin
+      if (k > 0)
+        wait_cycles(INSTALL_GAP - 1);
+      send_update({install_id[k], 3'(INSTALL_VERDICT), 4'd1, 1'b0, 8'(INSTALL_TIMEOUT), 16'd0});
+      install_taken[k] = special_taken;
+    end
+    note($sformatf("installs of %h %h %h %h taken at cycles %0d to %0d, tick %0d, expiry of flow %h at tick %0d or earlier",
+                   install_id[0], install_id[1], install_id[2], install_id[3], install_taken[0],
+                   install_taken[INSTALLS - 1], tick_low(cycle), flow, expiry_high));
+    wait_cycles(EVENT_SETTLE);
+    stream_on   = 1'b0;
+    stream_stop = cycle;
+    wait_verdicts();
+
+    // One descriptor of each installed flow, which must hit, and one of the
+    // streamed flow, which must miss
+    for (int k = 0; k < INSTALLS; k++) begin
+      check_flow.push_back(install_id[k]);
+      check_hit.push_back(1'b1);
+      check_verdict.push_back(3'(INSTALL_VERDICT));
+      check_seq.push_back(4'd1);
+    end
+    check_flow.push_back(flow);
+    check_hit.push_back(1'b0);
+    check_verdict.push_back(3'(MISS_VERDICT));
+    check_seq.push_back(4'd0);
+    wait (check_done == check_flow.size());
+    wait_cycles(EVENT_SETTLE);
+
+    // Events
+    expected = {flow, 3'd0, flow_seq, 1'b1};
+    want     = tombstone ? "no event" : $sformatf("one event %h", expected);
+    found    = 1'b0;
+    foreach (event_word[e]) begin
+      bit rejected;
+      int which;
+      if (!tombstone && !found && event_word[e] == expected) begin
+        found = 1'b1;
+        note($sformatf("event %h: flow %h evicted by the fourth install", event_word[e], flow));
+        continue;
+      end
+      rejected = 1'b0;
+      which    = -1;
+      for (int k = 0; k < INSTALLS; k++)
+        if (event_word[e] == {install_id[k], 3'(INSTALL_VERDICT), 4'd1, 1'b1}) begin
+          rejected = 1'b1;
+          which    = k;
+        end
+      if (rejected)
+        fail($sformatf("install: rejected install, event %h at cycle %0d for install %0d taken at cycle %0d, expected %s",
+                       event_word[e], event_at[e], which + 1, install_taken[which], want));
+      else
+        fail($sformatf("install: unexpected event %h at cycle %0d, expected %s", event_word[e], event_at[e], want));
+    end
+    if (!tombstone && !found)
+      fail($sformatf("install: no event %h, the eviction of the expired flow %h by the fourth install", expected, flow));
+  endtask
 
   // ==========================================================================
   // Main
@@ -928,6 +1181,13 @@ module fvt_stream_tb;
     upd_offered     = 1'b0;
     special_pending = 1'b0;
     next_slot       = 0;
+    check_next      = 0;
+    check_done      = 0;
+    check_bad       = 0;
+    desc_check      = -1;
+    upd_low_cycles  = 0;
+    hold_first      = 0;
+    hold_last       = 0;
     pool_next       = 0;
     desc_fire       = 1'b0;
     upd_fire        = 1'b0;
@@ -956,30 +1216,51 @@ module fvt_stream_tb;
 
     if (!$value$plusargs("case=%s", case_name))
       case_name = "tombstone";
+    if (case_name != "tombstone" && case_name != "idle1" && case_name != "spread" &&
+        case_name != "reuse_tombstone" && case_name != "evict_expired") begin
+      fail($sformatf("bench: +case=%s, expected tombstone, idle1, spread, reuse_tombstone or evict_expired", case_name));
+      $finish;
+    end
+    spread       = case_name == "spread";
+    install_case = case_name == "reuse_tombstone" || case_name == "evict_expired";
+    tombstone    = case_name == "tombstone" || case_name == "reuse_tombstone";
     if (!$value$plusargs("gap=%d", gap))
-      gap = 3;
+      gap = install_case ? 1 : 3;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     if (!$value$plusargs("prescale=%d", prescale))
-      prescale = 16;
+      prescale = spread || install_case ? SPREAD_PRESCALE : 16;
     if (!$value$plusargs("removal=%d", removal))
       removal = 1'b1;
-    if (case_name != "tombstone" && case_name != "idle1") begin
-      fail($sformatf("bench: +case=%s, expected tombstone or idle1", case_name));
+    interval   = spread || install_case ? SPREAD_INTERVAL : 1;
+    upd_period = spread ? SPREAD_UPD_PERIOD : 8;
+    pool_flows = spread ? SPREAD_FLOWS : install_case ? 0 : POOL_FLOWS;
+    if (prescale < 8 * interval || gap < 1) begin
+      fail($sformatf("bench: +prescale=%0d below %0d or +gap=%0d below 1", prescale, 8 * interval, gap));
       $finish;
     end
-    if (prescale < 8 * INTERVAL || gap < 1) begin
-      fail($sformatf("bench: +prescale=%0d below %0d or +gap=%0d below 1", prescale, 8 * INTERVAL, gap));
-      $finish;
-    end
-    tombstone    = case_name == "tombstone";
-    idle_timeout = tombstone ? LONG_TIMEOUT : 1;
+
+    // IDLE_TIMEOUT as the stream starts. The spread load's flow first hits
+    // at INSTALL_IDLE, and the bench then writes 1.
+    if (case_name == "tombstone")
+      idle_timeout = LONG_TIMEOUT;
+    else if (case_name == "reuse_tombstone" || spread)
+      idle_timeout = INSTALL_IDLE;
+    else
+      idle_timeout = 1;
 
     rng  = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'h0000_0100_0000_01B3) ^ (64'(gap) << 40);
     void'(draw(2));
     part = draw(4);
     hash_check();
-    choose_flows();
+    if (install_case) begin
+      part = 0;
+      choose_set_flows();
+    end else begin
+      choose_flows();
+      if (spread)
+        flow_seq = 4'd1;
+    end
 
     // Resets from time zero, the fabric side first
     repeat (12) @(posedge fabric_clk);
@@ -990,61 +1271,94 @@ module fvt_stream_tb;
     core_rst_n = 1'b1;
     wait_ready();
 
-    reg_write(A_SWEEP, INTERVAL);
+    if (install_case)
+      reg_write(A_CTRL, 0);
+    reg_write(A_SWEEP, interval);
     reg_write(A_IDLE, idle_timeout);
     reg_write(A_PRESCALE, prescale);
     polling = 1'b1;
     wait_cycles(100);
-    note($sformatf("case %s, gap %0d, prescale %0d: flow %h in partition %0d set %0d, seq %0d, %0d pool flows",
-                   case_name, gap, prescale, flow, part, flow_set, flow_seq, POOL_FLOWS));
+    note($sformatf("case %s, gap %0d, prescale %0d, interval %0d: flow %h in partition %0d set %0d, seq %0d, %0d pool flows",
+                   case_name, gap, prescale, interval, flow, part, flow_set, flow_seq, pool_flows));
 
-    // Install, then the pool and other flows' descriptors
-    flow_update(flow_seq, 1'b0);
-    background_on = 1'b1;
-    wait_cycles(SETTLE + POOL_FLOWS * UPD_PERIOD);
-
-    // The stream starts at a random point of the tick period, so that
-    // idle1 hits fall at any distance from the next tick edge. The delete
-    // comes a little after the start.
-    wait_cycles(draw(2 * prescale));
-    start_stream();
-    if (tombstone) begin
-      wait_cycles(DELETE_AFTER);
-      flow_update(flow_seq + 4'd1, 1'b1);
-      delete_taken = special_taken;
-      note($sformatf("delete of flow %h (seq %0d) taken", flow, flow_seq + 4'd1));
-      run_stream(2 * REMOVE_BOUND + 2 * TICK_SLACK);
+    if (install_case) begin
+      run_installs();
     end else begin
-      run_stream(STREAM_TICKS);
-    end
-    stop_stream();
-    wait_verdicts();
-    note($sformatf("stream of %0d cycles: %0d descriptors of flow %h (%0d hits, %0d misses), %0d pool updates, ticks %0d to %0d",
-                   stream_stop - stream_start, flow_taken, flow, flow_hits, flow_misses, stream_updates,
-                   stream_tick, tick_low(stream_stop)));
-
-    if (tombstone) begin
-      // The tombstone must be gone once the sweep's bound has passed, so
-      // that an update with the old seq installs the flow again. A newer
-      // update then applies over it.
-      if (!flow_missed) begin
-        fail($sformatf("flow %h: no descriptor missed after its delete", flow));
+      // Install, then the pool and other flows' descriptors. The spread
+      // load's flow hits once before IDLE_TIMEOUT is written 1, and its
+      // pool starts with the stream.
+      flow_update(flow_seq, 1'b0);
+      if (spread) begin
+        wait_cycles(SETTLE);
+        check_flow.push_back(flow);
+        check_hit.push_back(1'b1);
+        check_verdict.push_back(3'd0);
+        check_seq.push_back(flow_seq);
+        wait (check_done == check_flow.size());
+        idle_timeout = 1;
+        reg_write(A_IDLE, idle_timeout);
       end else begin
-        if (removal) begin
-          wait_tick(expiry_high + REMOVE_BOUND + TICK_SLACK, "the tombstone's removal");
-          probe(flow_seq, $sformatf(", so the tombstone was still present %0d ticks or more after its expiry at tick %0d or earlier",
-                                    tick_low(cycle) - expiry_high, expiry_high));
-          if (probe_bad == 0)
-            note($sformatf("old seq %0d installed flow %h again, so its tombstone had left", flow_seq, flow));
-        end
-        probe(flow_seq + 4'd2, "");
+        background_on = 1'b1;
+        wait_cycles(SETTLE + pool_flows * upd_period);
       end
-    end else begin
-      if (flow_missed)
-        wait_tick(expiry_high + REMOVE_BOUND + TICK_SLACK, "the flow's expiry event");
-      if (!event_seen)
-        fail($sformatf("flow %h, set %0d: no expiry event by tick %0d, though its expiry was at tick %0d or earlier",
-                       flow, flow_set, tick_low(cycle), expiry_high));
+
+      // The stream starts at a random point of the tick period, so that
+      // idle1 hits fall at any distance from the next tick edge. The delete
+      // comes a little after the start.
+      wait_cycles(draw(2 * prescale));
+      if (spread) begin
+        bit [31:0] count;
+        reg_read(A_HOLD_LO, count);
+        hold_first    = count;
+        background_on = 1'b1;
+        next_slot     = cycle;
+      end
+      start_stream();
+      if (tombstone) begin
+        wait_cycles(DELETE_AFTER);
+        flow_update(flow_seq + 4'd1, 1'b1);
+        delete_taken = special_taken;
+        note($sformatf("delete of flow %h (seq %0d) taken", flow, flow_seq + 4'd1));
+        run_stream(2 * REMOVE_BOUND + 2 * TICK_SLACK);
+      end else if (spread) begin
+        wait_cycles(SPREAD_CYCLES);
+      end else begin
+        run_stream(STREAM_TICKS);
+      end
+      stop_stream();
+      if (spread) begin
+        bit [31:0] count;
+        reg_read(A_HOLD_LO, count);
+        hold_last = count;
+      end
+      wait_verdicts();
+      note($sformatf("stream of %0d cycles: %0d descriptors of flow %h (%0d hits, %0d misses), %0d pool updates, upd_ready low in %0d cycles, ticks %0d to %0d",
+                     stream_stop - stream_start, flow_taken, flow, flow_hits, flow_misses, stream_updates,
+                     upd_low_cycles, stream_tick, tick_low(stream_stop)));
+
+      if (tombstone) begin
+        // The tombstone must be gone once the sweep's bound has passed, so
+        // that an update with the old seq installs the flow again. A newer
+        // update then applies over it.
+        if (!flow_missed) begin
+          fail($sformatf("flow %h: no descriptor missed after its delete", flow));
+        end else begin
+          if (removal) begin
+            wait_tick(expiry_high + REMOVE_BOUND + TICK_SLACK, "the tombstone's removal");
+            probe(flow_seq, $sformatf(", so the tombstone was still present %0d ticks or more after its expiry at tick %0d or earlier",
+                                      tick_low(cycle) - expiry_high, expiry_high));
+            if (probe_bad == 0)
+              note($sformatf("old seq %0d installed flow %h again, so its tombstone had left", flow_seq, flow));
+          end
+          probe(flow_seq + 4'd2, "");
+        end
+      end else begin
+        if (flow_missed)
+          wait_tick(expiry_high + REMOVE_BOUND + TICK_SLACK, "the flow's expiry event");
+        if (!event_seen)
+          fail($sformatf("flow %h, set %0d: no expiry event by tick %0d, though its expiry was at tick %0d or earlier",
+                         flow, flow_set, tick_low(cycle), expiry_high));
+      end
     end
 
     // Drain
@@ -1057,19 +1371,35 @@ module fvt_stream_tb;
     // A run that saw nothing to check fails
     if (flow_hits == 0 || flow_misses == 0)
       fail($sformatf("flow %h: %0d hits and %0d misses in the stream, both must be seen", flow, flow_hits, flow_misses));
-    if (window_count == 0 || sample_tick.size() < 8)
-      fail($sformatf("%0d progress windows and %0d TICK_NOW reads", window_count, sample_tick.size()));
-    if (tombstone && probe_hits != (removal ? 2 : 1) * PROBE_DESCS)
+    if (sample_tick.size() < 8)
+      fail($sformatf("%0d TICK_NOW reads", sample_tick.size()));
+    if (!install_case && window_count == 0)
+      fail("no progress window closed");
+    if (tombstone && !install_case && probe_hits != (removal ? 2 : 1) * PROBE_DESCS)
       fail($sformatf("%0d of %0d descriptors after the new installs hit", probe_hits, (removal ? 2 : 1) * PROBE_DESCS));
+    if (check_done != check_flow.size())
+      fail($sformatf("%0d of %0d check descriptors answered", check_done, check_flow.size()));
 
-    $display("FIGURE stream_tick_rate_pm %0d", tick_rate);
-    $display("FIGURE stream_worst_window_tick_rate_pm %0d", worst_tick_rate);
-    $display("FIGURE stream_upd_rate_pm %0d", upd_rate);
-    $display("FIGURE stream_worst_window_upd_rate_pm %0d", worst_upd_rate);
-    $display("FIGURE stream_slow_windows %0d of %0d", slow_tick_windows > slow_upd_windows ? slow_tick_windows : slow_upd_windows, window_count);
-    $display("FIGURE stream_flow_descs %0d, %0d hits", flow_taken, flow_hits);
-    if (!tombstone)
-      $display("FIGURE stream_event_late_ticks %0d", event_late);
+    if (install_case) begin
+      $display("FIGURE install_events %0d", event_word.size());
+      $display("FIGURE install_checks_failed %0d of %0d", check_bad, check_flow.size());
+      $display("FIGURE install_flow_descs %0d, %0d hits", flow_taken, flow_hits);
+    end else begin
+      $display("FIGURE stream_tick_rate_pm %0d", tick_rate);
+      $display("FIGURE stream_worst_window_tick_rate_pm %0d", worst_tick_rate);
+      $display("FIGURE stream_upd_rate_pm %0d", upd_rate);
+      $display("FIGURE stream_worst_window_upd_rate_pm %0d", worst_upd_rate);
+      $display("FIGURE stream_slow_windows %0d of %0d", slow_tick_windows > slow_upd_windows ? slow_tick_windows : slow_upd_windows, window_count);
+      $display("FIGURE stream_flow_descs %0d, %0d hits", flow_taken, flow_hits);
+      if (!tombstone)
+        $display("FIGURE stream_event_late_ticks %0d", event_late);
+    end
+    if (spread) begin
+      $display("FIGURE spread_updates %0d of %0d slots", stream_updates, (stream_stop - stream_start + upd_period - 1) / upd_period);
+      $display("FIGURE spread_upd_ready_low_cycles %0d", upd_low_cycles);
+      $display("FIGURE spread_ticks %0d in %0d cycles", tick_low(stream_stop) - stream_tick, stream_stop - stream_start);
+      $display("FIGURE spread_hold_cycles %0d", hold_last - hold_first);
+    end
     if (errors == 0)
       $display("BENCH PASS");
     else
