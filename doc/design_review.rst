@@ -672,13 +672,13 @@ DR-68). The bench writers gave DR-71 and DR-72.
 +--------+----------------------------------------------+-----------+----------------------------------------------+------------------------------------+
 | Id     | Failing case                                 | Severity  | Fix                                          | Covering test or run               |
 +========+==============================================+===========+==============================================+====================================+
-| DR-65  | A descriptor that found its flow in the      | high      | A descriptor passes over a window owner      | make bench-stream: tombstone at    |
-|        | window took the way over even when it        |           | whose state has expired and misses on the    | gaps 1 to 4, IDLE_TIMEOUT 1 at     |
-|        | missed, so descriptors of one expired flow   |           | claimed way. Tombstones are left out of the  | gaps 3, 4 and 6, with tick and     |
-|        | one every 1 to 3 cycles kept its way claimed |           | rule. Open: with IDLE_TIMEOUT 1, descriptors | update rates held to half their    |
-|        | for good. With IDLE_TIMEOUT 1, or a deleted  |           | of one flow every cycle take their state     | nominal rates; its bad case (the   |
-|        | flow whose tombstone expired, the sweep's    |           | from one another in the pipeline and still   | first form) fails. The open case   |
-|        | reads again then held the tick and took the  |           | hold the tick (interface, section 9.2).      | runs there, not judged.            |
+| DR-65  | A descriptor that found its flow in the      | high      | Release 1.6: only an operation that writes   | make bench-stream: tombstone at    |
+|        | window took the way over even when it        |           | owns its way, and a claim ends one cycle     | gaps 1 to 4, IDLE_TIMEOUT 1 at     |
+|        | missed, so descriptors of one expired flow   |           | after its write lands (section 13). Release  | gaps 3, 4 and 6, and the spread    |
+|        | one every 1 to 3 cycles kept its way claimed |           | 1.5 had only kept descriptors off an expired | case at gaps 1 and 2, with tick    |
+|        | for good. With IDLE_TIMEOUT 1, or a deleted  |           | owner in the window, which left streams      | and update rates held; its bad     |
+|        | flow whose tombstone expired, the sweep's    |           | within two cycles claimed.                   | cases (the first form and release  |
+|        | reads again then held the tick and took the  |           |                                              | 1.5) fail.                         |
 |        | partition's update lane for as long as the   |           |                                              |                                    |
 |        | stream lasted (2 updates in 20,000 cycles).  |           |                                              |                                    |
 +--------+----------------------------------------------+-----------+----------------------------------------------+------------------------------------+
@@ -710,9 +710,9 @@ DR-68). The bench writers gave DR-71 and DR-72.
 |        | the tick by 129; the case of the cycle model |           | the tick by 129 in 5 and 15 of 32 phases.    |                                    |
 |        | (255 to 1) is not reached at the ports.      |           |                                              |                                    |
 +--------+----------------------------------------------+-----------+----------------------------------------------+------------------------------------+
-| DR-72  | A tombstone whose way descriptors of its     | low       | None. The specification states it (section   | make bench-stream, tombstone at    |
-|        | flow keep claimed one a cycle is not removed |           | 9.2): it keeps the flow present for the      | gap 1, shown as a known weakness   |
-|        | within the bound: an older update was still  |           | sequence rule and its way from reuse.        | (not judged).                      |
-|        | dropped as stale 148 ticks after the         |           |                                              |                                    |
+| DR-72  | A tombstone whose way descriptors of its     | low       | Release 1.6: misses claim nothing, and the   | make bench-stream, tombstone at    |
+|        | flow keep claimed one a cycle is not removed |           | sweep waits for a claimed way whose newest   | gap 1, judged; it fails on release |
+|        | within the bound: an older update was still  |           | state is an expired tombstone, as for an     | 1.5.                               |
+|        | dropped as stale 148 ticks after the         |           | expired flow.                                |                                    |
 |        | tombstone's expiry.                          |           |                                              |                                    |
 +--------+----------------------------------------------+-----------+----------------------------------------------+------------------------------------+

@@ -455,7 +455,7 @@ done) and one of the cases below holds.
 * The read of a new set is promoted (section 9.2) and is not issued in that
   cycle, whatever holds it: an event slot, a window entry or the bank.
 * A set waits to be read again because its last read found more due ways,
-  or a claimed way whose newest state is an expired flow.
+  or a claimed way whose newest state has expired.
 * The sweep is reading again sets that it has already read in this pass.
 * A set in which the first read of the set found an expired way waits for
   its full read (section 9.2).
@@ -478,17 +478,13 @@ sends an event with evicted = 0, and a tombstone leaves without an event.
 Ways that are not due are left as they are.
 
 A claimed way is judged by its newest state, the one that its pending write
-will store. When that state is an expired flow, the read cannot remove the
-way while the claim lasts, so the set is read again, ahead of every other
-access and with the tick held (section 9.1), until the write has landed and
-the claim has ended. The way is then removed like any due way. Any other
-claimed way is checked again on the next pass, so a tombstone whose write
-lands after its set's read, or whose way descriptors of its flow keep
-claimed one a cycle, can stay a tombstone, and its flow present (section
-8.4), up to 128 ticks longer than that.
-With IDLE_TIMEOUT 1 a hit's expiry is the next tick, and descriptors of one
-flow that follow one another within two cycles keep its way claimed, so
-such a stream holds the tick for as long as it lasts.
+will store. When that state has expired, flow or tombstone, the read cannot
+remove the way while the claim lasts, so the set is read again, ahead of
+every other access and with the tick held (section 9.1), until the write
+has landed and the claim has ended. The way is then removed like any due
+way. Only an operation that writes claims a way (section 8.5), and its
+claim ends when its write lands, so these reads again last only as long as
+the write waits for its bank.
 
 A sweep read first examines only the valid bit and the expiry of each way,
 in the row and in the newest states of the set's claimed ways, except when
@@ -981,15 +977,25 @@ Registers behind the root clock gates take it from the third such edge, so
 ``rst_n`` must be low for at least 2 cycles. The top holds it low for at
 least 8.
 
-16. Changes in release 1.5
-==========================
+16. Changes
+===========
 
-Release 1.5 changes the sweep so that a way whose newest state has expired
-before its write reaches the table is removed within the bound of section
-9.2. A sweep read judges claimed ways by their newest state, and reads the
-set again, with the tick held, while a way whose newest state is an expired
-flow stays claimed (sections 9.1 and 9.2). A write that lowers TICK_PRESCALE
-now restarts the prescale count instead of applying to the current period,
-so the bound also holds when SWEEP_INTERVAL and TICK_PRESCALE are lowered
-within one pass. The registers, the counters
-and everything else seen at the ports are those of release 1.4.
+The changes of the last two releases are below. The registers, the counters
+and the ports are those of release 1.4.
+
+=======  =====================================================================
+Release  Change
+=======  =====================================================================
+1.6      Only an operation that writes claims a way (section 8.5). A
+         descriptor that misses, a stale update or a delete of an absent
+         flow no longer holds the way of the operation of its flow before
+         it, so a stream of them holds neither the sweep, the update port
+         nor the tick, and an install finds an expired way free once its
+         last write has landed. The sweep also waits for a claimed way whose
+         newest state is an expired tombstone (section 9.2).
+1.5      A sweep read judges claimed ways by their newest state and reads
+         the set again, with the tick held, while such a way has expired
+         (sections 9.1 and 9.2). A write that lowers TICK_PRESCALE restarts
+         the prescale count, so the sweep bound also holds when
+         SWEEP_INTERVAL and TICK_PRESCALE are lowered within one pass.
+=======  =====================================================================

@@ -85,12 +85,19 @@ way. The window rules are these:
   reserved but not live, and is matched again in the next cycle. A
   descriptor and an update in P1 in the same cycle also compare with each
   other, and the descriptor is the older. Window order is then P3 order.
-* An operation takes its flow's state from the youngest older live entry of
-  the same flow, else from the SRAM row. A descriptor that hits in the
-  window issues no SRAM read. A descriptor passes over an entry whose state
-  has expired, reads the row and misses there, since the way is claimed, so
-  that it neither takes the way over nor keeps the entry from retiring. P3
-  forwards its own previous result for back-to-back operations of one flow.
+* An operation takes its flow's state from the youngest older operation of
+  the same flow in P2 or P3, else from the window entry that owns the flow's
+  way, else from the SRAM row. A descriptor that hits in the window issues
+  no SRAM read. P3 forwards its own previous result for back-to-back
+  operations of one flow, and P2 takes the result of the operation two
+  ahead from the same registers.
+* Only an operation that writes (a hit, an applied update, an install, a
+  delete or a sweep expiry) owns its way. Its entry claims the way and is
+  dirty, and it takes the way over from the owner of the flow before it,
+  whose write is then no longer needed. An operation that writes nothing
+  passes that owner on to the operations of its flow behind it, so that
+  the next one that writes can take the way over. An owner that has
+  retired in between has written its state and no longer claims the way.
 * An update always reads its set, even on a window hit, because it needs the
   free and victim ways. In the row, a way claimed by a live entry of another
   flow does not match and is never a victim. An eviction or a sweep expiry
@@ -101,8 +108,11 @@ way. The window rules are these:
   into the pipeline: a way stays claimed until its owner retires, two
   cycles after its write at the earliest, so an operation that read the row
   before the write takes that way's state from the window. An entry retires
-  only when no younger operation in flight still refers to it. An entry with
-  nothing to write retires at P3.
+  one cycle after its write has landed, or after P3 when it has nothing to
+  write. An operation that read it as its source in that cycle still finds
+  its state, and one that takes the way over after it has retired finds the
+  entry without flags, since a new operation in the entry cannot resolve
+  within the next two cycles.
 
 1.4 Bank arbitration
 --------------------
@@ -149,7 +159,7 @@ for more due ways, which is a full read from the start. The look reads the
 set's row like any other access, but only the valid bits and the expiry
 fields of the four ways are examined, in the sweep group, at P1. Claims are
 not checked, but the window also reports the owners of the set whose state
-is an expired flow, and the lanes the results of the set in P3 whose new
+has expired, and the lanes the results of the set in P3 whose new
 expiry has already passed, and either counts as an expired way. A look that finds no valid expired way ends in the cycle in
 which a full read would leave P3, and gives back its window entry and event
 slot. The window entry is counted in the ready decisions but never loaded,
@@ -978,14 +988,14 @@ but its write lands only when the write-back reaches it, which under a full
 window can be many ticks later. Until then the SRAM holds the way's older
 state and the way is claimed, so neither the row nor the full read's choice
 would see it expire. A sweep read therefore judges a claimed way by its
-newest state. The look counts the window's owners of its set whose state is
-an expired flow, and the results of the set in P3, which reach the window
-one cycle after the look has read it. A new expiry was set one cycle
-earlier, so it has passed only when a tick falls in between, and a state
-carried over unchanged is still in the window under its source entry. A
-full read reads the window at P1 and judges the results that reached it
-later (the last P3 results of both lanes, and the descriptor beside its own
-P3 by its source and its refresh). A claimed
+newest state. The look counts the window's owners of its set whose state
+has expired, tombstones too, and the results of the set in P3, which reach
+the window one cycle after the look has read it. A new expiry was set one
+cycle earlier, so it has passed only when a tick falls in between, and an
+operation that writes nothing leaves the way with its owner, which the
+window holds. A full read reads the window at P1 and judges the results
+that reached it later (the last P3 results of both lanes, and the
+descriptor beside its own P3 by the expiry that a hit would write). A claimed
 way whose newest state has expired cannot be removed while the claim lasts,
 so the full read reports more due ways and the set is read again, blocked,
 until the write has landed and the claim has ended. Any state that reaches
@@ -993,20 +1003,13 @@ the window after a read takes its expiry from a tick at or after the
 read's, so a way that was live at one read of its set by its newest state
 is due at the next read by the bound above.
 
-A claim ends when the owner's write has landed and no operation in flight
-refers to the entry, so the reads again last about as long as the write
-waits. Descriptors pass over an owner whose state has expired, so a stream
-of them to an expired flow does not keep its claim. Descriptors of one flow
-that follow one another within two cycles take their state from one
-another in the pipeline instead, and each takes the way over. A flow whose
-hit refreshes only to the next tick (IDLE_TIMEOUT 1) and whose descriptors
-come that close keeps its way claimed, and the tick held, for as long as
-such a stream lasts. Tombstones are left out of the rule: a claimed
-tombstone whose write lands after its set's read, or one whose way
-descriptors of its flow keep claimed one a cycle, can read as live again at
-the next read and then stays a tombstone up to 128 ticks longer, which delays
-the reuse of its way and keeps the flow present for the sequence rule for
-as long.
+A claim ends one cycle after the owner's write has landed, so the reads
+again last about as long as the write waits for its bank, which the
+write-back's age rule bounds (section 1.4). Only a write claims a way, so
+a stream of descriptors that miss, of stale updates or of deletes of an
+absent flow holds no claim, however close together they come. A stream of
+hits of one live flow keeps its way claimed, but its newest state is then
+live and holds no sweep read.
 
 A set with several due ways takes a full read for each, and the reads after
 the first judge the ways by the tick of their own P1. The cycles of those
