@@ -699,9 +699,9 @@ DR-68). The bench writers gave DR-71 and DR-72.
 |        | shorter than a period, of the same value     |           | the period. Lowering writes repeated that    | lowered-settings bench only lowers |
 |        | too, stopped the tick.                       |           | fast still hold it (interface, section 9.1). | the value.                         |
 +--------+----------------------------------------------+-----------+----------------------------------------------+------------------------------------+
-| DR-70  | New paths: the descriptor beside a full read | low       | That term is built from the descriptor's     | The sign-off's timing of run r22.  |
-|        | was judged from the end of its P3 result,    |           | source and its refresh expiry.               |                                    |
-|        | and the look's P1 gained a 32-entry compare  |           |                                              |                                    |
+| DR-70  | New paths: the descriptor beside a full read | low       | That term is built from the expiry that the  | The sign-off's timing of runs r22  |
+|        | was judged from the end of its P3 result,    |           | descriptor's hit would write (release 1.6;   | and r23.                           |
+|        | and the look's P1 gained a 32-entry compare  |           | its source as well in release 1.5).          |                                    |
 |        | tree into the tick hold.                     |           |                                              |                                    |
 +--------+----------------------------------------------+-----------+----------------------------------------------+------------------------------------+
 | DR-71  | The two register writes reach the core about | low       | The lowered-settings bench lowers            | make bench-lower, at 16 and 32.    |
@@ -716,3 +716,33 @@ DR-68). The bench writers gave DR-71 and DR-72.
 |        | dropped as stale 148 ticks after the         |           | expired flow.                                |                                    |
 |        | tombstone's expiry.                          |           |                                              |                                    |
 +--------+----------------------------------------------+-----------+----------------------------------------------+------------------------------------+
+
+13. Review of the write-only claim rule
+=======================================
+
+Release 1.6 lets only an operation that writes own its way, passes the
+owner of a flow's way on through the operations of the flow that write
+nothing, and retires a window entry one cycle after its write has landed,
+without counting the operations that read it (plan, sections 1.3 and 5.5).
+The change was reviewed by a reviewer who had no part in it, from the plan,
+the interface specification and the RTL, and with a stress bench of the
+reviewer's own. That bench drives one partition with descriptors, stale
+updates, deletes and installs of up to ten flows in one set, at
+IDLE_TIMEOUT 1 to 3 and SWEEP_INTERVAL 1 and 2, compares every verdict,
+update result and sweep removal with a reference in commit order, holds
+every cycle to one owner for each flow and for each way, and after a drain
+compares the SRAM with the reference. About 90 runs of 20,000 to 60,000
+cycles passed, and a copy of the RTL in which a miss dropped its holder
+failed within 1,100 cycles.
+
+The review found no fault. It found the following sound: every use of a
+passed-on owner rests on a check of the owner flags at most one cycle old,
+and a freed entry cannot own again within four cycles, so a late take-over
+finds a free entry; the source order gives the youngest older operation in
+both lanes, also for a descriptor and an update of one flow entering
+together; an owner's superseded write always lands before its successor's;
+an operation that read the row before a write still finds the way claimed
+at P2; and a count left in the field is never seen at the verdict port,
+since every verdict that counts loads it. The review did not cover the
+sweep bound in ticks, back-pressure on ``exp_ready``, a full window or the
+top level, which the benches of the sign-off cover.

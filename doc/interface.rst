@@ -854,7 +854,7 @@ Bits             Chains                                                     Flop
 ===============  =========================================================  ==============
 0 to 2           top core domain                                            1,885
 3                top fabric domain                                          109
-4 + 8p + c       chain c (0 to 7) of partition p (0 nw, 1 ne, 2 sw, 3 se)   562       
+4 + 8p + c       chain c (0 to 7) of partition p (0 nw, 1 ne, 2 sw, 3 se)   511 or 512
 ===============  =========================================================  ==============
 
 The chains are stitched after placement. The RTL ties ``scan_out`` to 0 and
@@ -992,7 +992,8 @@ Release  Change
          it, so a stream of them holds neither the sweep, the update port
          nor the tick, and an install finds an expired way free once its
          last write has landed. The sweep also waits for a claimed way whose
-         newest state is an expired tombstone (section 9.2).
+         newest state is an expired tombstone (section 9.2). The
+         partitions' scan chains hold 511 or 512 flops each (section 13).
 1.5      A sweep read judges claimed ways by their newest state and reads
          the set again, with the tick held, while such a way has expired
          (sections 9.1 and 9.2). A write that lowers TICK_PRESCALE restarts
