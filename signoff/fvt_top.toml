@@ -148,12 +148,14 @@ plusargs  = ["+new_interval=16", "+new_interval=32"]
 timescale = "1ns/1ps"
 
 # Descriptors of one expired flow and of a deleted one, streamed while the
-# tick and the partition's updates must keep moving
+# tick and the partition's updates must keep moving, and a newer update over
+# a tombstone whose delete is still waiting to be written
 [[extra_bench]]
 top       = "fvt_stream_tb"
 files     = ["tb/macros/fakeram_256x128.v", "tb/macros/fakeregfile_64x64.v", "tb/fvt_stream_tb.sv"]
 plusargs  = ["+case=tombstone +gap=2 +seed=2", "+case=idle1 +gap=3 +seed=2",
-             "+case=spread +gap=1 +seed=1", "+case=reuse_tombstone +seed=1"]
+             "+case=spread +gap=1 +seed=1", "+case=reuse_tombstone +seed=1",
+             "+case=reinstall +seed=1"]
 timescale = "1ns/1ps"
 
 # ----------------------------------------------------------------------------

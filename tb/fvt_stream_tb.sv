@@ -87,6 +87,29 @@ module fvt_stream_tb;
   localparam int EVICT_TICKS     = 8;
   localparam int EVENT_SETTLE    = 256;
 
+  // Newer update over a tombstone (reinstall), with the sweep off and one
+  // set of bank 1 of partition 0 in each phase. Descriptors of other flows
+  // of the bank come every cycle, so that the delete's write-back waits for
+  // the bank. The flow's descriptor is offered DESC_OFFSET cycles after the
+  // delete is taken, and the update UPD_FIRST + phase cycles after it.
+  //
+  // A waiting update takes the first cycle in which no descriptor reads its
+  // bank, and a descriptor whose flow has an older operation in flight reads
+  // none, so the update would enter P1 beside the flow's descriptor. The
+  // second descriptor after the flow's repeats the flow of the first, which
+  // leaves the bank to the update two cycles behind the flow's descriptor.
+  localparam int PHASES         = 16;
+  localparam int PHASE_ROW      = 32;
+  localparam int SET_FLOWS      = 4;
+  localparam int REVIVE_VERDICT = 2;
+  localparam int REVIVE_BUDGET  = 2047;
+  localparam int REVIVE_CHECKS  = 2;
+  localparam int FILL_LEAD      = 16;
+  localparam int DESC_OFFSET    = 12;
+  localparam int UPD_FIRST      = 4;
+  localparam int FILL_AFTER     = 48;
+  localparam int QUIET_CYCLES   = 256;
+
   // ==========================================================================
   // Clocks, resets and the design
   // ==========================================================================
@@ -180,6 +203,7 @@ module fvt_stream_tb;
   bit          tombstone;
   bit          spread;
   bit          install_case;
+  bit          reinstall;
   bit          removal;
   int          gap;
   int          seed;
@@ -274,6 +298,21 @@ module fvt_stream_tb;
   int          check_next;
   int          check_done;
   int          check_bad;
+
+  // Reinstall phases: the set's other flows, the flow's descriptor between
+  // the delete and the update, and what each phase saw
+  int          phases;
+  int          phase;
+  bit [31:0]   set_flows [SET_FLOWS];
+  bit          filler_on;
+  int          filler_step;
+  bit [31:0]   filler_last;
+  bit          single_pending;
+  longint      single_taken;
+  string       single_order;
+  int          phase_events;
+  int          phases_failed;
+  int          orders_seen [3];
 
   // TICK_NOW samples: the core read the value between start and finish
   longint      sample_start[$];
@@ -484,6 +523,11 @@ module fvt_stream_tb;
     end else if ((stream_on || (probe_on && probe_left > 0)) && cycle - flow_last >= desc_gap) begin
       desc_is_flow = 1'b1;
       other        = flow;
+    end else if (single_pending) begin
+      desc_is_flow = 1'b1;
+      other        = flow;
+    end else if (filler_on) begin
+      other = filler_step == 2 ? filler_last : filler_flow();
     end else if (background_on && !spread && draw(100) < BG_DESC_PCT) begin
       if (tombstone && draw(2) == 0)
         other = pool_id[draw(pool_flows)];
@@ -497,6 +541,16 @@ module fvt_stream_tb;
     desc_tag++;
     desc_word    = {other, 16'(64 + draw(1437)), desc_tag};
     desc_offered = 1'b1;
+  endfunction
+
+  // A flow of bank 1 of the partition outside the phases' rows, which no
+  // update ever names, so that its descriptor misses and reads the bank
+  function automatic bit [31:0] filler_flow();
+    int row;
+    do
+      row = draw(SETS / 2);
+    while (row >= PHASE_ROW && row < PHASE_ROW + phases);
+    return flow_at(part, 2 * row + 1, 21'(draw(1 << 21)));
   endfunction
 
   // The streamed flow's own updates go first. Pool updates come one every
@@ -540,6 +594,14 @@ module fvt_stream_tb;
       flow_taken++;
       if (probe_on)
         probe_left--;
+      if (single_pending) begin
+        single_pending = 1'b0;
+        single_taken   = cycle;
+        filler_step    = 1;
+      end
+    end else if (filler_on && desc_check < 0) begin
+      filler_last = filler_step == 1 ? desc_word[71:40] : filler_last;
+      filler_step = filler_step == 1 ? 2 : 0;
     end
   endfunction
 
@@ -593,6 +655,11 @@ module fvt_stream_tb;
     if (!is_flow)
       return;
 
+    if (reinstall) begin
+      single_verdict(word, taken);
+      return;
+    end
+
     if (at_epoch > 0) begin
       if (word[20] && word[19:16] == epoch_seq && word[23:21] == 3'd0)
         probe_hits++;
@@ -636,13 +703,42 @@ module fvt_stream_tb;
     end
   endfunction
 
+  // The flow's descriptor in a reinstall phase may be ordered before the
+  // delete, between the delete and the update, or after the update
+  function automatic void single_verdict(bit [47:0] word, longint taken);
+    int order;
+    if (word[20] && word[23:21] == 3'd0 && word[19:16] == flow_seq)
+      order = 0;
+    else if (!word[20])
+      order = 1;
+    else if (word[20] && word[23:21] == 3'(REVIVE_VERDICT) && word[19:16] == flow_seq + 4'd2)
+      order = 2;
+    else
+      order = -1;
+    if (order < 0) begin
+      single_order = "wrong";
+      fail($sformatf("reinstall: flow %h in phase %0d, descriptor taken at cycle %0d got %h, expected allow with seq %0d, a miss, or verdict %0d with seq %0d",
+                     flow, phase, taken, word, flow_seq, REVIVE_VERDICT, flow_seq + 4'd2));
+      return;
+    end
+    orders_seen[order]++;
+    single_order = order == 0 ? "before the delete" : order == 1 ? "between the delete and the update" : "after the update";
+  endfunction
+
   // ==========================================================================
   // Events
   // ==========================================================================
   // Pool flows never expire and share no set, and a deleted flow leaves
   // without an event, so the only event is the expiry of the flow streamed
-  // at IDLE_TIMEOUT 1. The install cases judge their events at the end.
+  // at IDLE_TIMEOUT 1. The install cases judge their events at the end, and
+  // the reinstall case makes none.
   function automatic void event_in(bit [39:0] word);
+    if (reinstall) begin
+      phase_events++;
+      fail($sformatf("reinstall: event %h at cycle %0d in phase %0d, where the delete and the newer update of flow %h make none",
+                     word, cycle, phase, flow));
+      return;
+    end
     if (install_case) begin
       event_word.push_back(word);
       event_at.push_back(cycle);
@@ -1141,12 +1237,133 @@ module fvt_stream_tb;
   endtask
 
   // ==========================================================================
+  // Newer update over a tombstone
+  // ==========================================================================
+  // In each phase the set is filled with the flow and three others, which
+  // must hit. With the bank kept busy the flow is then deleted, its
+  // descriptor is taken, and an update with a newer seq is applied over the
+  // tombstone in its way, with no event. No flow of the full set may leave,
+  // and the flow must then hit with the update's verdict and seq.
+  task automatic run_reinstall();
+    for (phase = 0; phase < phases; phase++)
+      run_phase();
+  endtask
+
+  task automatic wait_checks();
+    longint start;
+    start = cycle;
+    while (check_done != check_flow.size()) begin
+      if (cycle - start > QUIET_LIMIT) begin
+        fail($sformatf("reinstall: %0d of %0d check descriptors answered in phase %0d", check_done, check_flow.size(), phase));
+        $finish;
+      end
+      wait_cycles(1);
+    end
+  endtask
+
+  task automatic run_phase();
+    bit [20:0] tag;
+    bit        taken [bit [20:0]];
+    int        errors_before;
+    longint    start;
+    bit [63:0] revive;
+
+    // The set's flows, the deleted one first
+    errors_before = errors;
+    phase_events  = 0;
+    single_order  = "not answered";
+    flow_set      = 2 * (PHASE_ROW + phase) + 1;
+    flow_seq      = 4'(draw(16));
+    for (int k = 0; k < SET_FLOWS; k++) begin
+      do
+        tag = 21'(draw(1 << 21));
+      while (taken.exists(tag));
+      taken[tag]   = 1'b1;
+      set_flows[k] = flow_in_set(flow_set, tag);
+    end
+    flow = set_flows[0];
+
+    // Fill the set, then see every flow hit
+    flow_update(flow_seq, 1'b0);
+    for (int k = 1; k < SET_FLOWS; k++)
+      send_update({set_flows[k], 3'(INSTALL_VERDICT), 4'd1, 1'b0, 8'(INSTALL_TIMEOUT), 16'd0});
+    wait_cycles(QUIET_CYCLES);
+    for (int k = 0; k < SET_FLOWS; k++) begin
+      check_flow.push_back(set_flows[k]);
+      check_hit.push_back(1'b1);
+      check_verdict.push_back(k == 0 ? 3'd0 : 3'(INSTALL_VERDICT));
+      check_seq.push_back(k == 0 ? flow_seq : 4'd1);
+    end
+    wait_checks();
+    wait_cycles(QUIET_CYCLES);
+
+    // Delete, descriptor and newer update under descriptor reads of the bank
+    filler_on = 1'b1;
+    wait_cycles(FILL_LEAD);
+    flow_update(flow_seq + 4'd1, 1'b1);
+    delete_taken = special_taken;
+    single_taken = -1;
+    revive       = {flow, 3'(REVIVE_VERDICT), flow_seq + 4'd2, 1'b0, 8'(LONG_TIMEOUT), 16'(REVIVE_BUDGET)};
+
+    // Descriptor and update at their offsets from the delete
+    for (int step = 1; step <= DESC_OFFSET || step <= UPD_FIRST + phase; step++) begin
+      if (step == DESC_OFFSET)
+        single_pending = 1'b1;
+      if (step == UPD_FIRST + phase) begin
+        special_word    = revive;
+        special_taken   = -1;
+        special_pending = 1'b1;
+      end
+      wait_cycles(1);
+    end
+    start = cycle;
+    while (special_pending || single_pending) begin
+      if (cycle - start > QUIET_LIMIT) begin
+        fail($sformatf("reinstall: update or descriptor of flow %h not taken in %0d cycles in phase %0d", flow, QUIET_LIMIT, phase));
+        $finish;
+      end
+      wait_cycles(1);
+    end
+    wait_cycles(FILL_AFTER);
+    filler_on = 1'b0;
+    wait_verdicts();
+    wait_cycles(QUIET_CYCLES);
+
+    // The update's verdict and seq stand, and the other flows stay
+    for (int k = 0; k < REVIVE_CHECKS; k++) begin
+      check_flow.push_back(flow);
+      check_hit.push_back(1'b1);
+      check_verdict.push_back(3'(REVIVE_VERDICT));
+      check_seq.push_back(flow_seq + 4'd2);
+    end
+    for (int k = 1; k < SET_FLOWS; k++) begin
+      check_flow.push_back(set_flows[k]);
+      check_hit.push_back(1'b1);
+      check_verdict.push_back(3'(INSTALL_VERDICT));
+      check_seq.push_back(4'd1);
+    end
+    wait_checks();
+    wait_cycles(EVENT_SETTLE);
+
+    if (errors != errors_before)
+      phases_failed++;
+    note($sformatf("phase %0d: flow %h set %0d, delete taken at cycle %0d, descriptor %0d and update %0d cycles after it, descriptor %s, %0d events, %s",
+                   phase, flow, flow_set, delete_taken, single_taken - delete_taken, special_taken - delete_taken,
+                   single_order, phase_events, errors == errors_before ? "pass" : "FAIL"));
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
   initial begin : main
     longint stop_tick;
 
     errors          = 0;
+    phases_failed   = 0;
+    filler_on       = 1'b0;
+    filler_step     = 0;
+    single_pending  = 1'b0;
+    orders_seen     = '{0, 0, 0};
     epoch           = 0;
     flow_taken      = 0;
     flow_hits       = 0;
@@ -1217,26 +1434,33 @@ module fvt_stream_tb;
     if (!$value$plusargs("case=%s", case_name))
       case_name = "tombstone";
     if (case_name != "tombstone" && case_name != "idle1" && case_name != "spread" &&
-        case_name != "reuse_tombstone" && case_name != "evict_expired") begin
-      fail($sformatf("bench: +case=%s, expected tombstone, idle1, spread, reuse_tombstone or evict_expired", case_name));
+        case_name != "reuse_tombstone" && case_name != "evict_expired" && case_name != "reinstall") begin
+      fail($sformatf("bench: +case=%s, expected tombstone, idle1, spread, reuse_tombstone, evict_expired or reinstall", case_name));
       $finish;
     end
     spread       = case_name == "spread";
     install_case = case_name == "reuse_tombstone" || case_name == "evict_expired";
+    reinstall    = case_name == "reinstall";
     tombstone    = case_name == "tombstone" || case_name == "reuse_tombstone";
     if (!$value$plusargs("gap=%d", gap))
-      gap = install_case ? 1 : 3;
+      gap = install_case || reinstall ? 1 : 3;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     if (!$value$plusargs("prescale=%d", prescale))
-      prescale = spread || install_case ? SPREAD_PRESCALE : 16;
+      prescale = spread || install_case || reinstall ? SPREAD_PRESCALE : 16;
     if (!$value$plusargs("removal=%d", removal))
       removal = 1'b1;
-    interval   = spread || install_case ? SPREAD_INTERVAL : 1;
+    if (!$value$plusargs("phases=%d", phases))
+      phases = PHASES;
+    interval   = spread || install_case || reinstall ? SPREAD_INTERVAL : 1;
     upd_period = spread ? SPREAD_UPD_PERIOD : 8;
-    pool_flows = spread ? SPREAD_FLOWS : install_case ? 0 : POOL_FLOWS;
+    pool_flows = spread ? SPREAD_FLOWS : install_case || reinstall ? 0 : POOL_FLOWS;
     if (prescale < 8 * interval || gap < 1) begin
       fail($sformatf("bench: +prescale=%0d below %0d or +gap=%0d below 1", prescale, 8 * interval, gap));
+      $finish;
+    end
+    if (phases < 1 || PHASE_ROW + phases > SETS / 2) begin
+      fail($sformatf("bench: +phases=%0d outside 1 to %0d", phases, SETS / 2 - PHASE_ROW));
       $finish;
     end
 
@@ -1244,7 +1468,7 @@ module fvt_stream_tb;
     // at INSTALL_IDLE, and the bench then writes 1.
     if (case_name == "tombstone")
       idle_timeout = LONG_TIMEOUT;
-    else if (case_name == "reuse_tombstone" || spread)
+    else if (case_name == "reuse_tombstone" || spread || reinstall)
       idle_timeout = INSTALL_IDLE;
     else
       idle_timeout = 1;
@@ -1256,6 +1480,9 @@ module fvt_stream_tb;
     if (install_case) begin
       part = 0;
       choose_set_flows();
+    end else if (reinstall) begin
+      part       = 0;
+      pool_flows = 0;
     end else begin
       choose_flows();
       if (spread)
@@ -1271,17 +1498,23 @@ module fvt_stream_tb;
     core_rst_n = 1'b1;
     wait_ready();
 
-    if (install_case)
+    if (install_case || reinstall)
       reg_write(A_CTRL, 0);
     reg_write(A_SWEEP, interval);
     reg_write(A_IDLE, idle_timeout);
     reg_write(A_PRESCALE, prescale);
     polling = 1'b1;
     wait_cycles(100);
-    note($sformatf("case %s, gap %0d, prescale %0d, interval %0d: flow %h in partition %0d set %0d, seq %0d, %0d pool flows",
-                   case_name, gap, prescale, interval, flow, part, flow_set, flow_seq, pool_flows));
+    if (reinstall)
+      note($sformatf("case %s, prescale %0d: %0d phases in partition %0d, sets %0d to %0d",
+                     case_name, prescale, phases, part, 2 * PHASE_ROW + 1, 2 * (PHASE_ROW + phases) - 1));
+    else
+      note($sformatf("case %s, gap %0d, prescale %0d, interval %0d: flow %h in partition %0d set %0d, seq %0d, %0d pool flows",
+                     case_name, gap, prescale, interval, flow, part, flow_set, flow_seq, pool_flows));
 
-    if (install_case) begin
+    if (reinstall) begin
+      run_reinstall();
+    end else if (install_case) begin
       run_installs();
     end else begin
       // Install, then the pool and other flows' descriptors. The spread
@@ -1369,18 +1602,25 @@ module fvt_stream_tb;
       judge_event();
 
     // A run that saw nothing to check fails
-    if (flow_hits == 0 || flow_misses == 0)
+    if (reinstall && orders_seen[1] == 0)
+      fail("reinstall: no phase ordered the flow's descriptor between the delete and the update");
+    if (!reinstall && (flow_hits == 0 || flow_misses == 0))
       fail($sformatf("flow %h: %0d hits and %0d misses in the stream, both must be seen", flow, flow_hits, flow_misses));
     if (sample_tick.size() < 8)
       fail($sformatf("%0d TICK_NOW reads", sample_tick.size()));
-    if (!install_case && window_count == 0)
+    if (!install_case && !reinstall && window_count == 0)
       fail("no progress window closed");
     if (tombstone && !install_case && probe_hits != (removal ? 2 : 1) * PROBE_DESCS)
       fail($sformatf("%0d of %0d descriptors after the new installs hit", probe_hits, (removal ? 2 : 1) * PROBE_DESCS));
     if (check_done != check_flow.size())
       fail($sformatf("%0d of %0d check descriptors answered", check_done, check_flow.size()));
 
-    if (install_case) begin
+    if (reinstall) begin
+      $display("FIGURE reinstall_phases_failed %0d of %0d", phases_failed, phases);
+      $display("FIGURE reinstall_descriptor_order %0d before the delete, %0d between, %0d after the update",
+               orders_seen[0], orders_seen[1], orders_seen[2]);
+      $display("FIGURE reinstall_checks_failed %0d of %0d", check_bad, check_flow.size());
+    end else if (install_case) begin
       $display("FIGURE install_events %0d", event_word.size());
       $display("FIGURE install_checks_failed %0d of %0d", check_bad, check_flow.size());
       $display("FIGURE install_flow_descs %0d, %0d hits", flow_taken, flow_hits);
