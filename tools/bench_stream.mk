@@ -25,6 +25,14 @@
 # apart. The fourth takes the flow's way: an expired tombstone leaves no
 # event, and an expired flow leaves one event with evicted 1. Every
 # installed flow must then hit.
+#
+# reinstall: the sweep is off, and each of 16 phases fills one set of bank 1
+# of partition 0 with the flow and three others. With descriptors of other
+# flows of the bank every cycle, the flow is deleted, one descriptor of it
+# is taken 12 cycles later, and an update with a newer seq 4 to 19 cycles
+# after the delete. No phase may send an event, and the flow must then hit
+# with the update's verdict and seq, the other three with their own. Phases
+# 7 and 8 bring the update into P1 two cycles behind the descriptor.
 STREAM_DIR      := $(SIM_DIR)/stream
 STREAM_TB       := tb/fvt_stream_tb.sv
 STREAM_MACROS   := tb/macros/fakeram_256x128.v tb/macros/fakeregfile_64x64.v
@@ -41,7 +49,8 @@ STREAM_RUNS     := +case=tombstone@+gap=1@+seed=1@+removal=0 \
                    +case=reuse_tombstone@+seed=1 \
                    +case=reuse_tombstone@+seed=2 \
                    +case=evict_expired@+seed=1 \
-                   +case=evict_expired@+seed=2
+                   +case=evict_expired@+seed=2 \
+                   +case=reinstall@+seed=1
 STREAM_LIMIT    := 120
 
 # Bad cases run the bench on a patched copy of rtl/ and must fail with every
@@ -49,8 +58,11 @@ STREAM_LIMIT    := 120
 # of commit 0089f55, where a descriptor that misses takes over its flow's
 # window entry. claim_bad is the partition before misses stopped claiming
 # their way, which holds the tick and the update lane on the spread load
-# and rejects the fourth install.
-STREAM_BAD_CASES := stream claim_spread claim_reuse claim_evict
+# and rejects the fourth install. reinstall_bad is the partition whose
+# update never takes its source from the descriptor two cycles ahead in P1:
+# the update loses the delete that the missed descriptor passed on, takes the
+# tombstone's way as claimed, and evicts a flow of the full set.
+STREAM_BAD_CASES := stream claim_spread claim_reuse claim_evict reinstall
 
 STREAM_BAD_stream_PATCH       := tests/cases/stream_bad/rtl.patch
 STREAM_BAD_stream_RUN         := +case=idle1@+gap=3@+seed=2
@@ -67,6 +79,10 @@ STREAM_BAD_claim_reuse_TEXT   := install: rejected install
 STREAM_BAD_claim_evict_PATCH  := tests/cases/claim_bad/rtl.patch
 STREAM_BAD_claim_evict_RUN    := +case=evict_expired@+seed=1
 STREAM_BAD_claim_evict_TEXT   := install: rejected install
+
+STREAM_BAD_reinstall_PATCH    := tests/cases/reinstall_bad/rtl.patch
+STREAM_BAD_reinstall_RUN      := +case=reinstall@+seed=1
+STREAM_BAD_reinstall_TEXT     := reinstall: event;check: flow
 
 STREAM_FILES      = $(RTL_fvt_top) $(SIM_CELLS) $(STREAM_MACROS) $(STREAM_TB)
 STREAM_COMMAND    = $(SIM) sim -f $(STREAM_DIR)/bench.f --top fvt_stream_tb --cache $(STREAM_DIR)/cache \
