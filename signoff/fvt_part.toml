@@ -127,6 +127,15 @@ plusargs  = ["+case=tombstone +gap=2 +seed=2", "+case=idle1 +gap=3 +seed=2",
              "+case=spread +gap=1 +seed=1", "+case=reuse_tombstone +seed=1"]
 timescale = "1ns/1ps"
 
+# Resets in traffic and on an idle partition, held 2 to 12 cycles, with the
+# outputs judged at every edge and the table found empty after each clear.
+# The bench drives the partition's ports alone.
+[[extra_bench]]
+top       = "fvt_ports_tb"
+files     = ["tb/macros/fakeram_256x128.v", "tb/fvt_ports_tb.sv"]
+plusargs  = ["+seed=1", "+seed=2", "+seed=3"]
+timescale = "1ns/1ps"
+
 # ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
