@@ -492,3 +492,6 @@ include tools/bench_pending.mk
 
 # Descriptor streams on an expired or deleted flow
 include tools/bench_stream.mk
+
+# Partition resets at its ports
+include tools/bench_ports.mk
