@@ -76,8 +76,9 @@ set scan_chains {
 # corners close to the partitions' own, so that the top-to-partition port
 # skew stays under 50 ps at both. Runs of balancing buffers on the
 # free-running clock become BUFx2 stages (flow/lean_clock.tcl).
-# Lead at which the larger port skew term of SS and FF is least, about 38 ps
-set block_lead      314
+# Lead nearest the partitions' port register insertion at SS (326 to 330 ps in
+# their views), since their registers came later than the top's at 314 ps
+set block_lead      330
 set trunk_buffer    BUFx12_ASAP7_75t_L
 set chain_buffer    BUFx8_ASAP7_75t_L
 set tap_buffer      BUFx16f_ASAP7_75t_L
