@@ -19,8 +19,8 @@ This datasheet gives what the chip needs to place, connect, power, time and
 test the block. The files it describes are built by ``make views`` into
 ``build/views/fvt_top/`` and ``build/views/fvt_part/`` from the final routed
 layouts. Figures marked as generated come from the views built at commit
-|views_commit|, the views of release 1.4 (run r21). Power and drop figures
-come from the whole sign-off and the power check of run r21.
+|views_commit|, the views of release 1.6 (run r23). Power and drop figures
+come from the whole sign-off and the power check of run r23.
 
 2. Outline
 ==========
@@ -34,8 +34,8 @@ the die. Their sizes, from the LEF abstracts, are below.
 =============  ==============  ==============  ============  ===================
 Level          Width           Height          Area          Signal layers
 =============  ==============  ==============  ============  ===================
-``fvt_top``    339.120 um      279.720 um      94,858.6 um2  M1 to M7
-``fvt_part``   134.568 um      134.472 um      18,095.6 um2  M1 to M6
+``fvt_top``    334.476 um      273.240 um      91,392.2 um2  M1 to M7
+``fvt_part``   132.246 um      132.072 um      17,466.0 um2  M1 to M6
 =============  ==============  ==============  ============  ===================
 
 The partitions fill the four corners of the top, each turned so that its
@@ -55,8 +55,8 @@ Instance        Orientation   Corner
 --------------------
 
 The top holds a keep-out of 40 x 40 um for the chip's monitor, centered on
-the spine and 33 um south of the die center. It spans x 149.560 to
-189.560 um and y 86.860 to 126.860 um. No row, cell, tap or rail lies in
+the spine and 33 um south of the die center. It spans x 147.238 to
+187.238 um and y 83.620 to 123.620 um. No row, cell, tap or rail lies in
 it, and placement and routing blockages cover M1 to M7. The top's M8 and M9
 supply straps pass over it.
 

@@ -335,24 +335,24 @@ Utilization is the synthesized cells, with scan flops, plus the macros, over
 the core area, and starts at 53.3%. The plan estimated 21,000 cells at 0.146
 um2 each (25% of them SDFHx1 flops at 0.365 um2, the rest at 0.073 um2).
 Synthesis at WINDOW_DEPTH = 32 gave 20,843 cells at the RTL freeze, and
-gives 23,088 in release 1.5, of which 4,496 are registers. The sweep look
+gives 21,129 in release 1.6, of which 4,092 are registers. The sweep look
 added 59 um2 of cells, which at 53% would have given a 17,781 um2 die
 against the 17,700 um2 goal, so the starting utilization is 53.3%. The
-claimed-way rule of release 1.5 adds 210 um2 more (a set compare and an
-expiry compare for each window entry), so at 53.3% the die is 18,096 um2,
-2.2% over the goal. Holding the goal would take 54.4% at the start, against
-the required 53%, so the outline grows and the goal is missed.
-The outline of release 1.5 is below.
+claimed-way rule of release 1.5 added a set compare and an expiry compare
+to each window entry. Release 1.6 holds one 16-bit count in each flow state
+of the window and the lanes in place of a 16-bit budget and an 11-bit
+offload count, which takes 404 registers out, so the die is 17,466 um2.
+The outline of release 1.6 is below.
 
 =======================================================  ==================
 Item                                                     Value
 =======================================================  ==================
 SRAMs, 4 x fakeram_256x128 at 16.72 x 84.0 um            5,617.9 um2
-Standard cells with scan flops, 23,088                   3,717.7 um2
-Total placed area                                        9,335.6 um2
-Core, 132.41 x 132.30 um                                 17,517.6 um2
+Standard cells with scan flops, 21,129                   3,386.2 um2
+Total placed area                                        9,004.1 um2
+Core, 130.09 x 129.87 um                                 16,894.3 um2
 Utilization at the floorplan                             53.3%
-Die, with the core margin                                134.568 x 134.472 um
+Die, with the core margin                                132.246 x 132.072 um
 =======================================================  ==================
 
 The window depth was chosen from the synthesized size, as below. Every
@@ -411,18 +411,18 @@ the data buses over the macros on M5.
 
 The partitions fill the four corners at the orientations of section 1.1, so
 every copy's ports face the die center. The outline follows from the
-partition size, the spine and the channel, as below. With release 1.5's
-partitions the top is 94,859 um2, 2.4% over its goal of 92,600 um2.
+partition size, the spine and the channel, as below. With release 1.6's
+partitions the top is 91,392 um2, within its goal of 92,600 um2.
 
 =================================================  ===========================================
 Item                                               Value
 =================================================  ===========================================
-Width, 134.568 + 69.984 + 134.568 um               339.120 um
-Height, 134.472 + 10.776 + 134.472 um              279.720 um
-Aspect ratio                                       1.212 (6:5 is 1.20)
+Width, 132.246 + 69.984 + 132.246 um               334.476 um
+Height, 132.072 + 9.096 + 132.072 um               273.240 um
+Aspect ratio                                       1.224 (6:5 is 1.20)
 Spine, between the partition columns               69.984 um
-Channel, between the partition rows                10.776 um (12 um allowed)
-Monitor keep-out                                   40 x 40 um, x 149.6 to 189.6, y 86.9 to 126.9
+Channel, between the partition rows                9.096 um (12 um allowed)
+Monitor keep-out                                   40 x 40 um, x 147.2 to 187.2, y 83.6 to 123.6
 =================================================  ===========================================
 
 Coordinates are from the die's south-west corner. The spine is 70 um rounded
@@ -430,7 +430,7 @@ to whole placement sites. The die height is a whole number of rows for which
 the north partitions' origins fall on the M4 pitch, so that the pins of all
 four copies lie on the top's tracks, and of those heights the one with the
 channel nearest 10 um is taken. The keep-out is centered on the spine and 33
-um south of the die center (169.56, 139.86), with placement and routing
+um south of the die center (167.24, 136.62), with placement and routing
 blockages on M1 to M7. The spine is set by the keep-out and the wiring beside
 it, not by cell area. It is the keep-out's 40 um plus a 15 um corridor on each
 side. The SW and SE partitions' ports face these corridors, and each partition
