@@ -216,29 +216,27 @@ both        M1, M2        rails every 0.54 um                           standard
 7.2 Current and drop
 --------------------
 
-The full-load power of run r21 (Run r21: the sweep's tick hold, and release
-1.4, section 3), at TT
-and 0.70 V on the bench's sustained workload, is below with the current it
+The full-load power of the whole sign-off of run r23, at TT and 0.70 V on the bench's sustained workload, is below with the current it
 draws. The SRAMs and queue memories count at the power that the design plan
 states for them (section 6.1), so these figures are estimates.
 
 ==================================  ===========  ===========
 Item                                Power        Current
 ==================================  ===========  ===========
-``fvt_part``, one copy              9.11 mW      13.0 mA
+``fvt_part``, one copy              9.21 mW      13.2 mA
 of which its four SRAMs             6.56 mW      9.4 mA
-``fvt_top`` with its partitions     44.05 mW     62.9 mA
+``fvt_top`` with its partitions     44.36 mW     63.4 mA
 ==================================  ===========  ===========
 
 The specification allows 3% static drop at 1.25 times full load, which is
 2.4% at full load. The levels share it along the path from a bump to a cell,
-as below, and the drops of run r21 lie within their shares.
+as below, and the drops of run r23 lie within their shares.
 
 =========  =====  =====================================  ==========================
-Level      Share  Path                                   Run r21, worst rail
+Level      Share  Path                                   Run r23, worst rail
 =========  =====  =====================================  ==========================
-partition  0.6%   M6 pins, M5 straps, M2 and M1 rails    0.40%
-top        1.8%   bumps, M9, M8 and M7 straps            1.19%
+partition  0.6%   M6 pins, M5 straps, M2 and M1 rails    0.31%
+top        1.8%   bumps, M9, M8 and M7 straps            1.59%
 =========  =====  =====================================  ==========================
 
 The package and the chip's own grid lie outside this budget.
@@ -246,7 +244,7 @@ The package and the chip's own grid lie outside this budget.
 7.3 Power at each load
 ----------------------
 
-The power check of run r21 gives the standard cells' power at TT from the
+The power check of run r23 gives the standard cells' power at TT from the
 gate-level activity of the bench's runs on the final netlists. The memories
 are priced apart, at 4 mW a table SRAM and 1.5 mW a queue regfile at one
 access a cycle, scaled by the enable duty that each run gives them, so
@@ -258,14 +256,14 @@ integration and is not judged.
 Load                                Top cells   Partition   Share of    SRAMs (16)  Regfiles
                                                 cells (4)   full load               (2)
 ==================================  ==========  ==========  ==========  ==========  ==========
-full (workload)                     5.00 mW     10.81 mW    100%        19.40 mW    1.50 mW
-quarter                             2.24 mW     3.85 mW     38.5%       6.22 mW     0.38 mW
-quarter, updates at the full rate   3.28 mW     6.93 mW     64.6%       12.37 mW    1.50 mW
-idle                                0.74 mW     1.50 mW     14.2%       2.01 mW     0.00 mW
+full (workload)                     4.92 mW     11.20 mW    100%        19.39 mW    1.50 mW
+quarter                             2.19 mW     4.04 mW     38.6%       6.22 mW     0.38 mW
+quarter, updates at the full rate   3.18 mW     7.20 mW     64.4%       12.37 mW    1.50 mW
+idle                                0.71 mW     1.55 mW     14.0%       2.01 mW     0.00 mW
 ==================================  ==========  ==========  ==========  ==========  ==========
 
 The specification allows 15% at idle and 40% at quarter load, for the
-standard cells; both are met (run r21).
+standard cells; both are met (run r23).
 
 8. Scan
 =======

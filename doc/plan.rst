@@ -591,7 +591,7 @@ must still lead the top's registers by that insertion delay, and the chain
 supplies the lead. The lead is measured at placement between the
 partitions' pins and the top's port registers (the 1147 registers that
 launch into the partitions' data pins or capture from them), and the chain
-takes the stage count whose lead lies nearest a target of 314 ps. A stage
+takes the stage count whose lead lies nearest a target of 330 ps. A stage
 adds 24.0 ps.
 
 At each corner the top-to-partition port register skew is the larger of
@@ -606,8 +606,13 @@ FF, against 18.0 and 21.7 ps the other way. With 0.99 ps of skew at SS and
 0.53 ps at FF for each picosecond of lead, the least is at 20 ps less lead,
 314 ps, where the skew would be 38 ps at SS and 32 ps at FF. The nearest
 stage count, one stage at 309.8 ps, gave 41.0 ps at SS and 35.5 ps at FF
-(run r21). The sensitivities come from release 1.1's routed layouts with
-one stage fewer and one more, below.
+(run r21). Release 1.6's partitions clock their port registers about 13 ps
+later (320.8 to 345.3 ps at SS), which made the partitions the later side:
+three stages (313.4 ps) gave 69.9 ps at SS. The target is now 330 ps, the
+partitions' insertion at SS as their views state it, and four stages
+(337.3 ps) give 48.3 ps at SS and 32.9 ps at FF (run r23). The
+sensitivities come from release 1.1's routed layouts with one stage fewer
+and one more, below.
 
 ======  ===============  =========  =========  ============
 Stages  Lead, placement  Skew, SS   Skew, FF   Flat hold FF
@@ -654,20 +659,20 @@ since no gate stands on them. No clock gate was added or removed, and none
 changed its group, so the gating checks and the lockstep bench still apply.
 
 The figures that the distribution aims at, and those of the release 1.1
-layouts (run r17) and of release 1.5 (run r22), are below.
+layouts (run r17) and of release 1.6 (run r23), are below.
 
 ============================================  ===============  ======================  ======================
-Figure                                        Aim              Release 1.1             Release 1.5
+Figure                                        Aim              Release 1.1             Release 1.6
 ============================================  ===============  ======================  ======================
-partition insertion delay, SS, port regs      as release 1.0   279.3 to 308.2 ps       304.9 to 329.7 ps
+partition insertion delay, SS, port regs      as release 1.0   279.3 to 308.2 ps       320.8 to 345.3 ps
 gate levels, partition window and others      3 and 2          3 and 2                 not measured
-partition free-running tree, four copies      as release 1.0   0.589 mW                1.076 mW
-partition clock pins at the top, SS           rows together    146.2 and 154.5 ps      142.6 and 150.8 ps
-top free-running tree                         below 0.490 mW   0.444 mW                0.450 mW
-top to partition port register skew, SS, FF   below 50 ps      37.5 and 27.9 ps        36.3 and 31.2 ps
-port register skew inside the partition       below 50 ps      28.9 ps                 24.7 ps
-flat hold in both modes, FF                   +15.1 ps         +15.3 ps                +15.3 ps
-flat hold in both modes, SS                   at least 0       +37.0 ps                +23.5 ps
+partition free-running tree, four copies      as release 1.0   0.589 mW                0.731 mW
+partition clock pins at the top, SS           rows together    146.2 and 154.5 ps      131.2 and 137.0 ps
+top free-running tree                         below 0.490 mW   0.444 mW                0.446 mW
+top to partition port register skew, SS, FF   below 50 ps      37.5 and 27.9 ps        48.3 and 32.9 ps
+port register skew inside the partition       below 50 ps      28.9 ps                 24.5 ps
+flat hold in both modes, FF                   +15.1 ps         +15.3 ps                +18.4 ps
+flat hold in both modes, SS                   at least 0       +37.0 ps                +39.0 ps
 ============================================  ===============  ======================  ======================
 
 The free-running trees are the power check's figures (the clock tree above
@@ -675,8 +680,7 @@ the gates and its balancing buffers).
 
 The free-running trees run in every cycle, so their power is the same at
 idle, quarter and full load. The distribution took 0.05 mW from the top's
-tree, against the 0.36 mW less at every load that the idle ratio still
-needs (section 6.2).
+tree (section 6.2 gives the ratios).
 
 4. Timing budgets
 =================
@@ -1163,14 +1167,11 @@ at idle. Its clock took 0.24 mW more than release 1.1's, because the tree
 builder's result moves with small changes of the netlist (run r18 gives the
 layouts tried).
 
-Release 1.5's layout (run r22) misses the idle limit: 2.611 of 16.660 mW,
-15.7%, with 39.6% at quarter load. The partitions' balancing buffers take
-0.381 mW at idle. A tree skew limit of 39 ps or more gave another tree, with
-0.017 mW of balancing buffers and an idle share of 12.3%, but its partition
-port registers spread over 35.9 ps and the south row's clock pins came 14 ps
-after the north's, so the top to partition skew was 60.1 ps at SS against
-50 ps. The tree builder gave one of these two trees at every limit tried
-from 35 to 45 ps, and the layout keeps the limit of 35 ps.
+Release 1.6's layout (run r23) gives 2.259 of 16.122 mW at idle, 14.0%,
+and 38.6% at quarter load, with the tree skew limit of 35 ps. The
+partitions' balancing buffers take 0.112 mW at idle. The tree builder's
+balancing moves with the netlist: release 1.5's netlist gave 0.381 mW of
+them at the same limit, and 15.7% at idle (run r22).
 
 7. Estimates and results
 ========================
@@ -1182,20 +1183,20 @@ SRAM and regfile models are estimates.
 ======================================  ===================  ==============================  ===================
 Figure                                  Plan                 Built or measured               Source
 ======================================  ===================  ==============================  ===================
-partition cells                         21,000               23,084                          synthesis, run r22
-top cells, own logic                    12,000               13,859, 15% over                synthesis, run r22
+partition cells                         21,000               21,125                          synthesis, run r23
+top cells, own logic                    12,000               14,080, 17% over                synthesis, run r23
 average cell area, partition            0.146 um2            0.161 um2                       floorplan
 average cell area, top                  0.175 um2            0.180 um2                       synthesis, run r15
-registers, partition and top            5,000 and 4,000      4,496 and 5,768                 synthesis, run r22
-flops behind clock gates                at least 90%         99.2% and 97.3%                 routed, run r22
-SLVT share of cells, partition and top  at most 28%          5.8% and 1.7%                   routed, run r22
-partition utilization                   53%                  53.3%                           floorplan, run r22
-top aspect ratio                        about 1.20           1.212                           floorplan
-partition clock insertion delay, SS     150 ps               305 to 330 ps                   run r22, port registers
-port register skew, partition           at most 50 ps        24.7 ps                         run r22
-top to partition port register skew     at most 50 ps        36.3 ps at SS, 31.2 ps at FF    run r22
+registers, partition and top            5,000 and 4,000      4,092 and 5,768                 synthesis, run r23
+flops behind clock gates                at least 90%         99.1% and 97.3%                 routed, run r23
+SLVT share of cells, partition and top  at most 28%          7.4% and 2.0%                   routed, run r23
+partition utilization                   53%                  53.3%                           floorplan, run r23
+top aspect ratio                        about 1.20           1.224                           floorplan
+partition clock insertion delay, SS     150 ps               321 to 345 ps                   run r23, port registers
+port register skew, partition           at most 50 ps        24.5 ps                         run r23
+top to partition port register skew     at most 50 ps        48.3 ps at SS, 32.9 ps at FF    run r23
 spine wire, longest route               156 ps               190 ps, with repeaters          top timing, run r15
-partition setup slack                   68 ps (P1)           +30.6 ps                        run r22
+partition setup slack                   68 ps (P1)           +37.8 ps                        run r23
 window ready threshold                  11 or 3 entries      4 entries (sweep 3)             RTL
 EVENT_DEPTH                             9 or 6               9                               RTL
 sweep pass at SWEEP_INTERVAL = 1        1,024 cycles         1,015 cycles                    simulation
@@ -1203,9 +1204,9 @@ request queue and return buffer         4 and 8              4 and 8            
 latency without contention              8 cycles             8 cycles                        bench latency run
 descriptors and updates per 1,000       1,000 and 500        1,000 and 500                   bench workload run
 cycles
-partition full-load power               ..                   9.29 mW                         run r22
-top full-load power                     ..                   44.83 mW                        run r22
-top static IR drop, share of the limit  1.8%                 1.05%                           run r22
+partition full-load power               ..                   9.21 mW                         run r23
+top full-load power                     ..                   44.36 mW                        run r23
+top static IR drop, share of the limit  1.8%                 1.59%                           run r23
 ======================================  ===================  ==============================  ===================
 
 8. Tick hold counter

@@ -8,7 +8,7 @@ ASAP7 at 941 ps (1.0625 GHz, SS, 0.63 V, 100 C) as a top level, `fvt_top`,
 with four copies of one hardened partition, `fvt_part`, each a 4-way table of
 2,048 entries in four 256x128 SRAMs, and two 64x64 queue memories at the top.
 
-![Top level of release 1.5 (run r22)](doc/images/fvt_top.png)
+![Top level of release 1.6 (run r23)](doc/images/fvt_top.png)
 
 The specification is [doc/interface.rst](doc/interface.rst) (ports, formats,
 registers, rules) and [doc/plan.rst](doc/plan.rst) (design, floorplan,
@@ -17,157 +17,123 @@ the review findings and the tests that cover them.
 
 ## Status
 
-**Release 1.5 is not signed off: the whole sign-off fails at both levels on
-the outline goal alone, and the idle power ratio is missed.** The layouts of
-commit `fe02a66` (final DEFs md5 `4c970efb` partition, `6a2f876e` top) gave
-`SIGNOFF FAIL` for the partition with 27 checks passed and `die_area_um2`
-failed (18,096 um2, at most 17,700), and `SIGNOFF FAIL` for the top with 27
-passed and `die_area_um2` (94,859 um2, at most 92,600) and `levels` (the
-partition's verdict) failed. Every other check passed at both levels, in
-both modes and at SS, TT and FF, with the figures recorded in
-[runs/signoff.csv](runs/signoff.csv). Every own check passed but the power
-check, whose idle share is 15.7% against 15%. `signoff run --release` was
-not run. The mutants check's own note puts the top at 83.3% by the design's
-own bench alone (85% needed at a release), as in release 1.4.
+**Release 1.6 is signed off.** The whole sign-off with `--record` on the
+layouts of commit `60fb3c0` (final DEFs md5 `02ac1b47` partition,
+`f79968f9` top) gave `SIGNOFF PASS` for the partition (28 checks passed)
+and `SIGNOFF PASS` for the top (29 passed), in both modes and at SS, TT and
+FF, with the figures recorded in [runs/signoff.csv](runs/signoff.csv). Every
+own check passed, and the idle and quarter-load power ratios hold (run r23,
+[runs/r23_release.rst](runs/r23_release.rst)). `signoff run --release` was
+not run: the mutants check's own notes put the partition's control draw at
+60% and the top's whole draw at 83.3% by the design's own bench alone,
+below the release bars of 70% and 85%.
 
-The cause of both misses is the same mend. Release 1.5's sweep judges a
-claimed way by its newest state, which takes a set compare and an expiry
-compare in each of the 32 window entries: 210 um2 of cells (2.4% of the
-partition's cell and macro area). At the required 53% starting utilization
-(53.3% used) the partition is 134.568 x 134.472 um and the top 339.120 x
-279.720 um. Holding the frozen outline would need 54.4% at the start, which
-misses the floorplan target and fails the floorplan check in CI instead, so
-the outline grew. With the new netlist the partition's clock tree came out
-with 0.381 mW of balancing buffers at idle. A tree skew limit of 39 ps or
-more removes them (idle 12.3%) but moves the partition's port registers and
-the south row's pins so that the top to partition skew is 60.1 ps at SS
-against 50 ps (plan, section 6.2), so the layout keeps 35 ps.
-
-Release 1.5 mends two faults of release 1.4's sweep. An update or a hit
-takes its expiry two cycles before P3, but under a full window its write can
-land many ticks later; the sweep then read the old, live expiry in the SRAM
-row, left the claimed way, and the entry read as live again at the next
-pass, so lookups hit an expired flow and its event was lost. A sweep read now
-judges claimed ways by their newest state and reads the set again, with the
-tick held, while a way whose newest state is an expired flow stays claimed.
-Second, lowering SWEEP_INTERVAL and then TICK_PRESCALE within one pass could
-move the tick seen by a set's reads by 129 (design review, DR-58); a write
-that lowers TICK_PRESCALE now restarts the period count (interface, sections
-9.1, 9.2 and 16; plan, sections 1.3, 1.5 and 5.5). A review of the first
-form found that descriptors of one expired flow, streamed one every few
-cycles, kept its way claimed and so held the tick and the update lane
-(DR-65); descriptors now pass over an owner whose state has expired, and
-tombstones are left out of the rule (design review, section 12). Three new
-benches drive the top at its ports and fail on the earlier RTL: `make
-bench-pending` (10 of 12 seeds fail on release 1.4, all 12 and 60 more pass),
-`make bench-lower` (5 and 15 of 32 phases fail on release 1.4's prescaler,
-all pass) and `make bench-stream` (the first form holds the tick at 42% of
-its rate and takes no update; all 7 judged runs pass). The locked
-testbench's rates (1000 and 500) and latency (8) are unchanged.
+In the window, only an operation that writes (a hit, an applied update, an
+install, a delete or a sweep expiry) owns and claims its way, and its claim
+ends one cycle after its write lands. A descriptor that misses, a stale
+update or a delete of an absent flow passes the way's owner on to the next
+operation of its flow instead (plan, section 1.3; interface specification,
+sections 8.5, 9.2 and 16). The flow state held in the window and the lanes
+keeps one count for the byte budget and the offload count.
 
 ECO 1's patch, patch finder, stages and configuration stay in [eco/](eco),
 `tools/eco.mk`, `designs/fvt_top_eco1.json` and `signoff/fvt_top_eco1*.toml`
 for the record; they are outside the build and CI and run at commit
 `19cd5d1` (release 1.3, runs r19 and r20). The locked testbench's example of
-an unmapped address is 0x140, unmapped in releases 1.2 to 1.5 alike.
+an unmapped address is 0x140, unmapped in releases 1.2 to 1.6 alike.
 
-The figures below come from run r22 on the layouts built from commit
-`fe02a66`; later commits change documents and records only. The
+The figures below come from run r23 on the layouts built from commit
+`60fb3c0`; later commits change documents and records only. The
 partition's picture is [doc/images/fvt_part.png](doc/images/fvt_part.png).
 Slacks are at SS with 5% OCV and extracted parasitics (setup) and at FF
-(hold). Release 1.4's figure (run r21) follows where it moved.
+(hold). Release 1.5's figure (run r22) follows where it moved.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup | 941 ps, slack >= 0 | partition +30.6 ps (+17.5); top +69.8 ps (+39.2); flat across both levels +20.9 ps (+22.4) | r22 |
-| Hold | slack >= 0 at FF | partition +17.1 ps (+16.2), top +15.5 ps (+14.5), in both modes; flat +15.3 ps at FF (+15.1) and +23.5 ps at SS (+27.4), in both modes | r22 |
-| Descriptor rate | >= 1000 per 1000 cycles | 1000 | r22, bench workload |
-| Update rate | >= 500 per 1000 cycles | 500 | r22, bench workload |
-| Descriptor-to-verdict latency | <= 9 cycles | 8 | r22, bench latency |
-| Cells | about 96,000, partition about 21,000 | 105,279 in all (97,728); partition 23,084 (21,147); top 13,859 synthesized | r22 |
-| SLVT share of cells | <= 28% | 5.1% (partition 5.8%, top 1.7%), routed netlists | r22, own check |
-| Flops behind clock gates | >= 90% | 98.7% (partition 99.2%, top 97.3%), routed netlists | r22, own check |
-| Partition utilization | 53% at the start | 53.3% at the floorplan, 57.6% routed | r22, own check |
-| Floorplan and scan targets | requirements' list | met at both levels (chains 8 and 4, channel 10.8 um, keep-out 40 x 40 um on M1 to M7, pin sides, layers) | r22, own check |
-| Outlines | top at most 92,600 um2, partition at most 17,700 um2 | **missed**: top 339.120 x 279.720 um (94,859 um2, 1.21); partition 134.568 x 134.472 um (18,096 um2) | r22 |
-| Static IR drop | 3% per rail: partition <= 0.6%, top <= 1.8% | partition 0.23% (0.40%), top 1.05% (1.19%) | r22 |
-| Partition clock | port budgets of 50 ps | insertion 305 to 330 ps at SS, port register skew 24.7 ps (30.9); top to partition 36.3 ps flat at SS (41.0), 31.2 ps at FF (35.5) | r22, own check |
-| Idle and quarter-load power | <= 15% and <= 40% of full load | **idle missed**: idle 15.7%, quarter 39.6% (2.611, 6.604 and 16.660 mW, standard cells, TT; 2.240, 6.096 and 15.815) | r22, own check |
-| DRC, LVS | clean | LVS clean at both levels; DRC clean on every window drawn: partition 89 of 196 over five draws, top 288 of 952 over two | r22 |
-| Mutants caught | 85% of 30, 70% of 20 | partition 26 of 30, 14 of 20; top 26 of 30, 18 of 20, with the further benches; 25 of 30 at the top by the design's own bench alone, which binds at a release | r22 |
-| RTL coverage | 90% lines and branches | partition 100% and 100%, top 99.7% and 99.8% | r22 |
+| Core clock, setup | 941 ps, slack >= 0 | partition +37.8 ps (+30.6); top +41.1 ps (+69.8); flat across both levels +22.4 ps (+20.9) | r23 |
+| Hold | slack >= 0 at FF | partition +18.3 ps (+17.1), top +16.1 ps (+15.5), in both modes; flat +18.4 ps at FF (+15.3) and +39.0 ps at SS (+23.5), in both modes | r23 |
+| Descriptor rate | >= 1000 per 1000 cycles | 1000 | r23, bench workload |
+| Update rate | >= 500 per 1000 cycles | 500 | r23, bench workload |
+| Descriptor-to-verdict latency | <= 9 cycles | 8 | r23, bench latency |
+| Cells | about 96,000, partition about 21,000 | 98,580 synthesized in all; partition 21,125 (23,084), top 14,080 (13,859) | r23 |
+| SLVT share of cells | <= 28% | 6.4% (partition 7.4%, top 2.0%), routed netlists | r23, own check |
+| Flops behind clock gates | >= 90% | 98.6% (partition 99.1%, top 97.3%), routed netlists | r23, own check |
+| Partition utilization | 53% at the start | 53.3% at the floorplan, 57.9% routed | r23, own check |
+| Floorplan and scan targets | requirements' list | met at both levels (chains 8 and 4, channel 9.1 um, keep-out 40 x 40 um on M1 to M7, pin sides, layers) | r23, own check in CI |
+| Outlines | top at most 92,600 um2, partition at most 17,700 um2 | top 334.476 x 273.240 um (91,392 um2, 1.22); partition 132.246 x 132.072 um (17,466 um2) | r23 |
+| Static IR drop | 3% per rail: partition <= 0.6%, top <= 1.8% | partition 0.31% (0.23%), top 1.59% (1.05%) | r23 |
+| Partition clock | port budgets of 50 ps | insertion 321 to 345 ps at SS, port register skew 24.5 ps (24.7); top to partition 48.3 ps flat at SS (36.3), 32.9 ps at FF (31.2) | r23, own check |
+| Idle and quarter-load power | <= 15% and <= 40% of full load | idle 14.0%, quarter 38.6% (2.259, 6.228 and 16.122 mW, standard cells, TT; 15.7% and 39.6%) | r23, own check |
+| DRC, LVS | clean | LVS clean at both levels; DRC clean on every window drawn: partition 88 of 196 over five draws, top 360 of 952 over three | r23 |
+| Mutants caught | 85% of 30, 70% of 20 | partition 27 of 30, 14 of 20; top 26 of 30, 16 of 20, with the further benches; by the design's own bench alone, which binds at a release, the partition's control draw 12 of 20 and the top 25 of 30 | r23 |
+| RTL coverage | 90% lines and branches | partition 100% and 100%, top 99.7% and 99.8% | r23 |
 
 Power at each load, from the power check's runs on the final netlists of
-run r22 (standard cells at TT; memories at the specification's figure of
+run r23 (standard cells at TT; memories at the specification's figure of
 4 mW a table SRAM and 1.5 mW a queue regfile at one access a cycle, scaled
 by the enable duty of each run, so estimates).
 
 | Load | Top cells, mW | Partition cells, mW (four) | Standard cells, mW | Share of full load | SRAMs, mW (16) | Regfiles, mW (2) |
 |---|---|---|---|---|---|---|
-| Full (workload) | 5.10 | 11.56 | 16.66 | 100% | 19.40 | 1.50 |
-| Quarter | 2.26 | 4.34 | 6.60 | 39.6% | 6.22 | 0.38 |
-| Quarter, updates at the full rate | 3.34 | 7.51 | 10.84 | 65.1% (not judged) | 12.37 | 1.50 |
-| Idle | 0.70 | 1.91 | 2.61 | 15.7% | 2.01 | 0.00 |
+| Full (workload) | 4.92 | 11.20 | 16.12 | 100% | 19.39 | 1.50 |
+| Quarter | 2.19 | 4.04 | 6.23 | 38.6% | 6.22 | 0.38 |
+| Quarter, updates at the full rate | 3.18 | 7.20 | 10.38 | 64.4% (not judged) | 12.37 | 1.50 |
+| Idle | 0.71 | 1.55 | 2.26 | 14.0% | 2.01 | 0.00 |
 
-The sign-off's own power figure (44.83 mW for the top with its partitions
+The sign-off's own power figure (44.36 mW for the top with its partitions
 at TT) takes each SRAM at the plan's enable duty of 0.41.
 
-The project's own checks, run on the layouts of run r22, give these results.
+The project's own checks, run on the layouts of run r23, give these results.
 
 | Check | Result |
 |---|---|
 | Scan shift through every chain | pass: 36 chains of the top and its partitions, lengths 109 to 1,885 |
 | Four-state reset | pass on the RTL and the routed netlist |
-| Flat timing, both modes, SS and FF | pass: +20.9 ps setup, hold +15.3 ps at FF and +23.5 ps at SS in both modes |
-| Port clock of the partition | pass: port register skew 24.7 ps (SS); top to partition 36.3 ps (SS) and 31.2 ps (FF) |
+| Flat timing, both modes, SS and FF | pass: +22.4 ps setup, hold +18.4 ps at FF and +39.0 ps at SS in both modes |
+| Port clock of the partition | pass: port register skew 24.5 ps (SS); top to partition 48.3 ps (SS) and 32.9 ps (FF) |
 | SLVT and gating shares, utilization | pass |
-| Power ratios | **fail**: idle 15.7% (limit 15%), quarter 39.6% |
-| Floorplan and scan targets (`make check-floorplan`) | pass at both levels, against the requirements' and the plan's figures typed into the check; its bad case fails with the committed settings and with settings edited to match it |
+| Power ratios | pass: idle 14.0%, quarter 38.6% |
+| Floorplan and scan targets (`make check-floorplan`) | pass at both levels in CI, against the requirements' and the plan's figures typed into the check; its bad case fails with the committed settings and with settings edited to match it |
 | Hand-off views against one another | pass |
 | Counter 7 benches | pass: `make bench-hold` and `make bench-counter`, each failing its bad case |
-| Sweep benches | pass: `make bench-sweep` (intervals 1 and 2, case due3), `make bench-look` (ten cases, seven bad cases), `make bench-pending`, `make bench-lower` and `make bench-stream`, each failing its bad case |
+| Sweep and stream benches | pass: `make bench-sweep` (intervals 1 and 2, case due3), `make bench-look` (ten cases, seven bad cases), `make bench-pending`, `make bench-lower` and `make bench-stream` (15 runs, five bad cases), each failing its bad case |
+| Partition port bench | pass: `make bench-ports`, resets at the partition's ports with traffic and on an idle partition, failing its bad case |
 | Placed netlists against the RTL | pass at both levels (CI, `make eq-placed`) |
 
-Closed in release 1.5 (run r22): the sweep's expiry bound for ways whose
-newest state is still to be written, the bound for SWEEP_INTERVAL and
-TICK_PRESCALE lowered within a pass (DR-58), the descriptor stream found by
-the review (DR-65), the RTL and bench at both levels (throughput, latency),
-equivalence, crossings, setup and hold in both modes at SS, TT and FF, flat
-timing, the port clock, electrical rules, placement, routing, the grid and
-the drop limit at both levels, the floorplan and scan targets, the quarter
-load power ratio, coverage, mutants in the whole sign-off, gate-level
-simulation, scan shift, the hand-off views, LVS at both levels and DRC on the
-windows drawn.
+Closed in release 1.6 (run r23): the claim rule (a miss, a stale update or
+a delete of an absent flow claims no way; DR-65 and DR-72), both outline
+goals, the idle power ratio, the RTL and bench at both levels (throughput,
+latency), equivalence, crossings, setup and hold in both modes at SS, TT
+and FF, flat timing, the port clock, electrical rules, placement, routing,
+the grid and the drop limit at both levels, the floorplan and scan
+targets, the quarter-load power ratio, coverage, mutants in the whole
+sign-off, gate-level simulation, scan shift, the hand-off views, LVS at
+both levels and DRC on the windows drawn.
 
-Open: the outline goals of both levels and the idle power ratio (above); the
-top's release bar on mutants (25 of 30 by the design's own bench, as in
-release 1.4); the descriptor stream of one flow every cycle at IDLE_TIMEOUT
-1, which still holds the tick (DR-65); three findings of the clock plan's
-review with the checks that stand for them (DR-30, DR-31 and DR-33).
-[signoff/pending](signoff/pending) lists the two outline goals and the idle power share with their figures.
+Open: the release bars on mutants by the design's own bench alone
+(partition control draw 12 of 20, top 25 of 30); three findings of the
+clock plan's review with the checks that stand for them (DR-30, DR-31 and
+DR-33). [signoff/pending](signoff/pending) lists no open item.
 
-CI (`.ci/run`) passed on a clean clone of commit `957d148` with an empty
-HOME in 1,472 s (with layouts and DRC runs beside it), against the aim of
-20 minutes. The later commits add the look bench's case claimlate and
-change documents. A clean clone rebuilt both levels to the same final DEFs.
+CI (`.ci/run`) passed on a clean clone of commit `9ab0b00` with an empty
+HOME in 1,551 s, against the aim of 20 minutes. The later commits change
+documents and records only.
 
 Known weaknesses:
 
 - The DRC deck ran on the windows that the command drew, a fifth of each
-  level's windows a seed, all clean: in run r22 the partition's default
-  draw and seeds 2 to 5 drew 89 of its 196 windows, and the top's default
-  draw and seed 2 drew 288 of its 952. Release 1.4's layouts had 87 of 196 and 357 of 952
-  over several seeds (run r21). The windows never drawn of the partition lie
-  mostly over the four table SRAMs, which are empty cells in the GDS (run
-  r19, section 6). The 90% aim was not reached at either level, and the
-  other windows were not checked.
-- With IDLE_TIMEOUT 1, descriptors of one flow that follow one another
-  within two cycles keep its way claimed once it has expired, so the sweep
-  holds the tick, and the partition's update lane, for as long as such a
-  stream lasts (DR-65; `make bench-stream` shows it at one every cycle, not
-  judged). A tombstone whose way such a stream keeps claimed, or whose write
-  lands after its set's read, can stay a tombstone up to 128 ticks longer
-  (DR-72). The lowered-settings bench reaches the case of DR-58 only at new
+  level's windows a seed, all clean: in run r23 the partition's default
+  draw and seeds 2 to 5 drew 88 of its 196 windows, and the top's default
+  draw and seeds 2 and 3 drew 360 of its 952. The windows never drawn of the partition lie mostly over the four table SRAMs, which
+  are empty cells in the GDS (run r19, section 6). The 90% aim was not
+  reached at either level, and the other windows were not checked.
+- The stream bench's install cases run with CTRL.SWEEP_EN 0, so that the
+  way choice is exact, and its spread case offers only the streamed flow's
+  descriptors beside the updates; with other descriptors between them, the
+  release 1.5 partition passed some seeds. Its reinstall case places an
+  update two cycles behind a missing descriptor of its flow in 2 of its 16
+  phases, found by a probe inside the partition that is not part of the
+  bench. The lowered-settings bench reaches the case of DR-58 only at new
   intervals of 16 and 32, since the two register writes reach the core 34
   cycles apart (DR-71). The pending-write bench flags hits 64 or more ticks
   after expiry, not every hit after expiry, and a flow whose next update
@@ -180,9 +146,8 @@ Known weaknesses:
   (DR-59). The sweep bench's case due3 reports flows up to 114 ticks after
   their expiry, so the last-tick hold itself is reached there only through
   the look bench's cases, which reach inside a partition.
-- The partition's setup slack is +30.6 ps, on the path from an SRAM's read
-  data into the lanes; the tree clocks the SRAMs from the bank gate at the
-  top of the eastern pin channel.
+- The partition's setup slack is +37.8 ps, on the path from the
+  `exp_ready` port into the event buffer.
 - The bank gate's enable register stays by the logic that sets it, 155 um
   from the gate (DR-63); the enable path meets timing with margin, but the
   gate's own placement rule does not hold for that register.
@@ -190,9 +155,13 @@ Known weaknesses:
   and the tree builder's result moves with small changes of the netlist
   (two layouts of one flow differed by 0.12 mW at idle in run r18, and in
   run r22 two trees 0.6 mW apart at idle came from skew limits 4 ps apart).
+  In run r23 its balancing buffers take 0.112 mW at idle in the four
+  partitions, and the idle share is 14.0% against 15%.
 - The top-to-partition port register skew is set by a chain of 24 ps
   stages, so the stage count nearest the lead target can leave the skew up
-  to about 12 ps from the target's (36.3 ps at SS, 31.2 ps at FF, run r22).
+  to about 12 ps from the target's. In run r23 four stages (lead 337 ps)
+  give 48.3 ps at SS and 32.9 ps at FF, 1.7 ps inside the limit; three
+  stages gave 69.9 ps at SS.
 - A sweep read that finds an expired way takes two reads, so a pass over
   sets that all hold one is blocked for about half its cycles at
   SWEEP_INTERVAL 1 (design review, DR-43). The locked bench's tick model
@@ -222,6 +191,10 @@ Known weaknesses:
   design's later clock reference, which the top's own sessions cannot see.
   It is a repair margin, not a constraint, and the flat timing check judges
   what it leaves (DR-33).
+- The partition's settings still give release 1.4's reason for the
+  starting utilization of 53.3% (53% gave 17,781 um2 then); with release
+  1.6's netlist 53% would also hold the outline. The comment was left as
+  it is, since a change to that file rebuilds the layout.
 - The scan check shifts only: there is no capture test and no fault coverage.
 - The project's equivalence rule covers the placed netlists in functional
   mode (scan_en held 0); the routed netlists rely on the sign-off's check.
@@ -232,31 +205,48 @@ Known weaknesses:
   are computed in run r18.
 - The undriven check reads the synthesized netlists only. The netlists of
   the layout are not checked for undriven nets or clock gate enables.
-- The pipeline model does not cover DR-21.
+- The pipeline model does not cover DR-21. It still retires a window entry
+  only when no operation in flight names it as its source, and was not run
+  again for release 1.6's claim rule, which the review and the stream and
+  port benches cover instead.
+- The locked testbench's random run draws the same traffic for every
+  `+seed` in the simulator (seeds 7, 8 and 11 to 14 gave the same counts),
+  so it is one draw there; Verilator's runs were not compared.
+- The partition port bench accepts a reset output falling after the second
+  or the third edge at which the port flop holds `rst_n` at 0, since the
+  interface specification (section 15) does not say which output flops sit
+  behind a root clock gate. Its readies must rise within 4 cycles of
+  `stat_clear_done`, a bound of the bench's own.
 - The lockstep bench (DR-28) compares outputs only, from one seed. An
   undriven enable that starts at 1 from random registers behaves as
   ungated, so only the runs from registers at zero catch it, and in four
   states the entry gate without its reset term passes.
-- Mutants that survive within the bars have no test of the sign-off's. In
-  the partition (run r22, 26 of 30 and 14 of 20): an admission case and a
-  window reference term change only when an entry retires or the readies
-  fall at the window threshold, which the specification leaves free; a
-  stuck bit of the look's age (bit 3) makes a way found 119 ticks after its
-  expiry count as one in the last tick, which only lengthens a hold that the
-  tick and the lookups never notice at the ports (reasoned, not proved); and
-  the expiry test of the results judged beside a full read held false loses
-  the read again only when such a result expired at a tick edge between its
-  P2 and P3, which no bench at the ports places; the look bench's case
-  claimlate places it inside a partition and fails when that judgement is
-  taken away (`make bench-look`, bad case claim_late), but that bench may not
-  count for the sign-off, whose benches stay at the ports. At the top
-  (26 of 30): the lost enable term of a dead update's base changes only
-  counters that the new verdict does not use; the fabric reset's hold count
-  runs the same eight steps with the stuck bit; a stuck bit in the hold path
-  of the look's set register is never read, since every use of that
-  register follows a load; and a stuck reset value of a configuration
-  register is loaded over before use. The top catches 25 of 30 by its own
-  bench alone (83.3%, against 85% at a release).
+- Mutants that survive within the bars have no test of the sign-off's
+  (run r23), and are judged by reasoning, not proved. In the partition's
+  whole draw (27 of 30): the write-back's first place at the window
+  threshold and an admission case change only how the readies fall at that
+  threshold, which the specification leaves free; a stuck bit of the look's
+  age (bit 3) only lengthens a hold that the ports never notice; and the
+  expiry test of the results judged beside a full read held false loses the
+  read again only when such a result expired at a tick edge between its P2
+  and P3, which the look bench's case claimlate places inside a partition
+  (bad case claim_late) but no bench at the ports does. In its control draw
+  (14 of 20): the owner check of a result taken from two stages ahead, held
+  true, cannot change a decision, since the claims sampled in that cycle
+  cannot yet hold another flow's claim of the way and P3 checks the owner
+  again; the reset of the last update result's owner flag is made up by the
+  lane's first clock, which loads it from a flag that is reset; and two clock
+  enables held on change only power. At the top (26 of 30 and 16 of 20): the
+  zero count loaded for a verdict that counts nothing is never read; the
+  fabric reset's hold count runs the same eight steps with the stuck bit; a
+  stuck bit in the hold path of the look's set register is never read; a
+  configuration register's reset value is loaded over before use; a window
+  source's owner flag held at 1 changes nothing, since the lookup matches
+  owners only; a window entry's gate held open in reset changes only its
+  clock; and the verdict return's head flag with its order test held true
+  differs only when the order queue is empty and a buffer is not, which
+  does not occur. By the design's own bench alone the partition's control
+  draw catches 12 of 20 and the top 25 of 30, below the release bars.
 - The partition checks (a free window entry holds no flags, every SRAM
   access falls inside the bank gate's enable, a promoted sweep read waits
   at most 16 cycles in the DR-21 streams, the sweep gate stays closed
@@ -277,7 +267,7 @@ Known weaknesses:
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; SRAMs, clock gates and synchronizers behind wrappers |
-| `tb/` | self-checking testbench (`fvt_tb`, twelve runs), reference model, partition checks and forced faults, the sweep bound, pending-write, lowered-settings and descriptor stream benches of the top and the sweep look bench of one partition, counter 7's port and register benches, the lockstep bench of a gated and an ungated partition, scan shift and reset benches; macro and cell simulation models |
+| `tb/` | self-checking testbench (`fvt_tb`, twelve runs), reference model, partition checks and forced faults, the sweep bound, pending-write, lowered-settings and descriptor stream benches of the top and the sweep look bench and the port bench of one partition, counter 7's port and register benches, the lockstep bench of a gated and an ungated partition, scan shift and reset benches; macro and cell simulation models |
 | `eco/` | ECO 1 of release 1.3, kept for the record and outside the build: the RTL and bench patches, the patch finder, the ECO stages and their make rules (they run at commit `19cd5d1`) |
 | `designs/` | design descriptions of both levels for the sign-off command, and of ECO 1's patched copy (for the record) |
 | `constraints/` | SDC of each level in the functional and scan shift modes |
@@ -304,9 +294,10 @@ platform is read from `$FLOW_HOME/platforms/asap7`.
 | `make bench-verilator` | every run and every forced fault in Verilator, the sign-off's simulator |
 | `make bench-sweep` | the sweep bound bench at SWEEP_INTERVAL 1 and 2 and its case of three due ways a set (due3), and its bad case |
 | `make bench-look` | the sweep look bench of one partition, every case and its bad cases |
-| `make bench-pending`, `make bench-lower`, `make bench-stream` | the top's benches of late writes under traffic to one partition, of SWEEP_INTERVAL and TICK_PRESCALE lowered within a pass, and of descriptor streams to an expired or deleted flow, each with its bad case (earlier RTL as a patch) |
+| `make bench-pending`, `make bench-lower`, `make bench-stream` | the top's benches of late writes under traffic to one partition, of SWEEP_INTERVAL and TICK_PRESCALE lowered within a pass, and of descriptor streams, installs and a reinstall over a tombstone under one flow's stream, each with its bad cases (earlier RTL or a one-line change as a patch) |
+| `make bench-ports` | the partition's port bench: resets at its ports with traffic and on an idle partition, and the table clear after them, with its bad case |
 | `make bench-hold`, `make bench-counter` | the two counter 7 benches, each with its bad case |
-| `make ci` | the test command: lock, design, bench, mutants and coverage by the sign-off command at both levels, placement of both levels, equivalence of both placed netlists, the early constraint check of both levels, the floorplan check, the undriven check on both netlists, the sweep bound, sweep look, pending-write, lowered-settings, descriptor stream and counter 7 benches, the bad cases of the forced faults, the lockstep bench and the view checks |
+| `make ci` | the test command: lock, design, bench, mutants and coverage by the sign-off command at both levels, placement of both levels, equivalence of both placed netlists, the early constraint check of both levels, the floorplan check, the undriven check on both netlists, the sweep bound, sweep look, pending-write, lowered-settings, descriptor stream, partition port and counter 7 benches, the bad cases of the forced faults, the lockstep bench and the view checks |
 | `make synth` | netlists of both levels in `build/synth/`; an undriven net or an open or constant clock gate enable fails the build |
 | `make place` | both levels through scan stitching in `build/pnr/` |
 | `make layout` | both levels to GDS, with the netlists, parasitics and the partition's LEF and Liberty views |
