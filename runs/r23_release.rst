@@ -123,6 +123,23 @@ port readies that keep their next state through a reset. The stream
 bench's reinstall case and the partition port bench catch them, and are
 further benches of the sign-off. The pending rows, the idle power share's too, were removed.
 
+::
+
+   fail control: 60 % (at least 70), 12 of 20 caught (1 others proved equivalent)
+   fail pending/*: nothing fails under the pending row fvt_part:goals: remove the row
+   SIGNOFF FAIL fvt_part (not signed off): 26 passed; failed: mutants, goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   fail fvt_part: build/signoff/fvt_part/report.json says FAIL
+   fail pending/*: nothing fails under the pending row fvt_top:goals: remove the row
+   SIGNOFF FAIL fvt_top (not signed off): 27 passed; failed: levels, goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+==========================  ======================  ======================
+Figure                      First sign-off          Release sign-off
+==========================  ======================  ======================
+partition control mutants   12 of 20 (FAIL)         14 of 20
+top to partition skew, SS   69.9 ps (FAIL)          48.3 ps
+top setup, hold             +51.7, +17.4 ps         +41.1, +16.1 ps
+==========================  ======================  ======================
+
 The whole sign-off then ran with ``--record`` on the layouts of commit
 ``60fb3c0`` (final DEF md5 ``02ac1b47`` partition, ``f79968f9`` top), with
 every own check and the hand-off views. ``signoff run --release`` was not
