@@ -495,3 +495,6 @@ include tools/bench_stream.mk
 
 # Partition resets at its ports
 include tools/bench_ports.mk
+
+# Way choice of installs into full sets
+include tools/bench_ways.mk
