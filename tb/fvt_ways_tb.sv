@@ -164,7 +164,7 @@ module fvt_ways_tb;
     $display("BENCH FAIL [cycle %0d] %s", cycle, text);
     if (errors >= MAX_ERRORS) begin
       $display("BENCH FAIL: stopping after %0d errors", errors);
-      finish_run();
+      $finish;
     end
   endfunction
 
