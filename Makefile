@@ -75,6 +75,7 @@ help:
 	@echo "make model      protocol models (outside CI)"
 	@echo "make checks     the project's own checks on the layouts"
 	@echo "make bench-ports  partition resets at its ports, and the bad case"
+	@echo "make bench-ways   way choice of installs into full sets, and the bad case"
 	@echo "make views      hand-off views of both levels in build/views/"
 	@echo "make check-views  the views held to one another"
 	@echo "make integration-tables  the datasheet tables from the views"
@@ -154,7 +155,7 @@ ci: check-function ci-flow
 
 .PHONY: ci-flow
 ci-flow: eq-placed early check-floorplan check-undriven bench-faults bench-lockstep-bad bench-sweep bench-look bench-pending bench-lower bench-stream check-views-bad \
-         bench-hold bench-counter bench-ports
+         bench-hold bench-counter bench-ports bench-ways
 
 # ----------------------------------------------------------------------------
 # The project's own checks, each also run on its bad case

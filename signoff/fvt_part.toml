@@ -129,6 +129,18 @@ plusargs  = ["+case=tombstone +gap=2 +seed=2", "+case=idle1 +gap=3 +seed=2",
              "+case=reinstall +seed=1"]
 timescale = "1ns/1ps"
 
+# Installs into full sets, with the victim judged by remaining life, ties
+# and expired ways, in three rounds of which two wrap the tick
+[[extra_bench]]
+top       = "fvt_ways_tb"
+files     = ["rtl/fvt_regfile_64x64.sv", "rtl/fvt_sync.sv", "rtl/fvt_reset_sync.sv", "rtl/fvt_fifo.sv",
+             "rtl/fvt_skid.sv", "rtl/fvt_rf_fifo.sv", "rtl/fvt_desc_in.sv", "rtl/fvt_vrd_return.sv",
+             "rtl/fvt_upd_queue.sv", "rtl/fvt_exp_queue.sv", "rtl/fvt_counters.sv", "rtl/fvt_tick.sv",
+             "rtl/fvt_regs.sv", "rtl/fvt_ahb_slave.sv", "rtl/fvt_top.sv",
+             "tb/macros/fakeram_256x128.v", "tb/macros/fakeregfile_64x64.v", "tb/fvt_ways_tb.sv"]
+plusargs  = ["+seed=1"]
+timescale = "1ns/1ps"
+
 # Resets in traffic and on an idle partition, held 2 to 12 cycles, with the
 # outputs judged at every edge and the table found empty after each clear.
 # The bench drives the partition's ports alone.

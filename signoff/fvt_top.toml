@@ -158,6 +158,14 @@ plusargs  = ["+case=tombstone +gap=2 +seed=2", "+case=idle1 +gap=3 +seed=2",
              "+case=reinstall +seed=1"]
 timescale = "1ns/1ps"
 
+# Installs into full sets, with the victim judged by remaining life, ties
+# and expired ways, in three rounds of which two wrap the tick
+[[extra_bench]]
+top       = "fvt_ways_tb"
+files     = ["tb/macros/fakeram_256x128.v", "tb/macros/fakeregfile_64x64.v", "tb/fvt_ways_tb.sv"]
+plusargs  = ["+seed=1"]
+timescale = "1ns/1ps"
+
 # ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
