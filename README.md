@@ -65,7 +65,7 @@ Slacks are at SS with 5% OCV and extracted parasitics (setup) and at FF
 | Partition clock | port budgets of 50 ps | insertion 321 to 345 ps at SS, port register skew 24.5 ps (24.7); top to partition 48.3 ps flat at SS (36.3), 32.9 ps at FF (31.2) | r23, own check |
 | Idle and quarter-load power | <= 15% and <= 40% of full load | idle 14.0%, quarter 38.6% (2.259, 6.228 and 16.122 mW, standard cells, TT; 15.7% and 39.6%) | r23, own check |
 | DRC, LVS | clean | LVS clean at both levels; DRC clean on every window drawn: partition 88 of 196 over five draws, top 360 of 952 over three | r23 |
-| Mutants caught | 85% of 30, 70% of 20 | partition 27 of 30, 14 of 20; top 26 of 30, 16 of 20, with the further benches; by the design's own bench alone, which binds at a release, the partition's control draw 12 of 20 and the top 25 of 30 | r23 |
+| Mutants caught | 85% of 30, 70% of 20 | partition 27 of 30, 14 of 20; top 26 of 30, 16 of 20, with the further benches; by the design's own bench alone, which binds at a release, the partition's control draw 12 of 20 and the top 25 of 30; the same counts and coverage at commit `00b9fea`, whose further benches include the way choice bench (`make check-function`) | r23 |
 | RTL coverage | 90% lines and branches | partition 100% and 100%, top 99.7% and 99.8% | r23 |
 
 Power at each load, from the power check's runs on the final netlists of
@@ -98,6 +98,7 @@ The project's own checks, run on the layouts of run r23, give these results.
 | Counter 7 benches | pass: `make bench-hold` and `make bench-counter`, each failing its bad case |
 | Sweep and stream benches | pass: `make bench-sweep` (intervals 1 and 2, case due3), `make bench-look` (ten cases, seven bad cases), `make bench-pending`, `make bench-lower` and `make bench-stream` (15 runs, five bad cases), each failing its bad case |
 | Partition port bench | pass: `make bench-ports`, resets at the partition's ports with traffic and on an idle partition, failing its bad case |
+| Way choice bench | pass: `make bench-ways`, 45 patterns of remaining life in each of three rounds (135 installs into full sets, two rounds across the tick's wrap), seeds 1 and 2, failing its bad case |
 | Placed netlists against the RTL | pass at both levels (CI, `make eq-placed`) |
 
 Closed in release 1.6 (run r23): the claim rule (a miss, a stale update or
@@ -141,6 +142,20 @@ Known weaknesses:
   within 40 cycles of the port being free and that the partition's tick
   trails TICK_NOW by at most 3 ticks. DR-66 and DR-69 have no test of their
   own.
+- The reference model takes any eviction whose event names the flow it
+  removed, so of all the benches only the way choice bench judges which way
+  an install evicts. It runs with CTRL.SWEEP_EN 0 and no other traffic, on
+  full sets of valid flows (no tombstones, claimed ways or rejected
+  installs), and keeps every way at least 4 ticks from its expiry, so the
+  edges of the expiry test are not reached there. Each run follows the same
+  cycle sequence; the seed moves only the sets, flows and install order.
+- In the victim choice, the six lines by which a lower way beats a higher
+  one (`beats[i][j]` with i below j) can each be deleted with no change at
+  any output. The lower way is then picked beside the true victim only
+  when that victim is the higher way, and both the evicted entry and the
+  way written take the highest way picked. This rests on reasoning and on
+  an equivalence run of the rank and decision modules outside the
+  project's checks, which found all six changes equal.
 - The sweep's late flag and last-tick hold belong to the partition, not to
   the set: with due ways in a run of sets they stay up to the run's end
   (DR-59). The sweep bench's case due3 reports flows up to 114 ticks after
@@ -267,7 +282,7 @@ Known weaknesses:
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; SRAMs, clock gates and synchronizers behind wrappers |
-| `tb/` | self-checking testbench (`fvt_tb`, twelve runs), reference model, partition checks and forced faults, the sweep bound, pending-write, lowered-settings and descriptor stream benches of the top and the sweep look bench and the port bench of one partition, counter 7's port and register benches, the lockstep bench of a gated and an ungated partition, scan shift and reset benches; macro and cell simulation models |
+| `tb/` | self-checking testbench (`fvt_tb`, twelve runs), reference model, partition checks and forced faults, the sweep bound, pending-write, lowered-settings and descriptor stream benches of the top and the sweep look bench and the port bench of one partition, the way choice bench of the top, counter 7's port and register benches, the lockstep bench of a gated and an ungated partition, scan shift and reset benches; macro and cell simulation models |
 | `eco/` | ECO 1 of release 1.3, kept for the record and outside the build: the RTL and bench patches, the patch finder, the ECO stages and their make rules (they run at commit `19cd5d1`) |
 | `designs/` | design descriptions of both levels for the sign-off command, and of ECO 1's patched copy (for the record) |
 | `constraints/` | SDC of each level in the functional and scan shift modes |
@@ -296,8 +311,9 @@ platform is read from `$FLOW_HOME/platforms/asap7`.
 | `make bench-look` | the sweep look bench of one partition, every case and its bad cases |
 | `make bench-pending`, `make bench-lower`, `make bench-stream` | the top's benches of late writes under traffic to one partition, of SWEEP_INTERVAL and TICK_PRESCALE lowered within a pass, and of descriptor streams, installs and a reinstall over a tombstone under one flow's stream, each with its bad cases (earlier RTL or a one-line change as a patch) |
 | `make bench-ports` | the partition's port bench: resets at its ports with traffic and on an idle partition, and the table clear after them, with its bad case |
+| `make bench-ways` | the way choice bench: installs into full sets of the top, whose evicted flow must be the one of least remaining life (interface specification, section 8.5), with its bad case |
 | `make bench-hold`, `make bench-counter` | the two counter 7 benches, each with its bad case |
-| `make ci` | the test command: lock, design, bench, mutants and coverage by the sign-off command at both levels, placement of both levels, equivalence of both placed netlists, the early constraint check of both levels, the floorplan check, the undriven check on both netlists, the sweep bound, sweep look, pending-write, lowered-settings, descriptor stream, partition port and counter 7 benches, the bad cases of the forced faults, the lockstep bench and the view checks |
+| `make ci` | the test command: lock, design, bench, mutants and coverage by the sign-off command at both levels, placement of both levels, equivalence of both placed netlists, the early constraint check of both levels, the floorplan check, the undriven check on both netlists, the sweep bound, sweep look, pending-write, lowered-settings, descriptor stream, partition port, way choice and counter 7 benches, the bad cases of the forced faults, the lockstep bench and the view checks |
 | `make synth` | netlists of both levels in `build/synth/`; an undriven net or an open or constant clock gate enable fails the build |
 | `make place` | both levels through scan stitching in `build/pnr/` |
 | `make layout` | both levels to GDS, with the netlists, parasitics and the partition's LEF and Liberty views |
