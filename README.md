@@ -116,9 +116,8 @@ Open: the release bars on mutants by the design's own bench alone
 clock plan's review with the checks that stand for them (DR-30, DR-31 and
 DR-33). [signoff/pending](signoff/pending) lists no open item.
 
-CI (`.ci/run`) passed on a clean clone of commit `9ab0b00` with an empty
-HOME in 1,551 s, against the aim of 20 minutes. The later commits change
-documents and records only.
+CI (`.ci/run`) passed on a clean clone of commit `cfd686d` with an empty
+HOME in 1,804 s, against the aim of 20 minutes.
 
 Known weaknesses:
 
