@@ -179,6 +179,17 @@ module fvt_ways_tb;
     return int'((rng >> 33) % 64'(range));
   endfunction
 
+  function automatic void shuffle(ref int items[$]);
+    for (int k = items.size() - 1; k > 0; k--) begin
+      int j;
+      int swap;
+      j        = draw(k + 1);
+      swap     = items[k];
+      items[k] = items[j];
+      items[j] = swap;
+    end
+  endfunction
+
   // ==========================================================================
   // Flow hash
   // ==========================================================================
@@ -292,7 +303,7 @@ module fvt_ways_tb;
     int        part_offset;
     int        bank_offset;
     int        row;
-    int        order [FLOWS];
+    int        order[$];
 
     sets = ROUNDS * pattern_name.size();
     set_round      = new[sets];
@@ -328,14 +339,7 @@ module fvt_ways_tb;
       // Five flows with distinct tags, verdicts and seqs
       tag_used.delete();
       order = '{0, 1, 2, 3, 4};
-      for (int k = FLOWS - 1; k > 0; k--) begin
-        int j;
-        int swap;
-        j        = draw(k + 1);
-        swap     = order[k];
-        order[k] = order[j];
-        order[j] = swap;
-      end
+      shuffle(order);
       for (int k = 0; k < FLOWS; k++) begin
         do
           tag = 21'(draw(1 << 21));
@@ -675,14 +679,7 @@ module fvt_ways_tb;
                    round + 1, first, last, fill_tick, fifth_tick));
 
     // Fifth installs in the seed's order
-    for (int k = order.size() - 1; k > 0; k--) begin
-      int j;
-      int swap;
-      j        = draw(k + 1);
-      swap     = order[k];
-      order[k] = order[j];
-      order[j] = swap;
-    end
+    shuffle(order);
     foreach (order[n]) begin
       set_sent[order[n]] = 1'b1;
       upd_queue.push_back(install_word(order[n], WAYS));
