@@ -29,10 +29,6 @@ HOLD_BAD_WORDS_rtl   := BENCH FAIL hold: counter 7 moved by [0-9]*, below its lo
 HOLD_BAD_CASE_aging  := aging
 HOLD_BAD_WORDS_aging := BENCH FAIL aging_sw: counter 7 moved by [0-9]*, but no cycle may be held
 
-# A run passes when its last line that is not the simulator's closing report
-# ('- ' lines) is BENCH PASS and no line says BENCH FAIL
-hold_passed = [ "$$(grep -v '^- ' $(1) | tail -1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(1)
-
 # One bad case: its name, which also names its patch in tests/cases/hold_bad
 define hold_bad_run
 patch=tests/cases/hold_bad/$(1).patch; \
@@ -47,7 +43,7 @@ printf '%s\n' $(addprefix $(HOLD_DIR)/bad_$(1)/src/,$(RTL_fvt_top)) $(SIM_CELLS)
   > $(HOLD_DIR)/bad_$(1)/bench.f; \
 $(HOLD_COMMAND) -f $(HOLD_DIR)/bad_$(1)/bench.f --cache $(HOLD_DIR)/bad_$(1)/cache \
   +case=$(HOLD_BAD_CASE_$(1)) +period_ns=$(HOLD_PERIOD) > $$log 2>&1 || true; \
-if $(call hold_passed,$$log); then \
+if $(call bench_passed,$$log); then \
   echo "bench hold bad case $(1): FAIL, +case=$(HOLD_BAD_CASE_$(1)) passed with $$patch"; status=1; \
 elif grep -q '$(HOLD_BAD_WORDS_$(1))' $$log; then \
   echo "bench hold bad case $(1): caught with $$patch, +case=$(HOLD_BAD_CASE_$(1)), as it must be:"; \
@@ -68,7 +64,7 @@ bench-hold:
 	  $(HOLD_COMMAND) -f $(HOLD_DIR)/bench.f --cache $(HOLD_DIR)/cache \
 	    +case=$$name +period_ns=$(HOLD_PERIOD) > $(HOLD_DIR)/$$name.log 2>&1 || true; \
 	  seconds=$$(( $$(date +%s) - start )); \
-	  if $(call hold_passed,$(HOLD_DIR)/$$name.log); then \
+	  if $(call bench_passed,$(HOLD_DIR)/$$name.log); then \
 	    echo "bench hold $$name: pass ($$seconds s)"; $(call bench_figures,$(HOLD_DIR)/$$name.log); \
 	  else \
 	    echo "bench hold $$name: FAIL ($$seconds s)"; grep -v '^- ' $(HOLD_DIR)/$$name.log | tail -5; status=1; \

@@ -18,10 +18,7 @@ PORTS_FILES      = $(RTL_fvt_part) $(SIM_CELLS) $(PORTS_MACROS) $(PORTS_TB)
 PORTS_COMMAND    = timeout $(PORTS_LIMIT) $(SIM) sim -f $(1)/bench.f --top fvt_ports_tb --cache $(1)/cache \
                    $(if $(SIM_SCALE),--timescale $(SIM_SCALE)) $(2) +period_ns=$(SIM_PERIOD) > $(3) 2>&1 || true
 
-# A run passes when its last line that is not the simulator's closing report
-# ('- ' lines) is BENCH PASS and no line says BENCH FAIL. A run that hangs is
-# stopped after PORTS_LIMIT seconds and fails.
-ports_passed = [ "$$(grep -v '^- ' $(1) | tail -1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(1)
+# A run that hangs is stopped after PORTS_LIMIT seconds and fails
 
 .PHONY: bench-ports
 bench-ports:
@@ -39,7 +36,7 @@ bench-ports:
 	  start=$$(date +%s); \
 	  $(call PORTS_COMMAND,$(PORTS_DIR)/good,+seed=$$seed,$$log); \
 	  seconds=$$(( $$(date +%s) - start )); \
-	  if $(call ports_passed,$$log); then \
+	  if $(call bench_passed,$$log); then \
 	    echo "bench ports seed $$seed: pass ($$seconds s)"; $(call bench_figures,$$log); \
 	  else \
 	    echo "bench ports seed $$seed: FAIL ($$seconds s)"; grep -v '^- ' $$log | tail -5; status=1; \
@@ -47,7 +44,7 @@ bench-ports:
 	done; \
 	log=$(PORTS_DIR)/bad/seed$(PORTS_BAD_SEED).log; \
 	$(call PORTS_COMMAND,$(PORTS_DIR)/bad,+seed=$(PORTS_BAD_SEED),$$log); \
-	if $(call ports_passed,$$log); then \
+	if $(call bench_passed,$$log); then \
 	  echo "bench ports bad case: FAIL, +seed=$(PORTS_BAD_SEED) passed with $(PORTS_BAD_PATCH)"; status=1; \
 	elif grep -q '$(PORTS_BAD_WORDS)' $$log; then \
 	  echo "bench ports bad case: caught with $(PORTS_BAD_PATCH), +seed=$(PORTS_BAD_SEED), as it must be:"; \

@@ -20,10 +20,7 @@ WAYS_COMMAND    = timeout $(WAYS_LIMIT) $(SIM) sim -f $(1)/bench.f --top fvt_way
                   --threads $(THREADS) --build-threads $(THREADS) $(if $(SIM_SCALE),--timescale $(SIM_SCALE)) \
                   $(2) +period_ns=$(SIM_PERIOD) > $(3) 2>&1 || true
 
-# A run passes when its last line that is not the simulator's closing report
-# ('- ' lines) is BENCH PASS and no line says BENCH FAIL. A run that hangs is
-# stopped after WAYS_LIMIT seconds and fails.
-ways_passed = [ "$$(grep -v '^- ' $(1) | tail -1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(1)
+# A run that hangs is stopped after WAYS_LIMIT seconds and fails
 
 .PHONY: bench-ways
 bench-ways:
@@ -41,7 +38,7 @@ bench-ways:
 	  start=$$(date +%s); \
 	  $(call WAYS_COMMAND,$(WAYS_DIR)/good,+seed=$$seed,$$log); \
 	  seconds=$$(( $$(date +%s) - start )); \
-	  if $(call ways_passed,$$log); then \
+	  if $(call bench_passed,$$log); then \
 	    echo "bench ways seed $$seed: pass ($$seconds s)"; \
 	  else \
 	    echo "bench ways seed $$seed: FAIL ($$seconds s)"; \
@@ -53,7 +50,7 @@ bench-ways:
 	start=$$(date +%s); \
 	$(call WAYS_COMMAND,$(WAYS_DIR)/bad,+seed=$(WAYS_BAD_SEED),$$log); \
 	seconds=$$(( $$(date +%s) - start )); \
-	if $(call ways_passed,$$log); then \
+	if $(call bench_passed,$$log); then \
 	  echo "bench ways bad case: FAIL, +seed=$(WAYS_BAD_SEED) passed with $(WAYS_BAD_PATCH)"; status=1; \
 	elif grep -q '$(WAYS_BAD_WORDS)' $$log; then \
 	  echo "bench ways bad case: caught with $(WAYS_BAD_PATCH), +seed=$(WAYS_BAD_SEED) ($$seconds s), as it must be:"; \

@@ -223,6 +223,10 @@ endef
 # A run's figure lines, indented; a run may print none
 bench_figures = { grep '^FIGURE' $(1) || true; } | sed 's/^/  /'
 
+# A run passes when its last line that is not the simulator's closing report
+# ('- ' lines) is BENCH PASS and no line says BENCH FAIL
+bench_passed = [ "$$(grep -v '^- ' $(1) | tail -1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(1)
+
 SIM_COMMAND = $(SIM) sim -f $(SIM_DIR)/bench.f --top $(BENCH_TOP) $(if $(SIM_SCALE),--timescale $(SIM_SCALE))
 
 .PHONY: bench bench-faults
