@@ -58,13 +58,17 @@ r21    fvt_top    routed, port clock (3 tries)  n/a      n/a     n/a     n/a    
 r21    fvt_part   release 1.4 sign-off (PASS)   +17.5    0       +16.2   0           0      9,878
 r21    fvt_top    first 1.4 sign-off (FAIL)     +39.2    0       +14.5   0           0      75,257
 r21    fvt_top    release 1.4 sign-off (PASS)   +39.2    0       +14.5   0           0      75,257
-r22    both       routed, power (4 tree limits) n/a      n/a     n/a     n/a         n/a    n/a
+r22    both       routed, power, 4 tree limits  n/a      n/a     n/a     n/a         n/a    n/a
 r22    fvt_part   release 1.5 sign-off (FAIL)   +30.6    0       +17.1   0           0      10,177
 r22    fvt_top    release 1.5 sign-off (FAIL)   +69.8    0       +15.5   0           0      76,969
 r23    fvt_part   first 1.6 sign-off (FAIL)     +37.8    0       +18.3   0           0      9,856
 r23    fvt_top    first 1.6 sign-off (FAIL)     +51.7    0       +17.4   0           0      n/a
 r23    fvt_part   release 1.6 sign-off (PASS)   +37.8    0       +18.3   0           0      9,856
 r23    fvt_top    release 1.6 sign-off (PASS)   +41.1    0       +16.1   0           0      74,424
+r24    fvt_part   first function checks (FAIL)  n/a      n/a     n/a     n/a         n/a    n/a
+r24    fvt_top    function checks, stopped      n/a      n/a     n/a     n/a         n/a    n/a
+r24    fvt_part   function checks, passed       n/a      n/a     n/a     n/a         n/a    n/a
+r24    fvt_top    function checks, passed       n/a      n/a     n/a     n/a         n/a    n/a
 =====  =========  ============================  =======  ======  ======  ==========  =====  ==========
 
 The records:
@@ -92,6 +96,7 @@ The records:
 * r21_release.rst: the sweep's tick hold mended in the RTL, counter 7 in the RTL, the layouts tried, and release 1.4
 * r22_release.rst: claimed ways judged by their newest state, the prescaler's restart, the outline and idle power misses, and release 1.5
 * r23_release.rst: only a write claims a way, one count field in the window, the outlines and idle power met, and release 1.6
+* r24_ways.rst: the way choice bench, and the function checks of both levels with it as a further bench
 
 ``signoff.csv`` holds the figures that the sign-off command writes with
 ``--record``; it is not edited by hand. Its rows are those of run r23.

@@ -28,6 +28,14 @@ not run: the mutants check's own notes put the partition's control draw at
 60% and the top's whole draw at 83.3% by the design's own bench alone,
 below the release bars of 70% and 85%.
 
+Run r24 ([runs/r24_ways.rst](runs/r24_ways.rst)) added the way choice bench
+(`make bench-ways`), which checks the victim that an install into a full set
+evicts, and ran the sign-off's function checks (lock, design, bench,
+coverage, mutants) of both levels again at commit `00b9fea` with it as a
+further bench. All passed, with the figures of run r23. Further benches
+count only for coverage and mutants, so the rest of run r23 stands, and the
+layouts rebuilt from the committed files gave the same final DEFs.
+
 In the window, only an operation that writes (a hit, an applied update, an
 install, a delete or a sweep expiry) owns and claims its way, and its claim
 ends one cycle after its write lands. A descriptor that misses, a stale
@@ -65,8 +73,8 @@ Slacks are at SS with 5% OCV and extracted parasitics (setup) and at FF
 | Partition clock | port budgets of 50 ps | insertion 321 to 345 ps at SS, port register skew 24.5 ps (24.7); top to partition 48.3 ps flat at SS (36.3), 32.9 ps at FF (31.2) | r23, own check |
 | Idle and quarter-load power | <= 15% and <= 40% of full load | idle 14.0%, quarter 38.6% (2.259, 6.228 and 16.122 mW, standard cells, TT; 15.7% and 39.6%) | r23, own check |
 | DRC, LVS | clean | LVS clean at both levels; DRC clean on every window drawn: partition 88 of 196 over five draws, top 360 of 952 over three | r23 |
-| Mutants caught | 85% of 30, 70% of 20 | partition 27 of 30, 14 of 20; top 26 of 30, 16 of 20, with the further benches; by the design's own bench alone, which binds at a release, the partition's control draw 12 of 20 and the top 25 of 30; the same counts and coverage at commit `00b9fea`, whose further benches include the way choice bench (`make check-function`) | r23 |
-| RTL coverage | 90% lines and branches | partition 100% and 100%, top 99.7% and 99.8% | r23 |
+| Mutants caught | 85% of 30, 70% of 20 | partition 27 of 30, 14 of 20; top 26 of 30, 16 of 20, with the further benches; by the design's own bench alone, which binds at a release, the partition's control draw 12 of 20 and the top 25 of 30; the same in run r24 at commit `00b9fea`, whose further benches include the way choice bench | r23, r24 |
+| RTL coverage | 90% lines and branches | partition 100% and 100%, top 99.7% and 99.8%, the same in run r24 | r23, r24 |
 
 Power at each load, from the power check's runs on the final netlists of
 run r23 (standard cells at TT; memories at the specification's figure of
@@ -109,7 +117,8 @@ and FF, flat timing, the port clock, electrical rules, placement, routing,
 the grid and the drop limit at both levels, the floorplan and scan
 targets, the quarter-load power ratio, coverage, mutants in the whole
 sign-off, gate-level simulation, scan shift, the hand-off views, LVS at
-both levels and DRC on the windows drawn.
+both levels and DRC on the windows drawn. Closed in run r24: the way
+choice of an install into a full set, judged at the top's ports.
 
 Open: the release bars on mutants by the design's own bench alone
 (partition control draw 12 of 20, top 25 of 30); three findings of the
@@ -148,6 +157,10 @@ Known weaknesses:
   installs), and keeps every way at least 4 ticks from its expiry, so the
   edges of the expiry test are not reached there. Each run follows the same
   cycle sequence; the seed moves only the sets, flows and install order.
+- The benches of the top each repeat the port list, clocks, AHB master,
+  failure reporting and flow hash, and the way choice bench repeats them
+  once more. The locked testbench cannot take a shared include, and the
+  other benches were not folded into one.
 - In the victim choice, the six lines by which a lower way beats a higher
   one (`beats[i][j]` with i below j) can each be deleted with no change at
   any output. The lower way is then picked beside the true victim only
