@@ -227,6 +227,48 @@ bench_figures = { grep '^FIGURE' $(1) || true; } | sed 's/^/  /'
 # ('- ' lines) is BENCH PASS and no line says BENCH FAIL
 bench_passed = [ "$$(grep -v '^- ' $(1) | tail -1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(1)
 
+# Shell text of a bench run once for each seed, then once on its bad case,
+# a patched copy of rtl/ that must fail with the bad case's words. $(1) is
+# the prefix of the bench's variables (_DIR, _RTL, _OTHER, _COMMAND, _SEEDS,
+# _BAD_PATCH, _BAD_SEED, _BAD_WORDS) and $(2) its name in messages.
+define seeded_bench
+rm -rf $($(1)_DIR); \
+mkdir -p $($(1)_DIR)/good $($(1)_DIR)/bad/src; \
+printf '%s\n' $($(1)_RTL) $($(1)_OTHER) > $($(1)_DIR)/good/bench.f; \
+cp -r rtl $($(1)_DIR)/bad/src/; \
+patch -d $($(1)_DIR)/bad/src -p1 --no-backup-if-mismatch --forward --quiet < $($(1)_BAD_PATCH) \
+  || { echo "bench $(2) bad case: FAIL, $($(1)_BAD_PATCH) does not apply"; exit 1; }; \
+printf '%s\n' $(addprefix $($(1)_DIR)/bad/src/,$($(1)_RTL)) $($(1)_OTHER) > $($(1)_DIR)/bad/bench.f; \
+status=0; \
+for seed in $($(1)_SEEDS); do \
+  log=$($(1)_DIR)/good/seed$$seed.log; \
+  start=$$(date +%s); \
+  $(call $(1)_COMMAND,$($(1)_DIR)/good,+seed=$$seed,$$log); \
+  seconds=$$(( $$(date +%s) - start )); \
+  if $(call bench_passed,$$log); then \
+    echo "bench $(2) seed $$seed: pass ($$seconds s)"; \
+  else \
+    echo "bench $(2) seed $$seed: FAIL ($$seconds s)"; \
+    { grep -m3 'BENCH FAIL' $$log || grep -v '^- ' $$log | tail -5 || true; } | sed 's/^/  /'; status=1; \
+  fi; \
+  $(call bench_figures,$$log); \
+done; \
+log=$($(1)_DIR)/bad/seed$($(1)_BAD_SEED).log; \
+start=$$(date +%s); \
+$(call $(1)_COMMAND,$($(1)_DIR)/bad,+seed=$($(1)_BAD_SEED),$$log); \
+seconds=$$(( $$(date +%s) - start )); \
+if $(call bench_passed,$$log); then \
+  echo "bench $(2) bad case: FAIL, +seed=$($(1)_BAD_SEED) passed with $($(1)_BAD_PATCH)"; status=1; \
+elif grep -q '$($(1)_BAD_WORDS)' $$log; then \
+  echo "bench $(2) bad case: caught with $($(1)_BAD_PATCH), +seed=$($(1)_BAD_SEED) ($$seconds s), as it must be:"; \
+  grep '$($(1)_BAD_WORDS)' $$log | sed -n 1,2p | sed 's/^/  /'; \
+  $(call bench_figures,$$log); \
+else \
+  echo "bench $(2) bad case: FAIL, the run failed for another reason:"; { grep -v '^- ' $$log | tail -5 || true; }; status=1; \
+fi; \
+exit $$status
+endef
+
 SIM_COMMAND = $(SIM) sim -f $(SIM_DIR)/bench.f --top $(BENCH_TOP) $(if $(SIM_SCALE),--timescale $(SIM_SCALE))
 
 .PHONY: bench bench-faults
