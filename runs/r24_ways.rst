@@ -59,6 +59,11 @@ lines of the mutants check:
 The figures are those of run r23. The command's own draw holds no line of
 the victim choice, so the new bench adds no catch there.
 
+Two later commits put the bench's two shuffle loops into one function and
+its make rule into a rule text shared with the port bench. The bench draws
+the same, its runs and its bad case's first failing line are unchanged, and
+CI runs the function checks again on every landing.
+
 The figures below come from the function checks of the two runs.
 
 ==========================================  ===================  ===================

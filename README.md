@@ -125,8 +125,9 @@ Open: the release bars on mutants by the design's own bench alone
 clock plan's review with the checks that stand for them (DR-30, DR-31 and
 DR-33). [signoff/pending](signoff/pending) lists no open item.
 
-CI (`.ci/run`) passed on a clean clone of commit `cfd686d` with an empty
-HOME in 1,804 s, against the aim of 20 minutes.
+CI (`.ci/run`) passed on a clean clone of commit `295d108` with an empty
+HOME in 1,622 s, against the aim of 20 minutes. The later commits change
+documents and records only.
 
 Known weaknesses:
 
